@@ -1,0 +1,403 @@
+Vocoder engine interface
+========================
+
+This is what is seen at the ports and registers of ``vocoder``, in enough
+detail to verify the block from. How the engine computes is in the
+specification (doc/spec.rst). All stream ports follow AXI4-Stream: a beat
+transfers at a rising ``clk`` edge where both ``tvalid`` and ``tready`` are
+high, and a source keeps ``tvalid`` and its data steady until the beat
+transfers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 54
+
+   * - port
+     - dir
+     - edge
+     - clock
+     - use
+   * - ``clk``
+     - in
+     - south
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - south
+     - async
+     - core reset, active low, at least four ``pclk`` cycles
+   * - ``pclk``
+     - in
+     - west
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - west
+     - async
+     - APB reset, active low, at least four ``pclk`` cycles
+   * - ``wgt_tdata[127:0]``
+     - in
+     - north
+     - clk
+     - weight packets
+   * - ``wgt_tvalid``, ``wgt_tlast``
+     - in
+     - north
+     - clk
+     - ``wgt_tlast`` on the last beat of a packet
+   * - ``wgt_tready``
+     - out
+     - north
+     - clk
+     -
+   * - ``mel_tdata[31:0]``
+     - in
+     - west
+     - clk
+     - four mel bins a beat
+   * - ``mel_tvalid``, ``mel_tlast``
+     - in
+     - west
+     - clk
+     - ``mel_tlast`` on the last beat of a frame
+   * - ``mel_tready``
+     - out
+     - west
+     - clk
+     -
+   * - ``pcm_tdata[15:0]``
+     - out
+     - east
+     - clk
+     - one signed PCM sample a beat
+   * - ``pcm_tvalid``, ``pcm_tlast``
+     - out
+     - east
+     - clk
+     - ``pcm_tlast`` on the last sample of a frame
+   * - ``pcm_tready``
+     - in
+     - east
+     - clk
+     -
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - west
+     - pclk
+     - APB3 request
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - west
+     - pclk
+     - APB3 response
+   * - ``scan_en``
+     - in
+     - south
+     - clk, pclk
+     - scan shift enable, low in functional mode
+   * - ``scan_in[15:0]``
+     - in
+     - south
+     - clk, pclk
+     - chains 0 to 14 in ``clk``, chain 15 in ``pclk``
+   * - ``scan_out[15:0]``
+     - out
+     - south
+     - clk, pclk
+     - low in the RTL, driven once the chains are stitched
+
+Mel input
+---------
+
+A frame is ``C/4`` beats, where ``C`` is layer 0's input channel count (80
+bins, 20 beats, in the workload). Beat ``b`` carries bins ``4b`` to ``4b + 3``,
+bin ``4b + i`` in ``mel_tdata[8i+7:8i]``, each a signed INT8. ``mel_tlast``
+marks beat ``C/4 - 1`` and no other. The port accepts a beat whenever its
+32-entry FIFO has room. Frames are numbered from 0 at START. Frame ``f`` is
+time step ``f`` of the mel ring.
+
+Weight stream
+-------------
+
+Each pass has one packet. Its first beat is a header, followed by
+``2 * (rows + 6)`` data beats that carry ``rows`` weight rows, four bias rows
+and two scale rows, two beats a row. The first beat of a row is its bits
+127:0 (lanes 0 to 15) and the second its bits 255:128 (lanes 16 to 31).
+``wgt_tlast`` marks the last data beat.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 3:0
+     - LAYER
+     - descriptor index of the pass
+   * - 24:16
+     - ROWS
+     - weight rows in the packet, equal to the descriptor's ROWS
+   * - 47:32
+     - SEQ
+     - pass sequence number, from 0 at START, modulo 2^16
+   * - 48
+     - FIRST
+     - 1 exactly when SEQ is the first of the run (0)
+   * - others
+     -
+     - ignored
+
+.. list-table:: Rows of a bank
+   :header-rows: 1
+
+   * - rows
+     - contents
+   * - 0 to ROWS - 1
+     - weight rows, byte ``j`` (bits ``8j+7:8j``) for lane ``j``, signed INT8
+   * - 506 to 509
+     - bias row ``q`` holds lanes ``8q`` to ``8q + 7``, lane ``8q + i`` in bits
+       ``32i+23:32i`` (signed 24 bits, bits ``32i+31:32i+24`` ignored)
+   * - 510, 511
+     - scale row ``q`` holds lanes ``16q`` to ``16q + 15``, lane ``16q + i`` in
+       bits ``16i+15:16i`` (unsigned 16 bits)
+
+The packets arrive in the order of the pass sequence (doc/spec.rst, Pass
+order), and each goes to bank ``SEQ mod 2``. The loader accepts packet ``s``
+once pass ``s - 2`` has finished and its bank is free, so ``wgt_tready`` may
+stay low for the length of a pass. A source that sends at its full rate is
+held back only by this.
+
+Row layout by kind: a dilated layer's row ``k*C + c`` is tap ``k`` of channel
+``c``; a transposed layer's row ``(p + S*m)*C + c`` is tap ``p + S*m``; a
+time-parallel layer's row ``c`` is the reversed kernel of channel ``c``
+(doc/spec.rst, Layers).
+
+PCM output
+----------
+
+Each beat carries one signed 16-bit sample in time order. ``pcm_tlast`` is
+set on every sample whose count since START is a multiple of
+CONFIG.FRAME_SAMPLES (256 in the workload). ``pcm_tvalid`` stays high until the
+beat transfers, and the sink may hold ``pcm_tready`` low for any time.
+
+Registers
+---------
+
+APB3 with 32-bit data and 12-bit byte addresses. Every register is in the
+``clk`` domain and is reached through a four-phase handshake, so an access
+takes about six ``pclk`` cycles. Reserved bits read as zero and ignore writes.
+Reads of an unmapped address return zero, and writes to it are ignored.
+PSLVERR is raised only for an access during a core reset (see Resets).
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 12 18 8 62
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - CONTROL
+     - W
+     - bit 0 START, bit 1 STOP; reads 0
+   * - 0x004
+     - CONFIG
+     - RW
+     - bits 3:0 LAST (index of the last layer), bits 28:16 FRAME_SAMPLES
+       (PCM samples per frame, 1 to 8191)
+   * - 0x008
+     - STATUS
+     - R
+     - see below
+   * - 0x00C
+     - FRAMES
+     - R
+     - mel frames accepted in this run, 16 bits, wraps
+   * - 0x010
+     - PASSES
+     - R
+     - passes finished in this run, 16 bits, wraps
+   * - 0x014
+     - SAMPLES
+     - R
+     - PCM samples sent in this run, 32 bits, wraps
+   * - 0x100 + 16i
+     - DESC_i word 0
+     - RW
+     - layer ``i`` (0 to 15): shape
+   * - 0x104 + 16i
+     - DESC_i word 1
+     - RW
+     - layer ``i``: rings
+   * - 0x108 + 16i
+     - DESC_i word 2
+     - RW
+     - layer ``i``: output stage and rows
+   * - 0x10C + 16i
+     - DESC_i word 3
+     - R
+     - reserved, reads 0
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - BUSY
+     - a run is active
+   * - 4
+     - ERR_HEADER
+     - a weight packet did not match the plan; the run stopped
+   * - 5
+     - ERR_MEL_LEN
+     - a mel frame had the wrong length; the run stopped
+   * - 6
+     - ERR_SCHEDULE
+     - layer 0 was planned without room; the run stopped
+   * - 7
+     - START_REFUSED
+     - the last START arrived mid-packet or mid-frame, or during a run
+   * - 8
+     - WGT_IN_PACKET
+     - the weight port has taken a beat without ``wgt_tlast`` since the last
+       one with it
+   * - 9
+     - MEL_IN_FRAME
+     - the mel port has taken a beat without ``mel_tlast`` since the last one
+       with it
+
+.. list-table:: Descriptor fields
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - values
+   * - 0
+     - 1:0
+     - KIND
+     - 0 dilated, 1 transposed, 2 time-parallel
+   * - 0
+     - 7:4
+     - CIN
+     - input channels / 8, 1 to 15
+   * - 0
+     - 11:8
+     - TAPS
+     - ``K``, 1 to 15 (transposed: ``S * M``)
+   * - 0
+     - 15:12
+     - DIL
+     - ``d``, 1 to 15 (1 in a transposed layer)
+   * - 0
+     - 19:16
+     - STRIDE
+     - ``S``, 1 to 8 (1 unless transposed)
+   * - 0
+     - 25:20
+     - OUTS
+     - ``P``, outputs per pass, 1 to 32
+   * - 1
+     - 7:0
+     - IN_BASE
+     - input ring base entry
+   * - 1
+     - 11:8
+     - IN_LOG2
+     - input ring size ``2^n``, ``n`` 0 to 8
+   * - 1
+     - 23:16
+     - OUT_BASE
+     - output ring base entry
+   * - 1
+     - 27:24
+     - OUT_LOG2
+     - output ring size ``2^n``
+   * - 2
+     - 5:0
+     - SHIFT
+     - requantizer shift, 0 to 47
+   * - 2
+     - 8
+     - RELU
+     - leaky ReLU
+   * - 2
+     - 9
+     - RESID
+     - residual add
+   * - 2
+     - 10
+     - PCM
+     - output to the PCM port with 16-bit saturation
+   * - 2
+     - 24:16
+     - ROWS
+     - weight rows per pass, 1 to 506
+
+Descriptors and CONFIG can be written only while no run is active. A write
+while BUSY is set is ignored, so a running pass never sees its descriptor
+change. Software must give layer ``i`` the ring that layer ``i - 1`` writes
+(IN of ``i`` equal to OUT of ``i - 1``), set PCM in the last layer alone, and
+keep ``ROWS`` equal to ``C*K`` (dilated), ``C*K`` (transposed, all phases) or
+``C`` (time-parallel). The engine does not check these.
+
+Run control
+~~~~~~~~~~~
+
+A write of CONTROL with START set begins a run if no run is active and
+neither stream port is mid-packet or mid-frame (STATUS bits 8 and 9 clear).
+Otherwise it sets START_REFUSED and does nothing else. An accepted START
+clears the error bits, START_REFUSED and the counters. STOP ends a run at once:
+it clears the pipelines, the FIFOs and BUSY, and the stream ports go back to
+discarding. If one write sets both bits, STOP wins.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - STOP and an error in the same cycle
+     - the run stops; the error bit is set
+   * - START taking effect at the edge where a stream beat transfers
+     - START is judged on STATUS bits 8 and 9 as they were before that edge,
+       and the beat is still discarded. Sources must be idle when START is
+       written (doc/integration.rst)
+   * - two errors in one cycle
+     - both bits are set
+   * - descriptor write during a run
+     - ignored, and the APB access completes normally
+   * - APB access while ``rst_n`` is asserted
+     - completes with PSLVERR, no effect
+   * - APB access starting within three ``pclk`` cycles after ``rst_n`` rises
+     - either completes with PSLVERR and no effect, or completes normally
+   * - ``rst_n`` asserted during an APB access
+     - the access completes with PSLVERR; any effect it had is cleared by
+       the reset
+   * - ``presetn`` asserted during an APB access
+     - the access is either completed in the ``clk`` domain or dropped, never
+       half-written; the APB master sees no response
+   * - history write and read on one SRAM in one cycle
+     - the write goes first; the read waits (spec, History port arbitration)
+   * - weight packet for a bank still in use
+     - ``wgt_tready`` stays low until the bank is free
+
+Resets
+------
+
+See doc/spec.rst, Reset and run control, for what each reset clears. At the
+ports: from the third ``clk`` edge after ``rst_n`` falls, ``wgt_tready``,
+``mel_tready`` and ``pcm_tvalid`` are low, until the third ``clk`` edge after it
+rises. ``apb_pready`` is low from the third ``pclk`` edge after ``presetn``
+falls. While a reset is asserted the domain behind it accepts no transfer.

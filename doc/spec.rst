@@ -1,0 +1,664 @@
+Vocoder engine specification
+============================
+
+The vocoder engine turns INT8 mel frames into 16-bit PCM by running a stack
+of up to 16 convolution layers over a stream. One MAC array of ``LANES``
+lanes (32 in this release) does all the arithmetic. Every cycle one INT8
+activation is broadcast to all lanes, each lane multiplies it by its own INT8
+weight from a 256-bit weight row, and the 26-bit accumulators hold one output
+sample per lane. Layers run one at a time as short passes. While a pass
+computes from one weight bank, the weights of the next pass are streamed into
+the other bank.
+
+The block is hardened flat in ASAP7 at 1.0 GHz. The ports, registers and
+stream formats are given in the interface specification (doc/interface.rst).
+This document describes how the engine works and fixes every rule that the
+reference model and the testbench depend on.
+
+Overview
+--------
+
+.. code-block:: text
+
+   mel_tdata ──> mel_in ──> history SRAMs (4 x 256x64) <── post (write-back)
+                               │                             ^
+                               v                             │
+   wgt_tdata ──> wgt_load ──> weight banks A/B ──> bcast ──> mac_array ──> post ──> pcm_out ──> pcm_tdata
+                               ^
+   apb_* ──> apb_regs ══ cdc ══> descriptors ──> sched (passes, addresses, stall)
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - job
+   * - ``mel_in``
+     - AXI4-Stream slave with a 32 x 32-bit frame FIFO. Packs two beats into
+       one 64-bit history word and copies each frame into the first layer's
+       ring. Checks the frame length.
+   * - ``wgt_load``
+     - AXI4-Stream slave. Checks each packet's header against the schedule,
+       packs two 128-bit beats into one 256-bit row and writes the idle bank.
+   * - ``hist``
+     - Ring address generation, the history read stream with its prefetch,
+       arbitration between reads and writes on the four single-port SRAMs,
+       and the residual read.
+   * - ``bcast``
+     - Byte select from the history word and a two-stage replicated register
+       tree to the eight lane groups. Weight row register at each group.
+   * - ``mac_array``, ``mac_lane``
+     - ``LANES`` lanes of 8x8 signed multiply, product register, 26-bit
+       accumulator preloaded with the bias, and a shadow register for the
+       drain. Eight lane groups of four lanes, each behind its own clock gate.
+   * - ``post``, ``requant``
+     - Four shared requantizers. Scale, shift, round, saturate, leaky ReLU and
+       residual add, then either a history write-back word or PCM samples.
+   * - ``sched``
+     - Plans the pass order, runs the tap, channel and output counters of the
+       running pass, and raises the global stall.
+   * - ``pcm_out``
+     - 32 x 16-bit FIFO and AXI4-Stream master.
+   * - ``apb_regs``, ``cdc_*``
+     - APB3 slave in the ``pclk`` domain. Descriptors, control and status live
+       in the ``clk`` domain behind a four-phase handshake.
+   * - ``sram_*``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - Wrappers. Every macro, ICG and synchronizer is instantiated through one.
+
+Numbers
+-------
+
+Activations, weights and mel bins are signed INT8. A product of two INT8
+values lies in [-16256, 16384]. The accumulator is 26 bits, signed, and is
+preloaded with a 24-bit signed bias. A pass has at most 506 weight rows, so an
+output sums at most 506 products, and
+
+.. math::
+
+   2^{23} + 506 \cdot 2^{14} = 16{,}678{,}912 < 2^{25},
+
+so the accumulator can never overflow. The model and the RTL still wrap the
+accumulator in 26 bits, so that both agree on any input.
+
+Requantization
+~~~~~~~~~~~~~~
+
+Each output channel ``j`` has a 16-bit unsigned scale ``m[j]``. Each layer has
+a shift ``s`` (0 to 47). For an accumulator value ``a``:
+
+1. ``p = a * m[j]``, exact (a 42-bit signed product).
+2. ``q = (p + 2^(s-1)) >> s`` for ``s > 0``, and ``q = p`` for ``s = 0``. The
+   shift is arithmetic, so the rounding is half up (towards plus infinity):
+   2.5 becomes 3 and -2.5 becomes -2.
+3. Saturate ``q`` to [-128, 127], or to [-32768, 32767] in a PCM layer.
+4. Leaky ReLU, where the layer enables it: a negative ``y`` becomes
+   ``y >> 3`` (arithmetic, so -1 stays -1 and -9 becomes -2).
+5. Residual add, where the layer enables it: ``y = sat8(y + x)``, where ``x``
+   is the layer's own input activation of the same channel at the same time
+   step. Only a dilated layer with equal input and output channels may enable
+   it, and never a PCM layer.
+
+For example, with ``a = 1000``, ``m = 300`` and ``s = 12``,
+``p = 300000`` and ``q = (300000 + 2048) >> 12 = 73``. With ``a = -1000``,
+``q = (-300000 + 2048) >> 12 = -73``, and the leaky ReLU gives ``-10``.
+
+Layers
+------
+
+A layer is described by one descriptor (doc/interface.rst, Descriptors). The
+lanes are the output channels except in the time-parallel kind. A layer has
+``C`` input channels, a multiple of 8 from 8 to 120, and reads ``E = ceil(C/32)``
+history entries per time step. Layer ``i`` reads the ring that layer ``i - 1``
+writes. Layer 0 reads the mel ring, which ``mel_in`` writes. The last layer
+writes PCM.
+
+In the formulas below ``x[t][c]`` is input channel ``c`` at input step ``t``,
+``W[r]`` is weight row ``r`` (32 bytes, byte ``j`` for lane ``j``), and ``b[j]``
+is lane ``j``'s bias. An input step below zero reads as zero (see Start of a
+run).
+
+Dilated convolution (kind 0)
+   ``K`` taps at dilation ``d``, one output step per input step.
+   Row ``k*C + c`` holds tap ``k`` of input channel ``c``, and
+
+   ``y[t][j] = b[j] + sum over k < K, c < C of W[k*C + c][j] * x[t - k*d][c]``.
+
+   Tap 0 is the newest input. The first layer of the workload is of this
+   kind with ``C = 80``.
+
+Polyphase transposed convolution (kind 1)
+   Upsampling by the stride ``S``, with ``K = S * M`` taps. Output step
+   ``S*t + p`` (phase ``p < S``) is
+
+   ``y[S*t + p][j] = b[j] + sum over m < M, c < C of W[(p + S*m)*C + c][j] * x[t - m][c]``.
+
+   The workload uses ``M = 1``, so each output reads one input step.
+
+Time-parallel convolution (kind 2)
+   One output channel. Lane ``j`` accumulates output step ``t0 + P - 1 - j``
+   of a block of ``P`` outputs starting at ``t0``, so lane 0 holds the newest
+   output. For each input channel ``c`` the engine broadcasts the
+   ``(K-1)*d + P`` input samples ``x[t0 - (K-1)*d + n][c]``, ``n = 0, 1, ...``,
+   one per cycle. Row ``c`` holds the reversed and dilated kernel of channel
+   ``c``: byte ``q`` is ``w[c][k]`` where ``q = P - 1 + (K-1)*d - k*d``, and
+   zero elsewhere. The row is loaded into the lane weight registers at
+   ``n = 0``, and every later cycle each lane takes the weight of the lane
+   above it (lane ``j`` from lane ``j + 1``, lane ``LANES - 1`` takes zero).
+   Lane ``j`` then sees tap ``k`` of channel ``c`` exactly when the broadcast
+   sample is ``x[t0 + P - 1 - j - k*d][c]``, and the result is
+
+   ``y[t][0] = b + sum over k < K, c < C of w[c][k] * x[t - k*d][c]``.
+
+   This needs ``P - 1 + (K-1)*d <= 31``. Every lane's bias and scale slot holds
+   the same channel bias and scale. Lanes ``P`` and above compute values that
+   are never used.
+
+For example, with ``P = 16``, ``K = 7`` and ``d = 1`` the kernel occupies
+bytes 15 to 21 of the row, with ``w[c][6]`` in byte 15 and ``w[c][0]`` in
+byte 21.
+
+Passes
+------
+
+A pass computes a block of ``P`` output steps of one layer (``P`` is the
+descriptor's outputs per pass). Block ``n`` of a layer covers output steps
+``n*P`` to ``n*P + P - 1``. The pass uses one weight bank for all of its rows.
+
+.. list-table:: What a block needs
+   :header-rows: 1
+
+   * - kind
+     - input steps needed (count)
+     - oldest input step read
+   * - dilated, time-parallel
+     - ``n*P + P``
+     - ``n*P - (K-1)*d``
+   * - transposed (``P`` a multiple of ``S``)
+     - ``(n+1)*P/S``
+     - ``n*P/S - (M-1)``
+
+Cycle order within a pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a dilated pass the engine loops over output steps, then taps ``k`` from 0
+to ``K - 1``, then channels ``c`` from 0 to ``C - 1``, one broadcast cycle each.
+A transposed pass loops over input steps, then phases ``p``, then ``m``, then
+channels. A time-parallel pass loops over channels, then the
+``(K-1)*d + P`` samples. One history word carries eight channels, so a
+channel-parallel pass reads one word every eight cycles. A time-parallel pass
+reads one word every cycle and uses one byte of it.
+
+An output step of a channel-parallel layer takes ``C * K`` cycles (``C * M``
+for a transposed layer), at least 32 in any legal layer because the
+accumulators must stay in the shadow registers for eight drain cycles.
+
+Pass order
+~~~~~~~~~~
+
+The order of passes is a function of the descriptors alone, so that the
+weight source can replay it. The scheduler plans passes in advance with
+counters of planned blocks, ``n[i]`` for layer ``i``, which start at zero on
+START. Layer ``i`` (from 1 to the last) is ready when both hold:
+
+* Input: layer ``i - 1`` has planned enough output steps,
+  ``n[i-1] * P[i-1] >= `` the input steps that block ``n[i]`` needs.
+* Room: writing block ``n[i]`` leaves the consumer's window intact. With ``R``
+  the size of the ring that layer ``i`` writes and ``o`` the oldest input step
+  read by block ``n[i+1]`` of layer ``i + 1``,
+  ``(n[i] + 1) * P[i] - o <= R``. The last layer writes PCM and always has
+  room.
+
+The next pass is the deepest ready layer. If no layer from 1 up is ready,
+the next pass is layer 0, which has no input condition in the plan (its input
+is the mel stream). If layer 0 then has no room, the descriptors deadlock.
+The engine stops the run and sets the schedule error in STATUS. Planning a
+pass increments its layer's counter. Its sequence number is the count of
+passes planned before it in the run, modulo 2^16.
+
+Pass ``s`` uses bank A for even ``s`` and bank B for odd ``s``. Its weight
+packet carries the same sequence number and its layer index.
+
+Starting a pass
+~~~~~~~~~~~~~~~
+
+The scheduler holds the next pass at issue until all of these hold:
+
+* its weight packet is complete in its bank and its header matched;
+* the previous pass has finished, including its last write-back;
+* for layer 0, every mel frame that the block reads has been copied into the
+  mel ring.
+
+None of these raise the global stall, so a missing mel frame or a late weight
+packet never freezes work that is already in flight. Each pass first reads its
+four bias rows into the lanes' bias registers and its two scale rows into the
+requantizers' scale registers, then starts its broadcast.
+
+Because a pass starts only after the previous one has written back, a pass
+never reads an entry that is still in the post-processing pipeline. The cost
+is about 25 cycles per pass, which the lane budget below includes.
+
+History rings
+-------------
+
+The history store is 256 entries of 256 bits, one time step of 32 channels per
+entry. SRAM ``g`` (``u_hist_g``) holds channels ``8g`` to ``8g + 7`` of every
+entry, channel ``8g + i`` in byte ``i`` of its 64-bit word, and all four
+SRAMs use the same address for one entry. A layer with ``C`` input channels
+uses ``E`` consecutive entries per time step. Input channel ``c`` of step
+``t`` lies in entry offset ``E*t + c/32``, SRAM ``(c mod 32)/8``, byte
+``c mod 8``.
+
+Each ring is ``2^n`` entries at a base address, and entry offset ``u`` of a
+ring lives at address ``base + (u mod 2^n)``, which wraps in the ring's
+``n`` address bits. The producer's write pointer, ``E`` times the next step
+it writes, marks the oldest retained entry once the ring is full. This is the
+ring convention of *FPGA Debug, ILA Capture and Board Bring-Up*, section 3
+(the oldest retained sample sits at the write pointer). The consumer keeps a
+step pointer at the newest input of the output step it computes. Tap ``k`` of
+dilation ``d``, entry ``e``, reads
+
+``base + ((E*t - E*k*d + e) mod 2^n)``
+
+where ``t`` is the newest input step. The producer writes a block only when
+it lands behind the oldest entry that the consumer still needs (the room rule
+above). For the mel ring, ``mel_in`` copies frame ``f`` only when
+``E * (f + 1 - o) <= R``, where ``o`` is the oldest frame that the next layer-0
+block not yet finished reads.
+
+Start of a run
+~~~~~~~~~~~~~~
+
+Input steps before the first step of a run read as zero. The engine keeps,
+for each layer, the count of its input steps since START, saturating at 255.
+A tap whose input step would be negative broadcasts zero instead of the SRAM
+byte. The SRAMs have no reset, and this rule makes the output of a run
+independent of what the history held before it. The largest reach in a legal
+descriptor, ``(K-1)*d = 7 * 15 = 105``, is well inside the saturation.
+
+Sustained workload
+------------------
+
+The workload fixes the descriptors exactly. It has 80 mel bins per frame and
+13 layers, and gives 256 PCM samples per frame.
+
+.. list-table:: Workload descriptors
+   :header-rows: 1
+
+   * - layer
+     - kind
+     - C in
+     - K
+     - d
+     - S
+     - P
+     - rows
+     - input ring (base, size)
+     - ReLU
+     - residual
+   * - 0
+     - dilated
+     - 80
+     - 3
+     - 1
+     - 1
+     - 1
+     - 240
+     - 96, 16 (mel)
+     - yes
+     - no
+   * - 1
+     - transposed
+     - 32
+     - 8
+     - 1
+     - 8
+     - 8
+     - 256
+     - 224, 1
+     - yes
+     - no
+   * - 2
+     - dilated
+     - 32
+     - 3
+     - 1
+     - 1
+     - 8
+     - 96
+     - 112, 16
+     - yes
+     - yes
+   * - 3
+     - dilated
+     - 32
+     - 3
+     - 3
+     - 1
+     - 8
+     - 96
+     - 128, 16
+     - yes
+     - yes
+   * - 4
+     - transposed
+     - 32
+     - 8
+     - 1
+     - 8
+     - 8
+     - 256
+     - 208, 8
+     - yes
+     - no
+   * - 5
+     - dilated
+     - 32
+     - 3
+     - 1
+     - 1
+     - 8
+     - 96
+     - 144, 16
+     - yes
+     - yes
+   * - 6
+     - dilated
+     - 32
+     - 3
+     - 3
+     - 1
+     - 8
+     - 96
+     - 160, 16
+     - yes
+     - yes
+   * - 7
+     - dilated
+     - 32
+     - 3
+     - 9
+     - 1
+     - 8
+     - 96
+     - 0, 32
+     - yes
+     - yes
+   * - 8
+     - transposed
+     - 32
+     - 4
+     - 1
+     - 4
+     - 8
+     - 128
+     - 216, 8
+     - yes
+     - no
+   * - 9
+     - dilated
+     - 32
+     - 3
+     - 1
+     - 1
+     - 8
+     - 96
+     - 176, 16
+     - yes
+     - yes
+   * - 10
+     - dilated
+     - 32
+     - 3
+     - 3
+     - 1
+     - 8
+     - 96
+     - 192, 16
+     - yes
+     - yes
+   * - 11
+     - dilated
+     - 32
+     - 3
+     - 9
+     - 1
+     - 8
+     - 96
+     - 32, 32
+     - yes
+     - yes
+   * - 12
+     - time-parallel
+     - 32
+     - 7
+     - 1
+     - 1
+     - 16
+     - 32
+     - 64, 32
+     - no
+     - no
+
+Each layer's output ring is the next layer's input ring, and layer 12 writes
+PCM. The shifts, scales and biases are data of the test case, not of the
+workload. The rings take 225 of the 256 entries. Every ring is the smallest
+power of two that holds the consumer's window and the producer's block:
+
+.. list-table:: Ring sizes
+   :header-rows: 1
+
+   * - ring (input of layer)
+     - consumer window (steps)
+     - producer block (steps)
+     - entries needed
+     - size
+   * - 0 (mel, E = 3)
+     - 3 frames
+     - 1 frame, up to 2 ahead
+     - 3 x 5 = 15
+     - 16
+   * - 1
+     - 1
+     - 1 (written after the consumer is done)
+     - 1
+     - 1
+   * - 2 (d 1), 5, 9
+     - 8 + 2 = 10
+     - 8
+     - 10
+     - 16
+   * - 3 (d 3), 6, 10
+     - 8 + 6 = 14
+     - 8
+     - 14
+     - 16
+   * - 4, 8 (transposed, M 1)
+     - 1 (layer 4) or 2 (layer 8)
+     - 8
+     - 8
+     - 8
+   * - 7 (d 9), 11
+     - 8 + 18 = 26
+     - 8
+     - 26
+     - 32
+   * - 12 (K 7, P 16)
+     - 16 + 6 = 22
+     - 8
+     - 22
+     - 32
+
+The room rule needs the whole producer block to fit behind the consumer's
+oldest entry. For ring 12, block ``c`` of layer 12 needs steps up to
+``16c + 15`` and reads back to ``16c - 6``. The last layer-11 block it
+waits for writes steps ``16c + 8`` to ``16c + 15``, and
+``16c + 16 - (16c - 6) = 22 <= 32``, so that block always has room. The
+reference model plans the schedule of every case for several frames and
+fails on any ring whose room rule would deadlock it, or any read of an
+overwritten entry.
+
+Per frame, the workload is 180 passes: 1 of layer 0, 1 of layer 1, 1 each of
+layers 2 and 3, 8 of layer 4, 8 each of layers 5 to 7, 32 of layer 8, 32 each
+of layers 9 to 11 and 16 of layer 12. The broadcast takes 115,696 cycles per
+frame (104,432 channel-parallel cycles and 16 x 704 time-parallel cycles).
+The useful MACs per frame are
+
+``32 x 104,432 + 16 x (16 x 7 x 32) = 3,399,168``.
+
+With about 25 cycles lost per pass, a frame takes about 120,200 cycles, and the
+lanes are busy ``3,399,168 / (32 x 120,200) = 88.4%`` of the time. The
+specification's floor of 85% allows about 60 cycles per pass. The testbench
+measures this on the sustained workload as useful MACs over ``LANES`` times
+the cycles from START to the last PCM beat, and prints it as
+``FIGURE lane_busy_pct``. Weight packets take 2 x (rows + 6) + 1 beats, about
+3,800 beats per frame for layers 0 to 3 and 36,000 for the rest, about a third
+of the weight stream's bandwidth.
+
+Pipeline
+--------
+
+.. list-table:: Compute pipeline
+   :header-rows: 1
+
+   * - stage
+     - history and broadcast
+     - weight row
+   * - 0
+     - history address register to SRAM
+     -
+   * - 1
+     - SRAM read, read register in the macro channel
+     - weight address register to SRAM
+   * - 2
+     - byte select, broadcast register 1 (4 copies)
+     - SRAM read, read register in the macro channel
+   * - 3
+     - broadcast register 2 (8 copies, one per lane group)
+     - bank select, row register at the lane group
+   * - 4
+     - lane activation and weight registers
+     -
+   * - 5
+     - 8x8 product register
+     -
+   * - 6
+     - accumulator update
+     -
+
+History read address to accumulator update is six cycles, within the
+specification's limit of eight. At the last cycle of each output step the
+shadow registers take the accumulators, and the four requantizers drain them
+in eight cycles (four lanes a cycle). The requantizer is three stages deep,
+and a write-back word of eight channels leaves it every two drain cycles.
+
+Read ports
+~~~~~~~~~~
+
+The SRAM models drive ``rd_out`` to X in any cycle without a read, so read
+data is valid for exactly one cycle. Behind each read port is an in-order
+buffer of two words: the read register and a skid register. A word that
+lands while the next stage is frozen and the read register is still full goes
+into the skid register. When the stall ends, the next stage takes the read
+register first, then the skid register. The issuing side counts reads in
+flight and issues only when the buffer has room for them, so no word is ever
+lost or reordered.
+
+Stall
+~~~~~
+
+The global stall is the OR of registered flags:
+
+* the PCM FIFO is almost full (in a PCM pass);
+* the history prefetch will be empty in the next cycle.
+
+The flags are replicated, one register set per region, so the OR is one gate
+level. In the cycle after a flag is set, the stall freezes every enable of the
+compute front: the scheduler's counters, the broadcast registers, the lanes,
+the accumulators, every lane-group clock-gate enable and the read term of
+every SRAM select. No multicycle path covers it, and its worst slack is
+reported at each corner.
+
+The stall never blocks the work that clears it. The loader's writes, the mel
+copy, the write-backs and the prefetch refills make their own SRAM requests
+outside the stall. The shadow drain and the requantizers stall only on the
+PCM FIFO flag. The front holds (and counts this as a stall) when a shadow
+capture would overwrite words not yet drained.
+
+History port arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each history SRAM serves one request a cycle, in this priority: write-back,
+mel copy, residual read, prefetch read. Only reads are delayed by a conflict,
+and the prefetch covers a short one. In a time-parallel pass the prefetch
+reads every cycle, so a mel-copy write to the same SRAM costs one stall cycle,
+at most ten per frame.
+
+Reset and run control
+---------------------
+
+Each clock domain has its own reset, active low: ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. A reset is synchronized to its clock in both
+directions by ``reset_sync``, three flops with no asynchronous reset, and no
+other flop has an asynchronous reset. Every handshake output is a register
+output, so it changes only at a clock edge, also when one domain is reset
+alone while its neighbours keep running. At power-up the neighbours are in
+reset too, and the outputs are defined from the third edge of each clock with
+its reset asserted.
+
+The minimum length of either reset is four ``pclk`` cycles (40 ns), which
+covers the three-flop synchronizer on both sides and the handshake.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Clears every ``clk``-domain register: descriptors, CONFIG, STATUS,
+       counters, the run and every pipeline and FIFO. From the third ``clk``
+       edge after it is asserted until the third after it is released,
+       ``mel_tready``, ``wgt_tready`` and ``pcm_tvalid`` are low. An APB access to
+       a ``clk``-domain register meanwhile completes with PSLVERR and no
+       effect. After release the engine is idle, and the mel and weight ports
+       discard beats until START.
+   * - ``presetn``
+     - Clears the APB state machine and the ``pclk`` side of the handshake.
+       ``apb_pready`` is low while it is asserted. A request already passed to
+       the ``clk`` side either completes or is dropped, never half-written,
+       because its held address and data have no reset. The engine runs on.
+
+START and the stream ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While no run is active (after reset, after an error and after STOP), both
+``wgt_tready`` and ``mel_tready`` are high and every beat is discarded. The
+loader and ``mel_in`` track whether the last discarded beat ended a packet or
+frame (``wgt_tlast``, ``mel_tlast``). START is accepted only when neither is in
+the middle of a packet or frame, so the first beat after START always begins a
+packet and a frame. A START that arrives mid-packet or mid-frame is refused
+and sets STATUS.START_REFUSED. Software retries once the sources have
+finished their interrupted transfers.
+
+After an accepted START, the first weight packet must carry sequence number
+0 and the first-pass flag, and every later packet the next sequence number
+and no flag. A header whose layer, row count, sequence number or flag differs
+from the plan, or a ``wgt_tlast`` on any beat but the last of a packet (or
+missing from it), sets STATUS.ERR_HEADER and stops the run. A mel frame whose
+``mel_tlast`` is not on beat ``C/4`` of layer 0 (20 for 80 bins) sets
+STATUS.ERR_MEL_LEN and stops the run. Stopping, by an error or by STOP,
+clears the run state and the PCM FIFO, but not the descriptors or the error
+bits, which the next accepted START clears.
+
+After a core reset, the weight source must restart its pass sequence from
+sequence number 0 before software writes START (see doc/integration.rst).
+
+End of an utterance
+~~~~~~~~~~~~~~~~~~~
+
+A run has no length. When the mel stream pauses, every pass that can be
+planned without a new frame still runs, and because each layer's per-frame
+output count is a multiple of its block, every PCM sample of the last frame
+reaches ``pcm_tdata`` and the last one carries ``pcm_tlast``. The engine then
+waits at the next layer-0 pass, with STATUS.BUSY still set, until the next
+frame or STOP.

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases followed from a later
+reading of the plan. Every case that held is below with the fix that the
+specification now carries and the testbench run or flow run that covers it.
+Run names are the testbench's ``+test=`` arguments (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Weight rows 41 and 42 are read in back-to-back cycles and the stall
+       rises in the next one. The read register takes row 42 over row 41,
+       which the frozen row stage never used, so every lane adds a41 x w42.
+     - high
+     - A skid register behind every SRAM read register, and reads issued
+       only when the two-word buffer has room for all reads in flight.
+     - ``stalls``
+   * - R2
+     - The first layer ends while the next bank is still loading. A stall
+       that gates every SRAM enable also stops the loader and the
+       write-backs, so the flag never clears and frame 0 deadlocks.
+     - high
+     - A missing bank or mel frame holds the next pass at issue and is no
+       stall. Fill requests have their own SRAM enable term. Drain and
+       requantizers stall only on the PCM FIFO.
+     - ``slow_weights``; stall slack per corner (runs/)
+   * - R3
+     - Eight outputs per pass in every layer need 257 ring entries, one more
+       than the store has.
+     - high
+     - The PCM layer runs 16 outputs per pass in a 32-entry ring. The rings
+       take 225 entries, each derived in the specification.
+     - reference model ring check; ``workload``
+   * - R4
+     - With the write pointer used as the tap origin, all outputs of a pass
+       read the same taps, and in the mel ring tap 1 lands mid-frame.
+     - medium
+     - Taps count back from the consumer's step pointer, ``E`` entries a step,
+       wrapping in the ring's address bits.
+     - ``rings``
+   * - R5
+     - A core reset 60 beats into a packet makes the loader read beat 61 as a
+       header, and every later header mismatches.
+     - high
+     - The ports discard beats until START, and START is refused while a
+       packet or frame is unfinished. The source restarts at sequence 0.
+     - ``reset_core``; ``errors``
+   * - R6
+     - ``rst_n`` falls just after an edge while a beat is offered, and the
+       source sees it accepted while the loader drops it.
+     - medium
+     - Reset is synchronized in both directions, and every handshake output
+       is a register output, so it changes only at an edge.
+     - ``reset_core``; four-state simulation after reset
+   * - R7
+     - A 26-bit bias of 30,000,000 plus 506 products of 16,384 wraps negative.
+     - medium
+     - The bias is 24 bits, sign-extended, so the sum stays below 2^25.
+     - ``extremes``
+   * - R8
+     - Four history macros in two stacked pairs fit only in a 9 um channel
+       beside the weight band.
+     - medium
+     - The history SRAMs stand in one row at the south edge, two pairs, each
+       around its own channel.
+     - floorplan check script; placement picture (runs/)
+   * - R9
+     - At 24 lanes the 32-channel workload runs as 24 + 8, and lane use falls
+       to 64.5%.
+     - medium
+     - The workload's channel width is ``LANES``. The range in this
+       organization is 24 to 32.
+     - trial synthesis count (runs/)
+   * - S1
+     - After reset the loader drops beats up to the next ``wgt_tlast``. A
+       source that was idle sends pass 0, which is dropped, and no later
+       packet carries the first-pass flag, so the run never starts.
+     - high
+     - Same fix as R5. Before START the port discards, and it knows whether
+       it is mid-packet. The first beat after START is always a header.
+     - ``reset_core``
+   * - S2
+     - The last pass of an utterance is in flight when the scheduler turns to
+       layer 0, whose frame is missing. A stall on that flag freezes the
+       products, and the last 16 samples never leave.
+     - high
+     - A missing frame or bank holds the next pass at issue. Passes in flight
+       run to write-back.
+     - ``drain``
+   * - S3
+     - A reset that asserts asynchronously and is ANDed into ``wgt_tready``
+       can change it inside a running neighbour's setup window.
+     - medium
+     - Same fix as R6.
+     - ``reset_core``; ``reset_apb``
+   * - S4
+     - History from before START is read by the first taps of a run, so the
+       output depends on the previous utterance or on power-up contents.
+     - medium
+     - Input steps before START read as zero, from a saturating step count
+       per layer.
+     - ``rings`` (two runs back to back)
+   * - S5
+     - The skid rule as planned returns the landing word ahead of the older
+       one in the read register, so two rows swap after a stall.
+     - high
+     - The read register keeps its word when the next stage is frozen. The
+       landing word goes to the skid, and the order is read register, then
+       skid.
+     - ``stalls``
+   * - S6
+     - A core reset mid-frame leaves the mel source with 12 beats of an old
+       frame, which the new run takes as a short frame.
+     - medium
+     - Same fix as R5 for the mel port.
+     - ``reset_core``

@@ -4,7 +4,7 @@
 router = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 # Synthesis
-$(FLOW_DIR)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(FLOW_DIR)/logs
+$(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) | $(FLOW_DIR)/logs
 	rm -rf $(FLOW_DIR)/synth_stages
 	THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" \
 	SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \

@@ -232,6 +232,24 @@ def case_deep():
                            description="16 layers, odd strides and blocks, 32 outputs a pass")
 
 
+def case_reach():
+    layers = [Layer(DILATED, 120, 1, 1, 1, 1, relu=True),
+              Layer(TRANSPOSED, 32, 8, 1, 8, 8, relu=True),
+              Layer(DILATED, 32, 8, 15, 1, 8, relu=True, resid=True),
+              Layer(TRANSPOSED, 32, 4, 1, 4, 8, relu=True),
+              Layer(DILATED, 32, 2, 1, 1, 8, relu=True, resid=True),
+              Layer(DILATED, 32, 3, 3, 1, 8, relu=True),
+              Layer(TIME_PARALLEL, 32, 1, 1, 1, 32)]
+    return make_calibrated("reach", 10, place_rings(layers), 18, 32, calibration_frames=24,
+                           description="a reach of 105 steps, 120 mel bins, every lane in a PCM pass")
+
+
+def case_mel_pcm():
+    layers = chain([Layer(TIME_PARALLEL, 120, 4, 9, 1, 4)], [(0, 8)])
+    return make_calibrated("mel_pcm", 11, layers, 40, 4, calibration_frames=48,
+                           description="one time-parallel layer on 120 mel bins in a ring of the whole store")
+
+
 def case_extremes_bias():
     seed = 6
     rng = np.random.default_rng(seed)
@@ -268,7 +286,7 @@ def case_extremes_bias():
 def case_extremes_shift():
     seed = 7
     rng = np.random.default_rng(seed)
-    layers = chain([Layer(DILATED, 32, 2, 1, 1, 2, relu=True),
+    layers = chain([Layer(DILATED, 32, 2, 1, 1, 2),
                     Layer(DILATED, 32, 1, 1, 1, 2, shift=47, relu=True, resid=True),
                     Layer(DILATED, 32, 2, 1, 1, 2, shift=0, relu=True, resid=True),
                     Layer(TIME_PARALLEL, 32, 2, 1, 1, 4)],
@@ -292,7 +310,7 @@ def case_extremes_shift():
     w.scale = np.full(LANES, scale[0])
     w.bias = np.full(LANES, int(-round(acc.mean())))
     weights.append(w)
-    checks = {2: ["saturate_high", "saturate_low", "relu_minus1", "relu_minus9", "residual_saturate"],
+    checks = {2: ["saturate_high", "saturate_low", "relu_minus1", "relu_minus9", "residual_high", "residual_low"],
               3: ["saturate_high", "saturate_low"]}
     return Case("extremes_shift", seed, layers, weights, mel, 4, checks,
                 "shift 47 under a residual, shift 0, saturation both ways")
@@ -307,8 +325,8 @@ def case_deadlock():
                 description="layer 0 has no room for its first block")
 
 
-CASES = [case_workload, case_tiny, case_tiny_b, case_dilations_a, case_dilations_b, case_deep, case_extremes_bias,
-         case_extremes_shift, case_deadlock]
+CASES = [case_workload, case_tiny, case_tiny_b, case_dilations_a, case_dilations_b, case_deep, case_reach,
+         case_mel_pcm, case_extremes_bias, case_extremes_shift, case_deadlock]
 
 
 # Statistics

@@ -40,6 +40,10 @@ class Requantizer(unittest.TestCase):
         self.assertEqual(quantize(40000, 1, 0, pcm=True), 32767)
         self.assertEqual(quantize(-40000, 1, 0, pcm=True), -32768)
 
+    def test_residual_saturates(self):
+        residual = requantize(np.array([-100, 100]), np.array([1, 1]), 0, True, False, np.array([-120, 120]))
+        self.assertEqual(list(residual), [-128, 127])
+
     def test_shift_47_leaves_zero(self):
         largest = (1 << 25) - 1
         self.assertEqual(quantize(largest, 65535, 47), 0)

@@ -195,7 +195,7 @@ class Events:
     """Counts of the arithmetic corners that a case reaches."""
 
     NAMES = ["values", "zero", "saturate_high", "saturate_low", "tie_up", "tie_down", "relu_minus1",
-             "relu_minus9", "residual_saturate"]
+             "relu_minus9", "residual_high", "residual_low"]
 
     def __init__(self):
         self.counts = dict.fromkeys(self.NAMES, 0)
@@ -233,7 +233,8 @@ def requantize(accumulator, scale, shift, relu, pcm, residual=None, events=None)
     if residual is not None:
         total = value + residual
         if events is not None:
-            events.add("residual_saturate", np.sum((total > 127) | (total < -128)))
+            events.add("residual_high", np.sum(total > 127))
+            events.add("residual_low", np.sum(total < -128))
         value = np.clip(total, -128, 127)
     if events is not None:
         events.add("values", value.size)

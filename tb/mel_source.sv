@@ -28,7 +28,6 @@ module mel_source (
   int fault_kind = FAULT_NONE;
   bit stop_request = 0;
   bit abort_request = 0;
-  bit hold = 0;
 
   // State
   bit busy = 0;
@@ -67,7 +66,7 @@ module mel_source (
   // Entered and left at a falling clk edge
   task automatic send_beat(input logic [31:0] data, input bit last);
     bit ready;
-    while (hold || (gap_percent > 0 && next_random() % 100 < gap_percent)) begin
+    while (gap_percent > 0 && next_random() % 100 < gap_percent) begin
       mel_tvalid = 1'b0;
       @(negedge clk);
     end

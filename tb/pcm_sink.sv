@@ -17,6 +17,8 @@ module pcm_sink (
   int ready_percent = 100;
   int blip_period = 0;
   int pulse_period = 0;
+  int off_cycles = 0;
+  int on_cycles = 0;
   int long_stall_sample = -1;
   int long_stall_cycles = 0;
   bit allow_drop = 0;
@@ -88,6 +90,7 @@ module pcm_sink (
     ready = ready_percent >= 100 || next_random() % 100 < ready_percent;
     if (blip_period > 0 && cycle % longint'(blip_period) == 0) ready = 0;
     if (pulse_period > 0) ready = cycle % longint'(pulse_period) == 0;
+    if (off_cycles > 0) ready = cycle % (longint'(off_cycles) + longint'(on_cycles)) >= longint'(off_cycles);
     if (long_stall_sample >= 0 && received >= long_stall_sample && armed) begin
       long_stall_left = long_stall_cycles;
       long_stall_sample = -1;

@@ -367,18 +367,19 @@ module tb_vocoder;
     u_weights.gap_percent = 0;
     u_weights.beat_spacing = 1;
     u_weights.fault_pass = -1;
-    u_weights.fault_kind = 0;
+    u_weights.fault_kind = u_weights.FAULT_NONE;
     u_weights.stop_request = 0;
     u_weights.abort_request = 0;
     u_mel.gap_percent = 0;
     u_mel.fault_frame = -1;
-    u_mel.fault_kind = 0;
+    u_mel.fault_kind = u_mel.FAULT_NONE;
     u_mel.stop_request = 0;
     u_mel.abort_request = 0;
     u_mel.clear_delays();
     u_sink.ready_percent = 100;
     u_sink.blip_period = 0;
     u_sink.pulse_period = 0;
+    u_sink.off_cycles = 0;
     u_sink.long_stall_sample = -1;
     refused_expected = 0;
   endtask
@@ -759,6 +760,21 @@ module tb_vocoder;
     stop_run();
   endtask
 
+  // Passes of the PCM layer use every lane. Mel frames come one at a time, so that their copies land at any
+  // point of a pass, and the sink is away for long stretches, so that PCM passes start against a full FIFO.
+  task automatic test_reach();
+    run_case("reach", 18, 600000);
+    program_case();
+    quiet_sources();
+    for (int frame = 0; frame < case_frame_count; frame++) u_mel.frame_delay[frame] = random_range(6000, 14000);
+    u_weights.gap_percent = 10;
+    u_sink.off_cycles = 9000;
+    u_sink.on_cycles = 60;
+    start_run(case_frame_count);
+    finish_run(800000);
+    stop_run();
+  endtask
+
   task automatic test_slow_weights();
     load_case("workload");
     program_case();
@@ -872,21 +888,36 @@ module tb_vocoder;
     stop_run();
     recover(5);
 
+    // STOP wins over START in the same write
+    quiet_sources();
+    start_run(case_frame_count);
+    wait_samples(30, 200000, "samples before STOP with START");
+    u_weights.stop_request = 1;
+    u_mel.stop_request = 1;
+    u_sink.allow_drop = 1;
+    write_register(CONTROL, 32'h3);
+    expect_status(32'h0000_0071, 32'h0, "STOP and START in one write");
+    wait_sources_idle("STOP and START in one write");
+    repeat (10) @(posedge clk);
+    u_sink.disarm();
+    expect_status(32'h0000_0371, 32'h0, "STOP and START in one write");
+    recover(3);
+
     // Header faults
-    header_fault(1, random_range(1, 8), "wrong layer");
+    header_fault(u_weights.FAULT_LAYER, random_range(1, 8), "wrong layer");
     recover(2);
-    header_fault(2, random_range(0, 8), "wrong row count");
+    header_fault(u_weights.FAULT_ROWS, random_range(0, 8), "wrong row count");
     recover(2);
-    header_fault(3, random_range(1, 8), "wrong sequence number");
+    header_fault(u_weights.FAULT_SEQ, random_range(1, 8), "wrong sequence number");
     recover(2);
-    header_fault(4, 0, "first packet without the first-pass flag");
+    header_fault(u_weights.FAULT_FIRST, 0, "first packet without the first-pass flag");
     recover(2);
-    header_fault(4, random_range(1, 8), "first-pass flag on a later packet");
+    header_fault(u_weights.FAULT_FIRST, random_range(1, 8), "first-pass flag on a later packet");
     recover(2);
-    header_fault(5, random_range(0, 8), "early wgt_tlast");
+    header_fault(u_weights.FAULT_EARLY_LAST, random_range(0, 8), "early wgt_tlast");
     close_fragments();
     recover(2);
-    header_fault(6, random_range(0, 8), "missing wgt_tlast");
+    header_fault(u_weights.FAULT_MISSING_LAST, random_range(0, 8), "missing wgt_tlast");
     read_register(STATUS, data);
     if (!data[WGT_IN_PACKET]) fail("a packet without wgt_tlast must leave the port mid-packet");
     write_register(CONTROL, 32'h1);
@@ -895,7 +926,7 @@ module tb_vocoder;
     recover(3);
 
     // Mel frames of the wrong length
-    for (int kind = 1; kind <= 2; kind++) begin
+    for (int kind = u_mel.FAULT_SHORT; kind <= u_mel.FAULT_LONG; kind++) begin
       int frame;
       frame = random_range(0, 4);
       quiet_sources();
@@ -933,6 +964,7 @@ module tb_vocoder;
     run_case("dilations_a", 12, 400000);
     run_case("dilations_b", 12, 400000);
     run_case("deep", 32, 600000);
+    run_case("mel_pcm", 40, 400000);
     run_case("tiny", 24, 400000);
     run_case("tiny_b", 12, 400000);
     run_case("tiny", 24, 400000);
@@ -972,6 +1004,7 @@ module tb_vocoder;
       "errors": test_errors();
       "extremes": test_extremes();
       "rings": test_rings();
+      "reach": test_reach();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -34,14 +34,12 @@ module weight_source (
   int fault_kind = FAULT_NONE;
   bit stop_request = 0;
   bit abort_request = 0;
-  bit hold = 0;
 
   // State
   bit busy = 0;
   bit in_packet = 0;
   bit aborted = 0;
   int sent_passes = 0;
-  longint beats_sent = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
   initial begin
@@ -78,10 +76,9 @@ module weight_source (
     bit ready;
     idle = beat_spacing - 1;
     while (gap_percent > 0 && next_random() % 100 < gap_percent) idle++;
-    if (idle > 0 || hold) begin
+    if (idle > 0) begin
       wgt_tvalid = 1'b0;
       repeat (idle) @(negedge clk);
-      while (hold) @(negedge clk);
     end
     wgt_tdata = data;
     wgt_tlast = last;
@@ -98,7 +95,6 @@ module weight_source (
     end
     wgt_tvalid = 1'b0;
     in_packet = !last;
-    beats_sent++;
   endtask
 
   task automatic send_packet(input int seq);

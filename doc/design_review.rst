@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second set of cases followed from a later
 reading of the plan. Every case that held is below with the fix that the
 specification now carries and the testbench run or flow run that covers it.
-Run names are the testbench's ``+test=`` arguments (tb/README.rst).
+Run names are the testbench's ``+test=`` arguments (tests/README.rst).
 
 .. list-table::
    :header-rows: 1
@@ -53,14 +53,14 @@ Run names are the testbench's ``+test=`` arguments (tb/README.rst).
      - high
      - The ports discard beats until START, and START is refused while a
        packet or frame is unfinished. The source restarts at sequence 0.
-     - ``reset_core``; ``errors``
+     - ``core_reset``; ``errors``
    * - R6
      - ``rst_n`` falls just after an edge while a beat is offered, and the
        source sees it accepted while the loader drops it.
      - medium
      - Reset is synchronized in both directions, and every handshake output
        is a register output, so it changes only at an edge.
-     - ``reset_core``; four-state simulation after reset
+     - ``core_reset``; ``reset_crossing``; four-state simulation after reset
    * - R7
      - A 26-bit bias of 30,000,000 plus 506 products of 16,384 wraps negative.
      - medium
@@ -87,7 +87,7 @@ Run names are the testbench's ``+test=`` arguments (tb/README.rst).
      - high
      - Same fix as R5. Before START the port discards, and it knows whether
        it is mid-packet. The first beat after START is always a header.
-     - ``reset_core``
+     - ``core_reset``
    * - S2
      - The last pass of an utterance is in flight when the scheduler turns to
        layer 0, whose frame is missing. A stall on that flag freezes the
@@ -95,20 +95,21 @@ Run names are the testbench's ``+test=`` arguments (tb/README.rst).
      - high
      - A missing frame or bank holds the next pass at issue. Passes in flight
        run to write-back.
-     - ``drain``
+     - every run, since each ends its mel stream and waits for the last
+       frame's PCM and ``pcm_tlast``; ``reach`` with frames one at a time
    * - S3
      - A reset that asserts asynchronously and is ANDed into ``wgt_tready``
        can change it inside a running neighbour's setup window.
      - medium
      - Same fix as R6.
-     - ``reset_core``; ``reset_apb``
+     - ``core_reset``; ``apb_reset``
    * - S4
      - History from before START is read by the first taps of a run, so the
        output depends on the previous utterance or on power-up contents.
      - medium
      - Input steps before START read as zero, from a saturating step count
        per layer.
-     - ``rings`` (two runs back to back)
+     - ``rings`` (``tiny`` again on the history of the runs before)
    * - S5
      - The skid rule as planned returns the landing word ahead of the older
        one in the read register, so two rows swap after a stall.
@@ -122,4 +123,4 @@ Run names are the testbench's ``+test=`` arguments (tb/README.rst).
        frame, which the new run takes as a short frame.
      - medium
      - Same fix as R5 for the mel port.
-     - ``reset_core``
+     - ``core_reset``

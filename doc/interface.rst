@@ -357,7 +357,8 @@ neither stream port is mid-packet or mid-frame (STATUS bits 8 and 9 clear).
 Otherwise it sets START_REFUSED and does nothing else. An accepted START
 clears the error bits, START_REFUSED and the counters. STOP ends a run at once:
 it clears the pipelines, the FIFOs and BUSY, and the stream ports go back to
-discarding. If one write sets both bits, STOP wins.
+discarding. If one write sets both bits, STOP wins and START is ignored without setting
+START_REFUSED.
 
 Where requests meet
 -------------------

@@ -70,8 +70,9 @@ Numbers
 
 Activations, weights and mel bins are signed INT8. A product of two INT8
 values lies in [-16256, 16384]. The accumulator is 26 bits, signed, and is
-preloaded with a 24-bit signed bias. A pass has at most 506 weight rows, so an
-output sums at most 506 products, and
+preloaded with a 24-bit signed bias. A bank has room for 506 weight rows (504 is the most that a legal
+descriptor reaches, with channels in multiples of 8), so an output sums at
+most 506 products, and
 
 .. math::
 
@@ -109,8 +110,10 @@ A layer is described by one descriptor (doc/interface.rst, Descriptors). The
 lanes are the output channels except in the time-parallel kind. A layer has
 ``C`` input channels, a multiple of 8 from 8 to 120, and reads ``E = ceil(C/32)``
 history entries per time step. Layer ``i`` reads the ring that layer ``i - 1``
-writes. Layer 0 reads the mel ring, which ``mel_in`` writes. The last layer
-writes PCM.
+writes. Layer 0 reads the mel ring, which ``mel_in`` writes. A channel-parallel
+layer has ``LANES`` output channels, so every layer after the first has at most
+32 input channels. The last layer is time-parallel and writes PCM, and no
+other layer is time-parallel.
 
 In the formulas below ``x[t][c]`` is input channel ``c`` at input step ``t``,
 ``W[r]`` is weight row ``r`` (32 bytes, byte ``j`` for lane ``j``), and ``b[j]``
@@ -249,8 +252,9 @@ uses ``E`` consecutive entries per time step. Input channel ``c`` of step
 ``c mod 8``.
 
 Each ring is ``2^n`` entries at a base address, and entry offset ``u`` of a
-ring lives at address ``base + (u mod 2^n)``, which wraps in the ring's
-``n`` address bits. The producer's write pointer, ``E`` times the next step
+ring lives at address ``(base + (u mod 2^n)) mod 256``. The offset wraps in
+the ring's ``n`` address bits before the base is added, so a base need not be
+aligned to the ring's size (the workload's bases are). The producer's write pointer, ``E`` times the next step
 it writes, marks the oldest retained entry once the ring is full. This is the
 ring convention of *FPGA Debug, ILA Capture and Board Bring-Up*, section 3
 (the oldest retained sample sits at the write pointer). The consumer keeps a
@@ -273,7 +277,7 @@ for each layer, the count of its input steps since START, saturating at 255.
 A tap whose input step would be negative broadcasts zero instead of the SRAM
 byte. The SRAMs have no reset, and this rule makes the output of a run
 independent of what the history held before it. The largest reach in a legal
-descriptor, ``(K-1)*d = 7 * 15 = 105``, is well inside the saturation.
+descriptor, ``(K-1)*d = 14 * 15 = 210``, is inside the saturation.
 
 Sustained workload
 ------------------
@@ -511,7 +515,7 @@ specification's floor of 85% allows about 60 cycles per pass. The testbench
 measures this on the sustained workload as useful MACs over ``LANES`` times
 the cycles from START to the last PCM beat, and prints it as
 ``FIGURE lane_busy_pct``. Weight packets take 2 x (rows + 6) + 1 beats, about
-3,800 beats per frame for layers 0 to 3 and 36,000 for the rest, about a third
+1,430 beats per frame for layers 0 to 3 and 38,640 for the rest, about a third
 of the weight stream's bandwidth.
 
 Pipeline

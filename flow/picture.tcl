@@ -11,4 +11,5 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(PICTURE)

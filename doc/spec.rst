@@ -666,3 +666,80 @@ output count is a multiple of its block, every PCM sample of the last frame
 reaches ``pcm_tdata`` and the last one carries ``pcm_tlast``. The engine then
 waits at the next layer-0 pass, with STATUS.BUSY still set, until the next
 frame or STOP.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.4:1 with the SRAMs in two bands. The core
+holds the synthesized cells and the macros at 53% starting utilisation, and
+the die adds a margin of 2.16 um (eight rows) on every side. On the first
+netlist the cells take 7,148 um2 and the macros 13,981 um2, so the core is
+about 237.1 x 168.2 um and the die 241.4 x 172.5 um. The outline is fixed at
+RTL freeze from the measured cell area.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - contents
+   * - north band, 84 um
+     - The four weight SRAMs flush with the top edge in two facing pairs.
+       ``u_wgt_a0`` (MY) at the west edge and ``u_wgt_a1`` (R0) face a 28 um
+       channel, and ``u_wgt_b0`` (MY) and ``u_wgt_b1`` (R0, at the east edge)
+       face another. The 48 um between the pairs holds the weight loader and
+       the ``wgt_*`` pins.
+   * - middle band
+     - The MAC array, broadcast tree and scheduler, placed by timing.
+   * - south band, 42 um
+     - The history SRAMs flush with the bottom edge, centred, as two pairs
+       (MY and R0) around 20 um channels, 12 um apart. ``clk`` and ``rst_n``
+       enter between the pairs.
+   * - west and east edges
+     - ``mel_*``, ``apb_*``, ``pclk`` and ``presetn`` on the west edge,
+       ``pcm_*`` on the east edge, scan ports on the south edge on either side
+       of the history band.
+
+The fakeram pins all lie on one edge on M4, so each macro turns its pin edge
+to a channel. Every macro has a 2 um hard halo, and the open end of each
+channel has a 6 um soft blockage so that placement leaves room for the wires
+that leave it. With the weight band 84 um and the history band 42 um tall, about 38
+um of the 168 um core height is left between the halos for the middle band.
+Pins sit on M4 and M5. Taps stand 25 um apart, inside the kit's 30 um.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and are doubled on M2 so that the via stack to M5 lands on a
+wire of each layer. M5 (0.12 um) and M6 (0.288 um) straps stand 5.4 um
+apart. Over the SRAMs a macro grid of M5 straps 2.16 um apart crosses their
+M4 supply pins and meets the M6 straps. M8 and M9 straps of 1.6 um at a 12.5
+um pitch carry the supply across the block, and the block's supply pins are
+its M9 straps. Signals route on M1 to M7.
+
+Static drop is budgeted at 2% of the supply on each rail with 4 mW per weight
+SRAM and 1.5 mW per history SRAM. The chip feeds the M9 straps from bumps on
+a 50 um pitch, VDD and VSS interleaved, and sign-off takes those bump
+positions as the supply's source points.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the south edge centre and is balanced to at most 350 ps of
+insertion delay and 80 ps of skew at every corner, SRAM clock pins included.
+The SRAM clock pins hang on the register tree rather than on a separate macro
+tree, so that a macro's read register and its macro see the same edge. Clock
+buffers and flops are LVT. Each lane group of four lanes has its own clock
+gate, enabled when the group has work and the stall is low. ``pclk`` has its
+own small tree.
+
+Scan
+~~~~
+
+Every flop is a scan flop. Flops are swapped for their scan twins after the
+floorplan and stitched by location after global placement into 16 chains:
+15 on ``clk`` and one on ``pclk``. The first netlist has 11,290 ``clk`` flops,
+so a ``clk`` chain holds up to 780 flops, more than the 700 first planned.
+ASAP7's scan flop has only an inverted output, so each chain inverts at
+every flop. No chain ends on a synchronizer's first stage. ``scan_en`` reaches
+every scan flop and every clock gate's test enable through a buffer tree.

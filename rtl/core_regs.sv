@@ -19,7 +19,6 @@ module core_regs
   output logic [12:0]                frame_samples,
 
   output logic                       run_active,
-  output logic                       run_start,
   output logic                       run_clear,
 
   input  logic                       wgt_in_packet,
@@ -75,10 +74,8 @@ module core_regs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       run_active <= 1'b0;
-      run_start <= 1'b0;
       run_clear <= 1'b0;
     end else begin
-      run_start <= start_accept && !error;
       run_clear <= start_accept || stop_request || error;
       if (error || stop_request) begin
         run_active <= 1'b0;

@@ -38,6 +38,7 @@ module requant (
   logic signed [42:0] doubled;
   logic signed [17:0] shifted;
   logic [42:17]       sign_run;
+  logic [63:0]        fits_at;
   logic               fits;
 
   assign product = (42'(high_1) <<< 8) + 42'(low_1);
@@ -52,7 +53,9 @@ module requant (
     assign sign_run[i] = sign_run[i + 1] && (doubled[i] == doubled[42]);
   end
 
-  assign fits = (shift > 6'd25) || sign_run[17 + shift];
+  // Shifts above 25 always fit, the sign covers every bit from 17 up
+  assign fits_at = {{38{1'b1}}, sign_run};
+  assign fits = fits_at[shift];
 
   always_ff @(posedge clk) begin
     if (fits) begin

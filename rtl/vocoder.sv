@@ -43,7 +43,6 @@ module vocoder
   assign scan_out = '0;
 
   // Resets
-
   logic core_port_reset_n;
   logic core_reset_n;
   logic apb_port_reset_n;
@@ -64,7 +63,6 @@ module vocoder
   );
 
   // Registers
-
   logic        request;
   logic        request_write;
   logic [9:0]  request_addr;
@@ -140,7 +138,6 @@ module vocoder
     .last_layer     (last_layer),
     .frame_samples  (frame_samples),
     .run_active     (run_active),
-    .run_start      (),
     .run_clear      (run_clear),
     .wgt_in_packet  (wgt_in_packet),
     .mel_in_frame   (mel_in_frame),
@@ -153,7 +150,6 @@ module vocoder
   );
 
   // Stream inputs
-
   logic [15:0]  mel_room_frames;
   logic [15:0]  mel_frames_copied;
   logic         mel_wr_req;
@@ -220,7 +216,6 @@ module vocoder
   );
 
   // Stall flags
-
   logic       prefetch_empty_next;
   logic       pcm_almost_full_next;
   logic       shadow_hold_next;
@@ -230,7 +225,6 @@ module vocoder
   assign flag_next = {shadow_hold_next, pass_pcm && pcm_almost_full_next, prefetch_empty_next};
 
   // Scheduler
-
   logic        shadow_free_next;
   logic        pass_start;
   logic        pass_bank;
@@ -320,7 +314,6 @@ module vocoder
   );
 
   // History store
-
   logic             ctl2_valid;
   logic             ctl2_pop;
   logic [63:0]      head_word;
@@ -412,7 +405,6 @@ module vocoder
   );
 
   // Lane group clocks
-
   logic [GROUPS-1:0] gated_clk;
   logic [GROUPS-1:0] group_en;
 
@@ -437,7 +429,6 @@ module vocoder
   end
 
   // Weight banks and broadcast
-
   logic [3:0]              wgt_ce;
   logic [3:0]              wgt_we;
   logic [3:0][7:0]         wgt_addr;
@@ -526,7 +517,6 @@ module vocoder
   );
 
   // MAC array
-
   logic [LANES-1:0][25:0] shadow;
 
   mac_array #(
@@ -544,7 +534,6 @@ module vocoder
   );
 
   // Post-processing and PCM output
-
   logic        pcm_valid;
   logic [15:0] pcm_data;
   logic        pcm_fifo_pop;

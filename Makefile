@@ -61,6 +61,8 @@ $(STAMP_DIR)/%.sha: % FORCE
 FORCE:
 
 include tools/tools.mk
+-include tools/simulation.mk
+-include checks.mk
 
 .PHONY: model-check function ci-function signoff-function
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place ci-flow ci-constraints \
@@ -133,6 +135,6 @@ model-check:
 	python3 model/make_cases.py --check
 	python3 -m unittest discover -s model
 
-# Function checks of sign-off: lock, design, testbench and mutants
+# Function checks of sign-off: lock, design, testbench, coverage and mutants
 function ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -1,0 +1,84 @@
+# Checks of the project's own beside sign-off
+
+CHECK_DIR := build/checks
+CHECK_TIMEOUT ?= 300
+
+# Last layout database and stitched netlist of the flow
+CHECK_DATABASE ?= $(FLOW_DIR)/final.odb
+CLOCK_DATABASE ?= $(CHECK_DATABASE)
+VT_LAYOUT ?= $(CHECK_DATABASE:.odb=.def)
+SCAN_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
+
+# The netlist of a stage is written with its DEF
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.def
+	test -f $@
+
+# Typical and fast corners: the same Vt split as the slow one, and the SRAMs' only view
+LIBERTY_LVT_TT ?= $(subst _SS_,_TT_,$(LIBERTY_LVT_SS))
+LIBERTY_SLVT_TT ?= $(subst _SS_,_TT_,$(LIBERTY_SLVT_SS))
+LIBERTY_LVT_FF ?= $(subst _SS_,_FF_,$(LIBERTY_LVT_SS))
+LIBERTY_SLVT_FF ?= $(subst _SS_,_FF_,$(LIBERTY_SLVT_SS))
+LIBERTY_TYPICAL ?= $(LIBERTY_LVT_TT) $(LIBERTY_SLVT_TT) $(LIBERTY_MACROS)
+LIBERTY_FAST ?= $(LIBERTY_LVT_FF) $(LIBERTY_SLVT_FF) $(LIBERTY_MACROS)
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+export LIBERTY_TYPICAL LIBERTY_FAST RCX_RULES
+
+# $(call check_router,SCRIPT,DATABASE,LOG): the router's run of a check script, under a time limit
+check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) timeout $(CHECK_TIMEOUT) $(call router,$(1),$(3)) > /dev/null
+
+.PHONY: checks stall-slack clock-check vt-check reset-x scan-shift
+
+# Every check runs, and the list of those that failed ends the run.
+checks:
+	@failed=""; \
+	for check in stall-slack clock-check vt-check reset-x scan-shift; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+
+$(CHECK_DIR):
+	mkdir -p $@
+
+# Global stall slack at each corner
+stall-slack: $(CHECK_DATABASE) | $(CHECK_DIR)
+	$(call check_router,scripts/report_stall.tcl,$<,$(CHECK_DIR)/stall.log) \
+	  || { grep -E "^stall: |Error|ERROR" $(CHECK_DIR)/stall.log; echo "stall: FAIL, see $(CHECK_DIR)/stall.log"; exit 1; }
+	grep -E "^stall: " $(CHECK_DIR)/stall.log
+	grep -qx "stall: PASS" $(CHECK_DIR)/stall.log
+
+# Clock insertion, skew and clock pin slew at each corner
+# Every corner runs, and the check fails after the last one if any missed.
+clock-check: $(CLOCK_DATABASE) | $(CHECK_DIR)
+	@failed=0; \
+	for corner in ss tt ff; do \
+	  log=$(CHECK_DIR)/clock_$$corner.log; \
+	  CHECK_CORNER=$$corner $(call check_router,scripts/report_clock_tree.tcl,$<,$$log) || failed=1; \
+	  grep -E "^clock: |Error|ERROR" $$log; \
+	  grep -qx "clock: $$corner: PASS" $$log || failed=1; \
+	done; \
+	exit $$failed
+
+# Threshold voltage shares, LVT flops and clock buffers, utilisation
+vt-check: $(VT_LAYOUT) | $(CHECK_DIR)
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_cells --def $< --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Control outputs known after reset, four-state RTL
+reset-x: | $(CHECK_DIR)
+	$(call reset_x_simulation,$(CHECK_DIR)/reset_x,1)
+	$(call reset_x_simulation,$(CHECK_DIR)/reset_x,2)
+
+# Scan shift through every chain of the stitched netlist
+# Cell models come from the kit's Liberty, except the clock gate and the SRAMs, which have behavioural models.
+SCAN_DIR := $(CHECK_DIR)/scan_shift
+
+$(SCAN_DIR)/cells.v: $(LIBERTY_LVT_SS) $(LIBERTY_SLVT_SS) | $(CHECK_DIR)
+	mkdir -p $(@D)
+	yosys -q -l $(SCAN_DIR)/cells.log -p "$(foreach library,$^,read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
+	timeout $(CHECK_TIMEOUT) python3 scripts/scan_chains --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/chains.svh
+	$(call scan_shift_simulation,$(SCAN_DIR),$(SCAN_DIR)/cells.v tb/models/*.v $(SCAN_NETLIST),1)

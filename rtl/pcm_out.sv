@@ -70,12 +70,14 @@ module pcm_out #(
 
   assign frame_end = (position == frame_samples - 13'd1);
 
-  // The valid takes the port reset, which acts one edge before the rest
+  // Valid and last take the port reset, which acts one edge before the rest
   always_ff @(posedge clk) begin
     if (!port_reset_n || run_clear) begin
       tvalid_q <= 1'b0;
+      tlast_q <= 1'b0;
     end else if (fifo_pop) begin
       tvalid_q <= 1'b1;
+      tlast_q <= frame_end;
     end else if (pcm_tready) begin
       tvalid_q <= 1'b0;
     end
@@ -83,10 +85,8 @@ module pcm_out #(
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      tlast_q <= 1'b0;
       position <= '0;
     end else if (fifo_pop) begin
-      tlast_q <= frame_end;
       position <= frame_end ? 13'd0 : position + 13'd1;
     end
   end

@@ -42,14 +42,14 @@ def smooth_mel(rng, frames, bins, level=45):
     return np.clip(np.round(values), -128, 127).astype(np.int64)
 
 
-def random_rows(rng, layer, spread=40):
+def random_rows(rng, layer, spread=40, corners=0.01):
     if layer.kind == TIME_PARALLEL:
         kernel = np.clip(np.round(rng.normal(0, spread, size=(layer.channels, layer.taps))), -128, 127)
         return kernel_rows(layer, kernel.astype(np.int64))
     rows = np.clip(np.round(rng.normal(0, spread, size=(layer.rows, LANES))), -128, 127).astype(np.int64)
-    corners = rng.random(size=rows.shape)
-    rows[corners < 0.01] = -128
-    rows[corners > 0.99] = 127
+    draw = rng.random(size=rows.shape)
+    rows[draw < corners] = -128
+    rows[draw > 1 - corners] = 127
     return rows
 
 
@@ -61,20 +61,25 @@ def kernel_rows(layer, kernel):
     return rows
 
 
-def fit_scale(std, target):
-    """Layer shift and lane scales that bring accumulators of spread `std` to spread `target`."""
-    reference = float(np.median(std))
-    shift = int(np.clip(np.floor(np.log2(32768 * reference / target)), 0, 47))
+def fit_scale(std, target, shift=None):
+    """Layer shift and lane scales that bring accumulators of spread `std` to spread `target`.
+
+    A given shift is kept, and the scales then clip at 16 bits where the shift is too high for the target.
+    """
+    if shift is None:
+        reference = float(np.median(std))
+        shift = int(np.clip(np.floor(np.log2(32768 * reference / target)), 0, 47))
     scale = np.clip(np.round(target * 2.0 ** shift / std), 1, 65535).astype(np.int64)
     return shift, scale
 
 
-def calibrate(layers, rng, mel, targets):
+def calibrate(layers, rng, mel, targets, shifts=None, spread=40, corners=0.01):
     """Random weights, with bias and scale set layer by layer from the model's own accumulators."""
+    shifts = shifts or {}
     weights = []
     x = mel
     for index, layer in enumerate(layers):
-        w = Weights(random_rows(rng, layer), np.zeros(LANES, dtype=np.int64),
+        w = Weights(random_rows(rng, layer, spread, corners), np.zeros(LANES, dtype=np.int64),
                     np.ones(LANES, dtype=np.int64), rng.integers(0, 256, size=LANES))
         acc = layer_accumulators(layer, w, x).astype(np.float64)
         std = np.maximum(acc.std(axis=0), 1.0)
@@ -83,14 +88,18 @@ def calibrate(layers, rng, mel, targets):
             std = np.full(LANES, std[0])
             centre = np.full(LANES, centre[0])
         w.bias = np.clip(centre, -(1 << 23), (1 << 23) - 1).astype(np.int64)
-        layer.shift, w.scale = fit_scale(std, targets[index])
+        layer.shift, w.scale = fit_scale(std, targets[index], shifts.get(index))
         weights.append(w)
         x = layer_forward(layer, w, x)
     return weights
 
 
 class Case:
-    def __init__(self, name, seed, layers, weights, mel, frame_samples, checks=None, description=""):
+    """A network with its data. Layers named in `checks` must reach those corners instead of the usual spread,
+    and a directed case skips the spread checks on every layer."""
+
+    def __init__(self, name, seed, layers, weights, mel, frame_samples, checks=None, description="",
+                 directed=False):
         self.name = name
         self.seed = seed
         self.layers = layers
@@ -99,6 +108,7 @@ class Case:
         self.frame_samples = frame_samples
         self.checks = checks or {}
         self.description = description
+        self.directed = directed
 
 
 # Cases
@@ -123,13 +133,14 @@ def int8_targets(layers, pcm_target):
 
 
 def make_calibrated(name, seed, layers, frames, frame_samples, pcm_target=6000, calibration_frames=None,
-                    description=""):
+                    description="", shifts=None, checks=None, targets=None, spread=40, corners=0.01):
     rng = np.random.default_rng(seed)
     bins = layers[0].channels
     calibration = smooth_mel(rng, calibration_frames or max(frames, 8), bins)
-    weights = calibrate(layers, rng, calibration, int8_targets(layers, pcm_target))
+    targets = targets or int8_targets(layers, pcm_target)
+    weights = calibrate(layers, rng, calibration, targets, shifts, spread, corners)
     mel = smooth_mel(rng, frames, bins)
-    return Case(name, seed, layers, weights, mel, frame_samples, description=description)
+    return Case(name, seed, layers, weights, mel, frame_samples, checks, description)
 
 
 def case_workload():
@@ -280,7 +291,7 @@ def case_extremes_bias():
     mel[10:] = smooth_mel(rng, 6, 72, level=90)
     checks = {0: ["saturate_high", "saturate_low"], 1: ["saturate_high", "saturate_low"], 2: ["tie_up", "tie_down"]}
     return Case("extremes_bias", seed, layers, [first, second, third], mel, 8, checks,
-                "bias at both limits under 504 rows of extreme products, shift 0, ties")
+                "bias at both limits under 504 rows of extreme products, shift 0, ties", directed=True)
 
 
 def case_extremes_shift():
@@ -313,7 +324,7 @@ def case_extremes_shift():
     checks = {2: ["saturate_high", "saturate_low", "relu_minus1", "relu_minus9", "residual_high", "residual_low"],
               3: ["saturate_high", "saturate_low"]}
     return Case("extremes_shift", seed, layers, weights, mel, 4, checks,
-                "shift 47 under a residual, shift 0, saturation both ways")
+                "shift 47 under a residual, shift 0, saturation both ways", directed=True)
 
 
 def case_deadlock():
@@ -322,11 +333,49 @@ def case_deadlock():
     rng = np.random.default_rng(seed)
     weights = calibrate(layers, rng, smooth_mel(rng, 16, 32), [40, 6000])
     return Case("deadlock", seed, layers, weights, smooth_mel(rng, 2, 32), 4,
-                description="layer 0 has no room for its first block")
+                description="layer 0 has no room for its first block", directed=True)
+
+
+def shift_ladder(name, seed, shifts, description, rung_target=18, spread=40, corners=0.01):
+    """Residual layers at the given shifts between a layer on 8 mel bins and a PCM layer.
+
+    Above shift 25 the scales clip at 16 bits, so each rung adds little to its input, and the residual carries
+    the signal through to the PCM layer, which reads every channel.
+    """
+    layers = [Layer(DILATED, 8, 4, 1, 1, 8, relu=True)]
+    layers += [Layer(DILATED, 32, 1, 1, 1, 8, relu=rung % 2 == 0, resid=True) for rung in range(len(shifts))]
+    layers.append(Layer(TIME_PARALLEL, 32, 3, 2, 1, 4))
+    rungs = {index + 1: shift for index, shift in enumerate(shifts)}
+    checks = {index: ["unsaturated"] for index in rungs}
+    targets = [30] + [rung_target] * len(shifts) + [6000]
+    return make_calibrated(name, seed, place_rings(layers), 64, 8, calibration_frames=96, description=description,
+                           shifts=rungs, checks=checks, targets=targets, spread=spread, corners=corners)
+
+
+def case_shifts_a():
+    return shift_ladder("shifts_a", 12, list(range(26, 40)), "residual layers at shifts 26 to 39")
+
+
+def case_shifts_b():
+    return shift_ladder("shifts_b", 13, list(range(40, 47)) + list(range(19, 26)),
+                        "residual layers at shifts 40 to 46 and 19 to 25")
+
+
+def case_shifts_c():
+    # weights of -1, 0 and 1 keep the accumulators small enough for shift 2
+    return shift_ladder("shifts_c", 15, list(range(2, 13)) + [14, 17, 18],
+                        "residual layers at shifts 2 to 12, 14, 17 and 18", rung_target=8, spread=0.6, corners=0)
+
+
+def case_single_output():
+    layers = chain([Layer(TIME_PARALLEL, 8, 1, 1, 1, 1)], [(0, 8)])
+    return make_calibrated("single_output", 14, layers, 64, 4, calibration_frames=96,
+                           description="one tap and one output a pass on 8 mel bins, a weight row every cycle")
 
 
 CASES = [case_workload, case_tiny, case_tiny_b, case_dilations_a, case_dilations_b, case_deep, case_reach,
-         case_mel_pcm, case_extremes_bias, case_extremes_shift, case_deadlock]
+         case_mel_pcm, case_extremes_bias, case_extremes_shift, case_deadlock, case_shifts_a, case_shifts_b,
+         case_shifts_c, case_single_output]
 
 
 # Statistics
@@ -343,7 +392,8 @@ def layer_statistics(case):
         saturated = np.mean((out >= limit) | (out <= -limit - 1)) if out.size else 0.0
         lines.append({"layer": index, "steps": len(out), "std": float(out.std()) if out.size else 0.0,
                       "zero": counts["zero"] / values, "saturated": float(saturated),
-                      "distinct": len(np.unique(out)), "events": dict(counts)})
+                      "distinct": len(np.unique(out)), "events": dict(counts),
+                      "unsaturated": list(events[index].unsaturated)})
     return lines, outputs
 
 
@@ -353,9 +403,13 @@ def check_statistics(case, lines):
         index = line["layer"]
         wanted = case.checks.get(index, [])
         for name in wanted:
-            if line["events"][name] == 0:
+            if name == "unsaturated":
+                # every requantizer must see a value that it does not saturate
+                if min(line["unsaturated"]) == 0:
+                    problems.append(f"layer {index} saturates every value of a requantizer {line['unsaturated']}")
+            elif line["events"][name] == 0:
                 problems.append(f"layer {index} never reaches {name}")
-        if case.checks or case.name == "deadlock":
+        if wanted or case.directed:
             continue
         pcm = case.layers[index].pcm
         if line["steps"] == 0:

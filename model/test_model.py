@@ -138,6 +138,15 @@ class Checks(unittest.TestCase):
         second = run_case(case.layers, case.weights, case.mel, seed=2).pcm
         self.assertEqual(first, second)
 
+    def test_saturated_rung(self):
+        case = make_cases.case_shifts_a()
+        lines, _ = make_cases.layer_statistics(case)
+        self.assertEqual(make_cases.check_statistics(case, lines), [])
+        case.layers[1].shift = 0
+        lines, _ = make_cases.layer_statistics(case)
+        problems = make_cases.check_statistics(case, lines)
+        self.assertTrue(any(problem.startswith("layer 1 saturates") for problem in problems), problems)
+
     def test_illegal_descriptor(self):
         layer = Layer(DILATED, 8, 3, 1, 1, 4)
         weights = Weights(np.zeros((24, LANES), dtype=np.int64), np.zeros(LANES, dtype=np.int64),

@@ -11,6 +11,7 @@ BIAS_ROW = 506
 SCALE_ROW = 510
 MAX_ROWS = 506
 ACCUMULATOR_BITS = 26
+REQUANTIZERS = 4
 PASS_OVERHEAD = 25
 
 DILATED = 0
@@ -199,13 +200,24 @@ class Events:
 
     def __init__(self):
         self.counts = dict.fromkeys(self.NAMES, 0)
+        self.unsaturated = [0] * REQUANTIZERS
 
     def add(self, name, count):
         self.counts[name] += int(count)
 
+    def add_unsaturated(self, rounded, low, high):
+        """Values inside the saturation range, by the requantizer that drains their lane."""
+        if rounded.ndim != 2 or rounded.shape[1] != LANES:
+            return
+        inside = (rounded > low) & (rounded < high)
+        for requantizer in range(REQUANTIZERS):
+            self.unsaturated[requantizer] += int(np.sum(inside[:, requantizer::REQUANTIZERS]))
+
     def merge(self, other):
         for name in self.NAMES:
             self.counts[name] += other.counts[name]
+        for requantizer in range(REQUANTIZERS):
+            self.unsaturated[requantizer] += other.unsaturated[requantizer]
 
 
 def requantize(accumulator, scale, shift, relu, pcm, residual=None, events=None):
@@ -225,6 +237,7 @@ def requantize(accumulator, scale, shift, relu, pcm, residual=None, events=None)
             events.add("tie_down", np.sum(tie & (product < 0)))
         events.add("saturate_high", np.sum(rounded > high))
         events.add("saturate_low", np.sum(rounded < low))
+        events.add_unsaturated(rounded, low, high)
     if relu:
         if events is not None:
             events.add("relu_minus1", np.sum(value == -1))

@@ -956,6 +956,14 @@ module tb_vocoder;
   task automatic test_extremes();
     run_case("extremes_bias", 16, 400000);
     run_case("extremes_shift", 32, 400000);
+
+    // Weight packets take about as long as a pass, so that a residual pass starts at either phase of the mel
+    // copies that the end of a layer-0 pass lets in. At one phase the copies hold back its first history word.
+    u_weights.beat_spacing = 3;
+    u_weights.gap_percent = 43;
+    run_case("shifts_a", 64, 400000);
+    run_case("shifts_b", 64, 400000);
+    run_case("shifts_c", 64, 400000);
   endtask
 
   task automatic test_rings();
@@ -965,6 +973,16 @@ module tb_vocoder;
     run_case("dilations_b", 12, 400000);
     run_case("deep", 32, 600000);
     run_case("mel_pcm", 40, 400000);
+
+    // Mel frames come in bursts, so that their copies hold up passes that load a weight row every cycle
+    load_case("single_output");
+    program_case();
+    for (int frame = 0; frame < case_frame_count; frame += 8) u_mel.frame_delay[frame] = random_range(100, 400);
+    start_run(case_frame_count);
+    finish_run(400000);
+    stop_run();
+    u_mel.clear_delays();
+
     run_case("tiny", 24, 400000);
     run_case("tiny_b", 12, 400000);
     run_case("tiny", 24, 400000);

@@ -1,0 +1,73 @@
+Verification
+============
+
+The engine is checked against a bit-exact reference model written from the
+specification (model/vocoder_model.py). The model computes every layer
+directly from its formula, and separately replays the planned passes against
+its own copy of the history store, so a case is only written when both give
+the same PCM and no pass reads an overwritten entry. The testbench
+(tb/tb_vocoder.sv) streams the model's weights, mel frames and pass order
+into the RTL and compares every PCM sample and ``pcm_tlast``, the STATUS bits
+and counters, and the handshake outputs around every reset. Its runs and
+cases are listed in tests/README.rst.
+
+What has been run
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - result
+     - where
+   * - the model's own tests and case check
+     - pass
+     - ``make model-check``
+   * - twelve testbench runs in Verilator
+     - pass, 87.7% lanes busy on the workload
+     - ``make function`` (signoff bench)
+   * - coverage
+     - 100% of lines, 457 of 458 branches
+     - signoff coverage
+   * - mutants
+     - 29 of 30 and 19 of 20 caught
+     - signoff mutants
+   * - the same runs in the four-state simulator, and in Verilator from
+       random initial values
+     - pass
+     - run by hand, not in CI
+   * - equivalence of the stitched netlist with the RTL
+     - proved
+     - ``make ci-flow``
+
+Known weaknesses
+----------------
+
+These are open and stay listed until a test covers them.
+
+* Nothing at the ports can stall a channel-parallel pass in mid-pass. Each
+  history word serves eight cycles with two in flight, so a read has eight
+  cycles to win its SRAM, and the PCM flag acts only in PCM passes. Such a
+  pass can stall for one cycle at its first history word, when a mel copy
+  collides with its first read, and the shift-ladder cases reach that. The
+  weight-row skid (design review R1 and S5) is exercised in time-parallel
+  passes, where ``single_output`` loads a row every cycle. Under a stall in
+  mid-pass of a channel-parallel layer it was checked only by forcing the
+  stall flags in a scratch simulation, which found and fixed one lost-row
+  bug.
+* Two mutants survive, and no legal stimulus can show them. One drops the
+  skid term of lane group 4, which matters only when a row is read every
+  cycle under a stall, and such a pass uses lane 0 alone. The other sets bit
+  6 of a time-parallel tap offset, whose sign is its only use, and a legal
+  reach of at most 31 never changes the sign.
+* The last uncovered branch needs a weight header with zero rows, which no
+  legal descriptor gives.
+* WGT_IN_PACKET and MEL_IN_FRAME are checked only while no run is active.
+  Two errors in one cycle, STOP together with an error, counter wrap,
+  FRAME_SAMPLES of 8191 and unaligned ring bases are not targeted.
+* The lane-busy figure assumes 32 lanes, because the testbench cannot read
+  the parameter.
+* For an APB access that meets a core reset, the testbench accepts a normal
+  completion within 50 ns of the reset's assertion, because the response can
+  already be in the crossing.

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. The
+commit is the one whose RTL and scripts the run used. Slack is setup at SS
+and hold at the worse of SS and FF, in ps. Placement figures use estimated
+wires and ideal clocks. A record of each run is beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 8 6 8 8 8 14
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synth-1
+     - e5a3136
+     - synthesis
+     - +1 (est.)
+     - 0
+     -
+     -
+     -
+     - 46,876 cells, 20,771 um2 with macros
+   * - place-1
+     - e5a3136
+     - scan stitching
+     - +18
+     - 0
+     - +22
+     -
+     -
+     - 50,724 cells, 56.3%
+   * - place-2
+     - 1de09cf
+     - detailed placement
+     - +51
+     - 0
+     - +26
+     -
+     -
+     - 50,081 cells, 56%
+   * - signoff-1
+     - 5df193c
+     - routed, GDS, sign-off FAIL
+     - +64
+     - 0
+     - +1.6
+     - 0
+     - 0 router, 1,295 deck
+     - 57,464 cells, 57.6%
+
+Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst.

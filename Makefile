@@ -16,6 +16,7 @@ SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+PYTHON_EXE ?= python3
 
 FLOW_DIR ?= build/flow
 
@@ -26,6 +27,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_SCRIPT := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Slow corner: LVT for every cell, SLVT for logic only, so flops and clock buffers stay LVT
@@ -35,6 +37,14 @@ LIBERTY_SLVT_SS := $(addprefix $(LIB_DIR)/asap7sc7p5t_, AO_SLVT_SS_nldm_211120.l
   OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz)
 LIBERTY_MACROS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
 LIBERTY_SLOW := $(LIBERTY_LVT_SS) $(LIBERTY_SLVT_SS) $(LIBERTY_MACROS)
+
+# Fast corner, for hold from the clock tree on
+# The SRAMs have a typical view only, which serves at both corners.
+LIBERTY_LVT_FF := $(addprefix $(LIB_DIR)/asap7sc7p5t_, AO_LVT_FF_nldm_211120.lib.gz INVBUF_LVT_FF_nldm_220122.lib.gz \
+  OA_LVT_FF_nldm_211120.lib.gz SIMPLE_LVT_FF_nldm_211120.lib.gz SEQ_LVT_FF_nldm_220123.lib)
+LIBERTY_SLVT_FF := $(addprefix $(LIB_DIR)/asap7sc7p5t_, AO_SLVT_FF_nldm_211120.lib.gz INVBUF_SLVT_FF_nldm_220122.lib.gz \
+  OA_SLVT_FF_nldm_211120.lib.gz SIMPLE_SLVT_FF_nldm_211120.lib.gz)
+LIBERTY_FAST := $(LIBERTY_LVT_FF) $(LIBERTY_SLVT_FF) $(LIBERTY_MACROS)
 
 # Cells kept out of the netlist
 # Fractional drives crowd the pins, DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in by swap.
@@ -46,7 +56,7 @@ EQUIVALENCE_WALL_S ?= 1800
 comma := ,
 space := $(subst ,, )
 
-export THREADS DESIGN SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS_SCRIPT LIBERTY_SLOW LAYOUT_DONT_USE
+export THREADS DESIGN SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS_SCRIPT LIBERTY_SLOW LAYOUT_DONT_USE LIBERTY_FAST RCX_RULES
 
 # Content stamps
 # A stage depends on the stamps of its sources, and a stamp changes only with its file's content, so a fresh
@@ -66,7 +76,7 @@ include tools/tools.mk
 
 .PHONY: model-check function ci-function signoff-function
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place ci-flow ci-constraints \
-  check-floorplan picture clean-flow
+  check-floorplan picture clean-flow clock_tree global_route detail_route fill final gds views signoff
 
 all: place
 
@@ -74,14 +84,17 @@ $(FLOW_DIR)/logs:
 	mkdir -p $@
 
 # Layout stages
-# Each stage reads the database of the one before it and saves its own. The clock tree, routing and ECO
-# stages take their place in this list once their scripts are in flow/.
-LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place
+# Each stage reads the database of the one before it and saves its own. From the clock tree on, stages load
+# both corners and read the constraints with propagated clocks.
+PLACE_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place
+ROUTE_STAGES := clock_tree global_route detail_route fill final
+LAYOUT_STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 
 stage_input = $(if $(2),$(FLOW_DIR)/$(lastword $(2)).odb,$(FLOW_DIR)/synth.v)
+stage_loader = $(if $(filter $(1),$(ROUTE_STAGES)),flow/load_corners.tcl,flow/load.tcl)
 
 define layout_stage
-$(FLOW_DIR)/$(1).odb: $(call stage_input,$(1),$(2)) $(call content,flow/$(1).tcl flow/load.tcl flow/settings.tcl $(SDC_FUNC)) | $(FLOW_DIR)/logs
+$(FLOW_DIR)/$(1).odb: $(call stage_input,$(1),$(2)) $(call content,flow/$(1).tcl $(call stage_loader,$(1)) flow/settings.tcl $(SDC_FUNC)) | $(FLOW_DIR)/logs
 	STAGE_INPUT=$$< STAGE_OUTPUT=$$@.tmp $$(call router,flow/$(1).tcl,$(FLOW_DIR)/logs/$(1).log) > /dev/null \
 	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	mv $$@.tmp $$@
@@ -104,6 +117,77 @@ scan_swap: $(FLOW_DIR)/scan_swap.odb
 global_place: $(FLOW_DIR)/global_place.odb
 scan_stitch: $(FLOW_DIR)/scan_stitch.odb
 place: $(FLOW_DIR)/detail_place.def
+clock_tree: $(FLOW_DIR)/clock_tree.odb
+global_route: $(FLOW_DIR)/global_route.odb
+detail_route: $(FLOW_DIR)/detail_route.odb
+fill: $(FLOW_DIR)/fill.odb
+final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+
+# Extracted parasitics come from the final stage, after its database is written
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+	test -f $@
+
+# GDS
+# The routed DEF is streamed with the platform's layer map and the kit's cell layouts placed as instances.
+# The SRAMs have no layout in the kit and stay black boxes.
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call content,flow/merge_gds.py)
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(DESIGN) --tech $(GDS_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
+	  --out $@.tmp > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+
+# Hand-off views
+# Each corner's Liberty comes from a session that loads that corner alone, and from the constraints without
+# their driving cells, which the top supplies.
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow fast
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
+view_liberty = $(if $(filter slow,$(1)),$(LIBERTY_SLOW),$(LIBERTY_FAST))
+
+$(VIEW_DIR):
+	mkdir -p $@
+
+$(VIEW_DIR)/$(DESIGN).lef: $(FLOW_DIR)/final.odb $(call content,flow/write_abstract.tcl) | $(VIEW_DIR)
+	STAGE_INPUT=$< VIEW_LEF=$@.tmp $(call router,flow/write_abstract.tcl,$(FLOW_DIR)/logs/view_lef.log) > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/logs/view_lef.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(SDC_FUNC) $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBERTY_FILES="$(call view_liberty,$*)" VIEW_SPEF=$(FLOW_DIR)/final.spef \
+	  VIEW_SDC=$(SDC_FUNC) VIEW_LIBERTY=$@.tmp \
+	  $(call router,flow/write_timing_view.tcl,$(FLOW_DIR)/logs/view_$*_lib.log) > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/logs/view_$*_lib.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constraints/%.sdc $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
+	STAGE_INPUT=$< VIEW_CORNER=slow VIEW_LIBERTY_FILES="$(LIBERTY_SLOW)" VIEW_SPEF=$(FLOW_DIR)/final.spef \
+	  VIEW_SDC=constraints/$*.sdc VIEW_WRITTEN_SDC=$@.tmp \
+	  $(call router,flow/write_timing_view.tcl,$(FLOW_DIR)/logs/view_$*_sdc.log) > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/logs/view_$*_sdc.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEW_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.def | $(VIEW_DIR)
+	cp $(FLOW_DIR)/final.v $@
+
+$(VIEW_DIR)/$(DESIGN).spef: $(FLOW_DIR)/final.spef | $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds | $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEWS)
+
+# Sign-off of the routed block, rebuilt from the sources
+# The project's own checks run even when sign-off fails, and either failure fails the target.
+signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Checks of a stage
 # Constraints that match nothing, unconstrained endpoints in either mode, illegal macros and loose supplies fail.
@@ -122,10 +206,12 @@ check-floorplan: $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/floorplan.def
 ci-flow: ci-constraints check-floorplan $(EQUIVALENCE_DIR)/pass $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(FLOW_DIR)/signoff_early -j $(THREADS)
 
-# Picture of the placed block
-picture: $(FLOW_DIR)/detail_place.def
+# Pictures of the placed and the routed block
+picture: $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(abspath $(FLOW_DIR))/placed.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def PICTURE=$(abspath $(FLOW_DIR))/final.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

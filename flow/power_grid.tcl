@@ -1,4 +1,4 @@
-# Power grid: M1 rails, M5 and M6 straps, a macro grid on M5, M8 and M9 straps with the supply pins on M9
+# Power grid: M1 and M2 rails, M5 to M9 straps, a macro grid on M5, the supply pins on M9
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -15,13 +15,16 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_top_width -pitch $strap_top_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $strap_top_width -pitch $strap_top_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen packs V6 and V8 cuts closer than the kit's spacing rules allow, so their pitch is given here.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# A stack from M6 straight to M9 also left M7 landings wider than M7 may be, so M7 has straps of its own.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid

@@ -10,8 +10,8 @@ set history_channel 20.0
 set history_pair_gap 12.0
 set channel_mouth 6.0
 set tap_distance 25
-# Core width and height fixed at RTL freeze, or empty to derive them from the netlist
-set frozen_core {}
+# Core width and height, fixed at RTL freeze from the first netlist's cell area
+set frozen_core {237.114 168.210}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layer_bottom M2
@@ -26,6 +26,9 @@ set strap_m6_pitch 5.4
 set macro_strap_m5_width 0.12
 set macro_strap_m5_pitch 2.16
 set macro_grid_halo 1.0
+# M7 straps at half the M8 pitch halved the static drop of a grid that stacked vias from M6 to M9
+set strap_m7_width 0.544
+set strap_m7_pitch 6.25
 set strap_top_width 1.6
 set strap_top_pitch 12.5
 set supply_pin_layer M9
@@ -39,3 +42,31 @@ set scan_chains_apb 1
 set scan_chain_limit 780
 set scan_enable_fanout 32
 set asynchronous_inputs {rst_n presetn}
+
+# Clock tree
+# Clock wires are estimated as M5, where the platform's default is a far more resistive average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 50
+set clock_sink_cluster 24
+set clock_insertion_limit 350
+set clock_skew_limit 80
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Timing repair (ps)
+set setup_margin 15
+set hold_margin 15
+# Extracted wires into the SRAM pins come out slower than estimated, so their hold repair aims further
+set macro_hold_uncertainty 18
+# Delay cells, barred from logic with the other fractional drives, serve hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set clock_layer_bottom M4
+set route_adjustment 0.2
+set route_iterations 100
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,30 @@
+# Global routing, and repair on the routes at both corners
+
+source [file join [file dirname [info script]] load_corners.tcl]
+set congestion_report [file join [file dirname $::env(STAGE_OUTPUT)] logs global_route_congestion.rpt]
+
+# Routes
+# A route that ends with overflow stops the stage, and the congestion report shows where.
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $route_adjustment
+global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_report -verbose
+
+estimate_parasitics -global_routing
+report_corners global_route_built
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Timing on the final routes
+estimate_parasitics -global_routing
+report_corners global_route
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_OUTPUT)

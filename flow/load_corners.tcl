@@ -1,0 +1,58 @@
+# Kit at the slow and fast corners, constraints and the previous stage's design
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+
+define_corners slow fast
+foreach library $::env(LIBERTY_SLOW) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(LIBERTY_FAST) {
+  read_liberty -corner fast $library
+}
+read_db $::env(STAGE_INPUT)
+
+# Stages behind the tree read the constraints with propagated clocks, and with port budgets that count from
+# the registers' mean clock arrival.
+if {![info exists clock_tree_built]} {
+  set clock_tree_built 1
+}
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_SCRIPT)
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $::env(LAYOUT_DONT_USE)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# Hold repair
+# Delay cells are freed for this step only. The SRAM clock pins take a larger hold uncertainty than the
+# constraints give, as a margin of the flow alone, and the constraints are restored afterwards.
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  set macro_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_clocks [get_pins "[$inst getName]/$::macro_clock_pin"]
+    }
+  }
+  set_clock_uncertainty -hold $::macro_hold_uncertainty $macro_clocks
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_clock_uncertainty -hold $macro_clocks
+  set_dont_use $::hold_cells
+}
+
+# Timing summary at both corners
+proc report_corners {stage} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    report_clock_latency -clock clk -scenes $corner
+    report_clock_skew -clock clk -scenes $corner
+  }
+  report_design_area
+}

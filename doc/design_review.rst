@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second set of cases followed from a later
-reading of the plan. Every case that held is below with the fix that the
+reading of the plan, and a third from a review of the changes made since
+(rows C1 to C6). Every case that held is below with the fix that the
 specification now carries and the testbench run or flow run that covers it.
 Run names are the testbench's ``+test=`` arguments (tests/README.rst).
 
@@ -124,3 +125,49 @@ Run names are the testbench's ``+test=`` arguments (tests/README.rst).
      - medium
      - Same fix as R5 for the mel port.
      - ``core_reset``
+   * - C1
+     - ``rst_n`` falls just before an edge. The port flops close at the third
+       edge (the fourth after metastability), so a beat can transfer while
+       ``rst_n`` is already low, and the resetting FIFO then drops it.
+     - high
+     - No design change, because synchronous assertion is the fix of S3.
+       The documents now promise the third or fourth edge, and say that the
+       port closes one edge before the logic behind it resets.
+     - ``core_reset`` (exact edges); ``make reset-x``
+   * - C2
+     - An APB write is in flight when ``rst_n`` is held for the minimum 40 ns.
+       The core side leaves reset, finds the request still high and performs
+       it after the APB master was answered with PSLVERR.
+     - medium
+     - Already handled: after either reset each side waits until it sees the
+       other side's handshake signal low. The specification now says so.
+     - ``reset_crossing`` (each reset in every ``pclk`` cycle of a write)
+   * - C3
+     - A source sends before START, or pauses mid-packet across a core reset,
+       and the idle port discards its beats or lets START through.
+     - medium
+     - Integration rule: sources send nothing before START, and software
+       knows from the source that it is idle. Holding ``tready`` low before
+       START would bring back S1 and S6.
+     - ``errors`` (START refused); ``core_reset``
+   * - C4
+     - The lane budget allowed about 60 idle cycles a pass and left out the
+       layer-1 bank wait of about 260 cycles a frame.
+     - low
+     - Corrected to about 51 cycles a pass, with the wait listed.
+     - ``workload`` (87.7%)
+   * - C5
+     - The bumps' offset against the die was not stated, and at other
+       offsets the block keeps fewer VDD feed points with 1.92% already read.
+     - high
+     - The integration notes fix the offset that sign-off used. Other
+       offsets are not analysed, which stays open.
+     - sign-off ``ir`` at the stated offset
+   * - C6
+     - A 0.544 um M7 strap blocks 11 or 12 tracks, so the M7 straps take
+       about 24% of M7's tracks, not the figure first quoted.
+     - low
+     - The specification quotes the loss in tracks. At this pitch global
+       routing left 10 gcell edges over their derated capacity, all with free
+       tracks, and detailed routing ended with no violation.
+     - signoff-2 ``routing``

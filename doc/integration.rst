@@ -26,8 +26,12 @@ Sources and sinks
 
 The weight source replays the pass order of the specification
 (doc/spec.rst, Pass order). It must start at sequence number 0 with the
-first-pass flag after every START. After a core reset it first finishes the
+first-pass flag after every START, and sends nothing before START, because
+the idle port discards every beat. After a core reset it first finishes the
 packet it was sending, which the block discards, and then waits for software.
+The block cannot see a source that paused mid-packet across a core reset,
+so software must know from the source that it is idle before it writes
+START. The mel source follows the same rules frame by frame.
 
 The mel source and the weight source must be idle when software writes
 START. A START that arrives while either port is in the middle of a packet or
@@ -46,6 +50,16 @@ Bring-up sequence
 3. Check that STATUS bits 8 and 9 are clear, then write START.
 4. Start the weight source at sequence 0 and the mel source at frame 0.
 5. Read PCM. Poll STATUS for errors. STOP ends the run.
+
+Supply bumps
+------------
+
+Static drop was signed off with the chip's bumps on a 50 um grid centred on
+the die, VDD and VSS alternating like a chessboard, with a VDD bump at
+(22.9, 11.3) um from the die's lower left corner and the grid running from
+there. The measured drop is close to the 2% limit, so the top must place the
+block at that offset on its bump grid, or repeat the drop analysis at its
+own offset.
 
 Views handed over
 -----------------

@@ -401,4 +401,6 @@ See doc/spec.rst, Reset and run control, for what each reset clears. At the
 ports: from the third ``clk`` edge after ``rst_n`` falls, ``wgt_tready``,
 ``mel_tready`` and ``pcm_tvalid`` are low, until the third ``clk`` edge after it
 rises. ``apb_pready`` is low from the third ``pclk`` edge after ``presetn``
-falls. While a reset is asserted the domain behind it accepts no transfer.
+falls. Either edge count may be one more when the reset meets the first
+synchronizer flop's setup window. A port closes one edge before the logic
+behind it resets, so no port accepts a transfer while that logic is in reset.

@@ -509,9 +509,11 @@ The useful MACs per frame are
 
 ``32 x 104,432 + 16 x (16 x 7 x 32) = 3,399,168``.
 
-With about 25 cycles lost per pass, a frame takes about 120,200 cycles, and the
-lanes are busy ``3,399,168 / (32 x 120,200) = 88.4%`` of the time. The
-specification's floor of 85% allows about 60 cycles per pass. The testbench
+With about 25 cycles lost per pass and the layer-1 bank wait of about 260
+cycles (its 525-beat packet can only load during the 265 cycles of the
+layer-0 pass), a frame takes about 120,460 cycles, and the lanes are busy
+``3,399,168 / (32 x 120,460) = 88.2%`` of the time. The specification's floor
+of 85% allows 124,969 cycles a frame, about 51 cycles per pass. The testbench
 measures this on the sustained workload as useful MACs over ``LANES`` times
 the cycles from START to the last PCM beat, and prints it as
 ``FIGURE lane_busy_pct``. Weight packets take 2 x (rows + 6) + 1 beats, about
@@ -610,7 +612,17 @@ reset too, and the outputs are defined from the third edge of each clock with
 its reset asserted.
 
 The minimum length of either reset is four ``pclk`` cycles (40 ns), which
-covers the three-flop synchronizer on both sides and the handshake.
+covers the three-flop synchronizer on both sides. After either reset, each
+side of the APB handshake waits until it sees the other side's handshake
+signal low before it starts or performs a transfer, so a request that was in
+flight when one side was reset is never performed twice, and never after a
+core reset has answered it with PSLVERR.
+
+Because the synchronizer is clocked, a reset acts from the third edge after
+it is asserted, or the fourth if the first flop goes metastable. A beat that
+transfers before then is taken by logic that is about to be reset and is
+lost. The port closes one edge before the logic behind it resets, so no port
+accepts a transfer while that logic is in reset.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -654,8 +666,8 @@ STATUS.ERR_MEL_LEN and stops the run. Stopping, by an error or by STOP,
 clears the run state and the PCM FIFO, but not the descriptors or the error
 bits, which the next accepted START clears.
 
-After a core reset, the weight source must restart its pass sequence from
-sequence number 0 before software writes START (see doc/integration.rst).
+After a core reset, the weight source sets its pass sequence back to 0 and
+waits for START before it sends (see doc/integration.rst).
 
 End of an utterance
 ~~~~~~~~~~~~~~~~~~~
@@ -676,6 +688,10 @@ the die adds a margin of 2.16 um (eight rows) on every side. On the first
 netlist the cells take 7,148 um2 and the macros 13,981 um2, so the core is
 about 237.1 x 168.2 um and the die 241.4 x 172.5 um. The outline is fixed at
 RTL freeze from the measured cell area.
+
+The RTL is frozen at its state in commit 5df193c. The die outline is
+241.434 x 172.530 um with a core of 237.114 x 168.210 um, and stays fixed.
+A later change of function is made as an ECO on the frozen design.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -711,11 +727,19 @@ Power grid
 ~~~~~~~~~~
 
 Rails run on M1 and are doubled on M2 so that the via stack to M5 lands on a
-wire of each layer. M5 (0.12 um) and M6 (0.288 um) straps stand 5.4 um
-apart. Over the SRAMs a macro grid of M5 straps 2.16 um apart crosses their
-M4 supply pins and meets the M6 straps. M8 and M9 straps of 1.6 um at a 12.5
-um pitch carry the supply across the block, and the block's supply pins are
-its M9 straps. Signals route on M1 to M7.
+wire of each layer. M5 (0.12 um) and M6 (0.288 um) straps repeat at a 5.4
+um pitch. Over the SRAMs a macro grid of M5 straps at a 2.16 um pitch crosses their
+M4 supply pins and meets the M6 straps. M7 straps of 0.544 um at a 6.25 um
+pitch, and M8 and M9 straps of 1.6 um at a 12.5 um pitch, carry the supply
+across the block, and the block's supply pins are its M9 straps. Signals
+route on M1 to M7. M7 is vertical at a 0.064 um track pitch, and a 0.544 um
+strap with its wide-metal spacing blocks 11 or 12 tracks, so a VDD and a VSS
+strap in every 6.25 um take about 23 of its 98 tracks (24%).
+
+The first grid joined M6 to M9 by stacked vias with no M7 straps. Its V6
+cuts broke the deck's spacing, its M7 landings were wider than M7 allows,
+and the drop reached 4.7% on VSS (runs/signoff-1.rst). The M7 straps, with
+their own cut pitches from M6 and to M8, cleared both.
 
 Static drop is budgeted at 2% of the supply on each rail with 4 mW per weight
 SRAM and 1.5 mW per history SRAM. The chip feeds the M9 straps from bumps on

@@ -3,11 +3,11 @@
 CHECK_DIR := build/checks
 CHECK_TIMEOUT ?= 300
 
-# Last layout database and stitched netlist of the flow
+# Last layout database and netlist of the flow
 CHECK_DATABASE ?= $(FLOW_DIR)/final.odb
 CLOCK_DATABASE ?= $(CHECK_DATABASE)
 VT_LAYOUT ?= $(CHECK_DATABASE:.odb=.def)
-SCAN_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 
 # The netlist of a stage is written with its DEF
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.def

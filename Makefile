@@ -76,7 +76,7 @@ include tools/tools.mk
 
 .PHONY: model-check function ci-function signoff-function
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place ci-flow ci-constraints \
-  check-floorplan picture clean-flow clock_tree global_route detail_route fill final gds views signoff
+  check-floorplan picture runs-picture clean-flow clock_tree global_route detail_route fill final gds views signoff
 
 all: place
 
@@ -212,6 +212,10 @@ picture: $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/final.def
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def PICTURE=$(abspath $(FLOW_DIR))/final.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
+
+# The README's picture, a reduced copy of the routed block's
+runs-picture: picture
+	convert $(FLOW_DIR)/final.png -resize 640x -colors 64 runs/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -27,8 +27,18 @@ What has been run
    * - twelve testbench runs in Verilator
      - pass, 87.7% lanes busy on the workload
      - ``make function`` (signoff bench)
+   * - the same runs on the synthesized and the final netlist, from three
+       random starts and from all ones
+     - pass
+     - signoff gatesim (signoff-2)
+   * - four-state simulation of both resets at the minimum length
+     - every control output known from the third edge in reset
+     - ``make reset-x``
+   * - scan shift through all 16 chains of the final netlist
+     - 128 bits a chain, no error
+     - ``make scan-shift``
    * - coverage
-     - 100% of lines, 457 of 458 branches
+     - 100% of lines, 99.8% of branches
      - signoff coverage
    * - mutants
      - 29 of 30 and 19 of 20 caught

@@ -55,5 +55,18 @@ wires and ideal clocks. A record of each run is beside this file.
      - 0
      - 0 router, 1,295 deck
      - 57,464 cells, 57.6%
+   * - signoff-2
+     - f06c1af
+     - routed, GDS, SIGNOFF PASS
+     - +67
+     - 0
+     - +10.5
+     - 0 short, 10 over derated
+     - 0
+     - 56,613 cells, 57.4%
 
-Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst.
+Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
+signoff-2.rst. signoff.csv holds signoff-2's main figures, written by
+sign-off's ``--record``.
+
+layout.png is the routed block of signoff-2, drawn by ``make runs-picture``.

@@ -81,3 +81,56 @@ These are open and stay listed until a test covers them.
 * For an APB access that meets a core reset, the testbench accepts a normal
   completion within 50 ns of the reset's assertion, because the response can
   already be in the crossing.
+
+Project checks seen to fail
+---------------------------
+
+Each of the project's own checks was run once on a bad input and failed as
+it should. The bad inputs were scratch copies and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``check_floorplan``
+     - placed DEF with ``u_wgt_a0`` turned to N and ``wgt_tvalid`` moved west
+     - ``FAIL macro u_wgt_a0 is N, planned FN``, ``FAIL pin wgt_tvalid is on
+       the west edge, planned north``
+   * - stage check (``ci-constraints``)
+     - SDC with ``pcm_tlst``, overlapping history macros, a buffer off the
+       supply
+     - ``matches nothing: get_ports pcm_tlst``, ``pcm_tlast`` unconstrained,
+       ``u_hist_2`` overlapping ``u_hist_3``, a VDD pin not on a power net
+   * - ``stall-slack``
+     - SDC with a 600 ps clock; SDC with a false path from the flags
+     - ``stall: FAIL ss: negative slack on the stall``; ``stall: FAIL ss: no
+       timed path from the stall flags``
+   * - ``clock-check``
+     - placed database with no tree; SDC with a 60 ps clock-path slew limit
+     - ``clock: FAIL ss: no clock tree``; ``clock: FAIL ss: clock slew over
+       the limit``
+   * - ``vt-check``
+     - DEF with every cell changed to SLVT
+     - ``check_cells: FAIL SLVT takes 100.0% of cells, over 32%``
+   * - ``reset-x``
+     - the RTL before 5df193c
+     - ``reset_x: pcm_tlast is x at 2.550 ns``
+   * - ``scan-shift``
+     - netlist with two scan inputs swapped; a scan enable tied low
+     - ``chain 1 stops after 750 flops without reaching scan_out[1]``;
+       ``chain 3 on clk, 749 flops, 128 bits compared, 128 wrong``
+   * - testbench
+     - a corrupted expected PCM file
+     - ``BENCH FAIL: workload: sample 298: expected 0bad, seen 0444``
+   * - case check (``make_cases.py --check``)
+     - a stale case on disk
+     - fails and names the case
+   * - GDS merge, fill stage
+     - the cell GDS missing; no filler cells
+     - exit 1; ``rows have gaps``
+
+The equivalence target fails on any exit of the checker but 0. It was not
+run on a netlist known to differ.

@@ -131,6 +131,7 @@ it should. The bad inputs were scratch copies and are not kept.
    * - GDS merge, fill stage
      - the cell GDS missing; no filler cells
      - exit 1; ``rows have gaps``
-
-The equivalence target fails on any exit of the checker but 0. It was not
-run on a netlist known to differ.
+   * - equivalence (``ci-flow``)
+     - the stitched netlist with one NAND2 changed to an AND2
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, ``equivalence: exit 1, not
+       proved``

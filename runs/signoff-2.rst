@@ -60,7 +60,8 @@ What was not checked
 --------------------
 
 * The DRC deck ran on 90 of the die's 450 windows, the sample that sign-off
-  draws by default. A second draw (``--seed 2``) is recorded below.
+  draws by default. A second draw of 90 (``--only drc --seed 2``) also found
+  no marker beyond a stock block's. The other windows were not checked.
 * The drop margin is 0.08 points, at the bump offset that the integration
   notes fix. Other offsets were not analysed.
 * Global routing left 10 gcell edges over their derated capacity, none short

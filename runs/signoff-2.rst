@@ -53,7 +53,10 @@ outline was frozen.
    check_cells: 56598 standard cells, 719 SLVT (1.3%, limit 32%)
    scan_shift: PASS, 16 chains
 
-Full excerpts are in signoff-2/. Power on the workload is 72.0 mW, of which
+Full excerpts are in signoff-2/. ``make signoff`` was then repeated in a new
+clone of fc3ed83 with an empty build folder, at the same eight threads. It
+rebuilt every stage, gave the same figures, and passed 29 checks, ``record``
+among them, with ``make checks`` passing again. Power on the workload is 72.0 mW, of which
 44.7 mW is the SRAMs' typical-only figure, so it is an estimate.
 
 What was not checked

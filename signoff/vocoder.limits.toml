@@ -63,3 +63,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_lane_busy_pct"
 min = 85
+
+# Outline fixed at RTL freeze: 1.4:1 at 53% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 41655

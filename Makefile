@@ -140,6 +140,30 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call content,flow/merge_gds.py)
 	  --out $@.tmp > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
 
+# Supply bumps for the static drop
+# The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the
+# integration notes give, and the others shift the grid by half a pitch. The sources are committed under
+# signoff/bumps, and make signoff fails when they no longer match the layout's M9 straps.
+BUMP_OFFSETS := base:22.91:11.265 shift_x:47.91:11.265 shift_y:22.91:36.265 shift_xy:47.91:36.265
+BUMP_DIR := $(FLOW_DIR)/bumps
+BUMP_FILES := $(foreach offset,$(BUMP_OFFSETS),$(BUMP_DIR)/$(word 1,$(subst :, ,$(offset))).toml)
+
+$(BUMP_DIR)/%.toml: $(FLOW_DIR)/final.def $(call content,scripts/bump_sources.py)
+	mkdir -p $(@D)
+	python3 scripts/bump_sources.py --def $< --name $* \
+	  --vdd-at $(wordlist 2,3,$(subst :, ,$(filter $*:%,$(BUMP_OFFSETS)))) --out $@
+
+.PHONY: bump-sources bump-check
+
+bump-sources: $(BUMP_FILES)
+	mkdir -p signoff/bumps
+	cp $^ signoff/bumps/
+
+bump-check: $(BUMP_FILES)
+	@for file in $^; do \
+	  cmp -s $$file signoff/bumps/$$(basename $$file) || { echo "bump-check: signoff/bumps/$$(basename $$file) does not match the layout, run make bump-sources"; exit 1; }; \
+	done; echo "bump-check: PASS"
+
 # Hand-off views
 # Each corner's Liberty comes from a session that loads that corner alone, and from the constraints without
 # their driving cells, which the top supplies.
@@ -183,7 +207,7 @@ views: $(VIEWS)
 
 # Sign-off of the routed block, rebuilt from the sources
 # The project's own checks run even when sign-off fails, and either failure fails the target.
-signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds bump-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -21,6 +21,7 @@ set signal_layer_top M7
 set rail_width 0.018
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
 set macro_strap_m5_width 0.12
@@ -29,8 +30,10 @@ set macro_grid_halo 1.0
 # M7 straps at half the M8 pitch halved the static drop of a grid that stacked vias from M6 to M9
 set strap_m7_width 0.544
 set strap_m7_pitch 6.25
-set strap_top_width 1.6
-set strap_top_pitch 12.5
+# M8 and M9 at the kit's widest (2 um) and twice as dense as at first: run signoff-2 dropped most of its
+# static drop in the spread from the bumps through the top straps
+set strap_top_width 2.0
+set strap_top_pitch 6.25
 set supply_pin_layer M9
 
 # Placement

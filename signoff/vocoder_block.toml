@@ -1,0 +1,71 @@
+# Sign-off configuration of the vocoder engine, shared by signoff/vocoder.toml and signoff/vocoder_bumps.toml
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Port drivers and loads, and the scan ports that the specification leaves open
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_reset_core.stage1", "u_reset_apb.stage1"]
+stages = 2
+modes = ["func"]
+reason = "each reset enters its own two-flop synchronizer, and the third flop of reset_sync is the domain's reset register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_cdc_handshake.acknowledge", "u_reset_core.stage3"]
+reason = "the four-phase request and acknowledge of the APB crossing, and the core reset state that lets the APB side answer with PSLVERR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_write", "u_apb_regs.request_addr", "u_apb_regs.request_wdata", "u_cdc_handshake.response_rdata"]
+reason = "held address, data and read data, stable from before the request or acknowledge that qualifies them until the handshake returns"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, and no register has a field in write data bits 31 to 29"
+

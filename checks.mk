@@ -82,3 +82,36 @@ $(SCAN_DIR)/cells.v: $(LIBERTY_LVT_SS) $(LIBERTY_SLVT_SS) | $(CHECK_DIR)
 scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 	timeout $(CHECK_TIMEOUT) python3 scripts/scan_chains --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/chains.svh
 	$(call scan_shift_simulation,$(SCAN_DIR),$(SCAN_DIR)/cells.v tb/models/*.v $(SCAN_NETLIST),1)
+
+# Hand-off views against the routed block, run once after make views and not part of checks
+# Each Liberty model is timed in a top of one instance and held to flat timing of the block at its corner,
+# with sign-off's parasitics and the constraints that the models were written from. The LEF is held to the DEF.
+# A model may differ from flat timing by 5 ps, under half the hold uncertainty that the top adds.
+VIEW_CHECK_DIR := $(CHECK_DIR)/views
+VIEW_CHECK_LAYOUT ?= $(FLOW_DIR)/final.def
+VIEW_CHECK_LEF ?= $(VIEW_DIR)/$(DESIGN).lef
+VIEW_CHECK_MODELS ?= $(VIEW_DIR)
+VIEW_CHECK_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+VIEW_CHECK_TOLERANCE ?= 5
+
+.PHONY: view-check
+
+view-check: views | $(CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) parasitics=SS ;; fast) parasitics=FF ;; esac; \
+	  log=$(VIEW_CHECK_DIR)/model_$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_SDC=$(VIEW_MODEL_SDC) CHECK_MODEL=$(VIEW_CHECK_MODELS)/$(DESIGN)_$$corner.lib \
+	    CHECK_NETLIST=$(VIEW_DIR)/$(DESIGN).v CHECK_WRAPPER=$(VIEW_CHECK_DIR)/top.v CHECK_OUTPUT=$(VIEW_CHECK_DIR)/model_$$corner.txt \
+	    $(call check_router,scripts/check_views.tcl,,$$log) || { grep -E "Error|ERROR" $$log; exit 1; }; \
+	  log=$(VIEW_CHECK_DIR)/flat_$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_SDC=$(VIEW_MODEL_SDC) CHECK_SPEF=$(VIEW_CHECK_PARASITICS)/$$parasitics.spef \
+	    CHECK_OUTPUT=$(VIEW_CHECK_DIR)/flat_$$corner.txt \
+	    $(call check_router,scripts/check_views.tcl,$(VIEW_CHECK_LAYOUT),$$log) || { grep -E "Error|ERROR" $$log; exit 1; }; \
+	done
+	status=0; \
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_views timing --tolerance $(VIEW_CHECK_TOLERANCE) --table $(VIEW_CHECK_DIR)/timing.txt \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_CHECK_DIR)/model_$(corner).txt $(VIEW_CHECK_DIR)/flat_$(corner).txt) \
+	  || status=1; \
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_views abstract --lef $(VIEW_CHECK_LEF) --def $(VIEW_CHECK_LAYOUT) || status=1; \
+	exit $$status

@@ -3,16 +3,21 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 
+# The top supplies its own drivers, and a model may count ours into every arc, so the constraints must
+# set no driving cell.
+if {[info exists ::env(VIEW_LIBERTY)]} {
+  set sdc [open $::env(VIEW_SDC)]
+  set text [read $sdc]
+  close $sdc
+  if {[string match *set_driving_cell* $text]} {
+    error "$::env(VIEW_SDC) sets a driving cell, which the timing model must not include"
+  }
+}
+
 foreach library $::env(VIEW_LIBERTY_FILES) {
   read_liberty $library
 }
 read_db $::env(STAGE_INPUT)
-
-# A model would count the block's own input drivers into every arc, so they are left out of it for the top
-# to supply.
-if {[info exists ::env(VIEW_LIBERTY)]} {
-  proc set_driving_cell {args} {}
-}
 set clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(RC_SCRIPT)

@@ -69,3 +69,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word-aligned, and no register has a field in write data bits 31 to 29"
 
+# Released views, committed by make release-views
+[[rebuilt]]
+committed = "views/vocoder.lef"
+built = "build/flow/views/vocoder.lef"
+
+[[rebuilt]]
+committed = "views/vocoder_*.lib"
+built = "build/flow/views/vocoder_*.lib"

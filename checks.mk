@@ -83,6 +83,25 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 	timeout $(CHECK_TIMEOUT) python3 scripts/scan_chains --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/chains.svh
 	$(call scan_shift_simulation,$(SCAN_DIR),$(SCAN_DIR)/cells.v tb/models/*.v $(SCAN_NETLIST),1)
 
+# Worst setup paths at SS and hold paths at FF by group, one corner a session, with tables for the run record
+# PATHS_SPEF names an extraction to read in place of the script's own.
+PATHS_DIR ?= $(CHECK_DIR)/paths
+PATHS_SPEF ?=
+export PATHS_SPEF
+
+.PHONY: paths
+
+paths: $(CHECK_DATABASE)
+	mkdir -p $(PATHS_DIR)
+	@failed=0; \
+	for corner in ss ff; do \
+	  log=$(PATHS_DIR)/paths_$$corner.log; \
+	  CHECK_CORNER=$$corner $(call check_router,scripts/report_paths.tcl,$<,$$log) || failed=1; \
+	  grep -E "^paths: |Error|ERROR" $$log; \
+	  grep -q "^paths: $$corner: complete" $$log || failed=1; \
+	done; \
+	exit $$failed
+
 # Hand-off views against the routed block, run once after make views and not part of checks
 # Each Liberty model is timed in a top of one instance and held to flat timing of the block at its corner,
 # with sign-off's parasitics and the constraints that the models were written from. The LEF is held to the DEF.
@@ -115,3 +134,22 @@ view-check: views | $(CHECK_DIR)
 	  || status=1; \
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_views abstract --lef $(VIEW_CHECK_LEF) --def $(VIEW_CHECK_LAYOUT) || status=1; \
 	exit $$status
+
+# Placed cells coloured by unit, and the reduced copy that the run records show
+UNIT_PICTURE ?= $(FLOW_DIR)/units.png
+UNIT_PICTURE_COPY ?= runs/units.png
+
+.PHONY: unit-picture
+
+unit-picture: $(FLOW_DIR)/final.def
+	rm -f $(UNIT_PICTURE) $(UNIT_PICTURE:.png=_units.png) $(UNIT_PICTURE:.png=_added.png)
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(abspath $(UNIT_PICTURE:.png=_units.png)) \
+	  PICTURE_ADDED=$(abspath $(UNIT_PICTURE:.png=_added.png)) \
+	  openroad -no_init -no_splash -gui -exit flow/picture_units.tcl > $(UNIT_PICTURE:.png=.log) 2>&1 \
+	  || { tail -20 $(UNIT_PICTURE:.png=.log); exit 1; }
+	test -s $(UNIT_PICTURE:.png=_units.png) -a -s $(UNIT_PICTURE:.png=_added.png) || { tail -20 $(UNIT_PICTURE:.png=.log); exit 1; }
+	grep "^picture_units: " $(UNIT_PICTURE:.png=.log)
+	# Highlight group 0 draws as rgb(44,228,45), which turns grey over the picture of the units.
+	convert $(UNIT_PICTURE:.png=_units.png) \( $(UNIT_PICTURE:.png=_added.png) -fuzz 25% -fill gray60 -opaque "rgb(44,228,45)" \
+	  -fuzz 0 -fill none +opaque gray60 \) -composite $(UNIT_PICTURE)
+	convert $(UNIT_PICTURE) -resize 640x -colors 64 -strip $(UNIT_PICTURE_COPY)

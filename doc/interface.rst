@@ -320,7 +320,7 @@ PSLVERR is raised only for an access during a core reset (see Resets).
    * - 1
      - 27:24
      - OUT_LOG2
-     - output ring size ``2^n``
+     - output ring size ``2^n``, ``n`` 0 to 8
    * - 2
      - 5:0
      - SHIFT
@@ -347,7 +347,44 @@ while BUSY is set is ignored, so a running pass never sees its descriptor
 change. Software must give layer ``i`` the ring that layer ``i - 1`` writes
 (IN of ``i`` equal to OUT of ``i - 1``), set PCM in the last layer alone, and
 keep ``ROWS`` equal to ``C*K`` (dilated), ``C*K`` (transposed, all phases) or
-``C`` (time-parallel). The engine does not check these.
+``C`` (time-parallel). The engine checks neither these rules nor the ranges
+in the table nor the layer rules in the Layers section of the specification.
+Every field keeps and reads back the bits written to it, and a START is
+judged as usual whatever the descriptors hold. A few values outside the
+ranges have a defined effect:
+
+.. list-table:: Values outside the legal ranges
+   :header-rows: 1
+   :widths: 45 55
+
+   * - value
+     - effect
+   * - KIND 3
+     - the layer runs as dilated (KIND 0)
+   * - STRIDE other than 1 outside a transposed layer, DIL other than 1 in a
+       transposed layer
+     - ignored
+   * - SHIFT 48 to 63
+     - as 47, so every result is 0 before the residual add
+   * - ROWS above the count of its kind, up to 506
+     - the extra rows are loaded and never read
+   * - ROWS 507 to 511
+     - no weight packet of the layer can end correctly. Its ``wgt_tlast``
+       sets ERR_HEADER wherever it falls
+   * - FRAME_SAMPLES 0 (CONFIG)
+     - as 8192
+   * - every other value or broken rule
+     - output unspecified
+
+With unspecified output a run may send wrong PCM or none, hold ``wgt_tready``
+or ``mel_tready`` low until STOP, or stop with an error bit. Nothing else is
+affected. Every APB access completes as usual, and STATUS and the counters
+can be read at any time. STOP ends the run two ``clk`` cycles after its write
+reaches the ``clk`` domain, which is always before the APB access completes.
+From then on BUSY reads 0, ``pcm_tvalid`` is low and both input ports take
+and discard every beat. The sources must still finish the packet or frame
+that they are in before the next START. The next run on legal descriptors
+gives the same PCM as it would after a reset.
 
 Run control
 ~~~~~~~~~~~

@@ -11,6 +11,44 @@ into the RTL and compares every PCM sample and ``pcm_tlast``, the STATUS bits
 and counters, and the handshake outputs around every reset. Its runs and
 cases are listed in tests/README.rst.
 
+Two further testbenches of the same top count for coverage and mutants
+(signoff/vocoder_block.toml, ``[[extra_bench]]``). Sign-off leaves them out
+of its release figures.
+
+* ``tb/tb_forced_stall.sv`` forces the registered stall flags of all twelve
+  regional copies at random edges of channel-parallel passes that read a
+  weight row every cycle, as single edges, runs of two to eight edges and
+  combs of single edges one or two cycles apart. It checks every PCM sample
+  of the workload, deep, tiny, dilations_a and shifts_a cases against the
+  model, and at the SRAM and clock-gate pins that each forced edge read no
+  weight row and clocked no lane group. It has to reach inside the design,
+  which the top-level testbench must not, so the flag module is kept as
+  written in the mutant runs (``[[mutants.keep]]``).
+* ``tb/tb_descriptor_limits.sv`` writes descriptors outside their legal
+  range in 29 classes, runs them under random traffic and stops them. It
+  checks that every APB access completes, that BUSY is clear and both inputs
+  discard by the time the STOP write completes, and that the next legal case
+  gives every PCM sample exactly. The values with a defined effect in the
+  interface specification run on a legal case and are checked sample by
+  sample, and ROWS of 507 to 511 must end the first weight packet with
+  ERR_HEADER.
+
+Which stalls the ports reach
+----------------------------
+
+From the ports, the engine stalls on the PCM FIFO flag in a PCM pass when
+the sink holds back, and on the prefetch-empty flag in a time-parallel pass
+when a mel copy takes the SRAM that it reads. A missing mel frame or weight
+bank holds the next pass at issue and raises no stall. A channel-parallel
+pass can stall only for one cycle at its first history word, when a mel copy
+collides with its first read, because each history word serves eight cycles
+with two in flight. The weight-row skid of its lane groups (design review R1
+and S5) is therefore reached only by forcing the flags. The top-level
+testbench exercises the skid in time-parallel passes, where
+``single_output`` loads a row every cycle, and the forced-stall testbench
+in channel-parallel ones (22,406 forced edges over its three runs, each seen
+to freeze the weight read and every lane group).
+
 What has been run
 -----------------
 
@@ -56,23 +94,16 @@ Known weaknesses
 
 These are open and stay listed until a test covers them.
 
-* Nothing at the ports can stall a channel-parallel pass in mid-pass. Each
-  history word serves eight cycles with two in flight, so a read has eight
-  cycles to win its SRAM, and the PCM flag acts only in PCM passes. Such a
-  pass can stall for one cycle at its first history word, when a mel copy
-  collides with its first read, and the shift-ladder cases reach that. The
-  weight-row skid (design review R1 and S5) is exercised in time-parallel
-  passes, where ``single_output`` loads a row every cycle. Under a stall in
-  mid-pass of a channel-parallel layer it was checked only by forcing the
-  stall flags in a scratch simulation, which found and fixed one lost-row
-  bug.
-* Two mutants survive, and no legal stimulus can show them. One drops the
-  skid term of lane group 4, which matters only when a row is read every
-  cycle under a stall, and such a pass uses lane 0 alone. The other sets bit
-  6 of a time-parallel tap offset, whose sign is its only use, and a legal
-  reach of at most 31 never changes the sign.
-* The last uncovered branch needs a weight header with zero rows, which no
-  legal descriptor gives.
+* The weight-row skid under a stall in mid-pass of a channel-parallel layer
+  is tested only by forcing internal flags, as above. A scratch simulation
+  that forced the flags before the forced-stall testbench existed found and
+  fixed one lost-row bug.
+* One mutant survives in every draw: bit 6 of a time-parallel tap offset set
+  (sched.sv, ``word_tap_rel``). Its only use is the sign, which a legal reach
+  of at most 31 never changes. A descriptor with a reach above 64 shows it
+  (the descriptor testbench runs a reach of 98, where a scratch copy with
+  the mutant changed 8 of 40 samples), but the output of such a run is
+  unspecified, so no test can fail on it.
 * WGT_IN_PACKET and MEL_IN_FRAME are checked only while no run is active.
   Two errors in one cycle, STOP together with an error, counter wrap,
   FRAME_SAMPLES of 8191 and unaligned ring bases are not targeted.

@@ -54,6 +54,11 @@ if {[info exists ::env(CHECK_MODEL)]} {
   read_spef $::env(CHECK_SPEF)
 }
 
+# The resets are bounded by a max delay that ignores clock latency, which a Liberty arc cannot hold, so
+# both sides time them as plain setup checks to their synchronizers.
+source [file join [file dirname [info script]] .. flow settings.tcl]
+unset_path_exceptions -setup -from [get_ports $asynchronous_inputs]
+
 set clock_ports {}
 foreach clock [all_clocks] {
   if {[lindex [$clock waveform] 0] != 0} {

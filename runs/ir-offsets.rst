@@ -1,0 +1,126 @@
+Static drop at four bump offsets
+================================
+
+Run signoff-2 passed the static drop with 1.86% on VDD and 1.92% on VSS
+against the specification's 2%, at the one bump offset that the integration
+notes then fixed. A chip top places the block wherever its own 50 um bump
+grid falls, so we repeated the drop with the grid shifted by half a pitch in
+x, in y and in both, found what set the worst figure, and changed the grid.
+
+How the drop is taken
+---------------------
+
+``scripts/bump_sources.py`` reads the M9 straps from the routed DEF and
+writes the source points of one bump offset (signoff/bumps). Each 16 um pad
+feeds every strap of its own net that lies wholly under it, at points 4 um
+apart along the covered length. signoff-2 fed only one strap per pad, which
+is why its VSS figure is higher than the same layout's below. The offsets
+are named by the VDD bump that the chessboard runs from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - VDD bump at (um)
+     - bumps on the die (VDD, VSS)
+   * - base (the hand-off offset)
+     - (22.91, 11.265)
+     - 10, 10
+   * - shift_x
+     - (47.91, 11.265)
+     - 8, 10
+   * - shift_y
+     - (22.91, 36.265)
+     - 8, 7
+   * - shift_xy
+     - (47.91, 36.265)
+     - 6, 8
+
+``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` runs
+the drop at a shifted offset with its own ``--out``. The base offset is part
+of every whole sign-off.
+
+What set the worst figure
+-------------------------
+
+On the signoff-2 layout the worst point at every offset was the same VDD
+pin, clock root buffer ``clkbuf_0__012607_`` (BUFx16f) at (142.02, 101.25),
+13.0 to 16.2 mV. Four BUFx16f roots of the gated clocks stand in one column
+there, at the west end of the rows beside ``u_wgt_b0``. The rows stop at the
+macro's 2 um halo, at x = 142.72 um, while the last M2 to M5 via stack of
+VDD sits on the M5 strap at 140.16 um and the next one (146.84 um) is over
+the macro. The last 2.6 um of each VDD rail (5.3 um of VSS, whose last stack
+is at 137.46 um) carried the buffers' current on 18 nm wide M1 and M2 from
+one end. A drop map in 10 um bins showed that spot 2 to 3 mV above its
+neighbours, on top of a broad rise of 3 mV at the bumps to 11 mV midway
+between them.
+
+The broad part comes from the top straps. M8 and M9 were 1.6 um wide at a
+12.5 um pitch per net, so the current of a bump spread sideways through
+little metal. The kit allows 2 um at most on both layers.
+
+Fix
+---
+
+* Every side of a macro that faces rows now gets an M5 strap of each net
+  over the last micron of its rails, unless a regular strap is already
+  there (21 straps, ``flow/power_grid.tcl``).
+* M8 and M9 straps are 2 um wide at a 6.25 um pitch per net, the kit's
+  widest and twice as dense. The gap between nets is 1.125 um, over the
+  1 um that the deck asks of wide metal.
+
+We ran the two changes apart on the same netlist to see what each is worth
+(runs ir-2 and ir-3, trial layouts of the flow in a scratch checkout, with
+the sources of their own straps).
+
+.. list-table:: Worst static drop of either rail, % of 0.7 V
+   :header-rows: 1
+
+   * - offset
+     - signoff-2 layout (ir-1)
+     - rail ends only (ir-2)
+     - rail ends and top straps (ir-3)
+     - signoff-3
+   * - base
+     - 1.86
+     - 1.59
+     - 0.66
+     - 0.66
+   * - shift_x
+     - 1.93
+     - 1.86
+     - 0.74
+     - 0.74
+   * - shift_y
+     - 2.20
+     - 1.90
+     - 0.74
+     - 0.74
+   * - shift_xy
+     - 2.32
+     - 2.31
+     - 0.86
+     - 0.86
+
+The rail-end straps took the clock roots off the top of the list. The worst
+point then moved to the supply pins of the history SRAMs and to other clock
+buffers, where the broad drop of the top straps decides, and shift_xy still
+failed. The top straps removed most of the rest. The worst point is now
+``u_hist_1.u_macro`` at shift_xy, 6.0 mV, which leaves 1.14 points of the
+2% limit (57%).
+
+Sign-off lines (signoff-3, base offset, and the shifted runs)::
+
+  ir: 0.657 % (at most 2), 4.6 mV at clkbuf_2_1__f__012604_ (126.414, 73.17)
+  ir: 0.64571 % (at most 2), 4.52 mV at clkbuf_3_2_0_clk (127.926, 107.46)
+  shift_x:  0.74043 % (at most 2), 5.18 mV at u_hist_1.u_macro (106.37, 23.328)
+  shift_y:  0.74171 % (at most 2), 5.19 mV at u_hist_0.u_macro (69.65, 23.328)
+  shift_xy: 0.86114 % (at most 2), 6.03 mV at u_hist_1.u_macro (106.37, 23.328)
+
+Not checked
+-----------
+
+The drop is static, at sign-off's typical corner and the workload's
+activity, with each SRAM's power as the specification gives it. Offsets
+other than these four, bump pads of another size, and a drop shared with
+the chip top's own grid were not analysed. Current density is not judged.

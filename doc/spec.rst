@@ -723,6 +723,20 @@ that leave it. With the weight band 84 um and the history band 42 um tall, about
 um of the 168 um core height is left between the halos for the middle band.
 Pins sit on M4 and M5. Taps stand 25 um apart, inside the kit's 30 um.
 
+.. figure:: ../runs/units.png
+   :width: 640
+   :alt: Placed cells of the routed block coloured by unit
+
+   Placed cells of the routed block, coloured by unit (``make unit-picture``)
+
+The picture shows the data flow against the macros. The weight loader sits
+at the north edge between the two weight SRAM pairs, where the weight stream
+enters, and the broadcast registers that take the weight rows stand in the
+channels that the weight SRAMs face. The lanes fill the gap between the
+pairs and the middle band below it. Post-processing spreads east towards
+the PCM port, the history logic fills the history channels, and the
+scheduler, the control registers and the mel input sit west by their ports.
+
 Power grid
 ~~~~~~~~~~
 
@@ -730,21 +744,33 @@ Rails run on M1 and are doubled on M2 so that the via stack to M5 lands on a
 wire of each layer. M5 (0.12 um) and M6 (0.288 um) straps repeat at a 5.4
 um pitch. Over the SRAMs a macro grid of M5 straps at a 2.16 um pitch crosses their
 M4 supply pins and meets the M6 straps. M7 straps of 0.544 um at a 6.25 um
-pitch, and M8 and M9 straps of 1.6 um at a 12.5 um pitch, carry the supply
+pitch, and M8 and M9 straps of 2 um at a 6.25 um pitch, carry the supply
 across the block, and the block's supply pins are its M9 straps. Signals
 route on M1 to M7. M7 is vertical at a 0.064 um track pitch, and a 0.544 um
 strap with its wide-metal spacing blocks 11 or 12 tracks, so a VDD and a VSS
 strap in every 6.25 um take about 23 of its 98 tracks (24%).
 
+Rows stop at each macro's 2 um halo, and the regular M5 straps can stand up
+to a pitch back from the row ends, which left the last few microns of each
+rail fed from one side. Every side of a macro that faces rows therefore gets
+an M5 strap of each net over the last micron of its rails, unless a regular
+strap is already there (21 straps).
+
 The first grid joined M6 to M9 by stacked vias with no M7 straps. Its V6
 cuts broke the deck's spacing, its M7 landings were wider than M7 allows,
 and the drop reached 4.7% on VSS (runs/signoff-1.rst). The M7 straps, with
-their own cut pitches from M6 and to M8, cleared both.
+their own cut pitches from M6 and to M8, cleared both. With M8 and M9 at
+1.6 um every 12.5 um and no straps at the rail ends, the drop was 1.86% at
+the hand-off bump offset and 2.32% with the bump grid shifted by half a
+pitch, at clock root buffers on a rail end beside ``u_wgt_b0``
+(runs/ir-offsets.rst).
 
 Static drop is budgeted at 2% of the supply on each rail with 4 mW per weight
 SRAM and 1.5 mW per history SRAM. The chip feeds the M9 straps from bumps on
-a 50 um pitch, VDD and VSS interleaved, and sign-off takes those bump
-positions as the supply's source points.
+a 50 um pitch, VDD and VSS interleaved, and sign-off takes each bump's 16 um
+pad as source points on every M9 strap of its net beneath it. The drop is
+analysed at the hand-off offset and with the bump grid shifted by half a
+pitch in x, in y and in both, and is at most 0.86% at any of the four.
 
 Clocks
 ~~~~~~

@@ -769,8 +769,8 @@ Static drop is budgeted at 2% of the supply on each rail with 4 mW per weight
 SRAM and 1.5 mW per history SRAM. The chip feeds the M9 straps from bumps on
 a 50 um pitch, VDD and VSS interleaved, and sign-off takes each bump's 16 um
 pad as source points on every M9 strap of its net beneath it. The drop is
-analysed at the hand-off offset and with the bump grid shifted by half a
-pitch in x, in y and in both, and is at most 0.86% at any of the four.
+analysed at eight offsets of the bump grid, half a pitch apart over the 100
+x 50 um cell in which the same-net bumps repeat, and is at most 0.88%.
 
 Clocks
 ~~~~~~

@@ -1,11 +1,15 @@
-Static drop at four bump offsets
-================================
+Static drop at eight bump offsets
+=================================
 
 Run signoff-2 passed the static drop with 1.86% on VDD and 1.92% on VSS
 against the specification's 2%, at the one bump offset that the integration
 notes then fixed. A chip top places the block wherever its own 50 um bump
 grid falls, so we repeated the drop with the grid shifted by half a pitch in
 x, in y and in both, found what set the worst figure, and changed the grid.
+The same-net bumps of the chessboard repeat every 100 um, so the offsets
+that a top can choose make a cell of 100 x 50 um. On the final grid we also
+ran the four offsets with VDD and VSS exchanged, so that the eight offsets
+half a pitch apart in that cell were analysed.
 
 How the drop is taken
 ---------------------
@@ -35,6 +39,18 @@ are named by the VDD bump that the chessboard runs from:
    * - shift_xy
      - (47.91, 36.265)
      - 6, 8
+   * - swap
+     - (72.91, 11.265)
+     - 10, 10
+   * - swap_x
+     - (97.91, 11.265)
+     - 8, 10
+   * - swap_y
+     - (72.91, 36.265)
+     - 7, 8
+   * - swap_xy
+     - (97.91, 36.265)
+     - 6, 7
 
 ``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` runs
 the drop at a shifted offset with its own ``--out``. The base offset is part
@@ -102,12 +118,17 @@ the sources of their own straps).
      - 0.86
      - 0.86
 
+The four offsets with VDD and VSS exchanged, run on the signoff-3 layout
+only, read 0.73% (swap), 0.75% (swap_x), 0.82% (swap_y) and 0.88% (swap_xy,
+6.2 mV at the supply pin of ``u_wgt_a0.u_macro``).
+
 The rail-end straps took the clock roots off the top of the list. The worst
 point then moved to the supply pins of the history SRAMs and to other clock
 buffers, where the broad drop of the top straps decides, and shift_xy still
-failed. The top straps removed most of the rest. The worst point is now
-``u_hist_1.u_macro`` at shift_xy, 6.0 mV, which leaves 1.14 points of the
-2% limit (57%).
+failed. The top straps removed most of the rest. The worst of the eight
+offsets is now swap_xy at 0.88%, which leaves 1.12 points of the 2% limit
+(56%). Any placement on a 50 um grid lies within a quarter pitch in x and
+in y of one of the eight offsets. The drop between them was not analysed.
 
 Sign-off lines (signoff-3, base offset, and the shifted runs)::
 
@@ -116,11 +137,15 @@ Sign-off lines (signoff-3, base offset, and the shifted runs)::
   shift_x:  0.74043 % (at most 2), 5.18 mV at u_hist_1.u_macro (106.37, 23.328)
   shift_y:  0.74171 % (at most 2), 5.19 mV at u_hist_0.u_macro (69.65, 23.328)
   shift_xy: 0.86114 % (at most 2), 6.03 mV at u_hist_1.u_macro (106.37, 23.328)
+  swap:     0.72643 % (at most 2), 5.09 mV at clkbuf_leaf_0__012609_ (137.106, 101.79)
+  swap_x:   0.74886 % (at most 2), 5.24 mV at clkbuf_leaf_0__012609_ (137.106, 101.79)
+  swap_y:   0.815 % (at most 2), 5.7 mV at u_hist_2.u_macro (135.09, 23.328)
+  swap_xy:  0.88271 % (at most 2), 6.18 mV at u_wgt_a0.u_macro (18.785, 128.064)
 
 Not checked
 -----------
 
 The drop is static, at sign-off's typical corner and the workload's
 activity, with each SRAM's power as the specification gives it. Offsets
-other than these four, bump pads of another size, and a drop shared with
+between these eight, the exchanged offsets on the earlier layouts, bump pads of another size, and a drop shared with
 the chip top's own grid were not analysed. Current density is not judged.

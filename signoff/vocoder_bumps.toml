@@ -1,6 +1,6 @@
-# Static drop with the chip's bump grid shifted by half a pitch from the hand-off offset
+# Static drop with the chip's bump grid at the other offsets that a top may choose
 #   signoff run signoff/vocoder_bumps.toml --only ir -D bumps=shift_x --out build/signoff/bumps_shift_x
-# and the same for shift_y and shift_xy. The sources are written by make bump-sources.
+# and the same for shift_y, shift_xy, swap, swap_x, swap_y and swap_xy. make bump-sources writes them.
 include = ["signoff/vocoder.limits.toml", "signoff/vocoder_block.toml", "signoff/bumps/$bumps.toml"]
 name = "vocoder"
 

@@ -142,7 +142,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call content,flow/merge_gds.py)
 
 # Supply bumps for the static drop
 # The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the
-# integration notes give, and the others shift the grid by half a pitch. The sources are committed under
+# integration notes give. The others shift the grid by half a pitch, exchange VDD and VSS, or both. The sources are committed under
 # signoff/bumps, and make signoff fails when they no longer match the layout's M9 straps.
 BUMP_OFFSETS := base:22.91:11.265 shift_x:47.91:11.265 shift_y:22.91:36.265 shift_xy:47.91:36.265 \
   swap:72.91:11.265 swap_x:97.91:11.265 swap_y:72.91:36.265 swap_xy:97.91:36.265

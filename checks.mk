@@ -3,8 +3,10 @@
 CHECK_DIR := build/checks
 CHECK_TIMEOUT ?= 300
 
-# Last layout database and netlist of the flow
+# Last layout database and netlist of the flow, and the extraction of its DEF
 CHECK_DATABASE ?= $(FLOW_DIR)/final.odb
+CHECK_PARASITICS ?= $(FLOW_DIR)/views/$(DESIGN).spef
+export CHECK_PARASITICS
 CLOCK_DATABASE ?= $(CHECK_DATABASE)
 VT_LAYOUT ?= $(CHECK_DATABASE:.odb=.def)
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
@@ -42,7 +44,7 @@ $(CHECK_DIR):
 	mkdir -p $@
 
 # Global stall slack at each corner
-stall-slack: $(CHECK_DATABASE) | $(CHECK_DIR)
+stall-slack: $(CHECK_DATABASE) $(CHECK_PARASITICS) | $(CHECK_DIR)
 	$(call check_router,scripts/report_stall.tcl,$<,$(CHECK_DIR)/stall.log) \
 	  || { grep -E "^stall: |Error|ERROR" $(CHECK_DIR)/stall.log; echo "stall: FAIL, see $(CHECK_DIR)/stall.log"; exit 1; }
 	grep -E "^stall: " $(CHECK_DIR)/stall.log
@@ -50,7 +52,7 @@ stall-slack: $(CHECK_DATABASE) | $(CHECK_DIR)
 
 # Clock insertion, skew and clock pin slew at each corner
 # Every corner runs, and the check fails after the last one if any missed.
-clock-check: $(CLOCK_DATABASE) | $(CHECK_DIR)
+clock-check: $(CLOCK_DATABASE) $(CHECK_PARASITICS) | $(CHECK_DIR)
 	@failed=0; \
 	for corner in ss tt ff; do \
 	  log=$(CHECK_DIR)/clock_$$corner.log; \
@@ -91,7 +93,7 @@ export PATHS_SPEF
 
 .PHONY: paths
 
-paths: $(CHECK_DATABASE)
+paths: $(CHECK_DATABASE) $(CHECK_PARASITICS)
 	mkdir -p $(PATHS_DIR)
 	@failed=0; \
 	for corner in ss ff; do \
@@ -153,3 +155,44 @@ unit-picture: $(FLOW_DIR)/final.def
 	convert $(UNIT_PICTURE:.png=_units.png) \( $(UNIT_PICTURE:.png=_added.png) -fuzz 25% -fill gray60 -opaque "rgb(44,228,45)" \
 	  -fuzz 0 -fill none +opaque gray60 \) -composite $(UNIT_PICTURE)
 	convert $(UNIT_PICTURE) -resize 640x -colors 64 -strip $(UNIT_PICTURE_COPY)
+
+# Setup and hold summary of both modes at SS, TT and FF, one mode and corner a session, not part of checks
+# Each session reads sign-off's extraction for its corner. The tables for the timing document are written
+# beside the results, and sign-off's slack figures are compared with ours.
+TIMING_DIR ?= $(CHECK_DIR)/timing
+TIMING_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+TIMING_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+TIMING_RUN ?= signoff-3
+# Our session may pick another reference register for the port budgets than sign-off's, a few picoseconds
+# of clock arrival apart, so a WNS may differ from sign-off's by up to 5 ps before the summary fails.
+TIMING_TOLERANCE ?= 5
+TIMING_DOCUMENT ?= doc/timing.rst
+
+timing_summary = timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/timing_summary --results $(TIMING_DIR) \
+  --database $(CHECK_DATABASE) --layout $(FLOW_DIR)/final.def --signoff $(TIMING_SIGNOFF) --checks $(CHECK_DIR) \
+  --limits signoff/$(DESIGN).limits.toml --run $(TIMING_RUN) --tolerance $(TIMING_TOLERANCE) --tables $(TIMING_DIR)/tables.rst
+
+.PHONY: timing-summary timing-document
+
+# The target reads the database and never builds it, so that a summary cannot start a new layout.
+timing-summary:
+	test -f $(CHECK_DATABASE)
+	mkdir -p $(TIMING_DIR)
+	rm -f $(TIMING_DIR)/timing_*.json
+	@failed=0; \
+	for mode in func shift; do \
+	  case $$mode in func) sdc=$(SDC_FUNC) ;; shift) sdc=$(SDC_SHIFT) ;; esac; \
+	  for corner in ss tt ff; do \
+	    name=$(TIMING_DIR)/timing_$${mode}_$${corner}; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_OUTPUT=$$name.json \
+	      CHECK_SPEF=$(TIMING_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef \
+	      $(call check_router,scripts/report_timing_summary.tcl,$(CHECK_DATABASE),$$name.log) || failed=1; \
+	    grep -E "^timing: .*(WNS|FAIL|complete)|Error|ERROR" $$name.log; \
+	    grep -q "^timing: $$mode $$corner: complete" $$name.log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+	$(timing_summary)
+
+timing-document: timing-summary
+	$(timing_summary) --document $(TIMING_DOCUMENT)

@@ -1,6 +1,6 @@
 # Parasitics of the loaded database for the check scripts
 
-# A routed database is extracted, and a placed one is estimated with the flow's clock wire layer.
+# A placed database is estimated with the flow's clock wire layer.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -10,12 +10,13 @@ foreach net [$block getNets] {
   }
 }
 
+# A routed database reads the hand-off extraction of its DEF, which is sign-off's own, since the router's
+# extractor gives about 8% more wire capacitance.
 if {$routed} {
-  set spef [file rootname $::env(CHECK_LOG)].spef
-  define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  if {![info exists ::env(CHECK_PARASITICS)] || ![file exists $::env(CHECK_PARASITICS)]} {
+    error "parasitics: a routed database needs its extraction in CHECK_PARASITICS"
+  }
+  read_spef $::env(CHECK_PARASITICS)
 } else {
   source [file join [file dirname [info script]] .. flow settings.tcl]
   set_wire_rc -clock -layer $clock_wire_layer

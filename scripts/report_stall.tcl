@@ -1,11 +1,14 @@
-# Worst setup slack of the global stall at the slow and fast corners
+# Worst setup slack of the global stall at the slow, typical and fast corners
 
 set_thread_count $::env(THREADS)
 
 # Corners
-define_corners ss ff
+define_corners ss tt ff
 foreach library $::env(LIBERTY_SLOW) {
   read_liberty -corner ss $library
+}
+foreach library $::env(LIBERTY_TYPICAL) {
+  read_liberty -corner tt $library
 }
 foreach library $::env(LIBERTY_FAST) {
   read_liberty -corner ff $library
@@ -36,7 +39,7 @@ puts "stall: [llength $flags] stall flag registers"
 # Paths by corner
 # One path to every endpoint that a flag reaches, so the count of enables is seen as well as the worst one.
 set failed 0
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   set ends [find_timing_paths -from $flags -path_delay max -corner $corner -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
   if {![llength $ends]} {

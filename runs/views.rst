@@ -1,0 +1,280 @@
+Hand-off views of signoff-3
+===========================
+
+The LEF, the two Liberty models and the SPEF of run signoff-3 were built
+from its signed-off database (final DEF sha1 ea7cfcb3) before sign-off ran,
+since ``make signoff`` now builds every view first. ``make view-check`` then
+held them to that layout once and passed. All 2,352 model figures agree
+with flat timing on sign-off's parasitics within 0.87 ps, and the LEF
+matches the DEF. Sign-off's ``rebuilt`` check found the files under views/
+and the built ones equal (3 of 3).
+
+Each model is written in a session that loads its own corner alone, from
+``build/flow/func_model.sdc``, which a make rule derives from
+constraints/func.sdc by dropping the ``set_driving_cell`` line, and reads
+the hand-off SPEF. The view script refuses a constraint file that still sets
+a driving cell. The hand-off SPEF is OpenROAD's extraction of the DEF with
+the platform's rules and via resistances. On signoff-3 it differs from
+sign-off's own SS.spef only in its date line. ``make release-views`` copies
+the LEF and the models to views/.
+
+Cause and fix
+-------------
+
+The views of signoff-2 took two rounds to get right. At first
+``make signoff`` did not build the views. The copies in build/flow/views
+dated from a final database about an hour older than the one signoff-2
+judged, and their models missed flat timing of the signed-off layout by up
+to 78 ps, with 1,662 of 2,352 figures over 5 ps. The driving cells were
+kept out of the models by redefining ``set_driving_cell`` inside the view
+script. A model written with the driving cells left in came out identical
+byte for byte, so the router's model writer already ignores them. The
+derived constraint file makes this hold whatever the writer does.
+
+Rebuilt from the signoff-2 database, the views still missed 22 figures, for
+two causes.
+
+The resets gave eight. The block bounds ``rst_n`` and ``presetn`` by
+``set_max_delay 1000 -ignore_clock_latency``, and a Liberty check always
+counts from the clock pin, so the model's setup arc took the clock latency
+to the synchronizer off (194 ps for ``rst_n`` at SS, 42 ps for
+``presetn``). The flat block kept the exception, so the two disagreed by
+that much. The view check now lifts the exception on both sides (commit
+b3cb0ca), and the model in its top and the flat block both time each reset
+as a plain setup check to its synchronizer.
+
+The other 14 were at SS, between 5.0 and 7.0 ps, on some mel and scan
+inputs and the scan outputs. The models had been written with the router's
+own extraction, which gave 77.66 pF of wire capacitance on the signoff-2
+DEF where sign-off's extraction gives 71.49 pF. The hand-off SPEF now comes
+from OpenROAD's extraction of the DEF, which reproduces sign-off's (commit
+7876938), and the models read it. On signoff-3 the inputs agree within
+0.01 ps, and what remains is in the clock-to-output figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-2, stale views
+     - signoff-2, views rebuilt
+     - signoff-3
+   * - views built by ``make signoff``
+     - no
+     - no, by ``make views`` after the run
+     - yes
+   * - parasitics of the models
+     - the router's extraction of an older database
+     - the router's extraction
+     - OpenROAD's extraction, equal to sign-off's
+   * - resets in the comparison
+     - max delay on the flat side
+     - max delay on the flat side
+     - plain setup checks on both sides
+   * - worst difference at SS, resets aside
+     - 78.1 ps (``mel_tdata[4]`` setup)
+     - 7.0 ps (``scan_out[12]`` clock-to-output)
+     - 0.87 ps (``scan_out[11]`` clock-to-output)
+   * - the same at FF
+     - 37.9 ps (``wgt_tdata[76]`` setup)
+     - 3.8 ps (``mel_tdata[6]`` setup)
+     - 0.48 ps (``scan_out[14]`` clock-to-output)
+   * - worst reset difference
+     - among the 1,662
+     - 193.7 ps (``rst_n`` at SS)
+     - 0.00 ps
+   * - figures over 5 ps, of 2,352
+     - 1,662
+     - 22
+     - 0
+   * - LEF against the DEF
+     - pass
+     - pass
+     - pass
+
+How the models are checked
+--------------------------
+
+We put each model into a top of one instance, whose ports are wired straight
+to the model's pins, and time it with the same derived constraints as the
+flat block. The top then applies the 5% derates to the model's delay arcs and
+counts its output pin capacitance into the load, as a chip top would. The
+flat block is read from the DEF that signoff-3 judged, with sign-off's
+parasitics of that corner (parasitics/SS.spef, FF.spef) and propagated
+clocks. No port has a driving cell, so every input and the clock ports switch
+in 0 ps, and every output drives the constraints' 5 fF.
+
+At each input the setup and hold figures count from the clock port's edge:
+the path from the port plus the register's own check, less the clock latency
+to that register. The input delay and the clock uncertainty are left out,
+because the top adds its own. The resets' max-delay exception is lifted on
+both sides, so ``rst_n`` and ``presetn`` are compared as setup checks in the
+same way. At each output the figure is the arrival after the launching clock
+edge, latest and earliest. Every timed port is compared, rising and falling,
+2,352 figures in all. A model may differ from flat timing by 5 ps, which is
+under half of the 8 ps hold uncertainty that the top adds.
+
+Results
+-------
+
+The worst difference for each interface on signoff-3, model less flat, in
+ps. Inputs give setup and hold, outputs the late and early clock-to-output
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inputs at SS
+     - outputs at SS
+     - inputs at FF
+     - outputs at FF
+   * - weight stream
+     - -0.01, 0.00
+     - +0.30, -0.15
+     - 0.00, 0.00
+     - +0.26, -0.15
+   * - mel input
+     - +0.01, 0.00
+     - +0.09, -0.35
+     - 0.00, 0.00
+     - +0.43, -0.13
+   * - PCM output
+     - 0.00, 0.00
+     - +0.62, -0.39
+     - 0.00, 0.00
+     - +0.33, -0.15
+   * - APB
+     - +0.01, 0.00
+     - +0.16, -0.16
+     - +0.01, 0.00
+     - +0.13, -0.04
+   * - scan
+     - 0.00, 0.00
+     - +0.87, -0.38
+     - 0.00, 0.00
+     - +0.48, -0.22
+   * - ``rst_n``, ``presetn``
+     - 0.00 (setup)
+     -
+     - 0.00 (setup)
+     -
+
+A sample, rising edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - check
+     - corner
+     - Liberty
+     - flat
+     - difference
+   * - ``wgt_tvalid``
+     - setup, hold
+     - FF
+     - 43.72, 76.95 ps
+     - 43.72, 76.95 ps
+     - 0.00, 0.00 ps
+   * - ``mel_tdata[6]``
+     - setup, hold
+     - SS
+     - -39.41, 107.17 ps
+     - -39.41, 107.17 ps
+     - 0.00, 0.00 ps
+   * - ``apb_psel``
+     - setup, hold
+     - SS
+     - 249.52, -3.03 ps
+     - 249.52, -3.03 ps
+     - 0.00, 0.00 ps
+   * - ``wgt_tready``
+     - clock-to-output, late and early
+     - SS
+     - 416.76, 357.11 ps
+     - 416.46, 357.26 ps
+     - +0.30, -0.15 ps
+   * - ``pcm_tvalid``
+     - clock-to-output, late and early
+     - SS
+     - 501.16, 434.52 ps
+     - 500.54, 434.62 ps
+     - +0.62, -0.10 ps
+   * - ``scan_out[11]``
+     - clock-to-output, late and early
+     - SS
+     - 539.60, 466.04 ps
+     - 539.09, 466.37 ps
+     - +0.51, -0.33 ps
+   * - ``rst_n``
+     - setup
+     - SS
+     - -136.91 ps
+     - -136.91 ps
+     - 0.00 ps
+   * - ``presetn``
+     - setup
+     - SS
+     - -1.92 ps
+     - -1.92 ps
+     - 0.00 ps
+
+For a chip top the resets need a note. The models give ``rst_n`` and
+``presetn`` as plain setup arcs to their synchronizers, counted from the
+clock pin like any other input. Inside the block the two are bounded only
+by the max delay of 1000 ps that ignores clock latency, with no port budget
+and no hold check, and both edges pass a synchronizer. An edge that misses
+the first flop's setup window is taken one cycle later (see Vocoder engine
+interface, section Resets). A top that treats the resets as asynchronous
+inputs should bound their wires itself and not time them by the models'
+arcs. From the pin to the first synchronizer flop, setup included, the
+block takes 58.6 ps for ``rst_n`` and 39.3 ps for ``presetn`` at SS (30.3
+and 22.2 ps at FF), on the slower rising edge. We took these from one more flat session
+of signoff-3 with the exception left in, and they do not come from the
+models.
+
+The LEF passed. It is 241.434 x 172.53 um, the die's size. Its 303 signal
+pins lie where the DEF has them (weight stream on the north edge on M5, mel
+input, APB, ``pclk`` and ``presetn`` on the west edge on M4, PCM on the east
+edge on M4, ``clk``, ``rst_n`` and scan on the south edge on M5). VDD and
+VSS are on M9 alone, and M1 to M7 are obstructed over the whole block.
+
+.. code-block:: text
+
+   check_views: 2352 figures compared against a tolerance of 5.0 ps, table in build/checks/views/timing.txt
+   slow   resets         setup                    4          +0.00 ps  presetn fall
+   slow   scan           clock_output_late       32          +0.87 ps  scan_out[11] fall
+   check_views: models: PASS
+   check_views: signal pins on the north edge, on M5: 131
+   check_views: M7 wiring spans (4.160 0.080) (238.535 172.432), covered by 1 obstruction rectangles
+   check_views: abstract: PASS
+
+Seen to fail
+------------
+
+Both checks were seen to fail on bad inputs, on the views of signoff-2 and
+again on those of signoff-3. A copy of the signoff-3 fast model with 20 ps
+added to the hold table of ``wgt_tvalid`` gave ``fast: wgt_tvalid hold
+rise: model 96.95 ps, flat 76.95 ps, off by +20.00 ps`` (+18.99 ps on
+signoff-2). A copy of the LEF with ``wgt_tdata[5]`` moved by 0.144 um and
+the M6 obstruction removed gave two misses, the pin's position and the
+uncovered M6 wiring. The stale models of signoff-2 gave 1,662 misses and the
+rebuilt ones the 22 above, and the view script stopped on
+constraints/func.sdc, which still sets a driving cell.
+
+What was not checked
+--------------------
+
+* The models hold the functional mode only. Scan shift timing has no model.
+* The models were timed at one operating point, 0 ps of slew at the inputs
+  and clock ports and 5 fF on each output. Other slews and loads, the input
+  pins' capacitances and the models' slew and capacitance limits were not
+  compared.
+* The typical corner has no model and was not checked.
+* With the exception lifted on both sides, the check no longer compares
+  anything with the resets' max-delay bound. The block's figures for that
+  bound above come from a single flat session and are not repeated by
+  ``make view-check``.
+* The netlist, GDS and written SDC views were not compared here. Sign-off
+  reads the same GDS and DEF. The SPEF was compared with sign-off's as a
+  file only.

@@ -166,3 +166,35 @@ it should. The bad inputs were scratch copies and are not kept.
      - the stitched netlist with one NAND2 changed to an AND2
      - ``Verdict: NOT-EQUIVALENT (exit 1)``, ``equivalence: exit 1, not
        proved``
+   * - forced-stall testbench
+     - the RTL with the skid term of lane group 4 removed
+     - ``BENCH FAIL: workload: sample 0: expected e395, seen e393`` (every
+       run of the top-level testbench passes on it)
+   * - descriptor testbench
+     - the RTL with the PCM FIFO count left by STOP
+     - ``BENCH FAIL: trial 2 (OUTS 0): pcm_tvalid 1 after STOP``
+   * - ``paths``
+     - a missing Liberty file; a corner without one SRAM's view; SDC with a
+       false path from the stall flags
+     - ``paths: FAIL ff: no Liberty file``; ``paths: FAIL ff:
+       fakeram_256x64 has no timing view``; ``paths: FAIL ss: no timed path
+       in the group global stall``
+   * - ``view-check``
+     - fast model with 20 ps added to one hold table; LEF with one pin moved
+       0.144 um and the M6 obstruction removed
+     - a miss of +20.00 ps at that pin; two misses, the pin and M6
+   * - ``timing-summary``
+     - a truncated SPEF; a SPEF without 1,217 nets; a WNS over the tolerance
+       against sign-off's
+     - ``read_spef`` error; ``1216 loaded nets without parasitics``; the
+       differing figure
+   * - ``bump-check``
+     - a committed source file with one point moved by 100 um
+     - ``bump-check: signoff/bumps/shift_y.toml does not match the layout``
+   * - check scripts' parasitics
+     - no extraction of the routed DEF
+     - ``parasitics: a routed database needs its extraction in
+       CHECK_PARASITICS``
+   * - ``drc_windows.py``
+     - a folder without window GDS files
+     - ``drc_windows: no window GDS in build/flow/drc``

@@ -23,6 +23,13 @@ $(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) | 
 EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
 EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/scan_stitch_equivalence.v
 
+# The routed netlist is proved in a folder of its own, after the tree, the repairs and the fill
+.PHONY: final-equivalence
+
+final-equivalence: $(FLOW_DIR)/final_equivalence.v $(FLOW_DIR)/synth.v
+	$(MAKE) --no-print-directory EQUIVALENCE_DIR=$(FLOW_DIR)/equivalence_final \
+	  EQUIVALENCE_NETLIST=$(FLOW_DIR)/final_equivalence.v $(FLOW_DIR)/equivalence_final/pass
+
 $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_NETLIST) $(FLOW_DIR)/synth.v
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs

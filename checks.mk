@@ -34,7 +34,7 @@ check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) timeout $(CHECK_TIMEOUT) $(cal
 # Every check runs, and the list of those that failed ends the run.
 checks:
 	@failed=""; \
-	for check in stall-slack clock-check vt-check reset-x scan-shift; do \
+	for check in stall-slack clock-check vt-check reset-x scan-shift final-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \

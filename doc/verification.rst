@@ -64,23 +64,32 @@ What has been run
      - ``make model-check``
    * - twelve testbench runs in Verilator
      - pass, 87.7% lanes busy on the workload
-     - ``make function`` (signoff bench)
+     - ``make function`` (sign-off bench, signoff-4)
    * - the same runs on the synthesized and the final netlist, from three
        random starts and from all ones
      - pass
-     - signoff gatesim (signoff-2)
+     - sign-off gatesim (signoff-4)
+   * - forced-stall testbench, three runs
+     - pass, 22,406 forced edges, each seen to freeze the weight read and
+       every lane group
+     - sign-off coverage and mutants (signoff-4)
+   * - descriptor testbench, six seeds
+     - pass, 29 classes of values outside their range
+     - sign-off coverage and mutants (signoff-4)
    * - four-state simulation of both resets at the minimum length
      - every control output known from the third edge in reset
-     - ``make reset-x``
+     - ``make reset-x`` (signoff-4)
    * - scan shift through all 16 chains of the final netlist
      - 128 bits a chain, no error
-     - ``make scan-shift``
+     - ``make scan-shift`` (signoff-4)
    * - coverage
-     - 100% of lines, 99.8% of branches
-     - signoff coverage
+     - 100% of lines and branches with all testbenches, 100% and 99.8% with
+       the top-level testbench alone
+     - sign-off coverage (signoff-4)
    * - mutants
-     - 29 of 30 and 19 of 20 caught
-     - signoff mutants
+     - 28 of 30 and 20 of 20 caught with all testbenches, 28 of 30 and 19
+       of 20 with the top-level testbench alone
+     - sign-off mutants (signoff-4)
    * - the same runs in the four-state simulator, and in Verilator from
        random initial values
      - pass
@@ -88,6 +97,13 @@ What has been run
    * - equivalence of the stitched netlist with the RTL
      - proved
      - ``make ci-flow``
+   * - equivalence of the routed netlist with the RTL
+     - proved
+     - ``make final-equivalence`` (layout of signoff-3 and signoff-4)
+
+Sign-off's own equivalence check of run signoff-3 proved all but 631 of
+35,388 compare points, the lane products, which it took from 20,000 random
+cycles. The routed netlist's proof above covers them.
 
 Known weaknesses
 ----------------
@@ -98,12 +114,22 @@ These are open and stay listed until a test covers them.
   is tested only by forcing internal flags, as above. A scratch simulation
   that forced the flags before the forced-stall testbench existed found and
   fixed one lost-row bug.
-* One mutant survives in every draw: bit 6 of a time-parallel tap offset set
-  (sched.sv, ``word_tap_rel``). Its only use is the sign, which a legal reach
-  of at most 31 never changes. A descriptor with a reach above 64 shows it
-  (the descriptor testbench runs a reach of 98, where a scratch copy with
-  the mutant changed 8 of 40 samples), but the output of such a run is
-  unspecified, so no test can fail on it.
+* Two mutants survive in the draw of run signoff-4.
+
+  - Bit 6 of a time-parallel tap offset set (sched.sv, ``word_tap_rel``).
+    Its only use is the sign, which a legal reach of at most 31 never
+    changes. A descriptor with a reach above 64 shows it (the descriptor
+    testbench runs a reach of 98, where a scratch copy with the mutant
+    changed 8 of 40 samples), but the output of such a run is unspecified,
+    so no test can fail on it.
+  - The core reset's clear of the regional stall flag copy of lane group 3
+    stuck off (vocoder.sv, ``group_stall``). The group's clock enable also
+    needs ``front_active``, which the same reset clears at the same edge, and
+    one cycle into the reset the flags' next value is zero, so the copy's
+    value never reaches the clock gate. We know of no input that shows it. It entered the
+    draw when the flag module was kept as written for the forced-stall
+    testbench (its own mutant, which the draw held before, left it), and
+    the sign-off proof cannot see through the kept module to replace it.
 * WGT_IN_PACKET and MEL_IN_FRAME are checked only while no run is active.
   Two errors in one cycle, STOP together with an error, counter wrap,
   FRAME_SAMPLES of 8191 and unaligned ring bases are not targeted.

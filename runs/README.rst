@@ -64,9 +64,43 @@ wires and ideal clocks. A record of each run is beside this file.
      - 0 short, 10 over derated
      - 0
      - 56,613 cells, 57.4%
+   * - ir-1, ir-2, ir-3
+     - f06c1af, then trials of 1ad8b30
+     - static drop of routed layouts at four bump offsets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop at worst 2.32%, 2.31%, 0.86%
+   * - signoff-3
+     - a4d0692
+     - routed, GDS, SIGNOFF PASS
+     - +75
+     - 0
+     - +7.9
+     - 0 short, 15 over derated
+     - 0
+     - 56,959 cells, 57.6%
+   * - signoff-4
+     - 1cca0c6
+     - clean clone, routed, GDS, SIGNOFF PASS
+     - +75
+     - 0
+     - +7.9
+     - 0 short, 15 over derated
+     - 0
+     - 56,959 cells, 57.6%
+RELEASE_ROW
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
-signoff-2.rst. signoff.csv holds signoff-2's main figures, written by
+signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
+on trial layouts of the new grid), signoff-4.rst (signoff-3 and signoff-4),
+drc-windows.rst (further DRC draws on the signoff-3 layout), views.rst and
+paths.rst (the hand-off views and the worst paths of signoff-3), and
+release-1.0.rst. signoff.csv holds signoff-4's main figures, written by
 sign-off's ``--record``.
 
-layout.png is the routed block of signoff-2, drawn by ``make runs-picture``.
+layout.png is the routed block of signoff-3 and signoff-4, drawn by ``make
+runs-picture``, and units.png its placed cells coloured by unit, drawn by
+``make unit-picture``.

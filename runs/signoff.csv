@@ -1,16 +1,16 @@
 name,figure,value
 vocoder,bench_cycles,242168
 vocoder,bench_lane_busy_pct,87.7
-vocoder,cell_area_um2,8781.93
+vocoder,cell_area_um2,8834.97
 vocoder,core_area_um2,39884.9
 vocoder,die_area_um2,41654.6
 vocoder,excepted_endpoints,308
 vocoder,exceptions,14
-vocoder,hold_slack_ns,0.010549
+vocoder,hold_slack_ns,0.007879
 vocoder,max_delays_ns,1
 vocoder,period_ns,1
-vocoder,power_mw,72.0348
-vocoder,setup_slack_ns,0.067187
+vocoder,power_mw,72.0763
+vocoder,setup_slack_ns,0.075203
 vocoder,synth_cells,46131
 vocoder,timed_endpoints,48134
-vocoder,wire_length_um,454891
+vocoder,wire_length_um,455386

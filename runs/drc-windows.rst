@@ -1,0 +1,102 @@
+DRC windows of the signoff-3 layout
+===================================
+
+Sign-off runs the kit's KLayout deck on 90 of the die's 450 windows, and
+``--seed`` draws other windows. We ran further draws on the layout of run
+signoff-3, each as ``signoff run signoff/vocoder.toml --only drc --seed N``
+with its own ``--out``, and counted with ``scripts/drc_windows.py`` which
+windows each draw covered::
+
+  $PYTHON_EXE scripts/drc_windows.py build/signoff/vocoder build/signoff/drc_seed3 ... \
+    --def build/flow/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef
+
+The script places each window's clipped GDS on a grid of 25 x 18 windows over the die by the shapes that stay within it, and
+fails if two windows of one draw land on the same place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - new windows
+     - covered so far
+     - markers judged
+   * - default seed (signoff-3)
+     - 90
+     - 90
+     - 90
+     - 0
+   * - seed 3
+     - 90
+     - 57
+     - 147
+     - 0
+   * - seed 4
+     - 90
+     - 25
+     - 172
+     - 0
+   * - seed 5
+     - 90
+     - 20
+     - 192
+     - 0
+   * - seed 6
+     - 90
+     - 9
+     - 201
+     - 0
+   * - seed 7
+     - 90
+     - 8
+     - 209
+     - 0
+   * - seed 8
+     - 90
+     - 1
+     - 210
+     - 0
+
+No draw found a marker in a rule that sign-off judges. Each reported
+between 133,000 and 138,000 markers in the 13 or 14 rules that stock blocks
+break too, which sign-off lists and does not judge. Most of them are the
+deck's auxiliary via rules (V7.M8.AUX.2 alone is 79,000 in the default
+draw). Their count rose from about 83,000 on signoff-2 with the wider and
+denser M8 straps, which carry more V7 cuts.
+
+The draws are not uniform over the die. They favour windows with standard
+cells, and each new seed adds fewer new windows (one with seed 8), so more
+draws would not reach the rest. Seven draws covered 210 of the 450
+windows. Of the 240 left, 148 lie mostly over the SRAMs, so the unchecked
+area is mostly the SRAMs' own, where the layout holds only the M5 macro grid
+and the straps above it over the macros' LEF pins. The other 92 hold
+standard cells. The map shows the first
+draw that covered each window (1 for the default seed, 2 to 5 for seeds 3
+to 6, 6 and 7 for seeds 7 and 8), north up, and a dot for a window that no
+draw covered::
+
+  ..........311......5...1.
+  ...3...1..114............
+  4.............1..........
+  ...1.1....24225...12.....
+  ......7...12236...44.....
+  ..........22111...416....
+  ......1...33622..1421..4.
+  ....221...24113....23....
+  .....2....11211...162....
+  .5113.4.21211212312331...
+  6211155211213311111211...
+  4111223162412311121212...
+  .1442122124211111213124..
+  .211233.3231111.4..1221..
+  ..3111..242.5..11..61231.
+  ..212...125.3..11.....21.
+  ..615...42.313512........
+  ............2..24........
+
+What was not checked
+--------------------
+
+The windows left as dots were not checked by any draw. The deck was run
+on no window of earlier layouts beyond their own sign-off draws, and the
+SRAMs are black boxes with no layout, taken as their LEF pins.

@@ -91,14 +91,31 @@ wires and ideal clocks. A record of each run is beside this file.
      - 0 short, 15 over derated
      - 0
      - 56,959 cells, 57.6%
-RELEASE_ROW
+   * - signoff-5
+     - 232a82a
+     - clean clone, routed, GDS, SIGNOFF PASS
+     - +75
+     - 0
+     - +7.9
+     - 0 short, 15 over derated
+     - 0
+     - 56,959 cells, 57.6%
+   * - release-1.0
+     - 232a82a
+     - the build of signoff-5, release bars, SIGNOFF PASS
+     - +75
+     - 0
+     - +7.9
+     - 0 short, 15 over derated
+     - 0
+     - 56,959 cells, 57.6%
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
 on trial layouts of the new grid), signoff-4.rst (signoff-3 and signoff-4),
 drc-windows.rst (further DRC draws on the signoff-3 layout), views.rst and
 paths.rst (the hand-off views and the worst paths of signoff-3), and
-release-1.0.rst. signoff.csv holds signoff-4's main figures, written by
+release-1.0.rst (signoff-5 and release-1.0). signoff.csv holds signoff-4's main figures, written by
 sign-off's ``--record``.
 
 layout.png is the routed block of signoff-3 and signoff-4, drawn by ``make

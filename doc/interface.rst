@@ -227,6 +227,10 @@ PSLVERR is raised only for an access during a core reset (see Resets).
      - SAMPLES
      - R
      - PCM samples sent in this run, 32 bits, wraps
+   * - 0x018
+     - IDENT
+     - R
+     - sizes and release of the design, see below; writes are ignored
    * - 0x100 + 16i
      - DESC_i word 0
      - RW
@@ -273,6 +277,38 @@ PSLVERR is raised only for an access during a core reset (see Resets).
      - MEL_IN_FRAME
      - the mel port has taken a beat without ``mel_tlast`` since the last one
        with it
+
+IDENT tells software which derivative it runs on. Every field is a
+constant of the RTL, so it reads the same in every cycle, in a run or not, and
+a write to it neither changes it nor has any other effect. Release 1.0 did not
+map this address and reads zero there, which software can take as release 1.0
+with 32 lanes and 16 descriptor slots.
+
+.. list-table:: IDENT (0x018), release 1.1
+   :header-rows: 1
+
+   * - bits
+     - name
+     - value
+     - meaning
+   * - 7:0
+     - LANES
+     - 32
+     - MAC lanes, one per output channel of a pass (24 to 40 in a derivative)
+   * - 15:8
+     - SLOTS
+     - 16
+     - layer descriptor slots, DESC_0 to DESC_(SLOTS-1)
+   * - 23:16
+     - MINOR
+     - 1
+     - minor revision
+   * - 31:24
+     - MAJOR
+     - 1
+     - major revision
+
+The whole word reads 0x0101_1020 in release 1.1.
 
 .. list-table:: Descriptor fields
    :header-rows: 1

@@ -4,16 +4,25 @@
 router = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 # Synthesis
+# $(call synthesize,NETLIST,RTL FILES,STAGES,LOG): the release 1.0 settings, for the flow and for an ECO
+define synthesize
+rm -rf $(3)
+THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(2)" \
+SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+SYNTH_SDC=$(SDC_FUNC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+SYNTH_STAGES=$(3) SYNTH_NETLIST=$(1).tmp \
+gatesyn tools/synth.tcl > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
+mv $(1).tmp $(1)
+grep -E "FLOW-04[0-6]" $(4)
+endef
+
 $(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) | $(FLOW_DIR)/logs
-	rm -rf $(FLOW_DIR)/synth_stages
-	THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" \
-	SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC=$(SDC_FUNC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	SYNTH_STAGES=$(FLOW_DIR)/synth_stages SYNTH_NETLIST=$@.tmp \
-	gatesyn tools/synth.tcl > $(FLOW_DIR)/logs/synth.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
-	mv $@.tmp $@
-	grep -E "FLOW-04[0-6]" $(FLOW_DIR)/logs/synth.log
+	$(call synthesize,$@,$(RTL_FILES),$(FLOW_DIR)/synth_stages,$(FLOW_DIR)/logs/synth.log)
+
+# The ECO's RTL is the patched copy of the release's
+$(ECO_DIR)/synth.v: $(ECO_SOURCE)/applied $(call content,$(SDC_FUNC) tools/synth.tcl) | $(ECO_DIR)/logs
+	$(call synthesize,$@,$(ECO_RTL_FILES),$(ECO_DIR)/synth_stages,$(ECO_DIR)/logs/synth.log)
 
 # Equivalence of the stitched netlist with the RTL
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real folder with
@@ -23,20 +32,25 @@ $(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) | 
 EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
 EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/scan_stitch_equivalence.v
 
-# The routed netlist is proved in a folder of its own, after the tree, the repairs and the fill
+EQUIVALENCE_RTL ?= $(RTL_FILES)
+EQUIVALENCE_SYNTH ?= $(FLOW_DIR)/synth.v
+
+# The released netlist is proved in a folder of its own against the released RTL, after the tree, the
+# repairs, the fill and the ECO
 .PHONY: final-equivalence
 
-final-equivalence: $(FLOW_DIR)/final_equivalence.v $(FLOW_DIR)/synth.v
-	$(MAKE) --no-print-directory EQUIVALENCE_DIR=$(FLOW_DIR)/equivalence_final \
-	  EQUIVALENCE_NETLIST=$(FLOW_DIR)/final_equivalence.v $(FLOW_DIR)/equivalence_final/pass
+final-equivalence: $(LAYOUT_DIR)/final_equivalence.v $(LAYOUT_SYNTH)
+	$(MAKE) --no-print-directory EQUIVALENCE_DIR=$(LAYOUT_DIR)/equivalence_final \
+	  EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/final_equivalence.v EQUIVALENCE_SYNTH=$(LAYOUT_SYNTH) \
+	  EQUIVALENCE_RTL="$(LAYOUT_RTL_FILES)" $(LAYOUT_DIR)/equivalence_final/pass
 
-$(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_NETLIST) $(FLOW_DIR)/synth.v
+$(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTH)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
-	cp -r $(FLOW_DIR)/synth_stages $(EQUIVALENCE_DIR)/inputs/stages
+	cp -r $(dir $(EQUIVALENCE_SYNTH))synth_stages $(EQUIVALENCE_DIR)/inputs/stages
 	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
-	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) \
+	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(EQUIVALENCE_RTL) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \

@@ -15,7 +15,8 @@ RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's/\#.*//' $(RTL_LIST)),
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_eco.toml
+START_CONFIG := signoff/$(DESIGN).toml
 PYTHON_EXE ?= python3
 
 FLOW_DIR ?= build/flow
@@ -69,6 +70,25 @@ $(STAMP_DIR)/%.sha: % FORCE
 	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 
 FORCE:
+
+# Release 1.1 is an ECO on the routed database of release 1.0
+# The RTL, testbenches, model and cases of release 1.0 stay as they are, so that the flow rebuilds its
+# database. Every change for 1.1 is a patch under eco/, applied in name order to a copy in the build folder.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(RTL_LIST) $(RTL_FILES) $(sort $(shell find tb model tests -type f -not -name '*.pyc'))
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_PREFIX := eco_
+
+# The ECO starts only from the routed DEF that release 1.0 signed off (runs signoff-3 to signoff-5)
+START_DEF_SHA1 := ea7cfcb33db7386108c09c4b45443d8bc175f984
+
+# The released layout, its netlist before layout and its RTL
+LAYOUT_DIR := $(ECO_DIR)
+LAYOUT_SYNTH := $(ECO_DIR)/synth.v
+LAYOUT_RTL_FILES = $(ECO_RTL_FILES)
+LAYOUT_SOURCE := $(ECO_SOURCE)
 
 include tools/tools.mk
 -include tools/simulation.mk
@@ -134,11 +154,92 @@ $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call content,flow/merge_gds.py)
+$(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds: %/final.gds: %/final.def $(call content,flow/merge_gds.py)
 	$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(DESIGN) --tech $(GDS_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
-	  --out $@.tmp > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	  --out $@.tmp > $*/logs/gds.log 2>&1 || { tail -20 $*/logs/gds.log; exit 1; }
 	mv $@.tmp $@
+
+# ECO stages
+# The patch is found by comparing the two netlists, copied into the routed database of release 1.0, placed
+# and routed there, and signed off like a new layout. Nothing here names the change itself.
+$(ECO_DIR)/logs:
+	mkdir -p $@
+
+$(ECO_SOURCE)/applied: $(call content,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_source) | $(ECO_DIR)/logs
+	@echo "eco_source: $(words $(ECO_COPIED)) files, patches $(ECO_PATCHES)"
+	python3 scripts/eco_source --out $(ECO_SOURCE) $(ECO_COPIED) --patches $(ECO_PATCHES) > $(ECO_DIR)/logs/source.log \
+	  || { cat $(ECO_DIR)/logs/source.log; exit 1; }
+	touch $@
+
+$(ECO_DIR)/changes.tcl: $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v $(call content,flow/eco_compare.py)
+	python3 flow/eco_compare.py --old $(FLOW_DIR)/synth.v --new $(ECO_DIR)/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_SLOW) \
+	  --out $(ECO_DIR)/changes.json --tcl $@.tmp > $(ECO_DIR)/logs/compare.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
+	grep -v "changed " $(ECO_DIR)/logs/compare.log
+	mv $@.tmp $@
+
+$(ECO_DIR)/start.ok: $(FLOW_DIR)/final.def | $(ECO_DIR)/logs
+	@sha1sum $< | grep -q "^$(START_DEF_SHA1) " \
+	  || { echo "eco: $< is not the DEF of release 1.0 (SHA-1 $(START_DEF_SHA1)), and the ECO starts only from that"; exit 1; }
+	@echo "eco: the rebuilt start is the DEF of release 1.0, SHA-1 $(START_DEF_SHA1)"
+	touch $@
+
+$(ECO_DIR)/eco_patch.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/start.ok $(ECO_DIR)/changes.tcl \
+  $(call content,flow/eco_patch.tcl flow/load_corners.tcl flow/settings.tcl $(SDC_FUNC))
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp ECO_PATCH=$(ECO_DIR)/changes.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	  $(call router,flow/eco_patch.tcl,$(ECO_DIR)/logs/eco_patch.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/eco_patch.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_patch.odb $(call content,flow/eco_route.tcl flow/load_corners.tcl flow/settings.tcl $(SDC_FUNC))
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
+	  $(call router,flow/eco_route.tcl,$(ECO_DIR)/logs/eco_route.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/eco_route.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_route.odb $(call content,flow/final.tcl flow/load_corners.tcl flow/settings.tcl $(SDC_FUNC))
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp $(call router,flow/final.tcl,$(ECO_DIR)/logs/final.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/final.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_DIR)/%.def: $(ECO_DIR)/%.odb $(call content,flow/write_views.tcl)
+	STAGE_INPUT=$< VIEW_DEF=$@.tmp VIEW_NETLIST=$(ECO_DIR)/$*.v VIEW_EQUIVALENCE=$(ECO_DIR)/$*_equivalence.v \
+	  $(call router,flow/write_views.tcl,$(ECO_DIR)/logs/$*_views.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/$*_views.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_DIR)/%_equivalence.v $(ECO_DIR)/%.v: $(ECO_DIR)/%.def
+	test -f $@
+
+$(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+	test -f $@
+
+# Cells added, removed and resized, and nets rerouted, against the start
+# The report also writes the sign-off's [frozen] table, committed as signoff/eco_frozen.toml by make
+# eco-frozen, and make signoff fails while the two differ.
+$(ECO_DIR)/patch_report.txt: $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $(call content,flow/eco_report.py)
+	python3 flow/eco_report.py --start $(FLOW_DIR)/final.def --final $(ECO_DIR)/final.def --out $@.tmp \
+	  --frozen $(ECO_DIR)/frozen.toml
+	mv $@.tmp $@
+	head -12 $@
+
+$(ECO_DIR)/frozen.toml: $(ECO_DIR)/patch_report.txt
+	test -f $@
+
+.PHONY: eco eco-source eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO_DIR)/frozen.toml
+	cp $< signoff/eco_frozen.toml
+
+eco-frozen-check: $(ECO_DIR)/frozen.toml
+	@cmp -s $< signoff/eco_frozen.toml || { echo "eco-frozen-check: signoff/eco_frozen.toml does not match the patch, run make eco-frozen"; exit 1; }
+	@echo "eco-frozen-check: PASS"
+
+eco-source: $(ECO_SOURCE)/applied
+
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/patch_report.txt
 
 # Supply bumps for the static drop
 # The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the
@@ -149,7 +250,7 @@ BUMP_OFFSETS := base:22.91:11.265 shift_x:47.91:11.265 shift_y:22.91:36.265 shif
 BUMP_DIR := $(FLOW_DIR)/bumps
 BUMP_FILES := $(foreach offset,$(BUMP_OFFSETS),$(BUMP_DIR)/$(word 1,$(subst :, ,$(offset))).toml)
 
-$(BUMP_DIR)/%.toml: $(FLOW_DIR)/final.def $(call content,scripts/bump_sources.py)
+$(BUMP_DIR)/%.toml: $(LAYOUT_DIR)/final.def $(call content,scripts/bump_sources.py)
 	mkdir -p $(@D)
 	python3 scripts/bump_sources.py --def $< --name $* \
 	  --vdd-at $(wordlist 2,3,$(subst :, ,$(filter $*:%,$(BUMP_OFFSETS)))) --out $@
@@ -169,7 +270,7 @@ bump-check: $(BUMP_FILES)
 # Each corner's Liberty comes from a session that loads that corner alone, because with both loaded the fast
 # model would take the slow clock-to-output. The models read a copy of the functional constraints without
 # set_driving_cell, since the top supplies its own drivers and a model may count ours into every arc.
-VIEW_DIR := $(FLOW_DIR)/views
+VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow fast
 VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
 VIEW_MODEL_SDC := $(FLOW_DIR)/func_model.sdc
@@ -191,38 +292,38 @@ $(VIEW_MODEL_SDC): $(call content,$(SDC_FUNC)) | $(FLOW_DIR)/logs
 	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(SDC_FUNC) > $@.tmp
 	mv $@.tmp $@
 
-$(VIEW_DIR)/$(DESIGN).lef: $(FLOW_DIR)/final.odb $(call content,flow/write_abstract.tcl) | $(VIEW_DIR)
-	STAGE_INPUT=$< VIEW_LEF=$@.tmp $(call router,flow/write_abstract.tcl,$(FLOW_DIR)/logs/view_lef.log) > /dev/null \
-	  || { tail -20 $(FLOW_DIR)/logs/view_lef.log; exit 1; }
+$(VIEW_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb $(call content,flow/write_abstract.tcl) | $(VIEW_DIR)
+	STAGE_INPUT=$< VIEW_LEF=$@.tmp $(call router,flow/write_abstract.tcl,$(LAYOUT_DIR)/logs/view_lef.log) > /dev/null \
+	  || { tail -20 $(LAYOUT_DIR)/logs/view_lef.log; exit 1; }
 	$(call view_head,$@.tmp,# $(call view_note,flow/write_abstract.tcl),^#)
 	mv $@.tmp $@
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef $(VIEW_MODEL_SDC) $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef $(VIEW_MODEL_SDC) $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
 	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBERTY_FILES="$(call view_liberty,$*)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
 	  VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIBERTY=$@.tmp \
-	  $(call router,flow/write_timing_view.tcl,$(FLOW_DIR)/logs/view_$*_lib.log) > /dev/null \
-	  || { tail -20 $(FLOW_DIR)/logs/view_$*_lib.log; exit 1; }
+	  $(call router,flow/write_timing_view.tcl,$(LAYOUT_DIR)/logs/view_$*_lib.log) > /dev/null \
+	  || { tail -20 $(LAYOUT_DIR)/logs/view_$*_lib.log; exit 1; }
 	$(call view_head,$@.tmp,/* $(call view_note,flow/write_timing_view.tcl) */,^/[*].*[*]/$$)
 	sed -i -e '2,$$ {/^[[:space:]]*\/[*].*[*]\/[[:space:]]*$$/d}' $@.tmp
 	mv $@.tmp $@
 
-$(VIEW_DIR)/$(DESIGN)_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef constraints/%.sdc $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef constraints/%.sdc $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
 	STAGE_INPUT=$< VIEW_CORNER=slow VIEW_LIBERTY_FILES="$(LIBERTY_SLOW)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
 	  VIEW_SDC=constraints/$*.sdc VIEW_WRITTEN_SDC=$@.tmp \
-	  $(call router,flow/write_timing_view.tcl,$(FLOW_DIR)/logs/view_$*_sdc.log) > /dev/null \
-	  || { tail -20 $(FLOW_DIR)/logs/view_$*_sdc.log; exit 1; }
+	  $(call router,flow/write_timing_view.tcl,$(LAYOUT_DIR)/logs/view_$*_sdc.log) > /dev/null \
+	  || { tail -20 $(LAYOUT_DIR)/logs/view_$*_sdc.log; exit 1; }
 	mv $@.tmp $@
 
-$(VIEW_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.def | $(VIEW_DIR)
-	cp $(FLOW_DIR)/final.v $@
+$(VIEW_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.def | $(VIEW_DIR)
+	cp $(LAYOUT_DIR)/final.v $@
 
 # The views' parasitics come from the DEF, extracted in OpenROAD, which gives sign-off's own figures.
-$(VIEW_DIR)/$(DESIGN).spef: $(FLOW_DIR)/final.def $(call content,flow/extract.tcl) | $(VIEW_DIR)
+$(VIEW_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.def $(call content,flow/extract.tcl) | $(VIEW_DIR)
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@.tmp openroad -no_init -no_splash -exit -threads $(THREADS) flow/extract.tcl \
-	  > $(FLOW_DIR)/logs/view_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/view_spef.log; exit 1; }
+	  > $(LAYOUT_DIR)/logs/view_spef.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/view_spef.log; exit 1; }
 	mv $@.tmp $@
 
-$(VIEW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds | $(VIEW_DIR)
+$(VIEW_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds | $(VIEW_DIR)
 	cp $< $@
 
 .PHONY: release-views
@@ -235,7 +336,7 @@ release-views: $(RELEASED_VIEWS)
 
 # Sign-off of the routed block, rebuilt from the sources
 # The project's own checks run even when sign-off fails, and either failure fails the target.
-signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds views bump-check
+signoff: $(FLOW_DIR)/final.def $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds views bump-check eco-frozen-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -256,13 +357,13 @@ check-floorplan: $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/floorplan.def
 
 # Continuous integration: the layout through scan stitching, its checks, equivalence and the early sign-off
 ci-flow: ci-constraints check-floorplan $(EQUIVALENCE_DIR)/pass $(FLOW_DIR)/scan_stitch.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(FLOW_DIR)/signoff_early -j $(THREADS)
+	signoff run $(START_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(FLOW_DIR)/signoff_early -j $(THREADS)
 
 # Pictures of the placed and the routed block
-picture: $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/final.def
+picture: $(FLOW_DIR)/detail_place.def $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(abspath $(FLOW_DIR))/placed.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def PICTURE=$(abspath $(FLOW_DIR))/final.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def PICTURE=$(abspath $(FLOW_DIR))/final.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
 
 # The README's picture, a reduced copy of the routed block's
@@ -272,11 +373,17 @@ runs-picture: picture
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# Reference model and its cases
-model-check:
-	python3 model/make_cases.py --check
-	python3 -m unittest discover -s model
+# Reference model and its cases, as released
+model-check: eco-source
+	cd $(LAYOUT_SOURCE) && python3 model/make_cases.py --check
+	cd $(LAYOUT_SOURCE) && python3 -m unittest discover -s model
+
+# Continuous integration of the ECO: the start routed, the patch applied, and its netlist proved
+.PHONY: ci-eco
+
+ci-eco: eco
+	$(MAKE) --no-print-directory final-equivalence
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants
-function ci-function:
+function ci-function: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

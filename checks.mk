@@ -4,12 +4,12 @@ CHECK_DIR := build/checks
 CHECK_TIMEOUT ?= 300
 
 # Last layout database and netlist of the flow, and the extraction of its DEF
-CHECK_DATABASE ?= $(FLOW_DIR)/final.odb
-CHECK_PARASITICS ?= $(FLOW_DIR)/views/$(DESIGN).spef
+CHECK_DATABASE ?= $(LAYOUT_DIR)/final.odb
+CHECK_PARASITICS ?= $(LAYOUT_DIR)/views/$(DESIGN).spef
 export CHECK_PARASITICS
 CLOCK_DATABASE ?= $(CHECK_DATABASE)
 VT_LAYOUT ?= $(CHECK_DATABASE:.odb=.def)
-SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 
 # The netlist of a stage is written with its DEF
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.def
@@ -68,7 +68,7 @@ vt-check: $(VT_LAYOUT) | $(CHECK_DIR)
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Control outputs known after reset, four-state RTL
-reset-x: | $(CHECK_DIR)
+reset-x: $(LAYOUT_SOURCE)/applied | $(CHECK_DIR)
 	$(call reset_x_simulation,$(CHECK_DIR)/reset_x,1)
 	$(call reset_x_simulation,$(CHECK_DIR)/reset_x,2)
 
@@ -81,9 +81,9 @@ $(SCAN_DIR)/cells.v: $(LIBERTY_LVT_SS) $(LIBERTY_SLVT_SS) | $(CHECK_DIR)
 	yosys -q -l $(SCAN_DIR)/cells.log -p "$(foreach library,$^,read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
+scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(LAYOUT_SOURCE)/applied
 	timeout $(CHECK_TIMEOUT) python3 scripts/scan_chains --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/chains.svh
-	$(call scan_shift_simulation,$(SCAN_DIR),$(SCAN_DIR)/cells.v tb/models/*.v $(SCAN_NETLIST),1)
+	$(call scan_shift_simulation,$(SCAN_DIR),$(SCAN_DIR)/cells.v $(LAYOUT_SOURCE)/tb/models/*.v $(SCAN_NETLIST),1)
 
 # Worst setup paths at SS and hold paths at FF by group, one corner a session, with tables for the run record
 # PATHS_SPEF names an extraction to read in place of the script's own.
@@ -109,7 +109,7 @@ paths: $(CHECK_DATABASE) $(CHECK_PARASITICS)
 # with sign-off's parasitics and the constraints that the models were written from. The LEF is held to the DEF.
 # A model may differ from flat timing by 5 ps, under half the hold uncertainty that the top adds.
 VIEW_CHECK_DIR := $(CHECK_DIR)/views
-VIEW_CHECK_LAYOUT ?= $(FLOW_DIR)/final.def
+VIEW_CHECK_LAYOUT ?= $(LAYOUT_DIR)/final.def
 VIEW_CHECK_LEF ?= $(VIEW_DIR)/$(DESIGN).lef
 VIEW_CHECK_MODELS ?= $(VIEW_DIR)
 VIEW_CHECK_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
@@ -143,7 +143,7 @@ UNIT_PICTURE_COPY ?= runs/units.png
 
 .PHONY: unit-picture
 
-unit-picture: $(FLOW_DIR)/final.def
+unit-picture: $(LAYOUT_DIR)/final.def
 	rm -f $(UNIT_PICTURE) $(UNIT_PICTURE:.png=_units.png) $(UNIT_PICTURE:.png=_added.png)
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(abspath $(UNIT_PICTURE:.png=_units.png)) \
 	  PICTURE_ADDED=$(abspath $(UNIT_PICTURE:.png=_added.png)) \
@@ -169,7 +169,7 @@ TIMING_TOLERANCE ?= 5
 TIMING_DOCUMENT ?= doc/timing.rst
 
 timing_summary = timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/timing_summary --results $(TIMING_DIR) \
-  --database $(CHECK_DATABASE) --layout $(FLOW_DIR)/final.def --signoff $(TIMING_SIGNOFF) --checks $(CHECK_DIR) \
+  --database $(CHECK_DATABASE) --layout $(LAYOUT_DIR)/final.def --signoff $(TIMING_SIGNOFF) --checks $(CHECK_DIR) \
   --limits signoff/$(DESIGN).limits.toml --run $(TIMING_RUN) --tolerance $(TIMING_TOLERANCE) --tables $(TIMING_DIR)/tables.rst
 
 .PHONY: timing-summary timing-document
@@ -196,3 +196,42 @@ timing-summary:
 
 timing-document: timing-summary
 	$(timing_summary) --document $(TIMING_DOCUMENT)
+
+# Slack of every endpoint of the ECO layout against its start, in both modes at SS and FF, not part of checks
+# Each layout is timed with its own extraction of its DEF, one mode and corner a session. Endpoints that
+# moved by more than 1 ps get their worst paths in both layouts, and the reason is read off those paths.
+ECO_TIMING_DIR := $(CHECK_DIR)/eco_timing
+ECO_TIMING_RUNS := func_ss func_ff shift_ss shift_ff
+START_SPEF := $(FLOW_DIR)/views/$(DESIGN).spef
+
+$(START_SPEF): $(FLOW_DIR)/final.def $(call content,flow/extract.tcl)
+	mkdir -p $(@D)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.tmp openroad -no_init -no_splash -exit -threads $(THREADS) flow/extract.tcl \
+	  > $(FLOW_DIR)/logs/start_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/start_spef.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: eco-timing
+
+define newline
+
+
+endef
+
+eco_timing_session = CHECK_CORNER=$(2) CHECK_SDC=$(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT)) \
+  CHECK_SPEF=$(if $(filter start,$(3)),$(START_SPEF),$(CHECK_PARASITICS)) \
+  CHECK_OUTPUT=$(ECO_TIMING_DIR)/$(3)_$(4)$(1)_$(2).txt $(5) \
+  $(call check_router,scripts/report_endpoints.tcl,$(if $(filter start,$(3)),$(FLOW_DIR)/final.odb,$(CHECK_DATABASE)),$(ECO_TIMING_DIR)/$(3)_$(4)$(1)_$(2).log)
+
+eco-timing: $(FLOW_DIR)/final.odb $(START_SPEF) $(CHECK_DATABASE) $(CHECK_PARASITICS) $(ECO_DIR)/patch_report.txt
+	rm -rf $(ECO_TIMING_DIR)
+	mkdir -p $(ECO_TIMING_DIR)
+	$(foreach run,$(ECO_TIMING_RUNS),$(foreach layout,start final,\
+	  $(call eco_timing_session,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(layout)) \
+	  || { tail -5 $(ECO_TIMING_DIR)/$(layout)_$(run).log; exit 1; }$(newline)))
+	python3 scripts/compare_endpoints --results $(ECO_TIMING_DIR) --runs $(ECO_TIMING_RUNS) \
+	  --patch $(ECO_DIR)/patch_report.txt --moved
+	$(foreach run,$(ECO_TIMING_RUNS),$(foreach layout,start final,\
+	  $(call eco_timing_session,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(layout),paths_,CHECK_ENDPOINTS=$(ECO_TIMING_DIR)/moved_$(run).txt) \
+	  || { tail -5 $(ECO_TIMING_DIR)/$(layout)_paths_$(run).log; exit 1; }$(newline)))
+	python3 scripts/compare_endpoints --results $(ECO_TIMING_DIR) --runs $(ECO_TIMING_RUNS) \
+	  --patch $(ECO_DIR)/patch_report.txt --table $(ECO_TIMING_DIR)/table.rst --csv $(ECO_TIMING_DIR)/moved.csv

@@ -1,10 +1,5 @@
-# Sign-off configuration of the vocoder engine, shared by signoff/vocoder.toml and signoff/vocoder_bumps.toml
-design = "design.json"
-
-[files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+# Sign-off configuration of the vocoder engine that every release shares: modes, macros, ports, crossings
+# and structure. Each release's configuration adds its sources, layout and benches.
 
 [[mode]]
 name = "func"
@@ -69,30 +64,6 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word-aligned, and no register has a field in write data bits 31 to 29"
 
-# Second testbenches of the same top
-# The forced-stall bench sets the registered stall flags inside the design, which no port-level stimulus
-# reaches in a channel-parallel pass, and the descriptor bench runs values outside their legal range.
-[[extra_bench]]
-top = "tb_forced_stall"
-files = ["tb/weight_source.sv", "tb/mel_source.sv", "tb/pcm_sink.sv", "tb/tb_forced_stall.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload +seed=1", "+test=deep +seed=2", "+test=rings +seed=3"]
-
-[[extra_bench]]
-top = "tb_descriptor_limits"
-files = ["tb/weight_source.sv", "tb/mel_source.sv", "tb/pcm_sink.sv", "tb/tb_descriptor_limits.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5", "+seed=6"]
-
 [[mutants.keep]]
 module = "stall_flag"
 reason = "tb_forced_stall forces the flag registers of every copy by name, so the module must stand as written"
-
-# Released views, committed by make release-views
-[[rebuilt]]
-committed = "views/vocoder.lef"
-built = "build/flow/views/vocoder.lef"
-
-[[rebuilt]]
-committed = "views/vocoder_*.lib"
-built = "build/flow/views/vocoder_*.lib"

@@ -1,8 +1,14 @@
-# Static drop with the chip's bump grid at the other offsets that a top may choose
+# Static drop of the released layout with the chip's bump grid at the other offsets that a top may choose
 #   signoff run signoff/vocoder_bumps.toml --only ir -D bumps=shift_x --out build/signoff/bumps_shift_x
 # and the same for shift_y, shift_xy, swap, swap_x, swap_y and swap_xy. make bump-sources writes them.
 include = ["signoff/vocoder.limits.toml", "signoff/vocoder_block.toml", "signoff/bumps/$bumps.toml"]
 name = "vocoder"
+design = "build/eco/source/design.json"
 
 [vars]
 bumps = "shift_xy"
+
+[files]
+synth = "build/eco/synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"

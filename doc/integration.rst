@@ -104,7 +104,9 @@ stalls within its pass and loses no sample.
 Bring-up sequence
 -----------------
 
-1. Release ``presetn`` and ``rst_n``.
+1. Release ``presetn`` and ``rst_n``. Read IDENT (0x018) to learn the lane
+   count, the descriptor slots and the release. A read of zero means
+   release 1.0.
 2. Write the descriptors (0x100 onwards) and CONFIG.
 3. Check that STATUS bits 8 and 9 are clear, then write START.
 4. Start the weight source at sequence 0 and the mel source at frame 0.
@@ -227,7 +229,7 @@ includes them is an estimate.
      - file
      - how it was checked
    * - GDS
-     - build/flow/views/vocoder.gds
+     - build/eco/views/vocoder.gds
      - sign-off holds it to the database, cell by cell and wire by wire, and
        runs DRC (on sampled windows, see the README) and LVS
    * - LEF
@@ -242,16 +244,16 @@ includes them is an estimate.
        the routed block with sign-off's parasitics at the same corner, all
        within 0.9 ps (runs/views.rst)
    * - netlist
-     - build/flow/views/vocoder.v
+     - build/eco/views/vocoder.v
      - sign-off's equivalence with the RTL, its gate-level runs of the
        testbench, and the scan shift through every chain
    * - SPEF
-     - build/flow/views/vocoder.spef
+     - build/eco/views/vocoder.spef
      - extracted from the DEF with the platform's rules and via
        resistances, the same as sign-off's extraction (same totals of
        resistance and capacitance on the signoff-2 DEF)
    * - SDC, both modes
-     - build/flow/views/vocoder_func.sdc, vocoder_shift.sdc
+     - build/eco/views/vocoder_func.sdc, vocoder_shift.sdc
      - written from constraints/ by the router after reading them, and not
        checked further
 
@@ -260,6 +262,25 @@ functional constraints without ``set_driving_cell``, and its delay arcs
 carry no derate, so the top applies its own drivers and derates. Early
 times are in the arcs that carry an ``sdf_cond``. The models cover the
 functional mode only.
+
+Engineering changes and spare cells
+-----------------------------------
+
+Release 1.1 was made by an ECO on the routed database of release 1.0 (see
+the README). Every cell of release 1.0 kept its place and size, and the
+clock tree, the pins and the power grid are those of release 1.0, so the
+pin list, the clock latency and the supply pins of these notes hold for
+both releases. The ECO added cells, so it changes the base layers as well
+as the metal.
+
+Neither release carries spare cells. A change made after the base masks of
+the chip are cut therefore needs new base layers as well as new metal. A
+metal-only change would need spare gates and spare flops spread over the
+core before the base layers are frozen: a mix of the gates that a patch
+usually needs (inverters, NAND, NOR, AOI and a few flops), placed after
+global placement with their inputs tied and kept from repair. The ECO
+stage would then connect spares in place of new cells and change only the
+wires, and its sign-off would keep the base layers as well.
 
 What was not checked
 --------------------

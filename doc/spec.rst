@@ -691,7 +691,8 @@ RTL freeze from the measured cell area.
 
 The RTL is frozen at its state in commit 5df193c. The die outline is
 241.434 x 172.530 um with a core of 237.114 x 168.210 um, and stays fixed.
-A later change of function is made as an ECO on the frozen design.
+A later change of function is made as an ECO on the frozen design (see
+Engineering changes below).
 
 .. list-table:: Regions
    :header-rows: 1
@@ -793,3 +794,38 @@ so a ``clk`` chain holds up to 780 flops, more than the 700 first planned.
 ASAP7's scan flop has only an inverted output, so each chain inverts at
 every flop. No chain ends on a synchronizer's first stage. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree.
+
+Engineering changes
+-------------------
+
+Once a release is signed off, a change of function goes in as an ECO on its
+routed database, so that the placement, the clock tree and the power grid
+that were signed off stay where they are. The release's RTL, testbenches,
+model and cases stay in the repository as they are, so the flow rebuilds
+the start byte for byte, and the change is a patch under eco/ that make
+applies to a copy in the build folder. Release 1.1 is such a change: it adds
+the IDENT register of the interface specification.
+
+The ECO stage (``make eco``) works from the two netlists and never names
+the change:
+
+1. The patched RTL is synthesized with the settings of the release, and
+   both netlists are simulated on the same random values at their ports and
+   at the outputs of registers and macros. A register input or output port
+   whose values differ has a changed fan-in cone. The stage stops on an
+   added or removed register, which it does not handle.
+2. The gates of the new netlist that those cones need, and whose output
+   equals no old net, are copied into the routed database. Their other
+   inputs connect to the equal old nets, found through the old driver's pin,
+   which keeps its net when the flow buffers a load. The changed register
+   inputs are rewired, and old gates that then drive nothing are removed.
+3. The new cells start at the mean position of what they connect to, and
+   are legalized with every cell of the start locked. Repair may size the
+   new cells and buffer the nets that the patch touches, and nothing else.
+4. The touched nets lose their wires and are routed again, globally and
+   then in detail, antennas are repaired, and fill is placed again.
+
+The patch report (build/eco/patch_report.txt) lists the cells added,
+removed and resized and the nets rerouted, and writes the ``[frozen]``
+table of the sign-off configuration, which holds the ports, pins, outline,
+placement, clock tree and the power-only layers V7 to M9 to the start.

@@ -11,8 +11,16 @@ into the RTL and compares every PCM sample and ``pcm_tlast``, the STATUS bits
 and counters, and the handshake outputs around every reset. Its runs and
 cases are listed in tests/README.rst.
 
+Release 1.1 adds the IDENT register by an ECO. Its testbenches, model and
+cases are those of release 1.0 with the patch eco/ident_tests.patch, which
+make applies to a copy beside the patched RTL. In release 1.1 every run reads
+IDENT after power-up, for every case and at the end of each run, and checks
+it against the value in the interface specification and against the model.
+A write to IDENT must leave it and CONFIG unchanged. The lane-busy figure
+takes its lane count from IDENT.
+
 Two further testbenches of the same top count for coverage and mutants
-(signoff/vocoder_block.toml, ``[[extra_bench]]``). Sign-off leaves them out
+(``[[extra_bench]]`` in each release's sign-off configuration). Sign-off leaves them out
 of its release figures.
 
 * ``tb/tb_forced_stall.sv`` forces the registered stall flags of all twelve
@@ -133,8 +141,15 @@ These are open and stay listed until a test covers them.
 * WGT_IN_PACKET and MEL_IN_FRAME are checked only while no run is active.
   Two errors in one cycle, STOP together with an error, counter wrap,
   FRAME_SAMPLES of 8191 and unaligned ring bases are not targeted.
-* The lane-busy figure assumes 32 lanes, because the testbench cannot read
-  the parameter.
+* The lane-busy figure takes the lane count from IDENT, but the cases and
+  the weight source still assume 32-lane rows of 256 bits. A derivative with
+  another lane count needs new cases, and its IDENT fails the exact check of
+  0x0101_1020 on purpose.
+* The ECO stage finds changed logic by simulating both netlists on 16,384
+  random patterns per source, which is not a proof. The released netlist is
+  then proved equal to the released RTL (``make final-equivalence`` and
+  sign-off's equivalence), which would fail on a change that the patterns
+  missed.
 * For an APB access that meets a core reset, the testbench accepts a normal
   completion within 50 ns of the reset's assertion, because the response can
   already be in the crossing.
@@ -221,6 +236,22 @@ it should. The bad inputs were scratch copies and are not kept.
      - no extraction of the routed DEF
      - ``parasitics: a routed database needs its extraction in
        CHECK_PARASITICS``
+   * - testbench, release 1.1
+     - the RTL of release 1.0; a case whose IDENT differs from the model's; an
+       RTL in which a write to IDENT also writes CONFIG
+     - ``BENCH FAIL: after power-up: IDENT reads 00000000 (LANES 0, SLOTS 0,
+       MINOR 0, MAJOR 0), expected 01011020``; ``IDENT reads 01011020, the
+       model gives 01011018``; ``CONFIG after a write to IDENT: register 004
+       reads 1efe000f, expected 0a5a0005``
+   * - ECO start check
+     - the release 1.0 DEF with one cell moved by one site
+     - ``eco: ... is not the DEF of release 1.0``
+   * - ``eco_source``
+     - an RTL patch whose context no longer matches
+     - ``eco_source: ... does not apply exactly``
+   * - ``eco_compare.py``
+     - a new netlist with one register renamed
+     - ``eco_compare: registers or macros differ``
    * - ``drc_windows.py``
      - a folder without window GDS files
      - ``drc_windows: no window GDS in build/flow/drc``

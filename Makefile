@@ -387,3 +387,13 @@ ci-eco: eco
 # Function checks of sign-off: lock, design, testbench, coverage and mutants
 function ci-function: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The ECO's new cells in the routed block, for the run record
+.PHONY: eco-picture
+
+eco-picture: $(ECO_DIR)/final.def $(ECO_DIR)/patch_report.txt
+	QT_QPA_PLATFORM=offscreen DEF=$< PATCH_REPORT=$(ECO_DIR)/patch_report.txt PICTURE=$(abspath $(ECO_DIR))/patch.png \
+	  openroad -no_init -no_splash -gui -exit flow/picture_eco.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+	grep "^picture_eco: " $(ECO_DIR)/logs/picture.log
+	convert $(ECO_DIR)/patch.png -resize 640x -colors 64 -strip runs/eco-patch.png

@@ -1,0 +1,44 @@
+# Picture of an ECO's new cells in the routed block, drawn by the open layout tool
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Cells that the patch report lists as added
+set handle [open $::env(PATCH_REPORT)]
+set added {}
+while {[gets $handle line] >= 0} {
+  if {[lindex $line 0] eq "added"} {
+    lappend added [string map {\\ {}} [lindex $line 1]]
+  }
+}
+close $handle
+
+# The new cells in red over the other cells, with the patch's area and a margin around it
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+set box {}
+foreach name $added {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "picture_eco: $name is not in the DEF"
+  }
+  gui::highlight_inst $name 4
+  set bbox [$inst getBBox]
+  set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  if {$box eq {}} {
+    set box $corners
+  } else {
+    set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+      [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+  }
+}
+puts "picture_eco: [llength $added] new cells"
+set margin 20.0
+set area [lmap value $box sign {-1 -1 1 1} { expr {$value / double($dbu) + $sign * $margin} }]
+save_image -area $area -width 1200 $::env(PICTURE)

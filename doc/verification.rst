@@ -71,33 +71,33 @@ What has been run
      - pass
      - ``make model-check``
    * - twelve testbench runs in Verilator
-     - pass, 87.7% lanes busy on the workload
-     - ``make function`` (sign-off bench, signoff-4)
+     - pass, 87.7% lanes busy on the workload, IDENT checked in every run
+     - ``make function`` (sign-off bench, signoff-6)
    * - the same runs on the synthesized and the final netlist, from three
        random starts and from all ones
      - pass
-     - sign-off gatesim (signoff-4)
+     - sign-off gatesim (signoff-6)
    * - forced-stall testbench, three runs
      - pass, 22,406 forced edges, each seen to freeze the weight read and
        every lane group
-     - sign-off coverage and mutants (signoff-4)
+     - sign-off coverage and mutants (signoff-6)
    * - descriptor testbench, six seeds
      - pass, 29 classes of values outside their range
-     - sign-off coverage and mutants (signoff-4)
+     - sign-off coverage and mutants (signoff-6)
    * - four-state simulation of both resets at the minimum length
      - every control output known from the third edge in reset
-     - ``make reset-x`` (signoff-4)
+     - ``make reset-x`` (signoff-6)
    * - scan shift through all 16 chains of the final netlist
      - 128 bits a chain, no error
-     - ``make scan-shift`` (signoff-4)
+     - ``make scan-shift`` (signoff-6)
    * - coverage
      - 100% of lines and branches with all testbenches, 100% and 99.8% with
        the top-level testbench alone
-     - sign-off coverage (signoff-4)
+     - sign-off coverage (signoff-6)
    * - mutants
      - 28 of 30 and 20 of 20 caught with all testbenches, 28 of 30 and 19
        of 20 with the top-level testbench alone
-     - sign-off mutants (signoff-4)
+     - sign-off mutants (signoff-6)
    * - the same runs in the four-state simulator, and in Verilator from
        random initial values
      - pass
@@ -107,7 +107,8 @@ What has been run
      - ``make ci-flow``
    * - equivalence of the routed netlist with the RTL
      - proved
-     - ``make final-equivalence`` (layout of signoff-3 and signoff-4)
+     - ``make final-equivalence`` (release 1.0 in signoff-3 and signoff-4,
+       the ECO layout of release 1.1 against its RTL in signoff-6)
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random
@@ -122,7 +123,7 @@ These are open and stay listed until a test covers them.
   is tested only by forcing internal flags, as above. A scratch simulation
   that forced the flags before the forced-stall testbench existed found and
   fixed one lost-row bug.
-* Two mutants survive in the draw of run signoff-4.
+* Two mutants survive in the draws of runs signoff-4 and signoff-6.
 
   - Bit 6 of a time-parallel tap offset set (sched.sv, ``word_tap_rel``).
     Its only use is the sign, which a legal reach of at most 31 never

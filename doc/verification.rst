@@ -247,6 +247,9 @@ it should. The bad inputs were scratch copies and are not kept.
    * - ECO start check
      - the release 1.0 DEF with one cell moved by one site
      - ``eco: ... is not the DEF of release 1.0``
+   * - ``eco-frozen-check``
+     - the committed ``[frozen]`` table with one removed gate's name changed
+     - ``eco-frozen-check: signoff/eco_frozen.toml does not match the patch``
    * - ``eco_source``
      - an RTL patch whose context no longer matches
      - ``eco_source: ... does not apply exactly``

@@ -109,15 +109,56 @@ wires and ideal clocks. A record of each run is beside this file.
      - 0 short, 15 over derated
      - 0
      - 56,959 cells, 57.6%
+   * - eco-1
+     - 7707182 and the ECO stage before 328e53c
+     - ECO on the release 1.0 database, sign-off FAIL (frozen)
+     - +73.5
+     - 0
+     - +7.9
+     - none new
+     - 0
+     - 56,966 cells, 57.6%, 88 added, 81 removed
+   * - signoff-6
+     - b6707c4
+     - clean clone, release 1.0 rebuilt, ECO, GDS, SIGNOFF PASS
+     - +73.5
+     - 0
+     - +7.9
+     - none new
+     - 0
+     - 56,966 cells, 57.6%, 88 added, 81 removed
+   * - release-1.1
+     - b6707c4
+     - the build of signoff-6, release bars, SIGNOFF PASS
+     - +73.5
+     - 0
+     - +7.9
+     - none new
+     - 0
+     - 56,966 cells, 57.6%
+   * - drc-eco-6
+     - 982fa01
+     - DRC draw (seed 6) on the layout of signoff-6, PASS
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
 on trial layouts of the new grid), signoff-4.rst (signoff-3 and signoff-4),
 drc-windows.rst (further DRC draws on the signoff-3 layout), views.rst and
 paths.rst (the hand-off views and the worst paths of signoff-3), and
-release-1.0.rst (signoff-5 and release-1.0). signoff.csv holds signoff-4's main figures, written by
-sign-off's ``--record``.
+release-1.0.rst (signoff-5 and release-1.0), eco-1.1.rst (the ECO of
+release 1.1, eco-1, and the slack of every endpoint against release 1.0,
+listed in eco-timing.csv) and release-1.1.rst (signoff-6, release-1.1 and
+drc-eco-6).
+signoff.csv holds signoff-6's main figures, written by sign-off's
+``--record``.
 
-layout.png is the routed block of signoff-3 and signoff-4, drawn by ``make
-runs-picture``, and units.png its placed cells coloured by unit, drawn by
-``make unit-picture``.
+layout.png is the routed block of signoff-6 (release 1.1), drawn by ``make
+runs-picture``, units.png its placed cells coloured by unit, drawn by ``make
+unit-picture``, and eco-patch.png the 88 cells that the ECO added, drawn by
+``make eco-picture``.

@@ -1,7 +1,15 @@
 # Functional mode of the vocoder engine (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# The same layout is signed off at 1.0 GHz and as the 1.1 GHz grade. The grade's sign-off and the flow set
+# CORE_PERIOD to 909, and a session without it gets the 1.0 GHz part.
+if {![info exists core_period]} {
+  set core_period 1000
+  if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+  }
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -62,7 +70,8 @@ set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Scan ports
-# Chains 0 to 14 run on clk and chain 15 on pclk. Scan inputs reach only SI pins, and the chain ends keep half a core period.
+# Chains 0 to 14 run on clk and chain 15 on pclk. Scan inputs reach only SI pins, and the chain ends keep
+# 500 ps at either clock.
 set core_scan_in [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { string cat "scan_in\[$chain\]" }]]
 set core_scan_out [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { string cat "scan_out\[$chain\]" }]]
 set_input_delay {*}$core_clock -max 500 $core_scan_in
@@ -78,14 +87,14 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_n and presetn change at any time and enter through reset_sync, so only their wires are bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The synchronizer may take a reset edge in either cycle, so a hold check from the port means nothing.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # Every crossing goes through sync_2ff or is a held word qualified by one, so bound the wire to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The synchronizers settle the arrival in the receiving domain, so hold between the clocks is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,13 +1,5 @@
-# Sign-off configuration of the vocoder engine that every release shares: modes, macros, ports, crossings
-# and structure. Each release's configuration adds its sources, layout and benches.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Sign-off configuration of the vocoder engine that every release and clock grade shares: macros, ports,
+# crossings and structure. Each configuration adds its modes, and each release its sources, layout and benches.
 
 [[macro]]
 name = "fakeram7_256x256"

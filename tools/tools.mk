@@ -17,7 +17,7 @@ mv $(1).tmp $(1)
 grep -E "FLOW-04[0-6]" $(4)
 endef
 
-$(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) | $(FLOW_DIR)/logs
+$(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(PERIOD_STAMP) | $(FLOW_DIR)/logs
 	$(call synthesize,$@,$(RTL_FILES),$(FLOW_DIR)/synth_stages,$(FLOW_DIR)/logs/synth.log)
 
 # An ECO whose new sources are those of a commit synthesizes them with the tree's settings

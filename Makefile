@@ -12,6 +12,12 @@ endif
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's/\#.*//' $(RTL_LIST)),$(RTL_LIST))
 
+# Core clock period (ps) of the functional constraints
+# One layout serves the 1.0 GHz part and the 1.1 GHz grade, so synthesis and layout close it at the grade's
+# period, and sign-off times it at both.
+CORE_PERIOD ?= 909
+CORE_PERIODS := 1000 909
+
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -56,7 +62,7 @@ EQUIVALENCE_WALL_S ?= 1800
 comma := ,
 space := $(subst ,, )
 
-export THREADS DESIGN SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS_SCRIPT LIBERTY_SLOW LAYOUT_DONT_USE LIBERTY_FAST RCX_RULES
+export CORE_PERIOD THREADS DESIGN SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS_SCRIPT LIBERTY_SLOW LAYOUT_DONT_USE LIBERTY_FAST RCX_RULES
 
 # Content stamps
 # A stage depends on the stamps of its sources, and a stamp changes only with its file's content, so a fresh
@@ -69,6 +75,13 @@ $(STAMP_DIR)/%.sha: % FORCE
 	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 
 FORCE:
+
+# The period that the flow closes at, as a stamp of its own
+PERIOD_STAMP := $(STAMP_DIR)/core_period
+
+$(PERIOD_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_PERIOD) | cmp -s - $@ || echo $(CORE_PERIOD) > $@
 
 # Releases
 # Every release rebuilds from its own commit in build/releases/NAME, with the make target that built it
@@ -94,6 +107,11 @@ release_sha1.1.2 := 171ec6afecc90c4f82440224bed291097bf4f7de
 
 release_dir = $(RELEASE_FOLDER)/$(1)/source/$(release_layout.$(1))
 
+# Core period (ps) that each release was closed at
+release_period.1.0 := 1000
+release_period.1.1 := 1000
+release_period.1.2 := 1000
+
 # ECO
 # An ECO patches the routed database of a base release to the netlist of newer sources. Its start is
 # rebuilt from the base release's commit and held to that release's SHA-1 before anything is patched. The
@@ -104,6 +122,8 @@ ECO_NEW_COMMIT ?=
 ECO_DIR ?= build/eco
 ECO_PREFIX := eco_
 ECO_START = $(call release_dir,$(ECO_BASE))
+# The patch is repaired at the period that its base was closed at
+ECO_PERIOD = $(release_period.$(ECO_BASE))
 ECO_NEW_SOURCE := $(ECO_DIR)/new/source
 ifeq ($(ECO_NEW_COMMIT),)
   ECO_NEW_SYNTH := $(FLOW_DIR)/synth.v
@@ -146,7 +166,7 @@ stage_reads.floorplan := views/$(DESIGN).lef
 stage_loader = $(if $(filter $(1),$(ROUTE_STAGES)),flow/load_corners.tcl,flow/load.tcl)
 
 define layout_stage
-$(FLOW_DIR)/$(1).odb: $(call stage_input,$(1),$(2)) $(call content,flow/$(1).tcl $(call stage_loader,$(1)) flow/settings.tcl $(SDC_FUNC) $(stage_reads.$(1))) | $(FLOW_DIR)/logs
+$(FLOW_DIR)/$(1).odb: $(call stage_input,$(1),$(2)) $(call content,flow/$(1).tcl $(call stage_loader,$(1)) flow/settings.tcl $(SDC_FUNC) $(stage_reads.$(1))) $(PERIOD_STAMP) | $(FLOW_DIR)/logs
 	STAGE_INPUT=$$< STAGE_OUTPUT=$$@.tmp $$(call router,flow/$(1).tcl,$(FLOW_DIR)/logs/$(1).log) > /dev/null \
 	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	mv $$@.tmp $$@
@@ -198,6 +218,9 @@ $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds: %/final.gds: %/final.def $(call cont
 # placed and routed there, and signed off like a new layout. Nothing here names the change itself.
 $(ECO_DIR)/logs:
 	mkdir -p $@
+
+$(ECO_DIR)/synth.v $(ECO_DIR)/eco_patch.odb $(ECO_DIR)/eco_route.odb $(ECO_DIR)/final.odb $(ECO_DIR)/final.def: \
+  private CORE_PERIOD = $(ECO_PERIOD)
 
 .PHONY: $(addprefix release-,$(RELEASES))
 

@@ -26,8 +26,11 @@ RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 export LIBERTY_TYPICAL LIBERTY_FAST RCX_RULES
 
+# Core period of the functional constraints that a check times with; the stall is checked at both grades
+CHECK_PERIOD ?= $(CORE_PERIOD)
+
 # $(call check_router,SCRIPT,DATABASE,LOG): the router's run of a check script, under a time limit
-check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) timeout $(CHECK_TIMEOUT) $(call router,$(1),$(3)) > /dev/null
+check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) CORE_PERIOD=$(CHECK_PERIOD) timeout $(CHECK_TIMEOUT) $(call router,$(1),$(3)) > /dev/null
 
 .PHONY: checks stall-slack clock-check vt-check spare-check reset-x scan-shift
 
@@ -43,12 +46,22 @@ checks:
 $(CHECK_DIR):
 	mkdir -p $@
 
-# Global stall slack at each corner
+# Global stall slack at each corner, at both periods
 stall-slack: $(CHECK_DATABASE) $(CHECK_PARASITICS) | $(CHECK_DIR)
-	$(call check_router,scripts/report_stall.tcl,$<,$(CHECK_DIR)/stall.log) \
-	  || { grep -E "^stall: |Error|ERROR" $(CHECK_DIR)/stall.log; echo "stall: FAIL, see $(CHECK_DIR)/stall.log"; exit 1; }
-	grep -E "^stall: " $(CHECK_DIR)/stall.log
-	grep -qx "stall: PASS" $(CHECK_DIR)/stall.log
+	@failed=0; \
+	for period in $(CORE_PERIODS); do \
+	  log=$(CHECK_DIR)/stall_$$period.log; \
+	  $(MAKE) --no-print-directory CHECK_PERIOD=$$period STALL_LOG=$$log stall-slack-period || failed=1; \
+	done; \
+	exit $$failed
+
+.PHONY: stall-slack-period
+
+stall-slack-period: $(CHECK_DATABASE) $(CHECK_PARASITICS) | $(CHECK_DIR)
+	$(call check_router,scripts/report_stall.tcl,$<,$(STALL_LOG)) \
+	  || { grep -E "^stall: |Error|ERROR" $(STALL_LOG); echo "stall: FAIL at $(CHECK_PERIOD) ps, see $(STALL_LOG)"; exit 1; }
+	grep -E "^stall: " $(STALL_LOG) | sed -e 's/^stall: /stall: $(CHECK_PERIOD) ps: /'
+	grep -qx "stall: PASS" $(STALL_LOG)
 
 # Clock insertion, skew and clock pin slew at each corner
 # Every corner runs, and the check fails after the last one if any missed.

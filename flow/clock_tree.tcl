@@ -101,10 +101,9 @@ foreach item $macro_clocks {
 global_connect
 detailed_placement
 
-# Constraints behind the tree
-set clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+# Constraints behind the tree, read once the tree's wires have parasitics
 estimate_parasitics -placement
+read_constraints
 report_corners clock_tree_built
 
 # Repair at both corners
@@ -114,6 +113,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+read_constraints
 report_corners clock_tree
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast -format full_clock_expanded

@@ -15,6 +15,7 @@ write_spef $stem.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $stem.spef
 }
+read_constraints
 
 report_corners final
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}

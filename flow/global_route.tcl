@@ -9,6 +9,7 @@ set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $rout
 global_route -congestion_iterations $route_iterations -congestion_report_file $congestion_report -verbose
 
 estimate_parasitics -global_routing
+read_constraints
 report_corners global_route_built
 
 # Repair
@@ -22,6 +23,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 # Timing on the final routes
 estimate_parasitics -global_routing
+read_constraints
 report_corners global_route
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast -format full_clock_expanded

@@ -21,7 +21,9 @@ CORE_PERIODS := 1000 909
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
+# Sign-off configurations: the 1.0 GHz part and the 1.1 GHz grade, on one layout
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1g1
 PYTHON_EXE ?= python3
 
 FLOW_DIR ?= build/flow
@@ -334,7 +336,7 @@ bump-check: $(BUMP_FILES)
 # set_driving_cell, since the top supplies its own drivers and a model may count ours into every arc.
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow fast
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib) \
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _func.sdc _func_1g1.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib) \
   $(VIEW_CORNERS:%=_shift_%.lib))
 VIEW_MODEL_SDC := $(FLOW_DIR)/func_model.sdc
 VIEW_SHIFT_MODEL_SDC := $(FLOW_DIR)/shift_model.sdc
@@ -385,12 +387,19 @@ $(VIEW_DIR)/$(DESIGN)_shift_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN)
 	sed -i -e '2,$$ {/^[[:space:]]*\/[*].*[*]\/[[:space:]]*$$/d}' $@.tmp
 	mv $@.tmp $@
 
-$(VIEW_DIR)/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef constraints/%.sdc $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
-	STAGE_INPUT=$< VIEW_CORNER=slow VIEW_LIBERTY_FILES="$(LIBERTY_SLOW)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
-	  VIEW_SDC=constraints/$*.sdc VIEW_WRITTEN_SDC=$@.tmp \
-	  $(call router,flow/write_timing_view.tcl,$(LAYOUT_DIR)/logs/view_$*_sdc.log) > /dev/null \
-	  || { tail -20 $(LAYOUT_DIR)/logs/view_$*_sdc.log; exit 1; }
-	mv $@.tmp $@
+# Written constraints of each mode, the functional ones once for each grade
+# $(call view_sdc,NAME,SOURCE,PERIOD)
+define view_sdc
+$(VIEW_DIR)/$(DESIGN)_$(1).sdc: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef $(call content,constraints/$(2).sdc flow/write_timing_view.tcl) | $(VIEW_DIR)
+	STAGE_INPUT=$$< VIEW_CORNER=slow VIEW_LIBERTY_FILES="$$(LIBERTY_SLOW)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+	  VIEW_SDC=constraints/$(2).sdc VIEW_WRITTEN_SDC=$$@.tmp CORE_PERIOD=$(3) \
+	  $$(call router,flow/write_timing_view.tcl,$(LAYOUT_DIR)/logs/view_$(1)_sdc.log) > /dev/null \
+	  || { tail -20 $(LAYOUT_DIR)/logs/view_$(1)_sdc.log; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(eval $(call view_sdc,func,func,1000))
+$(eval $(call view_sdc,func_1g1,func,909))
+$(eval $(call view_sdc,shift,shift,1000))
 
 $(VIEW_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.def | $(VIEW_DIR)
 	cp $(LAYOUT_DIR)/final.v $@
@@ -412,16 +421,28 @@ release-views: $(RELEASED_VIEWS)
 	mkdir -p $(RELEASE_DIR)
 	cp $^ $(RELEASE_DIR)/
 
-# Sign-off of the routed block, rebuilt from the sources
-# Its [frozen] table starts from the DEF of release 1.1, rebuilt from that release's commit.
-FROZEN_BASE := 1.1
+# Sign-off of the routed block, rebuilt from the sources, at both grades one after the other
+# Its [frozen] table starts from the DEF of release 1.2, rebuilt from that release's commit.
+FROZEN_BASE := 1.2
 FROZEN_START_BUILT := $(RELEASE_FOLDER)/$(FROZEN_BASE)/built
 
-# The project's own checks run even when sign-off fails, and either failure fails the target.
+# The project's own checks run even when sign-off fails, and any failure fails the target.
 signoff: $(FLOW_DIR)/final.def $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.gds $(FROZEN_START_BUILT) views bump-check
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml --out build/signoff/$$grade -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# The release bars, for each grade after make signoff
+.PHONY: signoff-release
+
+signoff-release:
+	status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml --release --out build/signoff/release_$$grade -j $(THREADS) || status=1; \
+	done; \
 	exit $$status
 
 # Checks of a stage
@@ -437,9 +458,14 @@ check-floorplan: $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/floorplan.def
 	python3 scripts/check_floorplan --def $< --start $(FLOW_DIR)/floorplan.def --settings flow/settings.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# Continuous integration: the layout through scan stitching, its checks, equivalence and the early sign-off
+# Continuous integration: the layout through scan stitching at the flow's period, its checks, equivalence and
+# the early sign-off of both grades
 ci-flow: ci-constraints check-floorplan $(EQUIVALENCE_DIR)/pass $(FLOW_DIR)/scan_stitch.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(FLOW_DIR)/signoff_early -j $(THREADS)
+	status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml --early $(FLOW_DIR)/scan_stitch.def --out $(FLOW_DIR)/signoff_early_$$grade -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 # Pictures of the placed and the routed block
 picture: $(FLOW_DIR)/detail_place.def $(LAYOUT_DIR)/final.def
@@ -469,9 +495,11 @@ model-check:
 
 ci-eco: eco-replay
 
-# Function checks of sign-off: lock, design, testbench, coverage and mutants
+# Function checks of sign-off: lock, design, testbench, coverage and mutants, and the grade's lock, design
+# and testbench at its period
 function ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN)_1g1.toml --only lock,design,bench --out build/signoff/function_1g1
 
 # The ECO's new cells in the routed block, for the run record
 .PHONY: eco-picture

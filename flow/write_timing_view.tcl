@@ -18,10 +18,12 @@ foreach library $::env(VIEW_LIBERTY_FILES) {
   read_liberty $library
 }
 read_db $::env(STAGE_INPUT)
-set clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 source $::env(RC_SCRIPT)
 read_spef $::env(VIEW_SPEF)
+
+# The parasitics come first, so the port budgets take the reference register that sign-off takes
+set clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 
 if {[info exists ::env(VIEW_LIBERTY)]} {
   write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN) $::env(VIEW_LIBERTY)

@@ -8,13 +8,15 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(CHECK_DATABASE)
-set clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
 if {![file readable $::env(CHECK_SPEF)]} {
   puts "endpoints: FAIL no parasitics $::env(CHECK_SPEF)"
   exit 1
 }
 read_spef $::env(CHECK_SPEF)
+
+# Constraints after the parasitics, so that the port budgets take sign-off's reference register
+set clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
 
 set output [open $::env(CHECK_OUTPUT) w]
 

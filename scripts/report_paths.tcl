@@ -43,7 +43,6 @@ if {!$clock_tree_built} {
   puts "paths: FAIL $corner: no clock tree, the clk port drives $clock_loads pins"
   exit 1
 }
-read_sdc $::env(SDC_FUNC)
 source $::env(RC_SCRIPT)
 
 # Parasitics
@@ -59,6 +58,9 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
   }
   set parasitics "extracted"
 }
+
+# Constraints after the parasitics, so that the port budgets take sign-off's reference register
+read_sdc $::env(SDC_FUNC)
 puts "paths: $corner: [file tail $::env(CHECK_DATABASE)], $parasitics parasitics, propagated clocks, $check"
 
 # Groups

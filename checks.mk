@@ -206,23 +206,31 @@ unit-picture: $(LAYOUT_DIR)/final.def
 	  -fuzz 0 -fill none +opaque gray60 \) -composite $(UNIT_PICTURE)
 	convert $(UNIT_PICTURE) -resize 640x -colors 64 -strip $(UNIT_PICTURE_COPY)
 
-# Setup and hold summary of both modes at SS, TT and FF, one mode and corner a session, not part of checks
-# Each session reads sign-off's extraction for its corner. The tables for the timing document are written
-# beside the results, and sign-off's slack figures are compared with ours.
+# Setup and hold summary of both grades at SS, TT and FF, one mode and corner a session, not part of checks
+# The functional mode is timed at each grade's period with that grade's sign-off parasitics. Scan shift does
+# not depend on the core period, so it is timed once, with the parasitics of the 1.0 GHz run. The tables for
+# the timing document are written beside the results, and each grade's sign-off slack is compared with ours.
 TIMING_DIR ?= $(CHECK_DIR)/timing
-TIMING_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-TIMING_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
-TIMING_RUN ?= signoff-3
+TIMING_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+TIMING_SIGNOFF_DIR_1G1 ?= build/signoff/$(DESIGN)_1g1
+TIMING_RUN ?= signoff-10
+TIMING_RUN_1G1 ?= $(TIMING_RUN)
+TIMING_LAYOUT ?= $(LAYOUT_DIR)/final.def
+# CORE_PERIODS names the 1.0 GHz part's period first and the grade's second.
+TIMING_PERIOD := $(firstword $(CORE_PERIODS))
+TIMING_PERIOD_1G1 := $(lastword $(CORE_PERIODS))
 # Our session may pick another reference register for the port budgets than sign-off's, a few picoseconds
 # of clock arrival apart, so a WNS may differ from sign-off's by up to 5 ps before the summary fails.
 TIMING_TOLERANCE ?= 5
 TIMING_DOCUMENT ?= doc/timing.rst
 
 timing_summary = timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/timing_summary --results $(TIMING_DIR) \
-  --database $(CHECK_DATABASE) --layout $(LAYOUT_DIR)/final.def --signoff $(TIMING_SIGNOFF) --checks $(CHECK_DIR) \
-  --limits signoff/$(DESIGN).limits.toml --run $(TIMING_RUN) --tolerance $(TIMING_TOLERANCE) --tables $(TIMING_DIR)/tables.rst
+  --database $(CHECK_DATABASE) --layout $(TIMING_LAYOUT) --checks $(CHECK_DIR) --tolerance $(TIMING_TOLERANCE) \
+  --grade $(TIMING_PERIOD) "$(TIMING_RUN)" $(TIMING_SIGNOFF_DIR) signoff/$(DESIGN).limits.toml \
+  --grade $(TIMING_PERIOD_1G1) "$(TIMING_RUN_1G1)" $(TIMING_SIGNOFF_DIR_1G1) signoff/$(DESIGN)_1g1.limits.toml \
+  --tables $(TIMING_DIR)/tables.rst
 
-.PHONY: timing-summary timing-document
+.PHONY: timing-summary timing-document timing-corners
 
 # The target reads the database and never builds it, so that a summary cannot start a new layout.
 timing-summary:
@@ -230,22 +238,29 @@ timing-summary:
 	mkdir -p $(TIMING_DIR)
 	rm -f $(TIMING_DIR)/timing_*.json
 	@failed=0; \
-	for mode in func shift; do \
-	  case $$mode in func) sdc=$(SDC_FUNC) ;; shift) sdc=$(SDC_SHIFT) ;; esac; \
-	  for corner in ss tt ff; do \
-	    name=$(TIMING_DIR)/timing_$${mode}_$${corner}; \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_OUTPUT=$$name.json \
-	      CHECK_SPEF=$(TIMING_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef \
-	      $(call check_router,scripts/report_timing_summary.tcl,$(CHECK_DATABASE),$$name.log) || failed=1; \
-	    grep -E "^timing: .*(WNS|FAIL|complete)|Error|ERROR" $$name.log; \
-	    grep -q "^timing: $$mode $$corner: complete" $$name.log || failed=1; \
-	  done; \
-	done; \
+	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR) timing-corners || failed=1; \
+	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD_1G1) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR_1G1) timing-corners || failed=1; \
+	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD) TIMING_MODE=shift TIMING_FOLDER=$(TIMING_SIGNOFF_DIR) timing-corners || failed=1; \
 	exit $$failed
 	$(timing_summary)
 
 timing-document: timing-summary
 	$(timing_summary) --document $(TIMING_DOCUMENT)
+
+# One mode at SS, TT and FF, for timing-summary
+TIMING_NAME = $(TIMING_MODE)$(if $(filter func,$(TIMING_MODE)),_$(CHECK_PERIOD))
+
+timing-corners:
+	@failed=0; \
+	for corner in ss tt ff; do \
+	  name=$(TIMING_DIR)/timing_$(TIMING_NAME)_$$corner; \
+	  CHECK_MODE=$(TIMING_MODE) CHECK_CORNER=$$corner CHECK_SDC=$(if $(filter func,$(TIMING_MODE)),$(SDC_FUNC),$(SDC_SHIFT)) \
+	    CHECK_OUTPUT=$$name.json CHECK_SPEF=$(TIMING_FOLDER)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    $(call check_router,scripts/report_timing_summary.tcl,$(CHECK_DATABASE),$$name.log) || failed=1; \
+	  grep -E "^timing: .*(WNS|FAIL|complete)|Error|ERROR" $$name.log; \
+	  grep -q "^timing: $(TIMING_MODE) $$corner: complete" $$name.log || failed=1; \
+	done; \
+	exit $$failed
 
 # Slack of every endpoint of the ECO layout against its start, in both modes at SS and FF, not part of checks
 # Each layout is timed with its own extraction of its DEF, one mode and corner a session. Endpoints that

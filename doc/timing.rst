@@ -1,36 +1,47 @@
 Timing summary
 ==============
 
-The vocoder engine runs on one fast clock, ``clk`` at 1.0 GHz, and on the
-APB clock ``pclk`` at 100 MHz, which has no phase relation to it. In the
-functional mode every path closes at SS, 0.63 V, 100 C, with the lane
-accumulators and the weight stream port closest to the limit, while the
-SRAM reads and the global stall keep far more. Hold is closest at FF, on a
-scan input that the functional mode times against the mean clock arrival,
-then on the weight port and on the write data into the weight SRAMs, a
-figure that rests on the SRAMs' typical-only model and so is an estimate.
+The vocoder engine runs on one fast clock, ``clk``, and on the APB clock
+``pclk`` at 100 MHz, which has no phase relation to it. Release 1.3 is one
+layout that is sold in two grades. The 1.0 GHz part times ``clk`` at
+1000 ps and the 1.1 GHz grade at 909 ps, and the layout was closed at the
+grade's period. The bounds on the clock crossings and reset inputs follow
+the period, and every other constraint is the same in both grades. The
+port budgets stay in picoseconds, so the faster grade takes its 91 ps from
+the block's own side of each path. Scan shift runs both clocks at 10 ns in
+either grade.
 
-Every figure here comes from the routed layout of release 1.2 in run
-signoff-9, the release build from a clean clone, which gave SIGNOFF PASS.
-Release 1.2 is a new layout from the RTL, with spare cells, inside the
-outline, pins and power grid of release 1.1. Against release 1.1 (run
-signoff-6) the worst setup slack at SS went from +73.5 to +63.2 ps in
-sign-off's figures, and the worst hold at FF from +7.9 to +6.6 ps.
-runs/release-1.2.rst gives the paths behind both.
+At both periods every path of the functional mode closes at SS, 0.63 V,
+100 C. The weight stream port and the broadcast into the lane multipliers
+are closest to the limit, while the SRAM reads and the global stall keep
+far more. Hold does not depend on the period and is closest at FF, on a
+scan input that the functional mode times against the mean clock arrival.
+
+The tables come from run signoff-10, in which ``make signoff`` signed off
+the routed DEF of release 1.3 (SHA-1 a75ba8e8) at 1000 ps and at 909 ps
+and both configurations gave SIGNOFF PASS. The stall and clock figures come
+from ``make stall-slack`` and ``make clock-check`` on the same layout, in
+the checks of that run. The release build from a clean clone has not been
+run yet. In sign-off's figures the worst setup slack at SS is +139.3 ps at
+1000 ps and +48.3 ps at 909 ps, against +63.2 ps for release 1.2 at
+1000 ps (run signoff-9). The worst hold at FF went from +6.6 to +9.9 ps.
 
 How the figures are taken
 -------------------------
 
 ``make timing-summary`` times the routed database in one session for each
-mode and corner, that is the functional and scan shift modes at SS, TT and
-FF. Each session reads only its corner's Liberty, sign-off's extracted
-parasitics for that corner (``build/signoff/vocoder/parasitics``) and the
-mode's own constraints with propagated clocks. The constraints carry the 5%
-on-chip variation derates, 10% on the SRAMs, and count the port budgets from
-the register nearest the mean clock arrival, as sign-off does. A session
-fails on a missing corner, Liberty view or parasitics file, on a loaded net
-without parasitics, on a constraint that it cannot read back and on a group
-without a timed path.
+mode, period and corner. The functional mode is timed at SS, TT and FF at
+both periods, each with the parasitics of the sign-off run of its grade.
+Scan shift does not use the core period, so it is timed once, with the
+parasitics of the 1000 ps run, and compared with the shift figures of both
+runs. Each session reads only its corner's Liberty and the mode's own
+constraints with propagated clocks. The functional constraints take the
+period from ``CORE_PERIOD``, which the target sets for each grade. The
+constraints carry the 5% on-chip variation derates, 10% on the SRAMs, and
+count the port budgets from the register nearest the mean clock arrival,
+as sign-off does. A session fails on a missing corner, Liberty view or
+parasitics file, on a loaded net without parasitics, on a constraint that
+it cannot read back and on a group without a timed path.
 
 The SRAM macros have a typical Liberty view only, and it is read at every
 corner. A slack marked (est.) is an estimate, because its path starts at an
@@ -39,14 +50,56 @@ SRAM, ends at one or passes through one.
 Each session writes its figures as JSON into ``build/checks/timing``, with
 the full report of every worst path in the log beside it.
 ``scripts/timing_summary`` turns them into the tables below and compares
-the worst slack of each mode, corner and check with sign-off's report. It
-fails if sign-off's report was made from another layout, if the stall or
-clock check logs are older than the database, or if a WNS differs from
-sign-off's by more than 5 ps. ``make timing-document`` also pastes the
-tables into this file between the generated markers, and the text around
-them is ours. For a later run, run sign-off and ``make checks`` on the new
-layout, then ``make timing-document TIMING_RUN=name``, and read the text
-against the new tables.
+the worst slack of each mode, corner and check with the sign-off report of
+each grade. It fails if a sign-off report was made from another layout, if
+a session ran at the wrong period or read another run's parasitics, if a
+stall or clock log is missing, unreadable or older than the database, or
+if a WNS differs from sign-off's by more than 5 ps. ``make
+timing-document`` also pastes the tables into this file between the
+generated markers, and the text around them is ours.
+
+The folders are make variables, so another run is summarized with, for
+example::
+
+   make timing-document TIMING_RUN=signoff-10
+   make timing-document TIMING_RUN=a1_1g0 TIMING_RUN_1G1=a1_1g1 \
+     TIMING_SIGNOFF_DIR=build/signoff/a1_1g0 TIMING_SIGNOFF_DIR_1G1=build/signoff/a1_1g1
+
+``TIMING_SIGNOFF_DIR`` and ``TIMING_SIGNOFF_DIR_1G1`` default to
+``build/signoff/vocoder`` and ``build/signoff/vocoder_1g1``, and
+``TIMING_RUN_1G1`` defaults to ``TIMING_RUN``. Run ``make stall-slack`` and
+``make clock-check`` on the layout first, and read the text against the
+new tables.
+
+Constraints of each grade
+-------------------------
+
+A chip top reads the same LEF and Liberty models for both grades and takes
+the functional SDC of its grade. The build writes them from the routed
+layout into ``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and grade
+     - ``clk`` period
+     - constraints
+   * - functional, 1.0 GHz
+     - 1000 ps
+     - ``vocoder_func.sdc``
+   * - functional, 1.1 GHz
+     - 909 ps
+     - ``vocoder_func_1g1.sdc``
+   * - scan shift, either grade
+     - 10 ns
+     - ``vocoder_shift.sdc``
+
+The two functional files differ in four lines: the ``clk`` period, the
+bound of each clock crossing and the bound on the reset inputs, all one
+core period. The Liberty models (``views/vocoder_slow.lib`` and
+``vocoder_fast.lib``, with the shift models beside them) serve both grades.
+The integration notes, section Clock grades and constraints, give the
+comparison of the models written at both periods.
 
 Slack by mode and corner
 ------------------------
@@ -55,9 +108,9 @@ Setup must hold at SS and hold at FF. TT is given for comparison. No
 endpoint fails in either mode at any corner, so every total negative slack
 is zero.
 
-.. generated by make timing-document: totals-func
+.. generated by make timing-document: totals-func-1000
 
-.. list-table:: func mode, signoff-9 (ps)
+.. list-table:: func mode at 1000 ps, signoff-10 (ps)
    :header-rows: 1
 
    * - corner
@@ -67,29 +120,61 @@ is zero.
      - hold TNS
      - endpoints (setup)
    * - SS
-     - +62.9
+     - +138.7
      - 0.0
-     - +10.5
+     - +26.7
      - 0.0
      - 24,067
    * - TT
-     - +175.2
+     - +215.8
      - 0.0
-     - +9.0
+     - +18.2
      - 0.0
      - 24,067
    * - FF
-     - +228.5
+     - +256.9
      - 0.0
-     - +6.5
+     - +9.9
      - 0.0
      - 24,067
 
-.. end of totals-func
+.. end of totals-func-1000
+
+.. generated by make timing-document: totals-func-909
+
+.. list-table:: func mode at 909 ps, signoff-10 (ps)
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+     - endpoints (setup)
+   * - SS
+     - +47.7
+     - 0.0
+     - +26.7
+     - 0.0
+     - 24,067
+   * - TT
+     - +124.8
+     - 0.0
+     - +18.2
+     - 0.0
+     - 24,067
+   * - FF
+     - +165.9
+     - 0.0
+     - +9.9
+     - 0.0
+     - 24,067
+
+.. end of totals-func-909
 
 .. generated by make timing-document: totals-shift
 
-.. list-table:: shift mode, signoff-9 (ps)
+.. list-table:: shift mode, signoff-10 (ps)
    :header-rows: 1
 
    * - corner
@@ -99,38 +184,43 @@ is zero.
      - hold TNS
      - endpoints (setup)
    * - SS
-     - +821.9
+     - +806.9
      - 0.0
-     - +10.5
+     - +26.7
      - 0.0
      - 24,067
    * - TT
-     - +878.8
+     - +868.7
      - 0.0
-     - +9.0
+     - +18.2
      - 0.0
      - 24,067
    * - FF
-     - +909.2
+     - +902.3
      - 0.0
-     - +6.5
+     - +9.9
      - 0.0
      - 24,067
 
 .. end of totals-shift
 
-The shift mode runs both clocks at 100 MHz. Its worst setup path is the
-``pclk`` to ``clk`` crossing, which the constraints bound to one core period
-in both modes. Hold does not depend on the period, and the scan inputs are
-timed into their flops in both modes, so both modes give the same hold
-figures.
+Every setup slack of the functional mode drops by the 91 ps of the period,
+except on the APB port, whose paths run on ``pclk``. The worst setup path
+of the shift mode is the ``pclk`` to ``clk`` crossing, which the shift
+constraints bound to 1000 ps at either grade. Hold does not depend on the
+period, and the scan inputs are timed into their flops in both modes, so
+every mode gives the same hold figures.
 
 Against sign-off
 ----------------
 
-.. generated by make timing-document: signoff
+The summary and sign-off read the same parasitics and constraints. Each
+grade's functional figures are compared with its own run, and the shift
+figures with both.
 
-.. list-table:: WNS against sign-off, signoff-9 (ps)
+.. generated by make timing-document: signoff-1000
+
+.. list-table:: WNS against sign-off at 1000 ps, signoff-10 (ps)
    :header-rows: 1
 
    * - mode
@@ -142,93 +232,172 @@ Against sign-off
    * - func
      - SS
      - setup
-     - +62.9
-     - +63.2
-     - -0.3
+     - +138.7
+     - +139.3
+     - -0.6
    * - func
      - SS
      - hold
-     - +10.5
-     - +8.1
-     - +2.4
-   * - func
-     - TT
-     - setup
-     - +175.2
-     - +175.9
-     - -0.7
-   * - func
-     - TT
-     - hold
-     - +9.0
-     - +9.5
-     - -0.4
-   * - func
-     - FF
-     - setup
-     - +228.5
-     - +228.8
-     - -0.2
-   * - func
-     - FF
-     - hold
-     - +6.5
-     - +6.6
+     - +26.7
+     - +26.6
      - 0.0
-   * - shift
-     - SS
+   * - func
+     - TT
      - setup
-     - +821.9
-     - +821.9
+     - +215.8
+     - +217.2
+     - -1.4
+   * - func
+     - TT
+     - hold
+     - +18.2
+     - +18.2
+     - 0.0
+   * - func
+     - FF
+     - setup
+     - +256.9
+     - +257.0
      - -0.1
+   * - func
+     - FF
+     - hold
+     - +9.9
+     - +9.9
+     - 0.0
+   * - shift
+     - SS
+     - setup
+     - +806.9
+     - +807.0
+     - 0.0
    * - shift
      - SS
      - hold
-     - +10.5
-     - +8.1
-     - +2.4
+     - +26.7
+     - +26.6
+     - 0.0
    * - shift
      - TT
      - setup
-     - +878.8
-     - +878.8
+     - +868.7
+     - +868.7
      - 0.0
    * - shift
      - TT
      - hold
-     - +9.0
-     - +9.5
-     - -0.4
+     - +18.2
+     - +18.2
+     - 0.0
    * - shift
      - FF
      - setup
-     - +909.2
-     - +909.2
+     - +902.3
+     - +902.3
      - 0.0
    * - shift
      - FF
      - hold
-     - +6.5
-     - +6.6
+     - +9.9
+     - +9.9
      - 0.0
 
-.. end of signoff
+.. end of signoff-1000
 
-Both read the same parasitics and constraints, and the setup figures and
-the hold at FF agree to 0.7 ps. The hold at SS and TT differs by up to 2.4
-ps, from the port budgets. The port delays count from the register nearest
-the mean clock arrival, midway between its early and late arrival, and many
-registers lie within a few femtoseconds of that mean. On this layout our
-session picked ``u_hist.resid_word[179]`` at SS and sign-off picked
-``u_mac_array.g_lane[7].u_lane.shadow[16]``, whose early and late paths
-spread differently. The worst hold at SS is the scan input ``scan_in[8]``
-in the functional mode in both, so it moves with the reference.
+.. generated by make timing-document: signoff-909
 
-Until run signoff-7 our session read the constraints before the parasitics, so
-it picked the register by arrivals without wires. On the first summary of
-this layout that put its reference at ``u_bcast.bcast1[10]``, 5.3 ps from
-the mean, and the summary failed on a 5.0 ps difference of setup at SS.
-The session now reads the parasitics first.
+.. list-table:: WNS against sign-off at 909 ps, signoff-10 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - summary
+     - sign-off
+     - difference
+   * - func
+     - SS
+     - setup
+     - +47.7
+     - +48.3
+     - -0.6
+   * - func
+     - SS
+     - hold
+     - +26.7
+     - +26.6
+     - 0.0
+   * - func
+     - TT
+     - setup
+     - +124.8
+     - +126.2
+     - -1.4
+   * - func
+     - TT
+     - hold
+     - +18.2
+     - +18.2
+     - 0.0
+   * - func
+     - FF
+     - setup
+     - +165.9
+     - +166.0
+     - -0.1
+   * - func
+     - FF
+     - hold
+     - +9.9
+     - +9.9
+     - 0.0
+   * - shift
+     - SS
+     - setup
+     - +806.9
+     - +807.0
+     - 0.0
+   * - shift
+     - SS
+     - hold
+     - +26.7
+     - +26.6
+     - 0.0
+   * - shift
+     - TT
+     - setup
+     - +868.7
+     - +868.7
+     - 0.0
+   * - shift
+     - TT
+     - hold
+     - +18.2
+     - +18.2
+     - 0.0
+   * - shift
+     - FF
+     - setup
+     - +902.3
+     - +902.3
+     - 0.0
+   * - shift
+     - FF
+     - hold
+     - +9.9
+     - +9.9
+     - 0.0
+
+.. end of signoff-909
+
+In run signoff-10 the setup figures agree to 1.4 ps at both periods and
+the hold figures to 0.1 ps. A WNS may differ from sign-off's by up to 5 ps before
+the summary fails.
+The port delays count from the register nearest the mean clock arrival,
+and many registers lie within a few femtoseconds of that mean. Our session
+and sign-off can pick different ones, whose early and late arrivals spread
+differently, so every figure that ends or starts at a port moves with the
+choice. On release 1.2 this gave 2.4 ps of hold at SS (run signoff-9).
 
 Worst path of each group
 ------------------------
@@ -247,9 +416,9 @@ between ``clk`` and ``pclk`` is a false path in the constraints, because
 the synchronizers settle the arrival, so the crossings are given for setup
 only.
 
-.. generated by make timing-document: groups-func-setup
+.. generated by make timing-document: groups-func-1000-setup
 
-.. list-table:: Worst setup slack of each group, func mode, signoff-9 (ps)
+.. list-table:: Worst setup slack of each group, func mode at 1000 ps, signoff-10 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -260,65 +429,134 @@ only.
      - FF
    * - register to register
      - 
-     - +62.9
-     - +327.9
-     - +461.7
+     - +140.0
+     - +384.6
+     - +513.2
    * - SRAM read
      - 
-     - +534.7 (est.)
-     - +588.2 (est.)
-     - +616.0 (est.)
+     - +564.4 (est.)
+     - +612.4 (est.)
+     - +636.7 (est.)
    * - into the SRAMs
      - 
-     - +113.3 (est.)
-     - +349.3 (est.)
-     - +479.8 (est.)
+     - +242.5 (est.)
+     - +446.9 (est.)
+     - +561.8 (est.)
    * - weight port
      - 550
-     - +73.5
-     - +175.2
-     - +228.5
+     - +138.7
+     - +215.8
+     - +256.9
    * - mel port
      - 450
-     - +172.0
-     - +276.8
-     - +333.2
+     - +170.3
+     - +279.5
+     - +339.7
    * - PCM port
      - 400
-     - +98.5
-     - +227.1
-     - +294.6
+     - +148.1
+     - +272.0
+     - +337.9
    * - APB port
      - 4000
-     - +5665.9
-     - +5758.0
-     - +5807.9
+     - +5678.2
+     - +5759.7
+     - +5804.8
    * - scan port
      - 500
-     - +155.5
-     - +242.8
-     - +294.7
+     - +162.6
+     - +260.0
+     - +315.5
    * - global stall
      - 
-     - +157.9
-     - +402.4
-     - +539.5
+     - +234.8
+     - +440.8
+     - +555.5
    * - clk to pclk
      - 1000
-     - +857.2
-     - +900.6
-     - +924.0
+     - +867.5
+     - +908.1
+     - +929.6
    * - pclk to clk
      - 1000
-     - +821.9
-     - +878.8
-     - +909.2
+     - +806.9
+     - +868.7
+     - +902.3
 
-.. end of groups-func-setup
+.. end of groups-func-1000-setup
+
+.. generated by make timing-document: groups-func-909-setup
+
+.. list-table:: Worst setup slack of each group, func mode at 909 ps, signoff-10 (ps)
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - group
+     - budget or bound
+     - SS
+     - TT
+     - FF
+   * - register to register
+     - 
+     - +49.0
+     - +293.6
+     - +422.2
+   * - SRAM read
+     - 
+     - +473.4 (est.)
+     - +521.4 (est.)
+     - +545.7 (est.)
+   * - into the SRAMs
+     - 
+     - +151.5 (est.)
+     - +355.9 (est.)
+     - +470.8 (est.)
+   * - weight port
+     - 550
+     - +47.7
+     - +124.8
+     - +165.9
+   * - mel port
+     - 450
+     - +79.3
+     - +188.5
+     - +248.7
+   * - PCM port
+     - 400
+     - +57.1
+     - +181.0
+     - +246.9
+   * - APB port
+     - 4000
+     - +5678.2
+     - +5759.7
+     - +5804.8
+   * - scan port
+     - 500
+     - +71.6
+     - +169.0
+     - +224.5
+   * - global stall
+     - 
+     - +143.8
+     - +349.8
+     - +464.5
+   * - clk to pclk
+     - 909
+     - +776.5
+     - +817.1
+     - +838.6
+   * - pclk to clk
+     - 909
+     - +715.9
+     - +777.7
+     - +811.3
+
+.. end of groups-func-909-setup
 
 .. generated by make timing-document: groups-func-hold
 
-.. list-table:: Worst hold slack of each group, func mode, signoff-9 (ps)
+.. list-table:: Worst hold slack of each group, func mode at either period, signoff-10 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -329,58 +567,58 @@ only.
      - FF
    * - register to register
      - 
-     - +33.5
-     - +20.8
-     - +12.8
+     - +32.3
+     - +20.4
+     - +12.4
    * - SRAM read
      - 
-     - +172.2 (est.)
-     - +174.8 (est.)
-     - +175.6 (est.)
+     - +165.8 (est.)
+     - +167.0 (est.)
+     - +169.0 (est.)
    * - into the SRAMs
      - 
-     - +61.7 (est.)
-     - +30.0 (est.)
-     - +11.4 (est.)
+     - +62.9 (est.)
+     - +30.7 (est.)
+     - +12.0 (est.)
    * - weight port
      - 0
-     - +38.5
-     - +17.7
-     - +8.7
+     - +48.9
+     - +28.8
+     - +18.5
    * - mel port
      - 0
-     - +45.6
-     - +23.3
-     - +12.4
+     - +49.7
+     - +28.7
+     - +17.8
    * - PCM port
      - 0
-     - +27.2
-     - +16.9
-     - +12.4
+     - +61.0
+     - +36.8
+     - +25.5
    * - APB port
      - 0
-     - +42.4
-     - +25.5
-     - +15.0
+     - +44.8
+     - +26.8
+     - +16.1
    * - scan port
      - 0
-     - +10.5
-     - +9.0
-     - +6.5
+     - +26.7
+     - +18.2
+     - +9.9
    * - global stall
      - 
-     - +40.4
-     - +23.9
-     - +15.0
+     - +37.5
+     - +22.8
+     - +14.0
 
 .. end of groups-func-hold
 
 The paths below are those of the functional mode. Where a group's worst
-path changes between corners, each path gets its own row.
+path changes between corners or periods, each path gets its own row.
 
 .. generated by make timing-document: paths-func-setup
 
-.. list-table:: Worst setup path of each group, func mode, signoff-9
+.. list-table:: Worst setup path of each group, func mode, signoff-10
    :header-rows: 1
    :widths: 20 12 34 34
 
@@ -390,70 +628,70 @@ path changes between corners, each path gets its own row.
      - endpoint
    * - register to register
      - SS
-     - ``u_mac_array.g_lane[24].u_lane.first_q$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[24].u_lane.acc_low[15]$_DFF_P_/D``
+     - ``u_bcast.g_group[4].activation[3]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
    * - register to register
-     - TT, FF
-     - ``u_post.g_requant[2].u_requant.high_1[0]$_DFF_P_/QN``
-     - ``u_post.g_requant[2].u_requant.shifted_2[3]$_DFF_P_/D``
+     - TT
+     - ``u_post.scale_0[10]$_DFF_P_/QN``
+     - ``u_post.g_requant[0].u_requant.high_1[33]$_DFF_P_/D``
+   * - register to register
+     - FF
+     - ``u_post.scale_0[50]$_DFF_P_/QN``
+     - ``u_post.g_requant[3].u_requant.low_1[33]$_DFF_P_/D``
    * - SRAM read
      - SS, TT, FF
-     - ``u_hist_3.u_macro/rd_out[53]``
-     - ``u_hist.skid[53]$_DFFE_PP_/D``
+     - ``u_hist_3.u_macro/rd_out[14]``
+     - ``u_hist.skid[14]$_DFFE_PP_/D``
    * - into the SRAMs
      - SS, TT, FF
-     - ``u_post.group_tag[8]$_DFF_P_/QN``
-     - ``u_hist_1.u_macro/wd_in[6]``
+     - ``u_post.group_tag[7]$_DFF_P_/QN``
+     - ``u_hist_1.u_macro/addr_in[6]``
    * - weight port
-     - SS, TT
+     - SS
      - ``wgt_tvalid``
-     - ``u_wgt_load.wgt_wr_data[111]$_DFFE_PP_/D``
+     - ``u_wgt_load.row[6]$_DFFE_PP_/D``
    * - weight port
-     - FF
+     - TT, FF
      - ``wgt_tvalid``
-     - ``u_wgt_load.wgt_wr_data[188]$_DFFE_PP_/D``
+     - ``u_wgt_load.row[4]$_DFFE_PP_/D``
    * - mel port
      - SS, TT, FF
      - ``mel_tvalid``
-     - ``u_mel_in.beat_data[7]$_DFFE_PP_/D``
+     - ``u_mel_in.mel_tready$_DFF_P_/D``
    * - PCM port
      - SS, TT
      - ``pcm_tready``
-     - ``u_post.credit[5]$_SDFF_PP1_/D``
+     - ``u_pcm_out.pcm_tdata[0]$_SDFFE_PP0P_/D``
    * - PCM port
      - FF
      - ``pcm_tready``
-     - ``g_group[0].u_stall.stall_flag_q[1]$_SDFF_PP0_/D``
+     - ``u_pcm_out.pcm_tdata[8]$_SDFFE_PP0P_/D``
    * - APB port
      - SS, TT, FF
      - ``apb_psel``
-     - ``u_apb_regs.request_wdata[25]$_DFFE_PP_/D``
+     - ``u_apb_regs.apb_prdata[14]$_DFFE_PP_/D``
    * - scan port
-     - SS
-     - ``u_sched.out_pos[120]$_SDFFE_PP0P_/QN``
-     - ``scan_out[13]``
-   * - scan port
-     - TT, FF
-     - ``u_wgt_load.wgt_wr_data[124]$_DFFE_PP_/QN``
-     - ``scan_out[14]``
+     - SS, TT, FF
+     - ``u_bcast.read_reg[464]$_DFFE_PP_/QN``
+     - ``scan_out[12]``
    * - global stall
      - SS, TT, FF
      - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
-     - ``u_sched.word_outer[2]$_DFFE_PP_/D``
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
    * - clk to pclk
      - SS, TT, FF
-     - ``u_cdc_handshake.response_rdata[17]$_DFFE_PP_/QN``
-     - ``u_apb_regs.apb_prdata[17]$_DFFE_PP_/D``
+     - ``u_cdc_handshake.response_rdata[6]$_DFFE_PP_/QN``
+     - ``u_apb_regs.apb_prdata[6]$_DFFE_PP_/D``
    * - pclk to clk
      - SS, TT, FF
-     - ``u_apb_regs.request_wdata[4]$_DFFE_PP_/QN``
-     - ``u_cdc_handshake.access_wdata[4]$_DFFE_PP_/D``
+     - ``u_apb_regs.request_wdata[5]$_DFFE_PP_/QN``
+     - ``u_cdc_handshake.access_wdata[5]$_DFFE_PP_/D``
 
 .. end of paths-func-setup
 
 .. generated by make timing-document: paths-func-hold
 
-.. list-table:: Worst hold path of each group, func mode, signoff-9
+.. list-table:: Worst hold path of each group, func mode, signoff-10
    :header-rows: 1
    :widths: 20 12 34 34
 
@@ -462,75 +700,62 @@ path changes between corners, each path gets its own row.
      - startpoint
      - endpoint
    * - register to register
-     - SS
-     - ``u_mel_in.fifo[1][58]$_DFFE_PP_/QN``
-     - ``u_mel_in.fifo[6][51]$_DFFE_PP_/SI``
-   * - register to register
-     - TT
-     - ``u_bcast.g_group[0].ctl4_first$_DFF_P_/QN``
-     - ``u_bcast.g_group[3].activation[0]$_DFF_P_/SI``
+     - SS, TT
+     - ``u_hist.read_reg[220]$_DFFE_PP_/QN``
+     - ``u_hist.read_reg[177]$_DFFE_PP_/SI``
    * - register to register
      - FF
-     - ``u_bcast.bcast1[8]$_DFFE_PP_/QN``
-     - ``u_bcast.g_group[3].bcast2[0]$_DFF_P_/D``
+     - ``u_mac_array.g_lane[3].u_lane.product[9]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[3].u_lane.product[12]$_DFF_P_/SI``
    * - SRAM read
-     - SS
-     - ``u_hist_2.u_macro/rd_out[42]``
-     - ``u_hist.resid_word[170]$_DFFE_PP_/D``
-   * - SRAM read
-     - TT, FF
-     - ``u_hist_1.u_macro/rd_out[10]``
-     - ``u_hist.resid_word[74]$_DFFE_PP_/D``
+     - SS, TT, FF
+     - ``u_hist_1.u_macro/rd_out[40]``
+     - ``u_hist.resid_word[104]$_DFFE_PP_/D``
    * - into the SRAMs
      - SS, TT, FF
-     - ``u_wgt_load.wgt_wr_data[72]$_DFFE_PP_/QN``
-     - ``u_wgt_b0.u_macro/wd_in[72]``
+     - ``u_wgt_load.wgt_wr_data[46]$_DFFE_PP_/QN``
+     - ``u_wgt_b1.u_macro/wd_in[46]``
    * - weight port
-     - SS, TT
-     - ``wgt_tdata[26]``
-     - ``u_wgt_load.wgt_wr_data[154]$_DFFE_PP_/D``
-   * - weight port
-     - FF
-     - ``wgt_tdata[94]``
-     - ``u_wgt_load.wgt_wr_data[222]$_DFFE_PP_/D``
+     - SS, TT, FF
+     - ``wgt_tdata[30]``
+     - ``u_wgt_load.wgt_wr_data[30]$_DFFE_PP_/D``
    * - mel port
-     - SS
-     - ``mel_tvalid``
-     - ``u_mel_in.mel_in_frame$_SDFFE_PP0P_/D``
-   * - mel port
-     - TT, FF
-     - ``mel_tdata[10]``
-     - ``u_mel_in.beat_data[10]$_DFFE_PP_/D``
+     - SS, TT, FF
+     - ``mel_tdata[29]``
+     - ``u_mel_in.beat_data[29]$_DFFE_PP_/D``
    * - PCM port
      - SS, TT, FF
      - ``pcm_tready``
      - ``u_pcm_out.tvalid_q$_DFFE_PP_/D``
    * - APB port
-     - SS, TT, FF
-     - ``apb_pwdata[2]``
-     - ``u_apb_regs.request_wdata[2]$_DFFE_PP_/D``
+     - SS
+     - ``apb_psel``
+     - ``u_apb_regs.apb_pready$_SDFF_PP0_/D``
+   * - APB port
+     - TT, FF
+     - ``apb_pwdata[6]``
+     - ``u_apb_regs.request_wdata[6]$_DFFE_PP_/D``
    * - scan port
      - SS, TT, FF
-     - ``scan_in[8]``
-     - ``u_bcast.g_group[4].row_reg[5]$_DFF_P_/SI``
+     - ``scan_in[15]``
+     - ``u_apb_regs.apb_prdata[11]$_DFFE_PP_/SI``
    * - global stall
      - SS, TT, FF
-     - ``g_group[4].u_stall.stall_flag_q[2]$_SDFF_PP0_/QN``
-     - ``g_group[4].u_stall.stall_flag_q[0]$_SDFF_PP0_/SI``
+     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
+     - ``u_pcm_out.count[4]$_SDFF_PP0_/SI``
 
 .. end of paths-func-hold
 
-At SS the lane accumulator binds: ``first_q`` of lane 24, on the free
-clock, launches 44 ps after the accumulator bit that captures it behind
-lane group 6's clock gate, and drives 14 loads through one INVx1. The
-weight port follows with 73.5 ps. ``wgt_tvalid`` enters the 256-bit row
-assembly of the weight loader and passes cells that hold repair put there.
-The stall, the SRAM reads and the crossings keep more than 150 ps at every
-corner. At FF the tightest hold paths are ``scan_in[8]``, whose first flop
-sits behind lane group 4's clock gate, 43 ps after the register that the
-port budgets count from (6.5 ps), then the weight port (8.7 ps), the
-weight write data into the weight SRAMs (11.4 ps, an estimate) and the
-other ports with their ``-min`` delay of zero.
+At SS and 909 ps the weight port binds with 47.7 ps (signoff-10).
+``wgt_tvalid`` arrives 550 ps after the mean clock arrival and passes
+nine cells of the weight loader's row assembly, about 245 ps, before it
+reaches ``row[6]``. The broadcast into lane 16's product register follows
+with 49.0 ps. The stall, the SRAM reads and the crossings keep more
+than 140 ps at every corner and period. At FF the tightest hold path is
+``scan_in[15]``, the ``pclk`` chain's input, into a flop of the APB read
+data (9.9 ps), then the SRAM write data into ``u_wgt_b1`` (12.0 ps, an
+estimate) and a scan path between two product registers of lane 3
+(12.4 ps).
 
 In the scan shift mode the functional paths are still timed, against the
 100 MHz period, so only the scan ports and the crossings tell something
@@ -538,7 +763,7 @@ there.
 
 .. generated by make timing-document: groups-shift-setup
 
-.. list-table:: Worst setup slack of each group, shift mode, signoff-9 (ps)
+.. list-table:: Worst setup slack of each group, shift mode, signoff-10 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -549,65 +774,65 @@ there.
      - FF
    * - register to register
      - 
-     - +9062.9
-     - +9327.9
-     - +9461.7
+     - +9140.0
+     - +9384.6
+     - +9513.2
    * - SRAM read
      - 
-     - +9534.7 (est.)
-     - +9588.2 (est.)
-     - +9616.0 (est.)
+     - +9564.4 (est.)
+     - +9612.4 (est.)
+     - +9636.7 (est.)
    * - into the SRAMs
      - 
-     - +9113.3 (est.)
-     - +9349.3 (est.)
-     - +9479.8 (est.)
+     - +9242.5 (est.)
+     - +9446.9 (est.)
+     - +9561.8 (est.)
    * - weight port
      - 550
-     - +9073.5
-     - +9175.2
-     - +9228.5
+     - +9138.7
+     - +9215.8
+     - +9256.9
    * - mel port
      - 550
-     - +9072.0
-     - +9176.8
-     - +9233.2
+     - +9070.3
+     - +9179.5
+     - +9239.7
    * - PCM port
      - 550
-     - +8948.5
-     - +9077.1
-     - +9144.6
+     - +8998.1
+     - +9122.0
+     - +9187.9
    * - APB port
      - 4000
-     - +5665.9
-     - +5758.0
-     - +5807.9
+     - +5678.2
+     - +5759.7
+     - +5804.8
    * - scan port
      - 4000
-     - +5655.5
-     - +5742.8
-     - +5794.7
+     - +5662.6
+     - +5760.0
+     - +5815.1
    * - global stall
      - 
-     - +9157.9
-     - +9402.4
-     - +9539.5
+     - +9234.8
+     - +9440.8
+     - +9555.5
    * - clk to pclk
      - 1000
-     - +857.2
-     - +900.6
-     - +924.0
+     - +867.5
+     - +908.1
+     - +929.6
    * - pclk to clk
      - 1000
-     - +821.9
-     - +878.8
-     - +909.2
+     - +806.9
+     - +868.7
+     - +902.3
 
 .. end of groups-shift-setup
 
 .. generated by make timing-document: groups-shift-hold
 
-.. list-table:: Worst hold slack of each group, shift mode, signoff-9 (ps)
+.. list-table:: Worst hold slack of each group, shift mode, signoff-10 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -618,49 +843,49 @@ there.
      - FF
    * - register to register
      - 
-     - +33.5
-     - +20.8
-     - +12.8
+     - +32.3
+     - +20.4
+     - +12.4
    * - SRAM read
      - 
-     - +172.2 (est.)
-     - +174.8 (est.)
-     - +175.6 (est.)
+     - +165.8 (est.)
+     - +167.0 (est.)
+     - +169.0 (est.)
    * - into the SRAMs
      - 
-     - +61.7 (est.)
-     - +30.0 (est.)
-     - +11.4 (est.)
+     - +62.9 (est.)
+     - +30.7 (est.)
+     - +12.0 (est.)
    * - weight port
      - 0
-     - +38.5
-     - +17.7
-     - +8.7
+     - +48.9
+     - +28.8
+     - +18.5
    * - mel port
      - 0
-     - +45.6
-     - +23.3
-     - +12.4
+     - +49.7
+     - +28.7
+     - +17.8
    * - PCM port
      - 0
-     - +27.2
-     - +16.9
-     - +12.4
+     - +61.0
+     - +36.8
+     - +25.5
    * - APB port
      - 0
-     - +42.4
-     - +25.5
-     - +15.0
+     - +44.8
+     - +26.8
+     - +16.1
    * - scan port
      - 0
-     - +10.5
-     - +9.0
-     - +6.5
+     - +26.7
+     - +18.2
+     - +9.9
    * - global stall
      - 
-     - +40.4
-     - +23.9
-     - +15.0
+     - +37.5
+     - +22.8
+     - +14.0
 
 .. end of groups-shift-hold
 
@@ -669,42 +894,64 @@ Global stall
 
 The global stall is decided from the registered stall flags and must reach
 every pipeline enable and SRAM select in the next cycle, with no multicycle
-path. The summary gives its setup slack at each corner with sign-off's
-parasitics, and ``make stall-slack`` gives it at each corner with the
-hand-off extraction of the same DEF and counts every endpoint that the
-flags reach.
+path. The summary gives its setup slack at each corner and period with
+sign-off's parasitics. ``make stall-slack`` times it at both periods with
+one extraction of the same DEF and counts every endpoint that the flags
+reach (``build/checks/stall_1000.log`` and ``stall_909.log``).
 
 .. generated by make timing-document: stall
 
-.. list-table:: Setup slack of the global stall, func mode, signoff-9 (ps)
+.. list-table:: Setup slack of the global stall, func mode, signoff-10 (ps)
    :header-rows: 1
-   :widths: 10 14 44 16 16
+   :widths: 10 10 14 14 12 40
 
-   * - corner
+   * - period
+     - corner
      - summary
-     - endpoint
      - make stall-slack
      - endpoints reached
-   * - SS
-     - +157.9
-     - ``u_sched.word_outer[2]$_DFFE_PP_/D``
-     - +157.9
-     - 898
-   * - TT
-     - +402.4
-     - ``u_sched.word_outer[2]$_DFFE_PP_/D``
-     - +402.4
-     - 898
-   * - FF
-     - +539.5
-     - ``u_sched.word_outer[2]$_DFFE_PP_/D``
-     - +539.5
-     - 898
+     - endpoint
+   * - 1000
+     - SS
+     - +234.8
+     - +234.8
+     - 899
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
+   * - 1000
+     - TT
+     - +440.8
+     - +440.8
+     - 899
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
+   * - 1000
+     - FF
+     - +555.5
+     - +555.5
+     - 899
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
+   * - 909
+     - SS
+     - +143.8
+     - +143.8
+     - 899
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
+   * - 909
+     - TT
+     - +349.8
+     - +349.8
+     - 899
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
+   * - 909
+     - FF
+     - +464.5
+     - +464.5
+     - 899
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
 
 .. end of stall
 
-The two columns find the same endpoints and the same slack, because the
-hand-off extraction equals sign-off's. Neither path passes an SRAM.
+The two columns agree, and the endpoint is the same at every corner and
+period. No stall path passes an SRAM.
 
 Clock tree
 ----------
@@ -713,12 +960,13 @@ The specification allows ``clk`` at most 350 ps of insertion delay and
 80 ps of skew at every corner, SRAM clock pins included. ``make
 clock-check`` takes both from the late arrival at every register and SRAM
 clock pin (11,248 sinks), and reads the slew at every pin of both trees.
-Sign-off gives the mean arrival of each clock at each corner, and figures
-of its own for the block as a whole.
+The tree does not depend on the period. Sign-off gives the mean arrival of
+each clock at each corner, and figures of its own for the block as a
+whole. Where the two runs agree, one figure stands for both.
 
 .. generated by make timing-document: clocks
 
-.. list-table:: Clock trees by corner, signoff-9 (ps)
+.. list-table:: Clock trees by corner, signoff-10 (ps)
    :header-rows: 1
 
    * - corner
@@ -729,95 +977,107 @@ of its own for the block as a whole.
      - clk mean arrival (sign-off)
      - pclk mean arrival (sign-off)
    * - SS
-     - 299.4
-     - 42.4
-     - 36.0
-     - 87.2
-     - 251.7
-     - 57.8
+     - 270.6
+     - 37.2
+     - 37.2
+     - 94.2
+     - 227.9
+     - 56.4
    * - TT
-     - 225.0
-     - 34.5
-     - 26.6
-     - 71.9
-     - 188.4
-     - 43.0
+     - 201.0
+     - 26.5
+     - 27.3
+     - 76.1
+     - 169.8
+     - 42.0
    * - FF
-     - 184.2
-     - 30.8
-     - 22.3
-     - 66.6
-     - 152.5
-     - 34.6
+     - 162.3
+     - 21.9
+     - 23.2
+     - 68.8
+     - 136.8
+     - 34.0
 
-.. list-table:: Clock figures of sign-off, signoff-9 (ps)
+.. list-table:: Clock figures of sign-off, signoff-10 (ps)
    :header-rows: 1
 
    * - figure
-     - value
+     - signoff-10, 1000 ps
+     - signoff-10, 909 ps
    * - ``clock_latency_ns``
-     - 251.7
+     - 227.9
+     - 227.9
    * - ``clock_skew_ns``
-     - 41.3
+     - 33.9
+     - 33.9
    * - ``port_skew_ns``
-     - 8.0
+     - 22.1
+     - 22.1
    * - ``clock_slew_ps``
-     - 26.6
+     - 27.4
+     - 27.4
 
 .. end of clocks
 
-The latest ``clk`` sink at SS is reached at 278.8 ps, 71 ps inside the
-limit, and the widest skew is 48.2 ps at SS. Sign-off's mean arrival at SS
-(225.1 ps) is also its ``clock_latency_ns``. Its ``clock_skew_ns`` of
-43.6 ps is measured its own way and is not the spread of the late arrivals
-that ``make clock-check`` reports.
+The latest ``clk`` sink at SS is reached at 270.6 ps, 79 ps inside the
+limit, and the widest skew is 37.2 ps at SS. Sign-off's mean arrival at SS
+is also its ``clock_latency_ns``. Its ``clock_skew_ns`` is measured its own
+way and is not the spread of the late arrivals that ``make clock-check``
+reports.
 
 Port budgets
 ------------
 
 The budgets are the delays outside the block, counted from the mean clock
 arrival at the registers. The table gives each interface's budget in the
-specification beside the ``-max`` and ``-min`` delays that each mode
-applies, as the timer reads them back.
+specification beside the ``-max`` and ``-min`` delays that each mode and
+period applies, as the timer reads them back.
 
 .. generated by make timing-document: budgets
 
-.. list-table:: Port budgets, max / min delay outside the block, signoff-9 (ps)
+.. list-table:: Port budgets, max / min delay outside the block, signoff-10 (ps)
    :header-rows: 1
 
    * - interface
      - direction
      - specification
-     - func
+     - func at 1000 ps
+     - func at 909 ps
      - shift
    * - weight
      - input
      - 550
      - 550 / 0
      - 550 / 0
+     - 550 / 0
    * - weight
      - output
      - 550
      - 550 / 0
      - 550 / 0
+     - 550 / 0
    * - mel
      - input
      - 450
+     - 450 / 0
      - 450 / 0
      - 550 / 0
    * - mel
      - output
      - 450
+     - 450 / 0
      - 450 / 0
      - 550 / 0
    * - PCM
      - input
      - 400
      - 400 / 0
+     - 400 / 0
      - 550 / 0
    * - PCM
      - output
      - 400
+     - 400 / 0
      - 400 / 0
      - 550 / 0
    * - APB
@@ -825,28 +1085,32 @@ applies, as the timer reads them back.
      - 4000
      - 4000 / 0
      - 4000 / 0
+     - 4000 / 0
    * - APB
      - output
      - 4000
+     - 4000 / 0
      - 4000 / 0
      - 4000 / 0
    * - scan
      - input
      - not given
      - 500 or 4000 / 0
+     - 500 or 4000 / 0
      - 4000 / 0
    * - scan
      - output
      - not given
+     - 500 or 4000 / 0
      - 500 or 4000 / 0
      - 4000 / 0
 
 .. end of budgets
 
-The functional mode uses the specification's budgets exactly. The
-specification gives none for the scan ports, and the functional constraints
-give the 15 ``clk`` chains half a core period on either side and the
-``pclk`` chain 4.0 ns. In shift mode the tester takes 40% of the 10 ns
+The functional mode uses the specification's budgets exactly, at both
+periods. The specification gives none for the scan ports, and the
+functional constraints give the 15 ``clk`` chains 500 ps on either side and
+the ``pclk`` chain 4.0 ns. In shift mode the tester takes 40% of the 10 ns
 period on either side of every chain. The mel and PCM ports keep 550 ps
 there, which leaves them more than 8.9 ns at 100 MHz.
 
@@ -856,11 +1120,8 @@ Estimates and what was not analysed
 These figures are estimates, because the SRAMs have one typical Liberty
 view, read at SS and FF alike with a 10% derate:
 
-* every slack marked (est.), and the func and shift hold WNS at FF among
-  them;
-* the SRAM read and SRAM write groups at every corner;
-* the block's power on the workload, 72.0 mW with 44.7 mW of it in the
-  SRAMs (sign-off, signoff-6).
+* every slack marked (est.);
+* the SRAM read and SRAM write groups at every corner and period.
 
 These were not analysed:
 
@@ -873,3 +1134,4 @@ These were not analysed:
 * Hold between ``clk`` and ``pclk``, which the constraints declare false.
 * The reset inputs, which the constraints bound to one core period, are in
   the WNS and TNS but have no group of their own.
+* The written SDC views were not read back into a timing run of a top.

@@ -92,8 +92,9 @@ foreach clock [all_clocks] {
     fail "the constraints leave [get_name $clock] ideal"
   }
 }
+set clk_period [get_property [get_clocks clk] period]
 puts "timing: $mode $corner: [file tail $::env(CHECK_DATABASE)], [file tail $spef] parasitics ($unannotated unloaded drivers without),\
-  [file tail $sdc], propagated clocks"
+  [file tail $sdc] with clk at [format %.0f $clk_period] ps, propagated clocks"
 
 # Port budgets and crossing bounds as read
 # The constraints are written back out, so the budgets are those that the timer applies, after the reference pin is chosen.
@@ -322,8 +323,8 @@ dict for {interface directions} $budgets {
   }
 }
 set channel [open $output.tmp w]
-puts $channel [format "\{\"mode\": %s, \"corner\": %s, \"database\": %s, \"database_mtime\": %d, \"parasitics\": %s, \"constraints\": %s," \
-  [json_string $mode] [json_string $corner] [json_string $::env(CHECK_DATABASE)] [file mtime $::env(CHECK_DATABASE)] \
+puts $channel [format "\{\"mode\": %s, \"corner\": %s, \"period_ps\": %.1f, \"database\": %s, \"database_mtime\": %d, \"parasitics\": %s, \"constraints\": %s," \
+  [json_string $mode] [json_string $corner] $clk_period [json_string $::env(CHECK_DATABASE)] [file mtime $::env(CHECK_DATABASE)] \
   [json_string $spef] [json_string $sdc]]
 puts $channel " \"checks\": \{[join $checks ",\n  "]\},"
 puts $channel " \"budgets\": \[[join $budget_rows ",\n  "]\]\}"

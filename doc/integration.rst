@@ -2,18 +2,21 @@ Integration notes
 =================
 
 The vocoder engine is one flat ASAP7 block with two clocks, two resets and
-four stream or bus ports. These notes are for the chip top and for the
-software that drives the block.
+four stream or bus ports. Release 1.3 is one layout of the release 1.2 RTL,
+closed at 909 ps and signed off twice, as the 1.0 GHz part and as the
+1.1 GHz grade. These notes are for the chip top and for the software that
+drives the block.
 
 Pins
 ----
 
 The block is 241.434 x 172.530 um. Signal pins sit on M4 on the west and
 east edges and on M5 on the north and south edges, as the table gives them.
-The LEF (views/vocoder.lef) has every pin's exact shape. Signals inside the
-block use M1 to M7, and the LEF obstructs M1 to M7 over the whole block. M8
-and M9 hold the block's supply straps, so a route of the top can cross the
-block only in the gaps between them.
+The LEF (views/vocoder.lef) has every pin's exact shape. It is unchanged
+since release 1.0 and serves both grades. Signals inside the block use M1
+to M7, and the LEF obstructs M1 to M7 over the whole block. M8 and M9 hold
+the block's supply straps, so a route of the top can cross the block only
+in the gaps between them.
 
 .. list-table::
    :header-rows: 1
@@ -45,18 +48,20 @@ block only in the gaps between them.
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and enters at the south edge centre. Its tree inside
-the block is built to at most 350 ps of insertion delay and 80 ps of skew at
-every corner, so the top can balance it against the NPU and the audio
-subsystem on the same links. ``pclk`` runs at 100 MHz and has no phase
-relation to ``clk``. The port budgets count from the mean clock arrival at
-the block's registers, so that mean is the latency that the top balances
-against. The mean arrivals are sign-off's, and insertion and skew come from
-``make clock-check``, both on the layout of run signoff-9 (release 1.2). The ``clk``
-figures include the SRAM clock pins, whose typical-only model makes them
-estimates.
+``clk`` runs at 1.0 GHz, or at 1.1 GHz (909 ps) in the faster grade, and
+enters at the south edge centre. Its tree inside the block is built to at
+most 350 ps of insertion delay and 80 ps of skew at every corner, so the top
+can balance it against the NPU and the audio subsystem on the same links.
+Both grades are the same layout, so the tree and the figures below are the
+same at either period, and insertion and skew stay within 350 and 80 ps at
+both grades. ``pclk`` runs at 100 MHz and has no phase relation to ``clk``. The
+port budgets count from the mean clock arrival at the block's registers, so
+that mean is the latency that the top balances against. The mean arrivals
+are sign-off's, and insertion and skew come from ``make clock-check``, both
+on the layout of run signoff-10 (release 1.3). The ``clk`` figures include
+the SRAM clock pins, whose typical-only model makes them estimates.
 
-.. list-table:: Clock latency inside the block (ps)
+.. list-table:: Clock latency inside the block, release 1.3 (ps)
    :header-rows: 1
 
    * - corner
@@ -65,20 +70,110 @@ estimates.
      - ``clk`` skew
      - ``pclk`` mean arrival
    * - SS
-     - 252
-     - 299
-     - 42
-     - 58
+     - 227.9
+     - 270.6
+     - 37.2
+     - 56.4
    * - TT
-     - 188
-     - 225
-     - 35
-     - 43
+     - 169.8
+     - 201.0
+     - 26.5
+     - 42.0
    * - FF
-     - 153
-     - 184
-     - 31
-     - 35
+     - 136.8
+     - 162.3
+     - 21.9
+     - 34.0
+
+Sign-off's skew of the ``clk`` port registers about that mean is 22.1 ps at
+SS (16.4 ps at TT, 13.7 ps at FF) in run signoff-10, within its limit of
+50 ps at 1.0 GHz and 45.45 ps at 1.1 GHz. The ``pclk`` port registers lie
+within 1 ps of their mean.
+
+Clock grades and constraints
+----------------------------
+
+The chip top reads the same LEF and Liberty models for both grades and
+takes the functional constraints of its grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and grade
+     - ``clk`` period
+     - constraints
+   * - functional, 1.0 GHz
+     - 1000 ps
+     - build/flow/views/vocoder_func.sdc
+   * - functional, 1.1 GHz
+     - 909 ps
+     - build/flow/views/vocoder_func_1g1.sdc
+   * - scan shift, either grade
+     - 10 ns
+     - build/flow/views/vocoder_shift.sdc
+
+The Liberty models in views/ serve both grades. We wrote the slow
+functional model from the constraints at 1000 and at 909 ps, and the two
+files agree line for line apart from the writer's comment line. The other
+three models were not compared in this way.
+A part that fails the 1.1 GHz test is sold as the 1.0 GHz part, with the
+same views and only the other functional SDC.
+
+The specification gives each port's budget as the delay outside the block,
+counted from the block's mean clock arrival at its registers. The budgets
+stay in picoseconds at both grades, because the neighbours' logic and the
+wires across the die do not get faster with this clock. The block keeps the
+rest of the period, less the 30 ps setup uncertainty, for its own side (from
+an input pin to its first register, or from its last register to an output
+pin). On the weight stream that is 1000 - 550 - 30 = 420 ps at 1.0 GHz and
+909 - 550 - 30 = 329 ps at 1.1 GHz. The faster grade therefore takes 91 ps
+from the block's side of every ``clk`` port, and the neighbours on the same
+links keep the budgets that they have at 1.0 GHz. The minimum delay outside
+the block is 0 ps at every port.
+
+.. list-table:: Port budgets and the block's side (ps)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - budget outside the block
+     - block's side at 1000 ps
+     - block's side at 909 ps
+   * - weight stream, in
+     - ``wgt_tdata``, ``wgt_tvalid``, ``wgt_tlast``
+     - 550
+     - 420
+     - 329
+   * - weight stream, out
+     - ``wgt_tready``
+     - 550
+     - 420
+     - 329
+   * - mel, in
+     - ``mel_tdata``, ``mel_tvalid``, ``mel_tlast``
+     - 450
+     - 520
+     - 429
+   * - mel, out
+     - ``mel_tready``
+     - 450
+     - 520
+     - 429
+   * - PCM, out
+     - ``pcm_tdata``, ``pcm_tvalid``, ``pcm_tlast``
+     - 400
+     - 570
+     - 479
+   * - PCM, in
+     - ``pcm_tready``
+     - 400
+     - 570
+     - 479
+   * - APB, in and out (``pclk``, 10 ns at both grades)
+     - ``apb_*``
+     - 4000
+     - 5970
+     - 5970
 
 Sources and sinks
 -----------------
@@ -105,8 +200,8 @@ Bring-up sequence
 -----------------
 
 1. Release ``presetn`` and ``rst_n``. Read IDENT (0x018) to learn the lane
-   count, the descriptor slots and the release (0x0102_1020 for release 1.2).
-   A read of zero means release 1.0.
+   count, the descriptor slots and the release (0x0102_1020 for releases 1.2
+   and 1.3, at either grade). A read of zero means release 1.0.
 2. Write the descriptors (0x100 onwards) and CONFIG.
 3. Check that STATUS bits 8 and 9 are clear, then write START.
 4. Start the weight source at sequence 0 and the mel source at frame 0.
@@ -123,53 +218,74 @@ Static drop was analysed with the chip's bumps on a 50 um grid, VDD and VSS
 alternating like a chessboard, each 16 um pad feeding the M9 straps of its
 own net beneath it. The same-net bumps repeat every 100 um in x and y, so
 the offsets that a top can choose make a cell of 100 x 50 um. We analysed
-the eight offsets half a pitch apart in that cell. Each is named by the
-position of a VDD bump from the die's lower left corner.
+the eight offsets half a pitch apart in that cell at each grade, with the
+SRAM power that the specification gives for it (4 mW per weight SRAM and
+1.5 mW per history SRAM at 1.0 GHz, 4.4 and 1.65 mW at 1.1 GHz). Each offset
+is named by the position of a VDD bump from the die's lower left corner.
+The base offset is sign-off's own analysis in both configurations of run
+signoff-10. The other seven were analysed on the same layout by
+``signoff run signoff/vocoder_bumps.toml --only ir``, once for each offset
+and grade (runs ir-1.3). Every figure is an estimate, because the SRAMs'
+share of the current is the power assigned to them and not a model of
+their own.
 
-.. list-table:: Worst static drop of either rail, release 1.2 (runs/release-1.2.rst)
+.. list-table:: Worst static drop of either rail, release 1.3, base offset in run signoff-10 and the others in runs ir-1.3 (estimates)
    :header-rows: 1
 
    * - offset
      - VDD bump at (um)
-     - drop
+     - 1.0 GHz
+     - 1.1 GHz
    * - base
      - (22.91, 11.265)
      - 0.72%
+     - 0.79%
    * - shift_x
      - (47.91, 11.265)
-     - 0.79%
+     - 0.78%
+     - 0.78%
    * - shift_y
      - (22.91, 36.265)
-     - 0.81%
+     - 0.76%
+     - 0.78%
    * - shift_xy
      - (47.91, 36.265)
-     - 0.88%
+     - 0.86%
+     - 0.89%
    * - swap (VDD and VSS exchanged)
      - (72.91, 11.265)
+     - 0.72%
      - 0.74%
    * - swap_x
      - (97.91, 11.265)
-     - 0.77%
+     - 0.72%
+     - 0.74%
    * - swap_y
      - (72.91, 36.265)
+     - 0.83%
      - 0.85%
    * - swap_xy
      - (97.91, 36.265)
      - 0.91%
+     - 0.93%
 
 Any placement on such a grid lies within a quarter pitch (12.5 um) in x
 and in y of one of these offsets. The drop between them was not analysed,
-but it changes smoothly with the offset, and the worst of the eight (0.91%)
-leaves 1.09 points of the 2% that the specification allows. The top's own grid must keep
-its drop within the rest. Another bump pitch or pad size needs a new
-analysis (``make bump-sources`` with the offsets changed in the Makefile,
-then ``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=NAME``).
+but it changes smoothly with the offset, and the worst of the sixteen
+figures (0.93%, swap_xy at 1.1 GHz) leaves 1.07 points of the 2% that
+the specification allows. The top's own grid must keep its drop
+within the rest. Another bump pitch or pad size needs a new analysis
+(``make bump-sources`` with the offsets changed in the Makefile, then
+``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=NAME``, with
+``-D grade=vocoder_1g1`` added for the faster grade).
 
-Power on the sustained workload is 72.1 mW at the typical corner (run
-signoff-9), an estimate because 44.7 mW of it is the SRAMs' typical-only
-model and the power that the specification assigns to them. The clock takes
-6.6 mW and leakage 1.1 mW. The spare cells have their inputs tied and add
-leakage only.
+Power on the sustained workload at the typical corner (run signoff-10) is
+72.4 mW at 1.0 GHz and 79.4 mW at 1.1 GHz. Both are estimates, because
+44.7 and 49.0 mW of them are the SRAMs' typical-only model and the power
+that the specification assigns to them. The clock takes 6.5 and 7.2 mW,
+and leakage 1.1 mW at either grade. The spare cells have their inputs tied
+and add leakage only. Sign-off reports the workload of the 1.1 GHz grade
+as run with ``clk`` at 0.91 ns, the simulator's rounding of 909 ps.
 
 Scan
 ----
@@ -177,21 +293,25 @@ Scan
 Every flop is a scan flop, in 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift on ``clk`` and hold
 749 or 750 flops each, and chain 15 shifts on ``pclk`` and holds 82 flops
-(11,322 in all). ASAP7's scan flop has an inverted output, so a chain
-inverts the data at every flop. Chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13
-hand out the complement of what they took in, and chains 2, 5, 8, 11, 14 and
-15 the same value. ``scripts/scan_chains`` reads the lengths and polarity
-from the netlist, and ``make scan-shift`` shifts 128 bits through every
-chain of the final netlist.
+(11,322 in all), in the final netlist of release 1.3. The 112 spare flops
+have their clock, scan enable and scan input tied off and are in no chain.
+ASAP7's scan flop has an inverted output, so a chain inverts the data at
+every flop. Chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13 hand out the
+complement of what they took in, and chains 2, 5, 8, 11, 14 and 15 the same
+value. ``scripts/scan_chains`` reads the lengths and polarity from the
+netlist, and ``make scan-shift`` shifts 128 bits through every chain of the
+final netlist. The figures above are theirs, from the checks of run
+signoff-10.
 
 Shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_in`` and
 ``scan_out`` have 40% of the period on either side of the mean clock arrival
 (4 ns each at 10 ns). ``scan_en`` is untimed in both modes and must settle
 before the first shift edge and before the capture edge. It reaches every
-scan flop and clock-gate test enable through a buffer tree, in 496 ps at SS
-on the slowest path that we timed from the pin (a BUFx2 driver, sign-off's
-SS parasitics of run signoff-9). In functional mode ``scan_en`` must be held
-low.
+scan flop and clock-gate test enable through a buffer tree, in 863 ps at
+SS on the slowest path that we timed from the pin, the scan flop's setup
+included (release 1.2: 496 ps). That is 20 ps of slew at the pin, as from a
+BUFx2 beside it, and sign-off's SS parasitics of run signoff-10. Shift is
+the same at both grades. In functional mode ``scan_en`` must be held low.
 
 Resets
 ------
@@ -205,14 +325,26 @@ defined from the third edge of each clock with its reset asserted, so the
 neighbours must still be in reset then. doc/interface.rst (Resets) gives
 the edge at which each port closes and opens.
 
-Inside the block the resets are bounded by a 1 ns max delay from the pin,
-with no clock latency, and have no hold check. From the pin to the first
-synchronizer flop, its setup included, ``rst_n`` takes 91.4 ps and
-``presetn`` 43.9 ps at SS (45.5 and 24.3 ps at FF), on the layout of run
-signoff-9. The Liberty models give
-the resets as plain setup arcs to their synchronizers, counted from the
-clock pin, so a top that times them as asynchronous inputs uses these
-figures and its own bound rather than the models' arcs.
+Inside the block the resets are bounded by a max delay of one core period
+from the pin (1 ns, or 909 ps in the faster grade's constraints), with no
+clock latency, and have no hold check. From the pin to the first
+synchronizer flop, its setup included, ``rst_n`` takes 65.1 ps and
+``presetn`` 41.3 ps at SS (33.4 and 23.2 ps at FF), on the slower rising
+edge, with 20 ps of slew at the pin at SS and 10 ps at FF. They are taken
+on the layout of run signoff-10 with sign-off's parasitics. The Liberty
+models give the resets as plain setup arcs to their synchronizers, counted
+from the clock pin, so a top that times them as asynchronous inputs uses
+these figures and its own bound rather than the models' arcs.
+
+The ``scan_en`` and reset figures do not come from a make target. We took
+them in a timing session of the router on the routed database, set up as
+the flat side of ``make view-check`` (its constraints without a driving
+cell, its smallest input slew at each corner). For the resets the session
+kept the bound of one core period that the view check lifts. For
+``scan_en`` it lifted the case analysis of the functional mode and timed
+the pin's whole fan-out (11,322 scan flops and 8 clock gates, both
+edges). The same session on the layout
+of release 1.2 gives that release's figures to within 1.1 ps.
 
 Views handed over
 -----------------
@@ -245,7 +377,7 @@ includes them is an estimate.
        slew figure of every port at two input slews and three loads, each
        pin's capacitance and each limit, timed in a top of one instance
        against flat timing of the routed block with sign-off's parasitics at
-       the same corner, all within 0.86 ps (runs/views.rst)
+       the same corner (figures below)
    * - Liberty, scan shift mode, SS and FF
      - views/vocoder_shift_slow.lib, views/vocoder_shift_fast.lib
      - the same comparison with the shift constraints
@@ -258,8 +390,9 @@ includes them is an estimate.
      - extracted from the DEF with the platform's rules and via
        resistances, the same as sign-off's extraction (same totals of
        resistance and capacitance on the signoff-2 DEF)
-   * - SDC, both modes
-     - build/flow/views/vocoder_func.sdc, vocoder_shift.sdc
+   * - SDC, both modes and both grades
+     - build/flow/views/vocoder_func.sdc, vocoder_func_1g1.sdc,
+       vocoder_shift.sdc
      - written from constraints/ by the router after reading them, and not
        checked further
 
@@ -275,16 +408,18 @@ We compared the models with flat timing at the slews and loads that a top
 presents. Inputs and clock ports switch in 20 and 140 ps at SS (10 and 65
 ps at FF), which is a BUFx2 driving the pin from beside it or from the end
 of about 150 um of wire. Every output carries 1, 5 and 20 fF. Over that
-range no setup, hold or clock-to-output figure is off by more than 0.86 ps,
-and no output slew by more than 0.28 ps. Each pin's capacitance is its net's
-extracted wire and gate load, to within 0.0001 fF, and an output pin's
-capacitance is the block's own wire, which the top adds to its load. The
-limits are the block's own. An input accepts the slew that keeps its first
-cells within their limit after the wire, and an output accepts the load
-that its driver's limit leaves after the block's wire. The APB inputs that
-no cell reads (``apb_paddr[1:0]``, ``apb_pwdata[31:29]``) carry the model's
-320 ps limit only. Slews above 140 ps and loads above 20 fF rest on the
-models' tables alone.
+range, on the models of release 1.3, no setup, hold or clock-to-output
+figure is off by more than 0.83 ps, and no output slew by more than 0.34 ps
+(release 1.2: 0.86 and 0.28 ps, runs/views.rst). These come from ``make
+view-check`` on the layout of run signoff-10, which compared 21,144 figures
+with sign-off's parasitics and found no miss. Each pin's capacitance is its net's extracted wire and gate
+load, and an output pin's capacitance is the block's own wire, which the top
+adds to its load. The limits are the block's own. An input accepts the slew
+that keeps its first cells within their limit after the wire, and an output
+accepts the load that its driver's limit leaves after the block's wire. The
+APB inputs that no cell reads (``apb_paddr[1:0]``, ``apb_pwdata[31:29]``)
+carry the model's 320 ps limit only. Slews above 140 ps and loads above
+20 fF rest on the models' tables alone.
 
 Engineering changes and spare cells
 -----------------------------------
@@ -296,6 +431,15 @@ logic and the rest of the placed cells (728 gates and flops, each cluster
 with its own tie cell) and 32 revision cells behind IDENT's MINOR and MAJOR
 fields. The specification's Spare cells section gives the rule, the mix and
 the count by region.
+
+Release 1.3 is a new layout of the same RTL, closed at 909 ps. Its
+sign-off holds the outline, pins and supply straps to release 1.2 in the
+``[frozen]`` table, and its spare and revision cells follow the same rule
+(56 clusters and 784 spare cells, ``make spare-check`` in run signoff-10).
+The base of the next ECO is release 1.3. An ECO is repaired
+at the period that its base release was closed at, so a change on release
+1.3 closes at 909 ps, while the replay of release 1.1 on release 1.0 runs at
+1000 ps.
 
 A metal-only change keeps every base layer of this release and changes only
 metal and vias:
@@ -324,10 +468,10 @@ metal and vias:
    cell's place and master and every base layer to this release in its
    ``[frozen]`` table, with no fill placed again.
 
-The ECO stage does not yet do this. Given the change from revision 1.2 to
-1.3 alone, it adds five new gates rather than moving one wire, it removes
-the gates that a patch no longer needs, places fill again and refuses an
-added register, so it changes the base layers. That mode is written with the
+The ECO stage does not yet do this. Given a change of IDENT's revision alone
+(MINOR from 2 to 3), it adds five new gates rather than moving one wire, it
+removes the gates that a patch no longer needs, places fill again and
+refuses an added register, so it changes the base layers. That mode is written with the
 first change that needs it. The stage already keeps every spare and
 revision cell marked as it found them, and never takes a net behind the
 revision cells as a constant of its own patch.
@@ -340,5 +484,8 @@ What was not checked
   FF. There is no model of the typical corner, and the clock ports were
   timed at the data inputs' slews.
 * The drop was analysed at eight bump offsets of one 50 um grid with 16 um
-  pads, statically, at the typical corner.
+  pads, statically, at the typical corner, with each grade's SRAM power.
 * The SDC views were not read back into a timing run of the top.
+* The reset and ``scan_en`` delays come from one timing session on the
+  layout of run signoff-10, not from a check that make runs, and so are not
+  held to any limit.

@@ -8,6 +8,11 @@ transfers at a rising ``clk`` edge where both ``tvalid`` and ``tready`` are
 high, and a source keeps ``tvalid`` and its data steady until the beat
 transfers.
 
+Release 1.3 is a new layout of the release 1.2 RTL, signed off at 1.0 GHz
+and as a 1.1 GHz grade. Nothing at the ports or registers differs between
+the two grades or from release 1.2, and every cycle count below holds at
+both.
+
 Ports
 -----
 
@@ -24,7 +29,7 @@ Ports
      - in
      - south
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.1 GHz (909 ps) in the faster grade
    * - ``rst_n``
      - in
      - south
@@ -284,7 +289,7 @@ a write to it neither changes it nor has any other effect. Release 1.0 did not
 map this address and reads zero there, which software can take as release 1.0
 with 32 lanes and 16 descriptor slots.
 
-.. list-table:: IDENT (0x018), release 1.2
+.. list-table:: IDENT (0x018), releases 1.2 and 1.3
    :header-rows: 1
 
    * - bits
@@ -309,9 +314,11 @@ with 32 lanes and 16 descriptor slots.
      - major revision
 
 The whole word reads 0x0102_1020 in release 1.2 (0x0101_1020 in release 1.1).
-MINOR and MAJOR come from tie cells in the layout, so a metal-only release can
-change them without new base layers, and software tells such a release apart
-by this register (see the integration notes).
+Release 1.3 reads the same at both grades. Its RTL is that of release 1.2,
+so software can tell neither the release nor the grade from IDENT. MINOR
+and MAJOR come from tie cells in the layout, so a metal-only release can
+change them without new base layers, and software tells such a release
+apart by this register (see the integration notes).
 
 .. list-table:: Descriptor fields
    :header-rows: 1

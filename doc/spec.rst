@@ -10,9 +10,10 @@ sample per lane. Layers run one at a time as short passes. While a pass
 computes from one weight bank, the weights of the next pass are streamed into
 the other bank.
 
-The block is hardened flat in ASAP7 at 1.0 GHz. The ports, registers and
-stream formats are given in the interface specification (doc/interface.rst).
-This document describes how the engine works and fixes every rule that the
+The block is hardened flat in ASAP7. One layout of it is signed off at 1.0 GHz
+and, as the faster grade, at 1.1 GHz (909 ps). The ports, registers and stream
+formats are given in the interface specification (doc/interface.rst). This
+document describes how the engine works and fixes every rule that the
 reference model and the testbench depend on.
 
 Overview
@@ -696,7 +697,10 @@ abstract has them: the floorplan places every signal pin from the committed
 LEF (views/vocoder.lef), and the regions below only decide where a new port
 would go. Release 1.2 is a new layout from the RTL inside this outline,
 with these pins and the same power grid, and adds spare cells (see Spare
-cells below).
+cells below). Release 1.3 is a new layout of the release 1.2 RTL, closed at
+the faster grade's period. Its outline, pins and power grid are release
+1.2's, and sign-off's frozen table holds the outline, the pins and the
+supply layers V7 to M9 to the release 1.2 layout.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -771,14 +775,61 @@ pitch, at clock root buffers on a rail end beside ``u_wgt_b0``
 (runs/ir-offsets.rst).
 
 Static drop is budgeted at 2% of the supply on each rail with 4 mW per weight
-SRAM and 1.5 mW per history SRAM. The chip feeds the M9 straps from bumps on
-a 50 um pitch, VDD and VSS interleaved, and sign-off takes each bump's 16 um
-pad as source points on every M9 strap of its net beneath it. The drop is
-analysed at eight offsets of the bump grid, half a pitch apart over the 100
-x 50 um cell in which the same-net bumps repeat, and is at most 0.88%.
+SRAM and 1.5 mW per history SRAM at 1.0 GHz. The faster grade reads the SRAMs
+10% more often, so its budget takes 4.4 and 1.65 mW. The chip feeds the M9
+straps from bumps on a 50 um pitch, VDD and VSS interleaved, and sign-off
+takes each bump's 16 um pad as source points on every M9 strap of its net
+beneath it. The drop is analysed at eight offsets of the bump grid, half a
+pitch apart over the 100 x 50 um cell in which the same-net bumps repeat, at
+both grades. On release 1.3 it is at most 0.91% at 1.0 GHz and 0.93% at
+1.1 GHz, both at the swap_xy offset (run signoff-10 and runs ir-1.3), and
+the integration notes give every offset. These figures are estimates,
+because the SRAMs' current is the power assigned to them.
 
 Clocks
 ~~~~~~
+
+``clk`` runs at 1.0 GHz, or at 1.1 GHz (909 ps) in the faster grade. Both
+grades are the same RTL and layout, which synthesis and layout close at
+909 ps, and sign-off times the one layout at both periods. The faster
+grade's limits stand in their own limits file
+(signoff/vocoder_1g1.limits.toml). They set the clock to 909 ps in the
+functional mode and the SRAM power to 4.4 and 1.65 mW, and every other limit
+is that of the 1.0 GHz part. Scan shift runs at 100 MHz at both grades.
+
+The port budgets of the specification are delays outside the block, counted
+from the mean clock arrival at the registers, and they stay in picoseconds
+at both grades because the neighbours' delays do not scale with this clock.
+A port path inside the block (from an input pin to its first register, or
+from the last register to an output pin) gets the rest of the period less
+the 30 ps setup uncertainty:
+
+.. list-table:: The block's side of a port path (ps)
+   :header-rows: 1
+
+   * - interface
+     - budget outside
+     - at 1000 ps
+     - at 909 ps
+   * - weight stream, in and out
+     - 550
+     - 1000 - 550 - 30 = 420
+     - 909 - 550 - 30 = 329
+   * - mel, in and out
+     - 450
+     - 1000 - 450 - 30 = 520
+     - 909 - 450 - 30 = 429
+   * - PCM, in and out
+     - 400
+     - 1000 - 400 - 30 = 570
+     - 909 - 400 - 30 = 479
+   * - APB (``pclk``), in and out
+     - 4000
+     - 10000 - 4000 - 30 = 5970
+     - 5970
+
+The faster grade takes its 91 ps from the block's side of every ``clk``
+port, and the neighbours keep their budgets.
 
 ``clk`` enters at the south edge centre and is balanced to at most 350 ps of
 insertion delay and 80 ps of skew at every corner, SRAM clock pins included.
@@ -912,7 +963,10 @@ cell, and ``make spare-check`` holds the routed layout to that reach, to the
 mix above, to the spares of the placed design (none lost, added or resized)
 and to the revision of the RTL. The 728 spare cells are 1.3% of the placed
 cells (taps and fill aside), and 1.4% with their 52 tie cells. The
-README's picture marks them.
+README's picture marks them. Release 1.3 places its spares by the same rule
+on its own placement and has 56 clusters and 784 spare cells, because four
+more 25 um squares needed a cluster (``make spare-check`` in run
+signoff-10).
 
 Revision cells
 ~~~~~~~~~~~~~~
@@ -932,11 +986,15 @@ Once a release is signed off, a change of function can go in as an ECO on
 its routed database, so that the placement, the clock tree and the power
 grid that were signed off stay where they are. The tree holds the sources of
 the newest release, and every earlier release builds from its own commit:
-``make release-1.0`` and ``make release-1.1`` unpack that commit into
-build/releases, run the make target that built it there and hold the routed
-DEF to the SHA-1 that was signed off. Release 1.1 was such an ECO on release
-1.0, adding the IDENT register. Release 1.2 is a new layout, because its
-spare cells change the base layers anyway.
+``make release-1.0``, ``make release-1.1`` and ``make release-1.2`` unpack
+that commit into build/releases, run the make target that built it there
+and hold the routed DEF to the SHA-1 that was signed off. Release 1.1 was
+such an ECO on release 1.0, adding the IDENT register. Release 1.2 is a new
+layout, because its spare cells change the base layers anyway. Release 1.3
+is a new layout again, because the faster grade needs its own placement and
+clock tree. It is the base of the next ECO. An ECO is repaired at the period
+that its base release was closed at, 909 ps on release 1.3 and 1000 ps on
+the earlier releases.
 
 The ECO stage (``make eco``) starts from a base release (``ECO_BASE``,
 rebuilt as above and checked before anything is patched) and takes the

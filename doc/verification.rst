@@ -19,6 +19,15 @@ it against the value in the interface specification and against the model.
 A write to IDENT must leave it and CONFIG unchanged. The lane-busy figure
 takes its lane count from IDENT.
 
+Release 1.3 changes no RTL, testbench, model or case. Its 1.1 GHz grade runs
+the same top-level testbench with ``clk`` at 909 ps and ``pclk`` still at
+100 MHz, and IDENT must still read 0x0102_1020. On the workload the lanes
+are busy 87.6% of the cycles at 909 ps, against 87.7% at 1.0 GHz (lock,
+design and bench of both sign-off configurations at commit fef46aa, and
+again in run signoff-10). The simulator steps in picoseconds, so the runs
+apply a period of 0.91 ns, which sign-off reports and accepts for the
+grade.
+
 Two further testbenches of the same top count for coverage and mutants
 (``[[extra_bench]]`` in each release's sign-off configuration). Sign-off leaves them out
 of its release figures.
@@ -57,8 +66,33 @@ testbench exercises the skid in time-parallel passes, where
 in channel-parallel ones (22,406 forced edges over its three runs, each seen
 to freeze the weight read and every lane group).
 
+Where the checks run
+--------------------
+
+CI runs on every landing:
+
+* lock, design and bench of both sign-off configurations, the grade's bench
+  at 909 ps, and coverage and mutants once, on the 1.0 GHz configuration,
+  because both grades share the RTL and the testbenches
+  (``make ci-function``);
+* the flow through global placement and scan stitching at 909 ps, its stage
+  and floorplan checks, the equivalence of the stitched netlist with the RTL,
+  and the early sign-off of both grades on that placement (``make ci-flow``);
+* the model's own check (``make model-check``) and the ECO replay
+  (``make ci-eco``).
+
+``make signoff`` rebuilds the layout from a clean checkout and runs both
+configurations, each into its own folder (build/signoff/vocoder and
+build/signoff/vocoder_1g1). It then runs ``make checks`` on the one layout,
+where ``make stall-slack`` reports the stall's slack at 1000 and at 909 ps.
+The other checks do not depend on the period and run once.
+
 What has been run
 -----------------
+
+The RTL, testbenches, model and cases of release 1.3 are those of release
+1.2, so the rows on the RTL stand for both releases. The rows on netlists
+and on the layout are given for each release.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +107,19 @@ What has been run
    * - twelve testbench runs in Verilator
      - pass, 87.7% lanes busy on the workload, IDENT (0x0102_1020) checked in
        every run
-     - ``make function`` (sign-off bench, signoff-9)
+     - ``make function`` (sign-off bench, signoff-9 and signoff-10)
+   * - the same twelve runs with ``clk`` at 909 ps
+     - pass, 87.6% lanes busy on the workload, IDENT checked in every run
+     - bench of the 1.1 GHz configuration, commit fef46aa and signoff-10
    * - the same runs on the synthesized and the final netlist, from three
-       random starts and from all ones
+       random starts and from all ones, release 1.2
      - pass
      - sign-off gatesim (signoff-9)
+   * - the same on the netlists of release 1.3, at both grades
+     - pass, all 24 runs of each configuration (twelve on the synthesized
+       and twelve on the final netlist, each from three random starts and
+       from all ones)
+     - sign-off gatesim (signoff-10)
    * - forced-stall testbench, three runs
      - pass, 22,406 forced edges, each seen to freeze the weight read and
        every lane group
@@ -87,18 +129,22 @@ What has been run
      - sign-off coverage and mutants (signoff-9)
    * - four-state simulation of both resets at the minimum length
      - every control output known from the third edge in reset
-     - ``make reset-x`` (signoff-9)
+     - ``make reset-x`` (signoff-9 and signoff-10)
    * - scan shift through all 16 chains of the final netlist, the 104
-       spare flops left out
+       spare flops left out, release 1.2
      - 128 bits a chain, no error
      - ``make scan-shift`` (signoff-9)
+   * - the same on the final netlist of release 1.3, the 112 spare flops
+       left out
+     - 128 bits a chain, no error
+     - ``make scan-shift`` (signoff-10)
    * - coverage
      - 100% of lines and branches with all testbenches
-     - sign-off coverage (signoff-9)
+     - sign-off coverage (signoff-9, and both configurations of signoff-10)
    * - mutants
      - 28 of 30 and 20 of 20 caught with all testbenches, 28 of 30 and 19
        of 20 with the top-level testbench alone
-     - sign-off mutants (signoff-9)
+     - sign-off mutants (signoff-9, and both configurations of signoff-10)
    * - the same runs in the four-state simulator, and in Verilator from
        random initial values
      - pass
@@ -111,6 +157,9 @@ What has been run
      - ``make final-equivalence`` (release 1.0 in signoff-3 and signoff-4,
        the ECO layout of release 1.1 against its RTL in signoff-6, release
        1.2 with its spare and revision cells in signoff-9)
+   * - equivalence of the routed netlist of release 1.3 with the RTL
+     - proved, with its spare and revision cells and ``scan_en`` held low
+     - ``make final-equivalence`` (signoff-10)
    * - the ECO stage, replaying the change of release 1.1 on release 1.0
      - 88 cells added, 81 removed, none moved or resized, the DEF of release
        1.1 bit for bit, and the patched netlist proved against the sources
@@ -119,7 +168,8 @@ What has been run
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random
-cycles. The routed netlist's proof above covers them.
+cycles (633 in both configurations of signoff-10). The routed netlist's
+proof above covers them.
 
 Known weaknesses
 ----------------
@@ -130,8 +180,8 @@ These are open and stay listed until a test covers them.
   is tested only by forcing internal flags, as above. A scratch simulation
   that forced the flags before the forced-stall testbench existed found and
   fixed one lost-row bug.
-* Two mutants survive in the draws of runs signoff-4, signoff-6 and
-  signoff-9.
+* Two mutants survive in the draws of runs signoff-4, signoff-6, signoff-9
+  and signoff-10.
 
   - Bit 6 of a time-parallel tap offset set (sched.sv, ``word_tap_rel``).
     Its only use is the sign, which a legal reach of at most 31 never

@@ -70,8 +70,8 @@ set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Scan ports
-# Chains 0 to 14 run on clk and chain 15 on pclk. Scan inputs reach only SI pins, and the chain ends keep
-# 500 ps at either clock.
+# Chains 0 to 14 run on clk and chain 15 on pclk. Scan inputs reach only SI pins. The clk chains' ends keep
+# 500 ps at either grade, and chain 15 keeps 4 ns of pclk.
 set core_scan_in [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { string cat "scan_in\[$chain\]" }]]
 set core_scan_out [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { string cat "scan_out\[$chain\]" }]]
 set_input_delay {*}$core_clock -max 500 $core_scan_in

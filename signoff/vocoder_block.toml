@@ -25,6 +25,19 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# The tester takes 40% of the 10 ns shift period on either side of the scan and APB ports
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

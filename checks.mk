@@ -185,6 +185,40 @@ view-check: views | $(CHECK_DIR)
 	    --run $(mode)_$(corner) $(VIEW_CHECK_DIR)/model_$(mode)_$(corner).txt $(VIEW_CHECK_DIR)/flat_$(mode)_$(corner).txt)) \
 	  || status=1; \
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_views abstract --lef $(VIEW_CHECK_LEF) --def $(VIEW_CHECK_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory view-period-check || status=1; \
+	exit $$status
+
+# The functional models written again at the other grade's period must equal the built ones apart from
+# their comment lines, so that one set of models serves both grades. VIEW_PERIOD_MODEL_slow and _fast name
+# the models to hold.
+VIEW_PERIOD_DIR ?= $(CHECK_DIR)/views_period
+VIEW_PERIOD_MODEL_slow ?= $(VIEW_DIR)/$(DESIGN)_slow.lib
+VIEW_PERIOD_MODEL_fast ?= $(VIEW_DIR)/$(DESIGN)_fast.lib
+VIEW_OTHER_PERIOD := $(firstword $(filter-out $(CORE_PERIOD),$(CORE_PERIODS)))
+view_body = grep -v '^[[:space:]]*/[*].*[*]/[[:space:]]*$$' $(1) | tail -n +2 > $(2)
+
+.PHONY: view-period-check
+
+view-period-check: views
+	rm -rf $(VIEW_PERIOD_DIR)
+	mkdir -p $(VIEW_PERIOD_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then model=$(VIEW_PERIOD_MODEL_slow); libraries="$(LIBERTY_SLOW)"; \
+	  else model=$(VIEW_PERIOD_MODEL_fast); libraries="$(LIBERTY_FAST)"; fi; \
+	  written=$(VIEW_PERIOD_DIR)/$(DESIGN)_$$corner.lib; \
+	  STAGE_INPUT=$(LAYOUT_DIR)/final.odb VIEW_CORNER=$$corner VIEW_LIBERTY_FILES="$$libraries" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+	    VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIBERTY=$$written CORE_PERIOD=$(VIEW_OTHER_PERIOD) \
+	    $(call router,flow/write_timing_view.tcl,$(VIEW_PERIOD_DIR)/$$corner.log) > /dev/null \
+	    || { echo "view-period-check: the $$corner model at $(VIEW_OTHER_PERIOD) ps was not written"; exit 1; }; \
+	  $(call view_body,$$model,$(VIEW_PERIOD_DIR)/built_$$corner.txt); \
+	  $(call view_body,$$written,$(VIEW_PERIOD_DIR)/other_$$corner.txt); \
+	  test -s $(VIEW_PERIOD_DIR)/built_$$corner.txt || { echo "view-period-check: $$model is empty"; exit 1; }; \
+	  lines=$$(diff $(VIEW_PERIOD_DIR)/built_$$corner.txt $(VIEW_PERIOD_DIR)/other_$$corner.txt | grep -c '^[<>]'); \
+	  if [ "$$lines" -eq 0 ]; then echo "view-period-check: $$corner model at $(VIEW_OTHER_PERIOD) ps equals $$model"; \
+	  else echo "view-period-check: FAIL, the $$corner model at $(VIEW_OTHER_PERIOD) ps differs from $$model in $$lines lines"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "view-period-check: PASS"; fi; \
 	exit $$status
 
 # Placed cells coloured by unit, and the reduced copy that the run records show

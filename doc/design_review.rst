@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second set of cases followed from a later
 reading of the plan, a third from a review of the changes made since
-(rows C1 to C6), and a fourth from a review of release 1.2's spare cells,
-revision cells and fixed pins (rows D1 to D9). Every case that held is below with the fix that the
-specification now carries and the testbench run or flow run that covers it.
+(rows C1 to C6), a fourth from a review of release 1.2's spare cells,
+revision cells and fixed pins (rows D1 to D9), and a fifth from a review of
+release 1.3's 1.1 GHz grade (rows E1 to E6). Every case that held is below
+with the fix that the specification now carries and the testbench run or
+flow run that covers it.
 Run names are the testbench's ``+test=`` arguments (tests/README.rst).
 
 .. list-table::
@@ -244,3 +246,58 @@ Run names are the testbench's ``+test=`` arguments (tests/README.rst).
      - The floorplan stops on a port that no interface's edge names, and on
        a pin of the abstract that the netlist lacks.
      - the floorplan on a netlist with an added port (stops)
+   * - E1
+     - The grade's drop at the seven shifted bump offsets ran the workload at
+       1.0 GHz with the grade's SRAM power, because the bump configuration
+       named the 1.0 GHz design file for both grades. Its standard cells
+       drew 27.7 mW where the grade's own run draws 30.4 mW, so the worst
+       offset read 0.93% where about 0.99% was expected.
+     - medium
+     - The grade has its own bump configuration with its design file and
+       its functional mode at 909 ps, and the eight offsets were run again
+       with it, the base offset among them as a check against sign-off's
+       own figure.
+     - run ir-1.3, the grade's eight offsets
+   * - E2
+     - The testbench turns the workload's elapsed time into cycles with the
+       nominal 0.909 ns, while the simulator applies 0.910 ns (the half
+       period rounded to the 1 ps time step). The grade's cycle count is
+       about 266 cycles high, and lanes busy reads 87.6% where 87.7% holds.
+     - low
+     - None in the testbench, which is locked at release 1.2. The figure
+       understates the grade's lane use by about 0.1 point, and the
+       verification notes say so.
+     - signoff-10 ``bench`` at both grades
+   * - E3
+     - The documents make release 1.3 the base of the next ECO, repaired at
+       909 ps, but the release table had no row for it and the ECO's base
+       stayed at release 1.2.
+     - low
+     - The release table gains release 1.3 with its period, and the ECO's
+       base becomes release 1.3, once its commit is built and its DEF
+       signed off.
+     - ``make release-1.3``
+   * - E4
+     - In shift mode every port was held to a budget of at least 0.4 ns,
+       while the constraints give the tester 4 ns on the scan and APB ports,
+       so a cut of that budget would pass.
+     - low
+     - Sign-off holds the scan and APB ports to 4 ns in shift mode.
+     - the release run's ``sdc`` check
+   * - E5
+     - A comment in the functional constraints gave the scan ports 500 ps
+       at either clock, while chain 15 keeps 4 ns of ``pclk``.
+     - low
+     - Comment corrected. The layout rebuilt from it is unchanged.
+     - DEF SHA-1 a75ba8e8 after the change
+   * - E6
+     - The integration notes said that the shift models differ only in
+       100 MHz period checks, but every model carries an 860 ps ``clk``
+       minimum period and the shift models differ in ``scan_in[0]``'s
+       tables. That one model set serves both grades rested on one manual
+       comparison.
+     - low
+     - The notes describe the models as they are, and ``make view-check``
+       writes the functional models again at the other grade's period and
+       holds them to the built ones (``make view-period-check``).
+     - ``make view-check``

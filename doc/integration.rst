@@ -112,10 +112,12 @@ takes the functional constraints of its grade:
      - 10 ns
      - build/flow/views/vocoder_shift.sdc
 
-The Liberty models in views/ serve both grades. We wrote the slow
-functional model from the constraints at 1000 and at 909 ps, and the two
-files agree line for line apart from the writer's comment line. The other
-three models were not compared in this way.
+The Liberty models in views/ serve both grades. ``make view-check`` writes
+the slow and fast functional models again at the other grade's period
+(1000 ps, since the views are written at 909 ps) and holds them to the
+built ones, which they equal line for line apart from the writer's comment
+lines (``make view-period-check``). The shift models do not read the core
+period.
 A part that fails the 1.1 GHz test is sold as the 1.0 GHz part, with the
 same views and only the other functional SDC.
 
@@ -222,14 +224,14 @@ the eight offsets half a pitch apart in that cell at each grade, with the
 SRAM power that the specification gives for it (4 mW per weight SRAM and
 1.5 mW per history SRAM at 1.0 GHz, 4.4 and 1.65 mW at 1.1 GHz). Each offset
 is named by the position of a VDD bump from the die's lower left corner.
-The base offset is sign-off's own analysis in both configurations of run
-signoff-10. The other seven were analysed on the same layout by
-``signoff run signoff/vocoder_bumps.toml --only ir``, once for each offset
-and grade (runs ir-1.3). Every figure is an estimate, because the SRAMs'
-share of the current is the power assigned to them and not a model of
-their own.
+At 1.0 GHz the base offset is sign-off's own analysis in run signoff-10,
+and the other seven were analysed on the same layout by ``signoff run
+signoff/vocoder_bumps.toml --only ir`` (runs ir-1.3). At 1.1 GHz all eight
+were analysed by ``signoff run signoff/vocoder_1g1_bumps.toml --only ir``
+(runs ir-1.3-1g1). Every figure is an estimate, because the SRAMs' share of
+the current is the power assigned to them and their model is typical-only.
 
-.. list-table:: Worst static drop of either rail, release 1.3, base offset in run signoff-10 and the others in runs ir-1.3 (estimates)
+.. list-table:: Worst static drop of either rail, release 1.3, runs signoff-10 and ir-1.3 at 1.0 GHz and ir-1.3-1g1 at 1.1 GHz (estimates)
    :header-rows: 1
 
    * - offset
@@ -243,41 +245,41 @@ their own.
    * - shift_x
      - (47.91, 11.265)
      - 0.78%
-     - 0.78%
+     - 0.85%
    * - shift_y
      - (22.91, 36.265)
      - 0.76%
-     - 0.78%
+     - 0.84%
    * - shift_xy
      - (47.91, 36.265)
      - 0.86%
-     - 0.89%
+     - 0.95%
    * - swap (VDD and VSS exchanged)
      - (72.91, 11.265)
      - 0.72%
-     - 0.74%
+     - 0.79%
    * - swap_x
      - (97.91, 11.265)
      - 0.72%
-     - 0.74%
+     - 0.79%
    * - swap_y
      - (72.91, 36.265)
      - 0.83%
-     - 0.85%
+     - 0.91%
    * - swap_xy
      - (97.91, 36.265)
      - 0.91%
-     - 0.93%
+     - 0.99%
 
 Any placement on such a grid lies within a quarter pitch (12.5 um) in x
 and in y of one of these offsets. The drop between them was not analysed,
 but it changes smoothly with the offset, and the worst of the sixteen
-figures (0.93%, swap_xy at 1.1 GHz) leaves 1.07 points of the 2% that
-the specification allows. The top's own grid must keep its drop
-within the rest. Another bump pitch or pad size needs a new analysis
-(``make bump-sources`` with the offsets changed in the Makefile, then
-``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=NAME``, with
-``-D grade=vocoder_1g1`` added for the faster grade).
+figures (0.99%, swap_xy at 1.1 GHz) leaves 1.01 points of the 2% that
+the specification allows. The top's own grid must keep its drop within the
+rest. Another bump pitch or pad size needs a new analysis (``make
+bump-sources`` with the offsets changed in the Makefile, then ``signoff run
+signoff/vocoder_bumps.toml --only ir -D bumps=NAME``, and the same with
+``signoff/vocoder_1g1_bumps.toml`` for the faster grade).
 
 Power on the sustained workload at the typical corner (run signoff-10) is
 72.4 mW at 1.0 GHz and 79.4 mW at 1.1 GHz. Both are estimates, because
@@ -399,10 +401,14 @@ includes them is an estimate.
 Each model is written in a session that loads its corner alone, from a
 copy of its mode's constraints without ``set_driving_cell``, and its delay
 arcs carry no derate, so the top applies its own drivers and derates. Early
-times are in the arcs that carry an ``sdf_cond``. The shift models differ
-from the functional ones only in the period and pulse-width checks of the
-clocks at 100 MHz, and every port arc is the same, so a top times shift
-with them as it times the functional mode with the others.
+times are in the arcs that carry an ``sdf_cond``. Every model carries a
+``clk`` minimum period of 860 ps at SS (487 ps at FF), which the writer
+derives from the block's own register paths and not from either grade's
+period, so the top's SDC sets the period of each mode and grade. The shift models
+differ from the functional ones only in the setup and hold tables of
+``scan_in[0]`` (by up to 1.7 ps) and in a few clock figures by under
+0.3 ps, so a top times shift with them as it times the functional mode
+with the others.
 
 We compared the models with flat timing at the slews and loads that a top
 presents. Inputs and clock ports switch in 20 and 140 ps at SS (10 and 65

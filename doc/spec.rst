@@ -781,10 +781,11 @@ straps from bumps on a 50 um pitch, VDD and VSS interleaved, and sign-off
 takes each bump's 16 um pad as source points on every M9 strap of its net
 beneath it. The drop is analysed at eight offsets of the bump grid, half a
 pitch apart over the 100 x 50 um cell in which the same-net bumps repeat, at
-both grades. On release 1.3 it is at most 0.91% at 1.0 GHz and 0.93% at
-1.1 GHz, both at the swap_xy offset (run signoff-10 and runs ir-1.3), and
-the integration notes give every offset. These figures are estimates,
-because the SRAMs' current is the power assigned to them.
+both grades. On release 1.3 it is at most 0.91% at 1.0 GHz and 0.99% at
+1.1 GHz, both at the swap_xy offset (runs ir-1.3 and ir-1.3-1g1), and the
+integration notes give every offset. These figures are estimates, because
+the SRAMs' current is the power assigned to them and their model is
+typical-only.
 
 Clocks
 ~~~~~~

@@ -26,7 +26,11 @@ are busy 87.6% of the cycles at 909 ps, against 87.7% at 1.0 GHz (lock,
 design and bench of both sign-off configurations at commit fef46aa, and
 again in run signoff-10). The simulator steps in picoseconds, so the runs
 apply a period of 0.91 ns, which sign-off reports and accepts for the
-grade.
+grade. The testbench turns the workload's elapsed time into cycles with the
+nominal 0.909 ns, so at the grade it counts about 266 cycles too many, and
+the 0.1 point between the two lane figures comes from that and not from the
+design. The testbench is that of release 1.2 and is not changed here
+(design review, row E2).
 
 Two further testbenches of the same top count for coverage and mutants
 (``[[extra_bench]]`` in each release's sign-off configuration). Sign-off leaves them out

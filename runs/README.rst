@@ -202,22 +202,94 @@ wires and ideal clocks. A record of each run is beside this file.
      - 0
      - 0
      - 58,514 cells, 57.8%
+   * - base12_1g1
+     - c2d0669
+     - the layout of release-1.2 timed at 909 ps, sign-off's timing groups
+       only, FAIL on setup (204 endpoints)
+     - -27.8
+     - -1,663
+     - +6.6
+     -
+     -
+     - 58,514 cells, 57.8%
+   * - trial a1
+     - d56804e
+     - flow closed at 909 ps, routed, sign-off's timing groups at 909 ps
+       and at 1000 ps (setup +139.3), PASS at both
+     - +48.3
+     - 0
+     - +9.9
+     -
+     -
+     - 60,019 cells (``make vt-check``), 57.9%
+   * - signoff-10 (1.0 GHz)
+     - fb036e9
+     - release 1.3, working tree, the layout of trial a1, routed, GDS,
+       SIGNOFF PASS with signoff/vocoder.toml, checks PASS
+     - +139.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 60,122 cells (840 spare and tie), 58.3%
+   * - signoff-10 (1.1 GHz)
+     - fb036e9
+     - the same build, SIGNOFF PASS with signoff/vocoder_1g1.toml
+     - +48.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 60,122 cells (840 spare and tie), 58.3%
+   * - drc-1.3-seed2, drc-1.3-seed3
+     - fb036e9
+     - DRC draws (seeds 2 and 3) on the layout of signoff-10, PASS
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+   * - ir-1.3
+     - fb036e9
+     - static drop of the signoff-10 layout at seven shifted bump offsets,
+       at both grades, the 1.1 GHz runs invalid because their logic ran
+       at 1.0 GHz
+     -
+     -
+     -
+     -
+     -
+     - drop at worst 0.906% (1.0 GHz), 0.930% (1.1 GHz, invalid), estimates
+   * - ir-1.3-1g1
+     - 8aade33
+     - static drop of the signoff-10 layout at all eight bump offsets at
+       1.1 GHz, with the grade's design file and period
+     -
+     -
+     -
+     -
+     -
+     - drop at worst 0.994% (estimate), base offset 0.789% as in signoff-10
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
-on trial layouts of the new grid), signoff-4.rst (signoff-3 and signoff-4),
-drc-windows.rst (further DRC draws on the signoff-3 layout), views.rst and
-paths.rst (the hand-off views, with release 1.2's model check, and the worst
-paths of signoff-3),
-release-1.0.rst (signoff-5 and release-1.0), eco-1.1.rst (the ECO of
-release 1.1, eco-1, and the slack of every endpoint against release 1.0,
+on trial layouts of the new grid, and ir-1.3 and ir-1.3-1g1 on release 1.3),
+signoff-4.rst (signoff-3 and signoff-4), drc-windows.rst (further DRC draws
+on the signoff-3 layout, and drc-1.3-seed2 and drc-1.3-seed3), views.rst
+(the hand-off views, with the model checks of releases 1.2 and 1.3),
+paths.rst (the worst paths of signoff-3, and of releases 1.2 and 1.3 at
+909 ps), release-1.0.rst (signoff-5 and release-1.0), eco-1.1.rst (the ECO
+of release 1.1, eco-1, and the slack of every endpoint against release 1.0,
 listed in eco-timing.csv), release-1.1.rst (signoff-6, release-1.1 and
-drc-eco-6), and release-1.2.rst (signoff-7 to signoff-9, their DRC draws
-and release-1.2).
-signoff.csv holds signoff-9's main figures, written by sign-off's
-``--record``.
+drc-eco-6), release-1.2.rst (signoff-7 to signoff-9, their DRC draws and
+release-1.2), closure-1.3.rst (base12_1g1 and trial a1, how the layout was
+closed at 909 ps) and release-1.3.rst (signoff-10 at both grades, with
+ir-1.3, ir-1.3-1g1 and the DRC draws, against release 1.2). signoff.csv holds
+signoff-10's figures for both grades (rows ``vocoder`` and
+``vocoder_1g1``), written by sign-off's ``--record``.
 
-layout.png is the routed block of signoff-9 (release 1.2) with its spare
-cells in red, drawn by ``make runs-picture``, and units.png its placed cells
-coloured by unit, drawn by ``make unit-picture``. eco-patch.png shows the
+layout.png is the routed block of signoff-10 (release 1.3) with its spare
+cells in red, drawn by ``make runs-picture``, and units.png the placed cells
+of signoff-3 coloured by unit, drawn by ``make unit-picture``. eco-patch.png shows the
 88 cells that the ECO of release 1.1 added, drawn by ``make eco-picture``.

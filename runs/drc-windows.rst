@@ -1,5 +1,5 @@
-DRC windows of the signoff-3 layout
-===================================
+DRC windows
+===========
 
 Sign-off runs the kit's KLayout deck on 90 of the die's 450 windows, and
 ``--seed`` draws other windows. We ran further draws on the layout of run
@@ -94,9 +94,81 @@ draw covered::
   ..615...42.313512........
   ............2..24........
 
+Release 1.3
+-----------
+
+On the layout of release 1.3 (signoff-10, DEF SHA-1 a75ba8e8) we ran the
+two seeds that release 1.2 had, as ``signoff run signoff/vocoder.toml
+--only drc --seed N`` with its own ``--out`` (runs drc-1.3-seed2 and
+drc-1.3-seed3), and counted the windows with ``scripts/drc_windows.py`` as
+above, together with sign-off's own draws of signoff-10 in both
+configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - new windows
+     - covered so far
+     - markers judged
+   * - default seed (signoff-10, 1.0 GHz)
+     - 90
+     - 90
+     - 90
+     - 0
+   * - default seed (signoff-10, 1.1 GHz)
+     - 90
+     - 0
+     - 90
+     - 0
+   * - seed 2 (drc-1.3-seed2)
+     - 90
+     - 53
+     - 143
+     - 0
+   * - seed 3 (drc-1.3-seed3)
+     - 90
+     - 28
+     - 171
+     - 0
+
+Both configurations of signoff-10 drew the same 90 windows. The script
+reports two windows of seed 2 as placed by a weak vote. The draws reported
+134,512 (each of signoff-10's two), 132,026 and 133,588 markers in the 14
+rules that stock blocks break too, which sign-off lists and does not
+judge. On release 1.2's layout the same seeds covered 167 windows.
+
+The draws covered 171 of the 450 windows. Of the 279 left, 158 lie mostly
+over the SRAMs and 121 hold standard cells. The map shows the first draw
+that covered each window (1 for signoff-10's own draw, 3 for seed 2 and 4
+for seed 3, with no 2 because the 1.1 GHz draw added none), north up, and
+a dot for a window that no draw covered::
+
+  ...........11.3..........
+  ..........11..3..........
+  ...........3..1..........
+  ...1.1.....3.4....14.....
+  ..........144.3...3.3....
+  ...........3111....113...
+  ......1...34.43..134.....
+  ....431...31113....33....
+  .....43...11311...134....
+  .111.3...14113144143314..
+  131113.31131.3.11114113..
+  .111443134.13.111313131..
+  .13..13313.41111.41.13...
+  131.4....3..11..3..1431..
+  ..4111..4.4....11...1331.
+  ..414...13..3.311......1.
+  ...1....13..1..11........
+  ...............33........
+
 What was not checked
 --------------------
 
-The windows left as dots were not checked by any draw. The deck was run
-on no window of earlier layouts beyond their own sign-off draws, and the
-SRAMs are black boxes with no layout, taken as their LEF pins.
+The windows left as dots were not checked by any draw, 240 on signoff-3
+and 279 on release 1.3. The deck was run on no window of other layouts
+beyond their own sign-off draws and the draws that their release records
+name, and the SRAMs are black boxes with no layout, taken as their LEF
+pins.

@@ -53,8 +53,9 @@ are named by the VDD bump that the chessboard runs from:
      - 6, 7
 
 ``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` runs
-the drop at a shifted offset with its own ``--out``. The base offset is part
-of every whole sign-off.
+the drop at a shifted offset with its own ``--out``, and
+``signoff/vocoder_1g1_bumps.toml`` does the same at the 1.1 GHz grade. The
+base offset is part of every whole sign-off.
 
 What set the worst figure
 -------------------------
@@ -142,10 +143,146 @@ Sign-off lines (signoff-3, base offset, and the shifted runs)::
   swap_y:   0.815 % (at most 2), 5.7 mV at u_hist_2.u_macro (135.09, 23.328)
   swap_xy:  0.88271 % (at most 2), 6.18 mV at u_wgt_a0.u_macro (18.785, 128.064)
 
+Release 1.3 at both grades
+--------------------------
+
+Release 1.3 is one layout signed off at 1.0 and 1.1 GHz, and the 1.1 GHz
+grade takes 4.4 mW per 256x256 SRAM and 1.65 mW per 256x64 SRAM where the
+specification gives 4.0 and 1.5 mW at 1.0 GHz. At 1.0 GHz the base offset
+comes from signoff-10 itself, and we ran the seven shifted offsets as
+``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` (runs
+ir-1.3). At 1.1 GHz we ran all eight as ``signoff run
+signoff/vocoder_1g1_bumps.toml --only ir -D bumps=OFFSET`` (runs
+ir-1.3-1g1, commit 8aade33). Each run had its own ``--out`` and read the
+layout of signoff-10 (the same DEF). The base offset of ir-1.3-1g1 checks
+the configuration, and it gives 0.78871% at the same point as signoff-10's
+own analysis of the grade. Release 1.2's figures are those of
+runs/release-1.2.rst.
+
+.. list-table:: Worst static drop of either rail, % of 0.7 V, release 1.3 (estimates)
+   :header-rows: 1
+
+   * - offset
+     - release 1.2
+     - 1.0 GHz (ir-1.3)
+     - 1.1 GHz (ir-1.3-1g1)
+     - worst point at both grades
+   * - base
+     - 0.718
+     - 0.719 (signoff-10)
+     - 0.789
+     - ``g_group[0].u_clock_gate.u_icg`` (148.7, 84.0)
+   * - shift_x
+     - 0.794
+     - 0.776
+     - 0.850
+     - ``clkbuf_0__012603_`` (149.8, 84.0)
+   * - shift_y
+     - 0.805
+     - 0.761
+     - 0.835
+     - ``clkbuf_5_9__f_clk`` (89.3, 16.5)
+   * - shift_xy
+     - 0.880
+     - 0.864
+     - 0.948
+     - ``clkbuf_5_9__f_clk``
+   * - swap
+     - 0.743
+     - 0.722
+     - 0.792
+     - ``clkbuf_leaf_173_clk`` (121.7, 16.5)
+   * - swap_x
+     - 0.769
+     - 0.723
+     - 0.793
+     - ``u_hist_2.u_macro`` (135.1, 23.3)
+   * - swap_y
+     - 0.849
+     - 0.833
+     - 0.914
+     - ``clkbuf_leaf_173_clk``
+   * - swap_xy
+     - 0.909
+     - 0.906
+     - 0.994
+     - ``clkbuf_leaf_44_clk`` (18.5, 29.4)
+
+Every worst point is on VDD, and at each offset it is the same cell at both
+grades. At 1.0 GHz the new layout stays within 0.05 points of release 1.2
+at every offset and is lower at seven of them. At 1.1 GHz the drop is 9.6
+to 9.8% above the 1.0 GHz figure at every offset, close to the power's
+9.7%, because all of the power but the leakage (1.1 of 79.4 mW) grows with
+the clock and a static drop is linear in the currents. The worst figure of
+the grade is swap_xy at 0.994%, which leaves 1.01 points of the 2% limit.
+Sign-off lines of swap_xy at 1.0 and 1.1 GHz::
+
+  drop/VDD: 0.90571 % (at most 2), 6.34 mV at clkbuf_leaf_44_clk (18.468, 29.43)
+  drop/VDD: 0.99429 % (at most 2), 6.96 mV at clkbuf_leaf_44_clk (18.468, 29.43)
+
+The first runs of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's shifted offsets were first run within ir-1.3, as
+``signoff/vocoder_bumps.toml`` with ``-D grade=vocoder_1g1``. That gave the
+SRAMs the grade's power, but the configuration named ``design.json`` for
+both grades, so the power analysis behind the drop clocked ``clk`` at
+1.000 ns where signoff-10's 1.1 GHz configuration uses 0.909 ns
+(``power/mode.sdc`` of the runs)::
+
+  create_clock -name clk -period 1.000000000 [get_ports {clk}]   first runs
+  create_clock -name clk -period 0.909000039 [get_ports {clk}]   ir-1.3-1g1
+
+Those runs held the logic at 1.0 GHz and understated the grade's drop by
+0.05 to 0.07 points. With only the SRAMs' power raised, the worst point
+moved to an SRAM supply pin at shift_xy (``u_hist_1.u_macro``) and swap_xy
+(``u_wgt_a0.u_macro``, 6.51 mV). At the grade's period both return to the
+clock buffers of the 1.0 GHz runs. Commit 8aade33 added
+``signoff/vocoder_1g1_bumps.toml``, which takes the grade's limits,
+``design_1g1.json`` and the functional mode at a ``CORE_PERIOD`` of 909,
+and ``signoff/vocoder_bumps.toml`` now serves the 1.0 GHz grade alone with
+its period set to 1000. The 1.0 GHz runs of ir-1.3 stand, because with no
+mode in the configuration the functional constraints took their default
+period of 1000 ps and ``design.json``'s clock.
+
+.. list-table:: Worst static drop at 1.1 GHz, % of 0.7 V, before and after the fix
+   :header-rows: 1
+
+   * - offset
+     - first runs, logic at 1.0 GHz
+     - ir-1.3-1g1
+   * - shift_x
+     - 0.784
+     - 0.850
+   * - shift_y
+     - 0.775
+     - 0.835
+   * - shift_xy
+     - 0.886
+     - 0.948
+   * - swap
+     - 0.737
+     - 0.792
+   * - swap_x
+     - 0.745
+     - 0.793
+   * - swap_y
+     - 0.851
+     - 0.914
+   * - swap_xy
+     - 0.930
+     - 0.994
+
+Until the rerun the records scaled each 1.0 GHz figure by the base
+offset's factor of 1.096, and that estimate came within 0.001 points of
+every figure of ir-1.3-1g1.
+
 Not checked
 -----------
 
 The drop is static, at sign-off's typical corner and the workload's
-activity, with each SRAM's power as the specification gives it. Offsets
-between these eight, the exchanged offsets on the earlier layouts, bump pads of another size, and a drop shared with
-the chip top's own grid were not analysed. Current density is not judged.
+activity, with each SRAM's power as the specification gives it for the
+grade and the SRAMs on their typical-only model, so every figure is an
+estimate. Offsets between these eight, the exchanged offsets on the earlier
+layouts, bump pads of another size, and a drop shared with the chip top's
+own grid were not analysed. Current density is not judged.

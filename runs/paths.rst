@@ -1,31 +1,33 @@
-Worst paths and the unit picture of signoff-3
-=============================================
+Worst paths and the unit picture
+================================
 
-This record reads the routed layout of run signoff-3 (flow commit a4d0692,
-final DEF sha1 ea7cfcb3) path by path. The power grid of signoff-3 has M5
-straps at the rail ends beside the SRAMs and 2 um M8 and M9 straps every
-6.25 um, and the block was placed and routed again on it, so every path
-below is new. ``make paths`` times the routed database in one session a
-corner: SS for setup and FF for hold, the functional constraints with
-propagated clocks and their 5% derates (10% on the SRAMs, which have a
-typical view only), and the hand-off extraction of the final DEF, which the
-project's checks read. ``make unit-picture`` draws the placed cells coloured
-by unit. To repeat the figures on a later layout, run the two targets and
-paste the tables that ``scripts/report_paths.tcl`` writes beside its logs
-(``paths_ss.rst`` and ``paths_ff.rst`` in ``build/checks/paths``). The text
-around them is ours. The same record for signoff-2 is in the history of this
-file, at commit ffbdf88.
+This record reads routed layouts path by path. At 909 ps, the period of
+the 1.1 GHz grade, it sets the layout of release 1.2 (DEF SHA-1 171ec6af)
+beside that of release 1.3 (DEF SHA-1 a75ba8e8, first routed as trial a1). At
+1000 ps it keeps the reading of signoff-3 (flow commit a4d0692, final DEF
+sha1 ea7cfcb3), the layout of release 1.0. ``make paths`` times the routed
+database in one session a corner: SS for setup and FF for hold, the
+functional constraints at ``CHECK_PERIOD`` with propagated clocks and their
+5% derates (10% on the SRAMs, which have a typical view only), and the
+hand-off extraction of the final DEF unless ``PATHS_SPEF`` names another.
+``make unit-picture`` draws the placed cells coloured by unit. To repeat the
+figures on a later layout, run the two targets and paste the tables that
+``scripts/report_paths.tcl`` writes beside its logs (``paths_ss.rst`` and
+``paths_ff.rst`` in ``build/checks/paths``). The text around them is ours.
+The same record for signoff-2 is in the history of this file, at commit
+ffbdf88.
 
 How the figures are taken
 -------------------------
 
-The parasitics are the hand-off extraction of the final DEF
+On signoff-3 the parasitics are the hand-off extraction of the final DEF
 (``build/flow/views/vocoder.spef``), which OpenROAD's extractor writes with
-the kit's rules in the same way as sign-off. On signoff-3 it matches
-sign-off's own extraction (``parasitics/SS.spef`` of the run) line for
-line apart from the date, so every slack below rests on sign-off's
-parasitics. ASAP7 has one set of extraction rules, so the FF session reads
-the same file.
+the kit's rules in the same way as sign-off. It matches sign-off's own
+extraction (``parasitics/SS.spef`` of the run) line for line apart from the
+date, so every slack below rests on sign-off's parasitics. At 909 ps each
+layout is read with sign-off's own SS extraction of its run (base12_1g1 and
+a1_1g1), given as ``PATHS_SPEF``. ASAP7 has one set of extraction rules, so
+the FF session reads the same file.
 
 The groups are register to register, the broadcast byte and weight row into
 the lane group registers, the lane group registers into the lanes, SRAM
@@ -51,8 +53,675 @@ For the worst path of each group the script gives:
   on the path.
 * The endpoints of the group within 50 ps of its worst slack are counted.
 
+The 1.1 GHz grade at 909 ps
+---------------------------
+
+Both layouts were timed with ``make paths CHECK_PERIOD=909 THREADS=4`` and
+the script of commit 0c4d56d, which reads the constraints after the
+parasitics, as sign-off and the flow do. Each session had its own
+``PATHS_DIR``, and ``-o`` on the database kept make from rebuilding
+anything. ``CHECK_DATABASE``, ``CHECK_PARASITICS`` and ``PATHS_SPEF`` name
+the database and the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - database
+     - parasitics
+   * - paths-1.2-909
+     - release 1.2 (DEF SHA-1 171ec6af)
+     - the rebuild of commit c2d0669 in ``build/releases/1.2``
+     - SS extraction of base12_1g1
+   * - paths-1.3-909
+     - release 1.3 (DEF SHA-1 a75ba8e8), the layout of trial a1 and
+       signoff-10
+     - the flow's ``final.odb``
+     - SS extraction of a1_1g1, which equals signoff-10's apart from its
+       date line
+
+How the flow got from the first layout to the second is in
+runs/closure-1.3.rst.
+
+Setup at SS, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst setup path of each group at SS, func mode, release 1.2 at 909 ps (paths-1.2-909)
+   :header-rows: 1
+
+   * - group
+     - slack (ps)
+     - endpoints within 50 ps
+     - depth (buffers)
+     - wire share
+     - travel (um)
+     - startpoint
+     - endpoint
+   * - register to register
+     - -28.1
+     - 303
+     - 19 (2)
+     - 3%
+     - 12
+     - ``u_mac_array.g_lane[24].u_lane.first_q$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[24].u_lane.acc_low[15]$_DFF_P_/D``
+   * - into the lane groups
+     - +101.3
+     - 19
+     - 10 (7)
+     - 38%
+     - 203
+     - ``u_sched.pass_bank$_SDFFE_PP0P_/QN``
+     - ``u_bcast.g_group[2].row_reg[27]$_DFF_P_/D``
+   * - lane groups to lanes
+     - -25.7
+     - 93
+     - 17 (3)
+     - 4%
+     - 16
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[25].u_lane.product[14]$_DFF_P_/D``
+   * - SRAM read
+     - +443.7
+     - 68
+     - 3 (0)
+     - 14%
+     - 124
+     - ``u_hist_3.u_macro/rd_out[53]``
+     - ``u_hist.skid[53]$_DFFE_PP_/D``
+   * - into an SRAM
+     - +22.3
+     - 8
+     - 13 (11)
+     - 14%
+     - 51
+     - ``u_post.group_tag[8]$_DFF_P_/QN``
+     - ``u_hist_1.u_macro/wd_in[6]``
+   * - input port
+     - -17.5
+     - 280
+     - 8 (4)
+     - 10%
+     - 19
+     - ``wgt_tvalid``
+     - ``u_wgt_load.wgt_wr_data[111]$_DFFE_PP_/D``
+   * - output port
+     - +64.5
+     - 6
+     - 4 (4)
+     - 42%
+     - 243
+     - ``u_sched.out_pos[120]$_SDFFE_PP0P_/QN``
+     - ``scan_out[13]``
+   * - global stall
+     - +66.9
+     - 16
+     - 19 (7)
+     - 18%
+     - 121
+     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
+     - ``u_sched.word_outer[2]$_DFFE_PP_/D``
+
+.. list-table:: Worst setup path of each group at SS, func mode, release 1.3 at 909 ps (paths-1.3-909)
+   :header-rows: 1
+
+   * - group
+     - slack (ps)
+     - endpoints within 50 ps
+     - depth (buffers)
+     - wire share
+     - travel (um)
+     - startpoint
+     - endpoint
+   * - register to register
+     - +49.0
+     - 303
+     - 15 (1)
+     - 3%
+     - 15
+     - ``u_bcast.g_group[4].activation[3]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
+   * - into the lane groups
+     - +195.0
+     - 37
+     - 8 (2)
+     - 28%
+     - 112
+     - ``u_sched.flush_left[0]$_SDFFE_PP0P_/QN``
+     - ``u_bcast.g_group[3].skid[17]$_DFFE_PP_/D``
+   * - lane groups to lanes
+     - +49.0
+     - 93
+     - 15 (1)
+     - 3%
+     - 15
+     - ``u_bcast.g_group[4].activation[3]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
+   * - SRAM read
+     - +473.4
+     - 105
+     - 3 (0)
+     - 6%
+     - 66
+     - ``u_hist_3.u_macro/rd_out[14]``
+     - ``u_hist.skid[14]$_DFFE_PP_/D``
+   * - into an SRAM
+     - +151.5
+     - 13
+     - 9 (4)
+     - 22%
+     - 101
+     - ``u_post.group_tag[7]$_DFF_P_/QN``
+     - ``u_hist_1.u_macro/addr_in[6]``
+   * - input port
+     - +47.7
+     - 311
+     - 9 (2)
+     - 6%
+     - 24
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[6]$_DFFE_PP_/D``
+   * - output port
+     - +71.6
+     - 8
+     - 3 (3)
+     - 51%
+     - 118
+     - ``u_bcast.read_reg[464]$_DFFE_PP_/QN``
+     - ``scan_out[12]``
+   * - global stall
+     - +143.8
+     - 7
+     - 16 (4)
+     - 15%
+     - 109
+     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
+     - ``u_sched.word_phase[2]$_DFFE_PP_/D``
+
+.. list-table:: Ten worst setup paths at SS, func mode, release 1.2 at 909 ps (paths-1.2-909)
+   :header-rows: 1
+
+   * - slack (ps)
+     - from
+     - to
+     - startpoint
+     - endpoint
+   * - -28.1
+     - register
+     - register
+     - ``u_mac_array.g_lane[24].u_lane.first_q$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[24].u_lane.acc_low[15]$_DFF_P_/D``
+   * - -25.7
+     - register
+     - register
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[25].u_lane.product[14]$_DFF_P_/D``
+   * - -25.4
+     - register
+     - register
+     - ``u_mac_array.g_lane[15].u_lane.first_q$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[15].u_lane.acc_low[15]$_DFF_P_/D``
+   * - -25.2
+     - register
+     - register
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[24].u_lane.product[14]$_DFF_P_/D``
+   * - -25.2
+     - register
+     - register
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[27].u_lane.product[14]$_DFF_P_/D``
+   * - -23.7
+     - register
+     - register
+     - ``u_mac_array.g_lane[19].u_lane.first_q$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[19].u_lane.acc_low[15]$_DFF_P_/D``
+   * - -23.4
+     - register
+     - register
+     - ``u_bcast.g_group[1].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[4].u_lane.product[14]$_DFF_P_/D``
+   * - -22.2
+     - register
+     - register
+     - ``u_bcast.g_group[4].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
+   * - -20.6
+     - register
+     - register
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[26].u_lane.product[14]$_DFF_P_/D``
+   * - -20.2
+     - register
+     - register
+     - ``u_post.scale_0[10]$_DFF_P_/QN``
+     - ``u_post.g_requant[0].u_requant.high_1[33]$_DFF_P_/D``
+
+.. list-table:: Ten worst setup paths at SS, func mode, release 1.3 at 909 ps (paths-1.3-909)
+   :header-rows: 1
+
+   * - slack (ps)
+     - from
+     - to
+     - startpoint
+     - endpoint
+   * - +47.7
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[6]$_DFFE_PP_/D``
+   * - +47.9
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[4]$_DFFE_PP_/D``
+   * - +47.9
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[7]$_DFFE_PP_/D``
+   * - +48.1
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[3]$_DFFE_PP_/D``
+   * - +48.4
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[1]$_DFFE_PP_/D``
+   * - +48.6
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[8]$_DFFE_PP_/D``
+   * - +48.7
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[5]$_DFFE_PP_/D``
+   * - +49.0
+     - register
+     - register
+     - ``u_bcast.g_group[4].activation[3]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
+   * - +49.2
+     - port
+     - register
+     - ``wgt_tvalid``
+     - ``u_wgt_load.row[0]$_DFFE_PP_/D``
+   * - +49.4
+     - register
+     - register
+     - ``u_post.g_requant[2].u_requant.low_1[8]$_DFF_P_/QN``
+     - ``u_post.g_requant[2].u_requant.shifted_2[7]$_DFF_P_/D``
+
+Hold at FF, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst hold path of each group at FF, func mode, release 1.2 at 909 ps (paths-1.2-909)
+   :header-rows: 1
+
+   * - group
+     - slack (ps)
+     - endpoints within 50 ps
+     - depth (buffers)
+     - wire share
+     - travel (um)
+     - startpoint
+     - endpoint
+   * - register to register
+     - +11.4
+     - 22787
+     - 3 (3)
+     - 30%
+     - 92
+     - ``u_wgt_load.wgt_wr_data[72]$_DFFE_PP_/QN``
+     - ``u_wgt_b0.u_macro/wd_in[72]``
+   * - into the lane groups
+     - +6.5
+     - 1902
+     - 1 (1)
+     - 76%
+     - 148
+     - ``scan_in[8]``
+     - ``u_bcast.g_group[4].row_reg[5]$_DFF_P_/SI``
+   * - lane groups to lanes
+     - +14.0
+     - 430
+     - 0 (0)
+     - 13%
+     - 1
+     - ``u_bcast.g_group[4].bcast2[2]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[19].u_lane.product[2]$_DFF_P_/SI``
+   * - SRAM read
+     - +175.6
+     - 1086
+     - 1 (0)
+     - 1%
+     - 27
+     - ``u_hist_1.u_macro/rd_out[10]``
+     - ``u_hist.resid_word[74]$_DFFE_PP_/D``
+   * - into an SRAM
+     - +11.4
+     - 1244
+     - 3 (3)
+     - 30%
+     - 92
+     - ``u_wgt_load.wgt_wr_data[72]$_DFFE_PP_/QN``
+     - ``u_wgt_b0.u_macro/wd_in[72]``
+   * - input port
+     - +6.5
+     - 398
+     - 1 (1)
+     - 76%
+     - 148
+     - ``scan_in[8]``
+     - ``u_bcast.g_group[4].row_reg[5]$_DFF_P_/SI``
+   * - output port
+     - +38.8
+     - 62
+     - 2 (2)
+     - 7%
+     - 4
+     - ``u_apb_regs.apb_pslverr$_SDFF_PP0_/QN``
+     - ``apb_pslverr``
+   * - global stall
+     - +15.0
+     - 64
+     - 0 (0)
+     - 3%
+     - 0
+     - ``g_group[4].u_stall.stall_flag_q[2]$_SDFF_PP0_/QN``
+     - ``g_group[4].u_stall.stall_flag_q[0]$_SDFF_PP0_/SI``
+
+.. list-table:: Worst hold path of each group at FF, func mode, release 1.3 at 909 ps (paths-1.3-909)
+   :header-rows: 1
+
+   * - group
+     - slack (ps)
+     - endpoints within 50 ps
+     - depth (buffers)
+     - wire share
+     - travel (um)
+     - startpoint
+     - endpoint
+   * - register to register
+     - +12.0
+     - 22829
+     - 1 (1)
+     - 41%
+     - 146
+     - ``u_wgt_load.wgt_wr_data[46]$_DFFE_PP_/QN``
+     - ``u_wgt_b1.u_macro/wd_in[46]``
+   * - into the lane groups
+     - +12.4
+     - 1901
+     - 0 (0)
+     - 28%
+     - 4
+     - ``u_mac_array.g_lane[25].u_lane.product[2]$_DFF_P_/QN``
+     - ``u_bcast.g_group[5].bcast2[1]$_DFF_P_/SI``
+   * - lane groups to lanes
+     - +14.4
+     - 541
+     - 0 (0)
+     - 13%
+     - 5
+     - ``u_bcast.g_group[6].row_reg[6]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[26].u_lane.acc_low[5]$_DFF_P_/SI``
+   * - SRAM read
+     - +169.0
+     - 1088
+     - 1 (0)
+     - 1%
+     - 23
+     - ``u_hist_1.u_macro/rd_out[40]``
+     - ``u_hist.resid_word[104]$_DFFE_PP_/D``
+   * - into an SRAM
+     - +12.0
+     - 1240
+     - 1 (1)
+     - 41%
+     - 146
+     - ``u_wgt_load.wgt_wr_data[46]$_DFFE_PP_/QN``
+     - ``u_wgt_b1.u_macro/wd_in[46]``
+   * - input port
+     - +9.9
+     - 426
+     - 1 (1)
+     - 63%
+     - 65
+     - ``scan_in[15]``
+     - ``u_apb_regs.apb_prdata[11]$_DFFE_PP_/SI``
+   * - output port
+     - +37.5
+     - 61
+     - 2 (2)
+     - 18%
+     - 30
+     - ``u_pcm_out.pcm_tdata[6]$_SDFFE_PP0P_/QN``
+     - ``pcm_tdata[6]``
+   * - global stall
+     - +14.0
+     - 63
+     - 0 (0)
+     - 11%
+     - 1
+     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
+     - ``u_pcm_out.count[4]$_SDFF_PP0_/SI``
+
+.. list-table:: Ten worst hold paths at FF, func mode, release 1.2 at 909 ps (paths-1.2-909)
+   :header-rows: 1
+
+   * - slack (ps)
+     - from
+     - to
+     - startpoint
+     - endpoint
+   * - +6.5
+     - port
+     - register
+     - ``scan_in[8]``
+     - ``u_bcast.g_group[4].row_reg[5]$_DFF_P_/SI``
+   * - +8.7
+     - port
+     - register
+     - ``wgt_tdata[94]``
+     - ``u_wgt_load.wgt_wr_data[222]$_DFFE_PP_/D``
+   * - +8.7
+     - port
+     - register
+     - ``wgt_tdata[26]``
+     - ``u_wgt_load.wgt_wr_data[154]$_DFFE_PP_/D``
+   * - +9.5
+     - port
+     - register
+     - ``wgt_tdata[9]``
+     - ``u_wgt_load.wgt_wr_data[9]$_DFFE_PP_/D``
+   * - +9.5
+     - port
+     - register
+     - ``wgt_tdata[4]``
+     - ``u_wgt_load.wgt_wr_data[132]$_DFFE_PP_/D``
+   * - +9.6
+     - port
+     - register
+     - ``wgt_tdata[29]``
+     - ``u_wgt_load.wgt_wr_data[29]$_DFFE_PP_/D``
+   * - +9.7
+     - port
+     - register
+     - ``wgt_tdata[74]``
+     - ``u_wgt_load.wgt_wr_data[74]$_DFFE_PP_/D``
+   * - +9.8
+     - port
+     - register
+     - ``wgt_tdata[4]``
+     - ``u_wgt_load.wgt_wr_data[4]$_DFFE_PP_/D``
+   * - +9.9
+     - port
+     - register
+     - ``wgt_tdata[74]``
+     - ``u_wgt_load.wgt_wr_data[202]$_DFFE_PP_/D``
+   * - +10.0
+     - port
+     - register
+     - ``wgt_tdata[9]``
+     - ``u_wgt_load.wgt_wr_data[137]$_DFFE_PP_/D``
+
+.. list-table:: Ten worst hold paths at FF, func mode, release 1.3 at 909 ps (paths-1.3-909)
+   :header-rows: 1
+
+   * - slack (ps)
+     - from
+     - to
+     - startpoint
+     - endpoint
+   * - +9.9
+     - port
+     - register
+     - ``scan_in[15]``
+     - ``u_apb_regs.apb_prdata[11]$_DFFE_PP_/SI``
+   * - +12.0
+     - register
+     - SRAM
+     - ``u_wgt_load.wgt_wr_data[46]$_DFFE_PP_/QN``
+     - ``u_wgt_b1.u_macro/wd_in[46]``
+   * - +12.4
+     - register
+     - register
+     - ``u_mac_array.g_lane[3].u_lane.product[9]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[3].u_lane.product[12]$_DFF_P_/SI``
+   * - +12.4
+     - register
+     - register
+     - ``u_mac_array.g_lane[25].u_lane.product[2]$_DFF_P_/QN``
+     - ``u_bcast.g_group[5].bcast2[1]$_DFF_P_/SI``
+   * - +12.8
+     - register
+     - register
+     - ``u_mel_in.fifo[15][1]$_DFFE_PP_/QN``
+     - ``u_mel_in.mel_wr_data[31]$_DFFE_PP_/SI``
+   * - +13.1
+     - register
+     - register
+     - ``u_mac_array.g_lane[30].u_lane.shadow[14]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[22].u_lane.acc_low[10]$_DFF_P_/SI``
+   * - +13.2
+     - register
+     - register
+     - ``u_mel_in.fifo[12][22]$_DFFE_PP_/QN``
+     - ``u_mel_in.fifo[8][17]$_DFFE_PP_/SI``
+   * - +13.3
+     - register
+     - register
+     - ``u_sched.out_pos[44]$_SDFFE_PP0P_/QN``
+     - ``u_sched.out_pos[64]$_SDFFE_PP0P_/SI``
+   * - +13.5
+     - register
+     - register
+     - ``u_bcast.bcast1[20]$_DFFE_PP_/QN``
+     - ``u_bcast.g_group[5].bcast2[4]$_DFF_P_/D``
+   * - +13.6
+     - register
+     - register
+     - ``u_sched.in_pos[77]$_SDFFE_PP0P_/QN``
+     - ``u_sched.in_pos[78]$_SDFFE_PP0P_/SI``
+
+What changed
+~~~~~~~~~~~~
+
+On release 1.2's layout the lanes, the requantizers and the weight port all
+fail at 909 ps. The accumulators of lanes 24, 15 and 19 and the products
+behind the activation registers of lane groups 6, 1 and 4 make nine of the
+ten worst paths, with lane 24's accumulator worst (-28.1 ps), and the
+requantizer's stage 1 is the tenth. The weight port's worst path keeps
+-17.5 ps. Sign-off's slack list of base12_1g1 counts 204 failing endpoints:
+65 in 27 of the 32 lanes, 85 in all four requantizers and 54 behind
+``wgt_tvalid`` (runs/closure-1.3.rst gives them by path). This count
+replaces the 22 endpoints that signoff-3 gave at 909 ps further down.
+
+On release 1.3 eight of the ten worst setup paths run from ``wgt_tvalid``
+into the loader's row counter ``u_wgt_load.row`` (+47.7 to +49.2 ps). The
+path is a port buffer, four AND gates that form the loader's ``take``
+(``wgt_tvalid`` and ``wgt_tready`` with the run state and the phase), an
+inverter and three AND-OR gates, 243 ps in all after the 550 ps budget,
+with no hold cell and a largest fanout of 8. On release 1.2's layout the
+worst ``wgt_tvalid`` path had a 66.4 ps port buffer, a buffer driving 41
+loads and a hold cell at the flop. The other two of the ten are the lane
+product of lane 16 (+49.0 ps), whose data path fell from 868 to 793 ps, and
+the requantizer's stage 2 (+49.4 ps). The accumulator no longer appears
+among the worst (sign-off gives it +110.0 ps).
+
+The other groups gained more. The delivery into the lane groups went from
++101.3 to +195.0 ps, and its worst path now runs 112 um from the
+scheduler's ``flush_left`` to a skid register rather than 203 um from
+``pass_bank``. The write into the history SRAMs went from +22.3 to
++151.5 ps with 4 buffers on its path instead of 11, the global stall from
++66.9 to +143.8 ps, and the worst scan output from +64.5 to +71.6 ps.
+
+Hold at FF is +9.9 ps at worst on release 1.3, at ``scan_in[15]`` into the
+scan input of ``u_apb_regs.apb_prdata[11]``. The weight SRAM write data
+follow at +12.0 ps, and 22,829 endpoints of the register group lie within
+50 ps of its worst. On release 1.2's layout the worst hold path is
+``scan_in[8]`` into ``u_bcast.g_group[4].row_reg[5]`` (+6.5 ps), a single
+BUFx2 from the pin to a flop behind lane group 4's clock gate, followed by
+the weight stream data into ``u_wgt_load.wgt_wr_data`` (+8.7 ps and up).
+
+Against sign-off at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``make paths``
+     - sign-off
+   * - release 1.2, worst setup at SS
+     - -28.1 ps, lane 24's accumulator (paths-1.2-909)
+     - -27.8 ps, the same path (base12_1g1)
+   * - release 1.2, weight port at SS
+     - -17.5 ps, ``wgt_tvalid`` into ``u_wgt_load.wgt_wr_data[111]``
+     - -19.5 ps, the same path (base12_1g1)
+   * - release 1.2, worst hold at FF
+     - +6.5 ps at ``scan_in[8]``
+     - +6.6 ps, the same path (base12_1g1)
+   * - release 1.3, worst setup at SS
+     - +47.7 ps, ``wgt_tvalid`` into ``u_wgt_load.row[6]`` (paths-1.3-909)
+     - +48.3 ps, the same path (signoff-10, 1.1 GHz)
+   * - release 1.3, worst hold at FF
+     - +9.9 ps, ``scan_in[15]``
+     - +9.9 ps, the same path (signoff-10)
+   * - release 1.3, worst output at SS
+     - +71.6 ps, ``u_bcast.read_reg[464]`` to ``scan_out[12]``
+     - +97.1 ps, the same path (signoff-10, 1.1 GHz)
+
+The register paths and the hold paths agree within 0.4 ps. Until commit
+0c4d56d the script read the constraints before the parasitics, in the
+order that the flow kept before commit d56804e, and it chose the register
+that the port budgets count from by arrivals without wires. On release
+1.3's layout that was ``u_bcast.g_group[7].skid[0]``, whose late arrival
+lies 15.0 ps after that of sign-off's ``u_mel_in.mel_wr_data[35]``, so every
+input port came out 15 ps low (+33.3 against +48.3 ps), and on release 1.2's
+layout the weight port read -14.6 ps and ``scan_in[8]`` +13.7 ps. With the
+constraints read after the parasitics the input ports of release 1.3 lie
+0.6 ps below sign-off. On release 1.2's layout the weight port still reads
+2.0 ps above sign-off's, and the scan output of release 1.3 25.5 ps below
+it. We did not trace either difference. The timing summary of signoff-10
+(doc/timing.rst) gives the same +71.6 ps for that output, so the port
+figures in the text are sign-off's.
+
+Release 1.0 at 1000 ps (signoff-3)
+----------------------------------
+
+The power grid of signoff-3 has M5 straps at the rail ends beside the
+SRAMs and 2 um M8 and M9 straps every 6.25 um, and the block was placed and
+routed again on it, so every path in this section is new.
+
 Setup at SS
------------
+~~~~~~~~~~~
 
 .. list-table:: Worst setup path of each group at SS, func mode
    :header-rows: 1
@@ -190,7 +859,7 @@ Setup at SS
      - ``u_mac_array.g_lane[16].u_lane.acc_low[15]$_DFF_P_/D``
 
 Hold at FF
-----------
+~~~~~~~~~~
 
 .. list-table:: Worst hold path of each group at FF, func mode
    :header-rows: 1
@@ -328,7 +997,7 @@ Hold at FF
      - ``u_mac_array.g_lane[24].u_lane.bias[11]$_DFFE_PP_/SI``
 
 What limits each group
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Setup is limited by the weight port and the lanes, with the requantizer
 close behind. Nine of the ten worst paths start at ``wgt_tvalid``, and the
@@ -409,7 +1078,7 @@ within 50 ps of it.
    paths: ff: into an SRAM +8.5 ps, 1243 endpoints within 50 ps, depth 2 (2 buffers), data path 86.3 ps, 52.6 ps with ideal wires, wire share 39%, travel 142 um, u_wgt_load.wgt_wr_data[4]$_DFFE_PP_/QN -> u_wgt_b1.u_macro/wd_in[4]
 
 Against sign-off
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +1103,9 @@ out 2.6 to 2.7 ps lower in our session. At FF the same choice makes
 ``mel_tdata[26]`` 2.4 ps more optimistic (+12.8 against +10.4 ps). The hold
 into ``u_wgt_b1`` differs by 0.6 ps, which lies in the clock arrival at the
 SRAM's clock pin (164.3 against 164.9 ps), and the other register and SRAM
-paths among sign-off's five worst hold paths agree within 0.6 ps.
+paths among sign-off's five worst hold paths agree within 0.6 ps. The
+script then read the constraints before the parasitics, and it has read
+them after since commit 0c4d56d. The signoff-3 figures were not taken again.
 
 Until commit 40cbe16 the checks read the router's own extraction, which on
 this layout put the lane accumulator 8.7 ps, the weight port 1.5 ps and the
@@ -443,7 +1114,16 @@ stall 14 ps lower than sign-off's parasitics do. It also read the hold into
 for hold.
 
 What we would change first if the clock had to go faster
---------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We wrote this section for signoff-3 at 1.0 GHz and keep it as it was.
+Release 1.3 reached 909 ps without any of the four changes
+(runs/closure-1.3.rst). The hold cells left the weight port's row data
+through the flow's hold repair rather than through a port register, SLVT
+stayed at 1.5%, and repair at 909 ps buffered ``first_q``. The count of 22
+endpoints below held for signoff-3 only. Release 1.2's layout misses 204 at
+909 ps, and the next section reads the candidates for a faster clock from
+trial a1.
 
 A clock 10% faster (909 ps) takes 91 ps from every setup slack, because the
 port budgets are fixed in picoseconds. On signoff-3 that fails 22
@@ -475,6 +1155,54 @@ change these first, in this order:
 
 By the same count the stall (+173.2 ps) would bind near 1.21 GHz and the
 delivery into the lane groups (+260.6 ps) near 1.35 GHz.
+
+Candidates for a clock faster than 1.1 GHz
+------------------------------------------
+
+At 1.2 GHz (833 ps) every setup slack of trial a1 loses another 76 ps.
+By sign-off's slack list of a1_1g1, 372 endpoints would then miss: 201
+behind the weight port, 119 in the requantizers, 44 lane products, 7 PCM
+data registers behind ``pcm_tready`` and one scheduler register. The
+first three lie within 2 ps of each other at 909 ps (+48.3, +49.4 and
++49.4 ps), so none of the changes below buys speed alone. The paths call
+for these RTL changes, in this order:
+
+1. Register the weight stream at the port. ``wgt_tvalid`` reaches the row
+   counter and the row data selects through the loader's ``take``, and
+   the path from the pin takes 244 ps after the 550 ps budget. An input
+   register on ``wgt_tvalid``, ``wgt_tlast`` and ``wgt_tdata``, with a
+   two-entry skid buffer so that ``wgt_tready`` stays registered and the
+   stream keeps one beat a cycle, leaves one flop behind the budget. Each
+   weight packet then lands one cycle later. This covers the 201 weight
+   port endpoints.
+2. Add a register stage to the requantizer's stage 1 and stage 2. The
+   26x16 multiply from ``u_post.scale_0`` to ``high_1`` takes 787 ps of
+   data path, and the shift and round from ``low_1`` to ``shifted_2``
+   804 ps (one-off queries on trial a1). Each stage adds a cycle to every
+   pass's write-back, which lengthens the read-after-write hold at issue
+   but not the 8-cycle drain, so the lane utilisation (87.7% against the
+   specification's 85%) has to be measured again. This covers 119 endpoints.
+3. Give each lane its own copy of the activation register. On trial a1
+   the product of lane 16 leaves lane group 4's activation register
+   through an XNOR2 and an OR2 that drive 16 and 18 loads and take 120 ps,
+   because the recoding is shared by the four lanes of a group. If that is
+   not enough, split the product into two stages. History read to
+   accumulator update is six cycles against the specification's limit of
+   eight. This covers 44 endpoints.
+4. Register ``pcm_tready`` at the PCM port with a skid buffer. The port
+   feeds the FIFO's output register through an OR4 that drives 20 loads,
+   after a budget of 400 ps.
+5. Precompute the scheduler's ``entry_advance`` from ``quotient_stride``
+   one cycle earlier. The path is 25 cells, mostly adders and majority
+   gates, and keeps +70.8 ps at 909 ps.
+
+After these, the lane accumulator (+110.0 ps at 909 ps) binds near
+1.25 GHz and would want a copy of ``first_q`` for each half, as item 3 of
+the list above proposed. The global stall (+143.8 ps) binds near 1.31 GHz
+and the delivery into the lane groups (+195.0 ps) near 1.40 GHz. SLVT
+stays at 1.5% of a 32% limit, so a swap on these cones needs no RTL
+change, but several of the cells on the worst paths are SLVT already and
+no speed is claimed for it.
 
 Cells by unit
 -------------
@@ -542,18 +1270,28 @@ What was not checked
 
 * The wire share is taken on the worst path of each group only. It does not
   say how far the whole group would move with ideal wires.
-* The figures in the text that the tables and reports do not hold (the
-  weight row, the skid load, the byte select and the broadcast stages, the
-  requantizer, the worst mel input and PCM output, the endpoints by unit and
-  the count at 909 ps) come from one-off queries on the same database,
-  constraints and extraction as ``make paths``. The script does not write
-  them.
+* On signoff-3 the figures in the text that the tables and reports do not
+  hold (the weight row, the skid load, the byte select and the broadcast
+  stages, the requantizer, the worst mel input and PCM output, the
+  endpoints by unit and the count at 909 ps) come from one-off queries on
+  the same database, constraints and extraction as ``make paths``. The
+  script does not write them.
 * The figures with the router's extraction come from sessions on the same
   layout before commit 40cbe16.
-* Why our session and sign-off's pick different budget registers was not
-  followed further.
-* The port register, the SLVT swap, the extra copies and the extra stages
-  above are proposals. None was tried, and no speed is claimed for them.
+* Why our session and sign-off's picked different budget registers was not
+  followed further on signoff-3. At 909 ps the cause was the order in which
+  the script read the constraints and the parasitics (above), fixed in
+  commit 0c4d56d. The 2.0 ps left on release 1.2's weight port and the
+  25.5 ps on release 1.3's worst scan output were not traced.
+* At 909 ps the figures in the text that the tables do not hold (data
+  paths and fanouts on single paths, hold cells on the row data) come from
+  one-off queries on the same databases with sign-off's extraction and the
+  constraints read after it. The endpoint counts come from sign-off's
+  slack lists of base12_1g1 and a1_1g1, and the count at 1.2 GHz subtracts
+  76 ps from every slack rather than timing the layout at 833 ps.
+* The port registers, the SLVT swap, the extra copies and the extra stages
+  in both lists are proposals. None was tried, and no speed is claimed for
+  them.
 * Only the functional mode was reported. The scan shift mode and TT were
   not.
 * The unit picture is drawn from the final DEF. Cell names carry no module

@@ -1,6 +1,112 @@
 Hand-off views
 ==============
 
+Release 1.3: one set of models for both grades
+----------------------------------------------
+
+Release 1.3 is one layout signed off at 1.0 and 1.1 GHz, and it ships one
+set of views. ``make release-views`` wrote the four Liberty models from the
+layout of signoff-10 at 909 ps (commit fb036e9) and left the LEF as it was.
+Written at 1000 and at 909 ps the models agree line for line apart from the
+writer's comment line, which we checked once, on the slow model, so the
+same files serve both grades.
+
+``make view-check`` then compared them with flat timing of the signed-off
+DEF (SHA-1 a75ba8e8), with sign-off's extraction of signoff-10
+(``parasitics/SS.spef`` and ``FF.spef`` of the 1.0 GHz configuration) and
+the derived constraints at 909 ps. Slews, loads and tolerances are those of
+release 1.2 (below).
+
+.. list-table:: Worst difference, model less flat, release 1.3 (signoff-10), 21,144 figures
+   :header-rows: 1
+
+   * - figure
+     - tolerance
+     - functional, SS
+     - functional, FF
+     - shift, SS
+     - shift, FF
+     - misses
+   * - setup
+     - 5 ps
+     - -0.38 ps (``scan_in[14]``)
+     - -0.39 ps
+     - -0.38 ps
+     - -0.39 ps
+     - 0
+   * - hold
+     - 2 ps
+     - -0.05 ps (``mel_tdata[19]``)
+     - +0.03 ps
+     - -0.05 ps
+     - +0.03 ps
+     - 0
+   * - clock-to-output, late
+     - 5 ps
+     - +0.83 ps (``scan_out[2]``)
+     - +0.45 ps
+     - +0.83 ps
+     - +0.45 ps
+     - 0
+   * - clock-to-output, early
+     - 2 ps
+     - -0.73 ps (``scan_out[12]``)
+     - -0.42 ps
+     - -0.73 ps
+     - -0.42 ps
+     - 0
+   * - output slew
+     - 5 ps
+     - -0.34 ps (``scan_out[9]``)
+     - -0.25 ps
+     - -0.34 ps
+     - -0.25 ps
+     - 0
+   * - pin capacitance, 606 figures
+     - 0.1 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0
+   * - input slew limit, 298 ports
+     - 1 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0
+   * - output load limit, 70 ports
+     - 0.1 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0
+
+No figure misses. The largest difference is the late clock-to-output of
+``scan_out[2]`` at SS, 0.83 ps against release 1.2's 0.86 ps, and the worst
+optimistic one is setup at ``scan_in[14]``, where the model asks for
+0.38 ps less than the block needs (0.64 ps at ``scan_in[4]`` on release
+1.2). The five APB inputs that no cell reads (``apb_paddr[1:0]``,
+``apb_pwdata[31:29]``) again carry the model's slew limit alone. The LEF
+passed the abstract check: 241.434 x 172.53 um, 303 signal pins on the
+edges of release 1.2 (131 north on M5, 118 west on M4, 19 east on M4 and
+35 south on M5), and M1 to M7 covered by one obstruction each.
+
+.. code-block:: text
+
+   check_views: 21144 figures compared, table in build/checks/views/timing.txt
+   func_slow    clock_output_late       840       5 ps                +0.83 ps  scan_out[2] clock_output_late (fall, to clk, slew 140 ps, load 5 fF)  0
+   check_views: models: PASS
+   check_views: signal pins on the north edge, on M5: 131
+   check_views: abstract: PASS
+
+The check ran at 909 ps only. The models written at 1000 ps were compared
+with those at 909 ps as files, not against flat timing. The check was not
+seen to fail again on copies of this release's models, and no model of the
+typical corner exists.
+
 Release 1.2: range of slews and loads, limits and shift mode
 -------------------------------------------------------------
 

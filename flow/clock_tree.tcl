@@ -107,8 +107,10 @@ read_constraints
 report_corners clock_tree_built
 
 # Repair at both corners
+hold_scan_enable 1
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+hold_scan_enable 0
 detailed_placement
 check_placement -verbose
 

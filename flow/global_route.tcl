@@ -15,8 +15,10 @@ report_corners global_route_built
 # Repair
 global_route -start_incremental
 repair_design
+hold_scan_enable 1
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+hold_scan_enable 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report

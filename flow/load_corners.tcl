@@ -77,6 +77,34 @@ proc port_gate_nets {} {
   return [dict values $nets]
 }
 
+# Scan enable tree
+# scan_en is held low in the functional constraints, so its tree is untimed there, and timing repair took
+# its buffers apart into chains up to 14 deep. The tree that scan stitching built is held while timing is
+# repaired, and stays open to design repair, which keeps its slew and load limits.
+proc hold_scan_enable {hold} {
+  set block [ord::get_db_block]
+  set front [list [[$block findBTerm scan_en] getNet]]
+  set count 0
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    $net setDoNotTouch $hold
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch $hold
+      incr count
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend front [$pin getNet]
+        }
+      }
+    }
+  }
+  puts "hold_scan_enable: $count buffers of the scan enable tree [expr {$hold ? {held} : {released}}]"
+}
+
 # Hold repair
 # Delay cells are freed for this step only. The SRAM clock pins take a larger hold uncertainty than the
 # constraints give, as a margin of the flow alone, and the constraints are restored afterwards.

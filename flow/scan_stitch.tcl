@@ -172,7 +172,8 @@ if {$index != $scan_chains_core + $scan_chains_apb} {
 
 # Scan enable tree
 # Every SE pin of a scan flop and every clock gate's test enable joins the tree, split in halves until a
-# buffer drives at most scan_enable_fanout pins.
+# buffer drives at most scan_enable_fanout pins, and each level above until a buffer drives at most
+# scan_enable_trunk_fanout buffers.
 set loads {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -197,11 +198,12 @@ proc split_loads {loads limit} {
   return [concat [split_loads [lrange $sorted 0 $half-1] $limit] [split_loads [lrange $sorted $half end] $limit]]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster $scan_enable_leaf_buffer]
+set fanout $scan_enable_fanout
 set buffers 0
 set level $loads
 while {1} {
-  set groups [split_loads $level $scan_enable_fanout]
+  set groups [split_loads $level $fanout]
   set next {}
   foreach group $groups {
     set net [odb::dbNet_create $block "scan_enable_tree_$buffers"]
@@ -224,6 +226,8 @@ while {1} {
     incr buffers
   }
   set level $next
+  set buffer_master [[ord::get_db] findMaster $scan_enable_trunk_buffer]
+  set fanout $scan_enable_trunk_fanout
   if {[llength $groups] == 1} break
 }
 set root [lindex $level 0 2]

@@ -93,7 +93,12 @@ set revision_bits 16
 set scan_chains_core 15
 set scan_chains_apb 1
 set scan_chain_limit 780
+# The leaves drive SE pins. The levels above them span the die, where a net to 32 leaf buffers left 313 ps
+# of slew at SS against the kit's 320, so they drive fewer buffers each, and stronger ones.
 set scan_enable_fanout 32
+set scan_enable_trunk_fanout 8
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 set asynchronous_inputs {rst_n presetn}
 
 # Clock tree

@@ -6,7 +6,7 @@ working concrete cases through it. A second set of cases followed from a later
 reading of the plan, a third from a review of the changes made since
 (rows C1 to C6), a fourth from a review of release 1.2's spare cells,
 revision cells and fixed pins (rows D1 to D9), and a fifth from a review of
-release 1.3's 1.1 GHz grade (rows E1 to E6). Every case that held is below
+release 1.3's 1.1 GHz grade (rows E1 to E7). Every case that held is below
 with the fix that the specification now carries and the testbench run or
 flow run that covers it.
 Run names are the testbench's ``+test=`` arguments (tests/README.rst).
@@ -301,3 +301,19 @@ Run names are the testbench's ``+test=`` arguments (tests/README.rst).
        writes the functional models again at the other grade's period and
        holds them to the built ones (``make view-period-check``).
      - ``make view-check``
+   * - E7
+     - At 909 ps timing repair took the scan enable tree apart, since
+       ``scan_en`` is held low in the functional constraints and its nets
+       are untimed there. The tree of three levels that scan stitching
+       built left the clock tree stage as buffer chains up to 14 deep, and
+       the enable reached its last flop 0.86 ns after the pin at SS (setup
+       included), against 0.50 ns in release 1.2. Sign-off times no transition of the enable,
+       so nothing failed.
+     - medium
+     - The tree is held while timing is repaired and stays open to design
+       repair. Its levels above the leaves drive at most eight BUFx12f
+       each, since a held tree with 32 buffers on a trunk net left 313 ps of
+       slew at SS against the kit's 320. The enable now reaches its last
+       flop 0.36 ns after the pin, setup included, through four buffers.
+     - sign-off ``electrical`` of the release run; a one-off query of the
+       tree's depth and the enable's arrival, given in the run record

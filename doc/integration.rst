@@ -58,7 +58,7 @@ both grades. ``pclk`` runs at 100 MHz and has no phase relation to ``clk``. The
 port budgets count from the mean clock arrival at the block's registers, so
 that mean is the latency that the top balances against. The mean arrivals
 are sign-off's, and insertion and skew come from ``make clock-check``, both
-on the layout of run signoff-10 (release 1.3). The ``clk`` figures include
+on the layout of run signoff-11 (release 1.3). The ``clk`` figures include
 the SRAM clock pins, whose typical-only model makes them estimates.
 
 .. list-table:: Clock latency inside the block, release 1.3 (ps)
@@ -70,23 +70,23 @@ the SRAM clock pins, whose typical-only model makes them estimates.
      - ``clk`` skew
      - ``pclk`` mean arrival
    * - SS
-     - 227.9
-     - 270.6
-     - 37.2
-     - 56.4
+     - 242.3
+     - 284.2
+     - 39.1
+     - 56.6
    * - TT
-     - 169.8
-     - 201.0
-     - 26.5
-     - 42.0
+     - 181.5
+     - 211.8
+     - 28.8
+     - 42.2
    * - FF
-     - 136.8
-     - 162.3
-     - 21.9
-     - 34.0
+     - 147.1
+     - 173.5
+     - 25.6
+     - 34.2
 
-Sign-off's skew of the ``clk`` port registers about that mean is 22.1 ps at
-SS (16.4 ps at TT, 13.7 ps at FF) in run signoff-10, within its limit of
+Sign-off's skew of the ``clk`` port registers about that mean is 19.7 ps at
+SS (14.9 ps at TT, 13.1 ps at FF) in run signoff-11, within its limit of
 50 ps at 1.0 GHz and 45.45 ps at 1.1 GHz. The ``pclk`` port registers lie
 within 1 ps of their mean.
 
@@ -224,14 +224,14 @@ the eight offsets half a pitch apart in that cell at each grade, with the
 SRAM power that the specification gives for it (4 mW per weight SRAM and
 1.5 mW per history SRAM at 1.0 GHz, 4.4 and 1.65 mW at 1.1 GHz). Each offset
 is named by the position of a VDD bump from the die's lower left corner.
-At 1.0 GHz the base offset is sign-off's own analysis in run signoff-10,
-and the other seven were analysed on the same layout by ``signoff run
-signoff/vocoder_bumps.toml --only ir`` (runs ir-1.3). At 1.1 GHz all eight
-were analysed by ``signoff run signoff/vocoder_1g1_bumps.toml --only ir``
-(runs ir-1.3-1g1). Every figure is an estimate, because the SRAMs' share of
+At both grades the base offset is sign-off's own analysis in run
+signoff-11. The other seven were analysed on the same layout by ``signoff
+run signoff/vocoder_bumps.toml --only ir`` at 1.0 GHz (runs ir-1.3b) and by
+``signoff run signoff/vocoder_1g1_bumps.toml --only ir`` at 1.1 GHz (runs
+ir-1.3b-1g1). Every figure is an estimate, because the SRAMs' share of
 the current is the power assigned to them and their model is typical-only.
 
-.. list-table:: Worst static drop of either rail, release 1.3, runs signoff-10 and ir-1.3 at 1.0 GHz and ir-1.3-1g1 at 1.1 GHz (estimates)
+.. list-table:: Worst static drop of either rail, release 1.3, runs signoff-11, ir-1.3b and ir-1.3b-1g1 (estimates)
    :header-rows: 1
 
    * - offset
@@ -240,51 +240,51 @@ the current is the power assigned to them and their model is typical-only.
      - 1.1 GHz
    * - base
      - (22.91, 11.265)
-     - 0.72%
-     - 0.79%
-   * - shift_x
-     - (47.91, 11.265)
      - 0.78%
      - 0.85%
+   * - shift_x
+     - (47.91, 11.265)
+     - 0.83%
+     - 0.91%
    * - shift_y
      - (22.91, 36.265)
-     - 0.76%
-     - 0.84%
+     - 0.79%
+     - 0.87%
    * - shift_xy
      - (47.91, 36.265)
-     - 0.86%
+     - 0.87%
      - 0.95%
    * - swap (VDD and VSS exchanged)
      - (72.91, 11.265)
-     - 0.72%
-     - 0.79%
+     - 0.78%
+     - 0.85%
    * - swap_x
      - (97.91, 11.265)
-     - 0.72%
-     - 0.79%
+     - 0.78%
+     - 0.85%
    * - swap_y
      - (72.91, 36.265)
-     - 0.83%
-     - 0.91%
+     - 0.87%
+     - 0.95%
    * - swap_xy
      - (97.91, 36.265)
      - 0.91%
-     - 0.99%
+     - 1.00%
 
 Any placement on such a grid lies within a quarter pitch (12.5 um) in x
 and in y of one of these offsets. The drop between them was not analysed,
 but it changes smoothly with the offset, and the worst of the sixteen
-figures (0.99%, swap_xy at 1.1 GHz) leaves 1.01 points of the 2% that
+figures (1.00%, swap_xy at 1.1 GHz) leaves 1.00 point of the 2% that
 the specification allows. The top's own grid must keep its drop within the
 rest. Another bump pitch or pad size needs a new analysis (``make
 bump-sources`` with the offsets changed in the Makefile, then ``signoff run
 signoff/vocoder_bumps.toml --only ir -D bumps=NAME``, and the same with
 ``signoff/vocoder_1g1_bumps.toml`` for the faster grade).
 
-Power on the sustained workload at the typical corner (run signoff-10) is
-72.4 mW at 1.0 GHz and 79.4 mW at 1.1 GHz. Both are estimates, because
+Power on the sustained workload at the typical corner (run signoff-11) is
+72.5 mW at 1.0 GHz and 79.5 mW at 1.1 GHz. Both are estimates, because
 44.7 and 49.0 mW of them are the SRAMs' typical-only model and the power
-that the specification assigns to them. The clock takes 6.5 and 7.2 mW,
+that the specification assigns to them. The clock takes 6.6 and 7.3 mW,
 and leakage 1.1 mW at either grade. The spare cells have their inputs tied
 and add leakage only. Sign-off reports the workload of the 1.1 GHz grade
 as run with ``clk`` at 0.91 ns, the simulator's rounding of 909 ps.
@@ -303,17 +303,22 @@ complement of what they took in, and chains 2, 5, 8, 11, 14 and 15 the same
 value. ``scripts/scan_chains`` reads the lengths and polarity from the
 netlist, and ``make scan-shift`` shifts 128 bits through every chain of the
 final netlist. The figures above are theirs, from the checks of run
-signoff-10.
+signoff-11.
 
 Shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_in`` and
 ``scan_out`` have 40% of the period on either side of the mean clock arrival
 (4 ns each at 10 ns). ``scan_en`` is untimed in both modes and must settle
 before the first shift edge and before the capture edge. It reaches every
-scan flop and clock-gate test enable through a buffer tree, in 863 ps at
-SS on the slowest path that we timed from the pin, the scan flop's setup
-included (release 1.2: 496 ps). That is 20 ps of slew at the pin, as from a
-BUFx2 beside it, and sign-off's SS parasitics of run signoff-10. Shift is
-the same at both grades. In functional mode ``scan_en`` must be held low.
+scan flop and clock-gate test enable through a buffer tree four levels
+deep, in 361.6 ps at SS on the slowest path that we timed from the pin, the
+scan flop's setup included (release 1.2: 496 ps), and the last scan enable
+pin switches 299.4 ps after the port. That is 20 ps of slew at the port, as
+from a BUFx2 beside it, and sign-off's SS parasitics of run signoff-11. The
+first layout of the grade (run signoff-10) took 863 ps here and was
+replaced, because timing repair at 909 ps had split this untimed tree into
+buffer chains up to 14 deep. The flow now holds the tree while it repairs
+timing. Shift is the same at both grades. In functional mode
+``scan_en`` must be held low.
 
 Resets
 ------
@@ -330,10 +335,10 @@ the edge at which each port closes and opens.
 Inside the block the resets are bounded by a max delay of one core period
 from the pin (1 ns, or 909 ps in the faster grade's constraints), with no
 clock latency, and have no hold check. From the pin to the first
-synchronizer flop, its setup included, ``rst_n`` takes 65.1 ps and
-``presetn`` 41.3 ps at SS (33.4 and 23.2 ps at FF), on the slower rising
+synchronizer flop, its setup included, ``rst_n`` takes 62.7 ps and
+``presetn`` 41.4 ps at SS (32.6 and 23.3 ps at FF), on the slower rising
 edge, with 20 ps of slew at the pin at SS and 10 ps at FF. They are taken
-on the layout of run signoff-10 with sign-off's parasitics. The Liberty
+on the layout of run signoff-11 with sign-off's parasitics. The Liberty
 models give the resets as plain setup arcs to their synchronizers, counted
 from the clock pin, so a top that times them as asynchronous inputs uses
 these figures and its own bound rather than the models' arcs.
@@ -345,8 +350,9 @@ cell, its smallest input slew at each corner). For the resets the session
 kept the bound of one core period that the view check lifts. For
 ``scan_en`` it lifted the case analysis of the functional mode and timed
 the pin's whole fan-out (11,322 scan flops and 8 clock gates, both
-edges). The same session on the layout
-of release 1.2 gives that release's figures to within 1.1 ps.
+edges). The same session on the layout of release 1.2, with the router's
+extraction of that layout, gives that release's reset figures to within
+1.1 ps and its ``scan_en`` figure 3.9 ps higher (499.9 against 496 ps).
 
 Views handed over
 -----------------
@@ -402,23 +408,23 @@ Each model is written in a session that loads its corner alone, from a
 copy of its mode's constraints without ``set_driving_cell``, and its delay
 arcs carry no derate, so the top applies its own drivers and derates. Early
 times are in the arcs that carry an ``sdf_cond``. Every model carries a
-``clk`` minimum period of 860 ps at SS (487 ps at FF), which the writer
+``clk`` minimum period of 870 ps at SS (493 ps at FF), which the writer
 derives from the block's own register paths and not from either grade's
 period, so the top's SDC sets the period of each mode and grade. The shift models
-differ from the functional ones only in the setup and hold tables of
-``scan_in[0]`` (by up to 1.7 ps) and in a few clock figures by under
-0.3 ps, so a top times shift with them as it times the functional mode
-with the others.
+differ from the functional ones only in the setup tables of ``scan_in[0]``
+(by up to 6.6 ps at SS and 5.7 ps at FF) and in a few clock figures by
+under 0.4 ps, so a top times shift with them as it times the functional
+mode with the others.
 
 We compared the models with flat timing at the slews and loads that a top
 presents. Inputs and clock ports switch in 20 and 140 ps at SS (10 and 65
 ps at FF), which is a BUFx2 driving the pin from beside it or from the end
 of about 150 um of wire. Every output carries 1, 5 and 20 fF. Over that
 range, on the models of release 1.3, no setup, hold or clock-to-output
-figure is off by more than 0.83 ps, and no output slew by more than 0.34 ps
+figure is off by more than 0.89 ps, and no output slew by more than 0.33 ps
 (release 1.2: 0.86 and 0.28 ps, runs/views.rst). These come from ``make
-view-check`` on the layout of run signoff-10, which compared 21,144 figures
-with sign-off's parasitics and found no miss. Each pin's capacitance is its net's extracted wire and gate
+view-check`` on the layout of run signoff-11, which compared 21,144 figures
+with the parasitics of that run and found no miss. Each pin's capacitance is its net's extracted wire and gate
 load, and an output pin's capacitance is the block's own wire, which the top
 adds to its load. The limits are the block's own. An input accepts the slew
 that keeps its first cells within their limit after the wire, and an output
@@ -441,7 +447,7 @@ the count by region.
 Release 1.3 is a new layout of the same RTL, closed at 909 ps. Its
 sign-off holds the outline, pins and supply straps to release 1.2 in the
 ``[frozen]`` table, and its spare and revision cells follow the same rule
-(56 clusters and 784 spare cells, ``make spare-check`` in run signoff-10).
+(56 clusters and 784 spare cells, ``make spare-check`` in run signoff-11).
 The base of the next ECO is release 1.3. An ECO is repaired
 at the period that its base release was closed at, so a change on release
 1.3 closes at 909 ps, while the replay of release 1.1 on release 1.0 runs at
@@ -493,5 +499,5 @@ What was not checked
   pads, statically, at the typical corner, with each grade's SRAM power.
 * The SDC views were not read back into a timing run of the top.
 * The reset and ``scan_en`` delays come from one timing session on the
-  layout of run signoff-10, not from a check that make runs, and so are not
+  layout of run signoff-11, not from a check that make runs, and so are not
   held to any limit.

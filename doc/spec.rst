@@ -781,8 +781,8 @@ straps from bumps on a 50 um pitch, VDD and VSS interleaved, and sign-off
 takes each bump's 16 um pad as source points on every M9 strap of its net
 beneath it. The drop is analysed at eight offsets of the bump grid, half a
 pitch apart over the 100 x 50 um cell in which the same-net bumps repeat, at
-both grades. On release 1.3 it is at most 0.91% at 1.0 GHz and 0.99% at
-1.1 GHz, both at the swap_xy offset (runs ir-1.3 and ir-1.3-1g1), and the
+both grades. On release 1.3 it is at most 0.91% at 1.0 GHz and 1.00% at
+1.1 GHz, both at the swap_xy offset (runs ir-1.3b and ir-1.3b-1g1), and the
 integration notes give every offset. These figures are estimates, because
 the SRAMs' current is the power assigned to them and their model is
 typical-only.
@@ -850,6 +850,13 @@ so a ``clk`` chain holds up to 780 flops, more than the 700 first planned.
 ASAP7's scan flop has only an inverted output, so each chain inverts at
 every flop. No chain ends on a synchronizer's first stage. ``scan_en`` reaches
 every scan flop and every clock gate's test enable through a buffer tree.
+BUFx4 leaves drive up to 32 pins each, and the levels above them use
+BUFx12f with a fanout of 8, because a net to 32 leaves across the die came
+too close to the kit's slew limit of 320 ps at SS. ``scan_en`` is held low and
+untimed in the functional mode, so timing repair must leave the tree
+alone. From release 1.3 the flow holds the tree's nets and buffers through
+repair, and on the layout of run signoff-11 the tree is four buffer levels
+deep.
 
 Spare cells
 ~~~~~~~~~~~
@@ -967,7 +974,7 @@ cells (taps and fill aside), and 1.4% with their 52 tie cells. The
 README's picture marks them. Release 1.3 places its spares by the same rule
 on its own placement and has 56 clusters and 784 spare cells, because four
 more 25 um squares needed a cluster (``make spare-check`` in run
-signoff-10).
+signoff-11).
 
 Revision cells
 ~~~~~~~~~~~~~~

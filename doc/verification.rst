@@ -24,7 +24,7 @@ the same top-level testbench with ``clk`` at 909 ps and ``pclk`` still at
 100 MHz, and IDENT must still read 0x0102_1020. On the workload the lanes
 are busy 87.6% of the cycles at 909 ps, against 87.7% at 1.0 GHz (lock,
 design and bench of both sign-off configurations at commit fef46aa, and
-again in run signoff-10). The simulator steps in picoseconds, so the runs
+again in run signoff-11). The simulator steps in picoseconds, so the runs
 apply a period of 0.91 ns, which sign-off reports and accepts for the
 grade. The testbench turns the workload's elapsed time into cycles with the
 nominal 0.909 ns, so at the grade it counts about 266 cycles too many, and
@@ -111,10 +111,10 @@ and on the layout are given for each release.
    * - twelve testbench runs in Verilator
      - pass, 87.7% lanes busy on the workload, IDENT (0x0102_1020) checked in
        every run
-     - ``make function`` (sign-off bench, signoff-9 and signoff-10)
+     - ``make function`` (sign-off bench, signoff-9 and signoff-11)
    * - the same twelve runs with ``clk`` at 909 ps
      - pass, 87.6% lanes busy on the workload, IDENT checked in every run
-     - bench of the 1.1 GHz configuration, commit fef46aa and signoff-10
+     - bench of the 1.1 GHz configuration, commit fef46aa and signoff-11
    * - the same runs on the synthesized and the final netlist, from three
        random starts and from all ones, release 1.2
      - pass
@@ -123,7 +123,7 @@ and on the layout are given for each release.
      - pass, all 24 runs of each configuration (twelve on the synthesized
        and twelve on the final netlist, each from three random starts and
        from all ones)
-     - sign-off gatesim (signoff-10)
+     - sign-off gatesim (signoff-11)
    * - forced-stall testbench, three runs
      - pass, 22,406 forced edges, each seen to freeze the weight read and
        every lane group
@@ -133,7 +133,7 @@ and on the layout are given for each release.
      - sign-off coverage and mutants (signoff-9)
    * - four-state simulation of both resets at the minimum length
      - every control output known from the third edge in reset
-     - ``make reset-x`` (signoff-9 and signoff-10)
+     - ``make reset-x`` (signoff-9 and signoff-11)
    * - scan shift through all 16 chains of the final netlist, the 104
        spare flops left out, release 1.2
      - 128 bits a chain, no error
@@ -141,14 +141,14 @@ and on the layout are given for each release.
    * - the same on the final netlist of release 1.3, the 112 spare flops
        left out
      - 128 bits a chain, no error
-     - ``make scan-shift`` (signoff-10)
+     - ``make scan-shift`` (signoff-11)
    * - coverage
      - 100% of lines and branches with all testbenches
-     - sign-off coverage (signoff-9, and both configurations of signoff-10)
+     - sign-off coverage (signoff-9, and both configurations of signoff-11)
    * - mutants
      - 28 of 30 and 20 of 20 caught with all testbenches, 28 of 30 and 19
        of 20 with the top-level testbench alone
-     - sign-off mutants (signoff-9, and both configurations of signoff-10)
+     - sign-off mutants (signoff-9, and both configurations of signoff-11)
    * - the same runs in the four-state simulator, and in Verilator from
        random initial values
      - pass
@@ -163,7 +163,7 @@ and on the layout are given for each release.
        1.2 with its spare and revision cells in signoff-9)
    * - equivalence of the routed netlist of release 1.3 with the RTL
      - proved, with its spare and revision cells and ``scan_en`` held low
-     - ``make final-equivalence`` (signoff-10)
+     - ``make final-equivalence`` (signoff-11)
    * - the ECO stage, replaying the change of release 1.1 on release 1.0
      - 88 cells added, 81 removed, none moved or resized, the DEF of release
        1.1 bit for bit, and the patched netlist proved against the sources
@@ -172,7 +172,7 @@ and on the layout are given for each release.
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random
-cycles (633 in both configurations of signoff-10). The routed netlist's
+cycles (632 in both configurations of signoff-11). The routed netlist's
 proof above covers them.
 
 Known weaknesses
@@ -185,7 +185,7 @@ These are open and stay listed until a test covers them.
   that forced the flags before the forced-stall testbench existed found and
   fixed one lost-row bug.
 * Two mutants survive in the draws of runs signoff-4, signoff-6, signoff-9
-  and signoff-10.
+  and signoff-11.
 
   - Bit 6 of a time-parallel tap offset set (sched.sv, ``word_tap_rel``).
     Its only use is the sign, which a legal reach of at most 31 never

@@ -225,7 +225,8 @@ wires and ideal clocks. A record of each run is beside this file.
    * - signoff-10 (1.0 GHz)
      - fb036e9
      - release 1.3, working tree, the layout of trial a1, routed, GDS,
-       SIGNOFF PASS with signoff/vocoder.toml, checks PASS
+       SIGNOFF PASS with signoff/vocoder.toml, checks PASS; layout
+       replaced by trial a4 for the scan enable tree
      - +139.3
      - 0
      - +9.9
@@ -271,25 +272,88 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - drop at worst 0.994% (estimate), base offset 0.789% as in signoff-10
+   * - trials a2, a3, a4
+     - 9527f0b for a4, a2 and a3 with earlier settings of its tree
+     - scan enable tree held during timing repair, routed, sign-off's
+       timing groups at 909 ps, PASS; a2 and a3 set aside for a slew of
+       313 ps on the tree
+     - +44.2, +37.4, +37.9
+     - 0
+     - +6.6, +8.5, +8.3
+     -
+     -
+     - a4: 61,119 cells, 58.4%
+   * - signoff-11 (1.0 GHz)
+     - 02f9820
+     - release 1.3, clean clone, the layout of trial a4, routed, GDS,
+       SIGNOFF PASS with signoff/vocoder.toml, checks PASS
+     - +128.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 61,119 cells (840 spare and tie), 58.4%
+   * - signoff-11 (1.1 GHz)
+     - 02f9820
+     - the same build, SIGNOFF PASS with signoff/vocoder_1g1.toml
+     - +37.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 61,119 cells (840 spare and tie), 58.4%
+   * - drc-1.3b-seed2, drc-1.3b-seed3
+     - 02f9820
+     - DRC draws (seeds 2 and 3) on the layout of signoff-11, PASS
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+   * - ir-1.3b
+     - 02f9820
+     - static drop of the signoff-11 layout at seven shifted bump offsets
+       at 1.0 GHz
+     -
+     -
+     -
+     -
+     -
+     - drop at worst 0.912% (estimate), base offset 0.778% in signoff-11
+   * - ir-1.3b-1g1
+     - 02f9820
+     - static drop of the signoff-11 layout at seven shifted bump offsets
+       at 1.1 GHz, with the grade's design file and period
+     -
+     -
+     -
+     -
+     -
+     - drop at worst 1.001% (estimate), base offset 0.853% in signoff-11
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
-on trial layouts of the new grid, and ir-1.3 and ir-1.3-1g1 on release 1.3),
+on trial layouts of the new grid, ir-1.3 and ir-1.3-1g1 on the layout of
+signoff-10, and ir-1.3b and ir-1.3b-1g1 on that of signoff-11),
 signoff-4.rst (signoff-3 and signoff-4), drc-windows.rst (further DRC draws
-on the signoff-3 layout, and drc-1.3-seed2 and drc-1.3-seed3), views.rst
-(the hand-off views, with the model checks of releases 1.2 and 1.3),
-paths.rst (the worst paths of signoff-3, and of releases 1.2 and 1.3 at
-909 ps), release-1.0.rst (signoff-5 and release-1.0), eco-1.1.rst (the ECO
-of release 1.1, eco-1, and the slack of every endpoint against release 1.0,
-listed in eco-timing.csv), release-1.1.rst (signoff-6, release-1.1 and
-drc-eco-6), release-1.2.rst (signoff-7 to signoff-9, their DRC draws and
-release-1.2), closure-1.3.rst (base12_1g1 and trial a1, how the layout was
-closed at 909 ps) and release-1.3.rst (signoff-10 at both grades, with
-ir-1.3, ir-1.3-1g1 and the DRC draws, against release 1.2). signoff.csv holds
-signoff-10's figures for both grades (rows ``vocoder`` and
-``vocoder_1g1``), written by sign-off's ``--record``.
+on the signoff-3 layout, drc-1.3-seed2 and drc-1.3-seed3 on the layout of
+signoff-10, and drc-1.3b-seed2 and drc-1.3b-seed3 on that of signoff-11),
+views.rst (the hand-off views, with the model checks of releases 1.2 and
+1.3), paths.rst (the worst paths of signoff-3, and of release 1.2 and the
+final layout of release 1.3 at 909 ps), release-1.0.rst (signoff-5 and
+release-1.0), eco-1.1.rst (the ECO of release 1.1, eco-1, and the slack of
+every endpoint against release 1.0, listed in eco-timing.csv),
+release-1.1.rst (signoff-6, release-1.1 and drc-eco-6), release-1.2.rst
+(signoff-7 to signoff-9, their DRC draws and release-1.2), closure-1.3.rst
+(base12_1g1, trial a1 and signoff-10, the scan enable tree with trials a2 to
+a4, and signoff-11, how the layout was closed at 909 ps) and release-1.3.rst
+(signoff-11 at both grades, with ir-1.3b, ir-1.3b-1g1 and the DRC draws,
+against release 1.2). signoff.csv holds signoff-11's figures for both grades
+(rows ``vocoder`` and ``vocoder_1g1``), written by sign-off's ``--record``.
 
-layout.png is the routed block of signoff-10 (release 1.3) with its spare
+layout.png is the routed block of signoff-11 (release 1.3) with its spare
 cells in red, drawn by ``make runs-picture``, and units.png the placed cells
-of signoff-3 coloured by unit, drawn by ``make unit-picture``. eco-patch.png shows the
-88 cells that the ECO of release 1.1 added, drawn by ``make eco-picture``.
+of signoff-3 coloured by unit, drawn by ``make unit-picture``. eco-patch.png
+shows the 88 cells that the ECO of release 1.1 added, drawn by ``make
+eco-picture``.

@@ -18,8 +18,16 @@ These runs decided it:
 * signoff-10, ``make signoff`` on the layout of trial a1 with both
   configurations: SIGNOFF PASS at 1.0 GHz and at 1.1 GHz, and ``make
   checks`` passed.
+* trials a2, a3 and a4, sign-off's timing groups at 909 ps on layouts with
+  the scan enable tree held during timing repair (commit 9527f0b), after
+  we found that repair at 909 ps had taken that tree apart on trial a1.
+* signoff-11, the release build, a clean clone of commit 02f9820 on the
+  layout of trial a4 (DEF SHA-1 05c77486): SIGNOFF PASS at both grades,
+  and ``make checks`` passed.
 
-The first attempt met the grade, so there was no second or third.
+The first attempt met the grade. The fix of the scan enable tree changed
+the layout but kept the grade met, with +37.9 ps of setup at 909 ps in
+signoff-11 against +48.3 ps on trial a1.
 
 Release 1.2 at 909 ps
 ---------------------
@@ -317,9 +325,10 @@ signoff-10
 
 signoff-10 ran ``make signoff SIGNOFF_FLAGS=--record`` in the working tree
 at commit fb036e9 on the layout of trial a1, both configurations and then
-``make checks``, and it has finished. Both configurations passed, and so
-did the checks. runs/release-1.3.rst sets every figure beside release
-1.2's.
+``make checks``. Both configurations passed, and so did the checks. The
+layout of trial a1 was replaced after this run (next section), so
+runs/release-1.3.rst gives the figures of signoff-11, and signoff-10's stay
+here.
 
 .. code-block:: text
 
@@ -356,13 +365,192 @@ did the checks. runs/release-1.3.rst sets every figure beside release
      - PASS, the stall at both periods
      -
 
+Scan enable tree
+----------------
+
+After signoff-10 we looked at the scan enable on the layout of trial a1.
+Scan stitching builds a balanced tree from ``scan_en`` to every SE pin and
+clock gate test enable, three levels of BUFx4 deep. On trial a1 it left
+the clock tree stage as buffer chains up to 14 deep, and ``scan_en``
+reached its last SE pin 0.86 ns after the port at SS with a 20 ps input
+slew, against 0.50 ns on release 1.2. The functional constraints hold
+``scan_en`` low, so its nets are untimed there, and setup and hold repair
+at 909 ps were free to buffer and resize them as they liked. No timing
+group of sign-off sees this, because the shift mode has a 10 ns period
+and the functional mode does not time the nets at all.
+
+Commit 9527f0b holds the tree's nets and buffers during setup and hold
+repair in the clock tree and global route stages, and leaves them open to
+design repair, which keeps the slew and load limits. Both stages'
+logs report::
+
+  hold_scan_enable: 585 buffers of the scan enable tree held
+  hold_scan_enable: 585 buffers of the scan enable tree released
+
+We got there in three trials, each the flow at ``CORE_PERIOD=909`` timed
+by sign-off's timing groups at 909 ps (``build/signoff/aN_1g1``):
+
+* a2, the tree held and BUFx4 at every level. Timing passed, but the worst
+  slew at SS was 313.5 ps at ``scan_enable_buffer_527/A`` against the
+  kit's 320 ps. The nets above the leaves join up to 32 buffers each,
+  spread over the die.
+* a3, BUFx12f above the leaves, still 32 to a net. The slew stayed at
+  313.3 ps (``scan_enable_buffer_516/A``), so it is the wire of a 32-buffer
+  net that sets it and not the driver.
+* a4, BUFx12f above the leaves with at most 8 buffers to a net
+  (``scan_enable_trunk_fanout`` in ``flow/settings.tcl``). The worst slew
+  is 252.2 ps on a hold cell (``hold5603/Y``), as on trial a1 (250.5 ps on
+  ``hold10808/Y``).
+
+.. list-table:: Trials at 909 ps, sign-off's timing groups, all PASS
+   :header-rows: 1
+
+   * - figure
+     - a1 (signoff-10)
+     - a2
+     - a3
+     - a4 (signoff-11)
+   * - tree above the leaves
+     - taken apart by repair
+     - held, BUFx4, fanout 32
+     - held, BUFx12f, fanout 32
+     - held, BUFx12f, fanout 8
+   * - setup at SS
+     - +48.3 ps
+     - +44.2 ps
+     - +37.4 ps
+     - +37.9 ps
+   * - hold at FF
+     - +9.9 ps
+     - +6.6 ps
+     - +8.5 ps
+     - +8.3 ps
+   * - worst slew at SS (limit 320 ps)
+     - 250.5 ps, hold cell
+     - 313.5 ps, scan enable tree
+     - 313.3 ps, scan enable tree
+     - 252.2 ps, hold cell
+
+On the layout of a4 the tree is four buffer levels deep throughout: one
+BUFx12f at the root, 8 and then 64 BUFx12f, and 512 BUFx4 leaves (a count
+on the final DEF). ``scan_en`` reaches its last SE pin 362 ps after the port at SS, the
+flop's setup included, with a 20 ps input slew (one-off query, integration
+notes), against 863 ps on a1 by the same measure.
+We kept a4, whose DEF (SHA-1 05c77486) commit 02f9820 built, with the
+release views rebuilt from it and the LEF unchanged.
+
+Holding the tree cost setup at 909 ps. The worst path moved from
+``wgt_tvalid`` into ``u_wgt_load.row[6]`` (+48.3 ps on a1) to
+``wgt_tdata[118]`` into ``u_wgt_load.wgt_wr_data[246]`` (+37.9 ps), still
+on the weight port. We did not trace where the 10.4 ps went. Hold at FF
+fell from +9.9 to +8.3 ps, which is still above release 1.2's +6.6 ps.
+
+signoff-11
+----------
+
+signoff-11 is the release build. It ran ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 02f9820, with its
+build folder outside the clone and an empty home directory: the flow from
+synthesis, release 1.2 rebuilt from its commit for the frozen boundary,
+both configurations and then ``make checks``. Its final DEF has the SHA-1
+05c77486 of trial a4. The run took 2,421 s and passed::
+
+   SIGNOFF PASS vocoder: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS vocoder_1g1: 30 passed; not applicable: antenna, levels, faults, record
+   checks: PASS
+
+.. list-table:: signoff-10 (trial a1) and signoff-11 (trial a4)
+   :header-rows: 1
+
+   * - figure
+     - signoff-10, 1.0 GHz
+     - signoff-11, 1.0 GHz
+     - signoff-10, 1.1 GHz
+     - signoff-11, 1.1 GHz
+   * - setup at SS
+     - +139.3 ps
+     - +128.9 ps
+     - +48.3 ps
+     - +37.9 ps
+   * - setup at TT
+     - +217.2 ps
+     - +210.5 ps
+     - +126.2 ps
+     - +119.5 ps
+   * - hold at SS, FF
+     - +26.6, +9.9 ps
+     - +30.8, +8.3 ps
+     - +26.6, +9.9 ps
+     - +30.8, +8.3 ps
+   * - scan shift, setup at SS
+     - +807.0 ps
+     - +783.1 ps
+     - +807.0 ps
+     - +783.1 ps
+   * - global stall at SS, TT, FF (``make stall-slack``)
+     - +234.8, +440.8, +555.5 ps
+     - +193.6, +418.2, +542.8 ps
+     - +143.8, +349.8, +464.5 ps
+     - +102.6, +327.2, +451.8 ps
+   * - power on the workload (estimate)
+     - 72.4 mW
+     - 72.5 mW
+     - 79.4 mW
+     - 79.5 mW
+   * - static drop at the base offset (estimate)
+     - 0.719%
+     - 0.778%
+     - 0.789%
+     - 0.853%
+
+.. list-table:: The two layouts of release 1.3
+   :header-rows: 1
+
+   * - figure
+     - trial a1 (signoff-10)
+     - trial a4 (signoff-11)
+   * - placed cells, cell area, utilisation (sign-off)
+     - 60,122, 9,130 um2, 58.3%
+     - 61,119, 9,164 um2, 58.4%
+   * - standard cells, SLVT (``make vt-check``)
+     - 60,019, 874 (1.5%)
+     - 61,016, 1,142 (1.9%)
+   * - wire length (sign-off)
+     - 461,011 um
+     - 462,000 um
+   * - clk insertion and skew at SS (``make clock-check``)
+     - 270.6, 37.2 ps
+     - 284.2, 39.1 ps
+   * - clk insertion and skew at FF
+     - 162.3, 21.9 ps
+     - 173.5, 25.6 ps
+   * - clk mean arrival, skew and port skew at SS (sign-off)
+     - 227.9, 33.9, 22.1 ps
+     - 242.3, 35.3, 19.7 ps
+   * - spare and tie cells, clusters, farthest logic cell
+     - 784, 56, 56, 65.3 um
+     - 784, 56, 56, 64.6 um
+
+Synthesis gave the same 48,460 cells, so the 997 more placed cells and
+the 268 more SLVT cells come from the layout stages. The held tree has 585
+buffers, 73 of them BUFx12f. We did not break the difference down by
+stage or by unit. Every figure still meets its limit at both grades, and
+runs/release-1.3.rst sets them beside release 1.2's.
+
 What failed or was not checked
 ------------------------------
 
 * base12_1g1 failed setup at SS, which is why the layout was redone.
-* Both runs of trial a1 and base12_1g1 cover sign-off's timing groups
-  only. Bench, equivalence, DRC, LVS, power, IR drop and the frozen
-  boundary came with signoff-10, which passed them at both grades.
+* Both runs of trial a1, base12_1g1 and trials a2 to a4 cover sign-off's
+  timing groups only. Bench, equivalence, DRC, LVS, power, IR drop and the
+  frozen boundary came with signoff-10 on the layout of trial a1 and with
+  signoff-11 on that of trial a4, which passed them at both grades.
+* Trials a2 and a3 passed every timing group. We set them aside for the
+  slew of the scan enable tree, which came within 6.5 ps of the kit's
+  limit, not for a failure.
+* The first start of signoff-11 stopped when the disk filled and was
+  started again in the same clone at the same commit. Only the second
+  start's results are used.
 * Of the project's checks, only ``clock-check``, ``stall-slack`` and
   ``vt-check`` ran on trial a1. The spare count is from the flow log, and
   ``spare-check``, ``scan-shift``, ``reset-x`` and ``final-equivalence``
@@ -374,9 +562,15 @@ What failed or was not checked
   put every input port path 15 ps below sign-off's (+33.3 against
   +48.3 ps). The fixed script gives +47.7 ps (runs/paths.rst). The figures
   of this record are sign-off's.
-* The port skew rose from 8.0 to 22.1 ps at ``u_wgt_load.phase[0]``, the
-  latest port register (runs/release-1.3.rst). It is within the limit, and
-  we did not trace why the tree clocks it late.
+* The port skew rose from 8.0 ps on release 1.2 to 22.1 ps on trial a1 at
+  ``u_wgt_load.phase[0]``, and is 19.7 ps on trial a4 at
+  ``u_wgt_load.wgt_wr_data[240]`` (runs/release-1.3.rst). It is within the
+  limit, and we did not trace why the tree clocks these registers late.
+* The scan enable tree was measured by one-off queries (its depth on the
+  final DEF, its delay at SS). Neither mode of the constraints times it,
+  and no check of the project holds it to a depth or delay.
+* We did not trace the 10.4 ps of setup at 909 ps, or the 0.06 points of
+  static drop at the base offset, that trial a4 gave up against trial a1.
 * The accumulator's gain was read on its worst path only.
 * Every figure through the SRAMs rests on their typical-only model and is
   an estimate.

@@ -94,8 +94,87 @@ draw covered::
   ..615...42.313512........
   ............2..24........
 
-Release 1.3
------------
+Release 1.3, final layout
+-------------------------
+
+The layout of signoff-10 was replaced by that of trial a4 (DEF SHA-1
+05c77486), which signoff-11 signed off. On it we ran the same two seeds as
+``signoff run signoff/vocoder.toml --only drc --seed N``, each with its
+own ``--out`` (runs drc-1.3b-seed2 and drc-1.3b-seed3), and counted the
+windows with ``scripts/drc_windows.py`` together with sign-off's own draws
+of signoff-11 in both configurations::
+
+  $PYTHON_EXE scripts/drc_windows.py build/signoff/vocoder build/signoff/vocoder_1g1 \
+    build/signoff/drc13b_seed2 build/signoff/drc13b_seed3 \
+    --def build/flow/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef
+
+Both draws passed::
+
+  PASS  drc          3 of 3 items passed, 749 s
+  PASS  drc          3 of 3 items passed, 792 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - new windows
+     - covered so far
+     - markers judged
+   * - default seed (signoff-11, 1.0 GHz)
+     - 90
+     - 90
+     - 90
+     - 0
+   * - default seed (signoff-11, 1.1 GHz)
+     - 90
+     - 0
+     - 90
+     - 0
+   * - seed 2 (drc-1.3b-seed2)
+     - 90
+     - 53
+     - 143
+     - 0
+   * - seed 3 (drc-1.3b-seed3)
+     - 90
+     - 29
+     - 172
+     - 0
+
+The draws covered 172 of the 450 windows, one more than the same seeds on
+the layout of signoff-10. Of the 278 left, 159 lie mostly over the SRAMs
+and 119 hold standard cells. The script reports one window of seed 2 as
+placed by a weak vote. The draws reported 134,494 (each of signoff-11's
+two), 131,901 and 133,310 markers in the 14 rules that stock blocks break
+too, which sign-off lists and does not judge. The map shows the first draw
+that covered each window (1 for signoff-11's own draw, 3 for seed 2 and 4
+for seed 3), north up, and a dot for a window that no draw covered::
+
+  ...........11.3..........
+  ..........11..3..........
+  ...........3..1..........
+  ...1.1.....3.4....14.....
+  ..........144.3...3.3....
+  ...........3111....113...
+  ......1...34.43..1341....
+  ....431...31113...333....
+  .....43...11311...134....
+  .111.3...14113144143314..
+  131113.31131.3.11114113..
+  .111443134.13.111313131..
+  .13..13313.4111..41.13...
+  131.4....3..11..3..1431..
+  ..4111..4.4....11...1331.
+  ..414...13..3..11......1.
+  ...1....13..1..11........
+  ............4..33........
+
+Release 1.3 on the layout of signoff-10
+---------------------------------------
+
+This section keeps the draws on the layout of trial a1, which the final
+layout replaced.
 
 On the layout of release 1.3 (signoff-10, DEF SHA-1 a75ba8e8) we ran the
 two seeds that release 1.2 had, as ``signoff run signoff/vocoder.toml
@@ -167,8 +246,9 @@ a dot for a window that no draw covered::
 What was not checked
 --------------------
 
-The windows left as dots were not checked by any draw, 240 on signoff-3
-and 279 on release 1.3. The deck was run on no window of other layouts
+The windows left as dots were not checked by any draw, 240 on signoff-3,
+279 on the layout of signoff-10 and 278 on the final layout of release
+1.3. The deck was run on no window of other layouts
 beyond their own sign-off draws and the draws that their release records
 name, and the SRAMs are black boxes with no layout, taken as their LEF
 pins.

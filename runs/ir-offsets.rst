@@ -143,8 +143,92 @@ Sign-off lines (signoff-3, base offset, and the shifted runs)::
   swap_y:   0.815 % (at most 2), 5.7 mV at u_hist_2.u_macro (135.09, 23.328)
   swap_xy:  0.88271 % (at most 2), 6.18 mV at u_wgt_a0.u_macro (18.785, 128.064)
 
-Release 1.3 at both grades
---------------------------
+Release 1.3 on its final layout
+-------------------------------
+
+The layout of signoff-10 was replaced by that of trial a4, with the scan
+enable tree held during timing repair (runs/closure-1.3.rst), so we ran the
+offsets again on the DEF of signoff-11 (SHA-1 05c77486), which the working
+tree's flow folder holds too. At 1.0 GHz each shifted offset ran as
+``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` (runs
+ir-1.3b), and at 1.1 GHz as ``signoff run signoff/vocoder_1g1_bumps.toml
+--only ir -D bumps=OFFSET`` (runs ir-1.3b-1g1), each with its own
+``--out``. The input hashes in each run's report name the same DEF as
+signoff-11, and the base offset of each grade is signoff-11's own analysis.
+
+.. list-table:: Worst static drop of either rail, % of 0.7 V, release 1.3 final layout (estimates)
+   :header-rows: 1
+
+   * - offset
+     - release 1.2
+     - 1.0 GHz (ir-1.3b)
+     - 1.1 GHz (ir-1.3b-1g1)
+     - worst point at both grades
+   * - base
+     - 0.718
+     - 0.778 (signoff-11)
+     - 0.853 (signoff-11)
+     - ``clkbuf_2_2__f__012608_`` (149.0, 84.0)
+   * - shift_x
+     - 0.794
+     - 0.834
+     - 0.915
+     - ``clkbuf_2_2__f__012608_``
+   * - shift_y
+     - 0.805
+     - 0.791
+     - 0.867
+     - ``clkbuf_2_2__f__012608_``
+   * - shift_xy
+     - 0.880
+     - 0.870
+     - 0.954
+     - ``clkbuf_2_2__f__012608_``
+   * - swap
+     - 0.743
+     - 0.777
+     - 0.851
+     - ``clkbuf_2_2__f__012608_``
+   * - swap_x
+     - 0.769
+     - 0.779
+     - 0.855
+     - ``clkbuf_leaf_101_clk`` (147.7, 22.4)
+   * - swap_y
+     - 0.849
+     - 0.871
+     - 0.955
+     - ``clkbuf_0_clk`` (122.1, 2.4)
+   * - swap_xy
+     - 0.909
+     - 0.912
+     - 1.001
+     - ``_084196_`` (17.9, 30.5), an INVx1
+
+Every worst point is on VDD, and at each offset it is the same cell at both
+grades. The drop at 1.1 GHz is 9.6 to 9.8% above the 1.0 GHz figure at
+every offset, as on the layout of signoff-10, because the power rises by
+9.7% with the clock. Against that layout the drop rose by 0.006 to 0.060
+points at every offset, and by 0.055 to 0.059 points at base, shift_x, swap
+and swap_x. Five of the
+eight worst points are now ``clkbuf_2_2__f__012608_``, a BUFx12f in the
+gated clock of lane group 5, which stands where the clock gates of several
+lane groups and their root buffers are placed together. The worst point of
+the base offset on signoff-10's layout, lane group 0's clock gate at
+(148.7, 84.0), was in the same spot. Power rose by only 0.1 mW, so the
+change is local, and we did not trace it further. The worst figure is
+swap_xy at 1.001% at 1.1 GHz, which leaves just under 1 point of the 2%
+limit. Sign-off lines of swap_xy at 1.0 and 1.1 GHz::
+
+  drop/VDD: 0.91186 % (at most 2), 6.38 mV at _084196_ (17.901, 30.51)
+  drop/VDD: 1.001 % (at most 2), 7.01 mV at _084196_ (17.901, 30.51)
+
+Release 1.3 on the layout of signoff-10
+---------------------------------------
+
+This section and the next keep the runs on the layout of trial a1, which
+the final layout replaced. Their figures no longer describe the release.
+
 
 Release 1.3 is one layout signed off at 1.0 and 1.1 GHz, and the 1.1 GHz
 grade takes 4.4 mW per 256x256 SRAM and 1.65 mW per 256x64 SRAM where the

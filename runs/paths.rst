@@ -3,7 +3,8 @@ Worst paths and the unit picture
 
 This record reads routed layouts path by path. At 909 ps, the period of
 the 1.1 GHz grade, it sets the layout of release 1.2 (DEF SHA-1 171ec6af)
-beside that of release 1.3 (DEF SHA-1 a75ba8e8, first routed as trial a1). At
+beside the final layout of release 1.3 (DEF SHA-1 05c77486, first routed as
+trial a4 and signed off in signoff-11). At
 1000 ps it keeps the reading of signoff-3 (flow commit a4d0692, final DEF
 sha1 ea7cfcb3), the layout of release 1.0. ``make paths`` times the routed
 database in one session a corner: SS for setup and FF for hold, the
@@ -24,10 +25,12 @@ On signoff-3 the parasitics are the hand-off extraction of the final DEF
 (``build/flow/views/vocoder.spef``), which OpenROAD's extractor writes with
 the kit's rules in the same way as sign-off. It matches sign-off's own
 extraction (``parasitics/SS.spef`` of the run) line for line apart from the
-date, so every slack below rests on sign-off's parasitics. At 909 ps each
-layout is read with sign-off's own SS extraction of its run (base12_1g1 and
-a1_1g1), given as ``PATHS_SPEF``. ASAP7 has one set of extraction rules, so
-the FF session reads the same file.
+date, so every slack below rests on sign-off's parasitics. At 909 ps the
+layout of release 1.2 is read with sign-off's own SS extraction of
+base12_1g1, given as ``PATHS_SPEF``. The final layout of release 1.3 is read
+with its hand-off extraction, which equals signoff-11's ``parasitics/SS.spef``
+apart from the date line. ASAP7 has one set of extraction rules, so the FF
+session reads the same file.
 
 The groups are register to register, the broadcast byte and weight row into
 the lane group registers, the lane group registers into the lanes, SRAM
@@ -74,15 +77,19 @@ the database and the extraction:
      - release 1.2 (DEF SHA-1 171ec6af)
      - the rebuild of commit c2d0669 in ``build/releases/1.2``
      - SS extraction of base12_1g1
-   * - paths-1.3-909
-     - release 1.3 (DEF SHA-1 a75ba8e8), the layout of trial a1 and
-       signoff-10
-     - the flow's ``final.odb``
-     - SS extraction of a1_1g1, which equals signoff-10's apart from its
-       date line
+   * - paths-1.3b-909
+     - release 1.3 (DEF SHA-1 05c77486), the layout of trial a4 and
+       signoff-11
+     - the flow's ``final.odb`` in the working tree
+     - the hand-off extraction, equal to signoff-11's apart from its date
+       line
 
-How the flow got from the first layout to the second is in
-runs/closure-1.3.rst.
+paths-1.3b-909 wrote its tables to ``build/checks/paths_13b_909``. The
+layout of trial a1 and signoff-10 (DEF SHA-1 a75ba8e8), which the final
+one replaced, was read in the same way as paths-1.3-909. Its tables are in
+the history of this file at commit d4486f0, and the text below gives its
+figures where they explain a change. How the flow got from the first
+layout to the last is in runs/closure-1.3.rst.
 
 Setup at SS, before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +170,7 @@ Setup at SS, before and after
      - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
      - ``u_sched.word_outer[2]$_DFFE_PP_/D``
 
-.. list-table:: Worst setup path of each group at SS, func mode, release 1.3 at 909 ps (paths-1.3-909)
+.. list-table:: Worst setup path of each group at SS, func mode, release 1.3 final layout at 909 ps (paths-1.3b-909)
    :header-rows: 1
 
    * - group
@@ -175,67 +182,67 @@ Setup at SS, before and after
      - startpoint
      - endpoint
    * - register to register
-     - +49.0
-     - 303
-     - 15 (1)
+     - +38.7
+     - 292
+     - 18 (3)
      - 3%
-     - 15
-     - ``u_bcast.g_group[4].activation[3]$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
+     - 16
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[27].u_lane.product[14]$_DFF_P_/D``
    * - into the lane groups
-     - +195.0
-     - 37
-     - 8 (2)
-     - 28%
-     - 112
-     - ``u_sched.flush_left[0]$_SDFFE_PP0P_/QN``
-     - ``u_bcast.g_group[3].skid[17]$_DFFE_PP_/D``
+     - +220.6
+     - 56
+     - 10 (7)
+     - 33%
+     - 200
+     - ``u_sched.pass_bank$_SDFFE_PP0P_/QN``
+     - ``u_bcast.g_group[7].row_reg[5]$_DFF_P_/D``
    * - lane groups to lanes
-     - +49.0
-     - 93
-     - 15 (1)
+     - +38.7
+     - 89
+     - 18 (3)
      - 3%
-     - 15
-     - ``u_bcast.g_group[4].activation[3]$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
+     - 16
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[27].u_lane.product[14]$_DFF_P_/D``
    * - SRAM read
-     - +473.4
-     - 105
+     - +471.8
+     - 75
      - 3 (0)
-     - 6%
-     - 66
-     - ``u_hist_3.u_macro/rd_out[14]``
-     - ``u_hist.skid[14]$_DFFE_PP_/D``
+     - 8%
+     - 43
+     - ``u_hist_3.u_macro/rd_out[39]``
+     - ``u_hist.skid[39]$_DFFE_PP_/D``
    * - into an SRAM
-     - +151.5
-     - 13
-     - 9 (4)
-     - 22%
-     - 101
+     - +151.6
+     - 20
+     - 10 (7)
+     - 20%
+     - 85
      - ``u_post.group_tag[7]$_DFF_P_/QN``
-     - ``u_hist_1.u_macro/addr_in[6]``
+     - ``u_hist_1.u_macro/wd_in[24]``
    * - input port
-     - +47.7
-     - 311
-     - 9 (2)
-     - 6%
-     - 24
-     - ``wgt_tvalid``
-     - ``u_wgt_load.row[6]$_DFFE_PP_/D``
+     - +38.3
+     - 321
+     - 6 (5)
+     - 3%
+     - 13
+     - ``wgt_tdata[118]``
+     - ``u_wgt_load.wgt_wr_data[246]$_DFFE_PP_/D``
    * - output port
-     - +71.6
-     - 8
-     - 3 (3)
-     - 51%
-     - 118
-     - ``u_bcast.read_reg[464]$_DFFE_PP_/QN``
-     - ``scan_out[12]``
-   * - global stall
-     - +143.8
+     - +85.2
      - 7
-     - 16 (4)
-     - 15%
-     - 109
+     - 4 (4)
+     - 52%
+     - 232
+     - ``u_bcast.read_reg[129]$_DFFE_PP_/QN``
+     - ``scan_out[11]``
+   * - global stall
+     - +102.6
+     - 24
+     - 17 (5)
+     - 18%
+     - 107
      - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
      - ``u_sched.word_phase[2]$_DFFE_PP_/D``
 
@@ -298,7 +305,7 @@ Setup at SS, before and after
      - ``u_post.scale_0[10]$_DFF_P_/QN``
      - ``u_post.g_requant[0].u_requant.high_1[33]$_DFF_P_/D``
 
-.. list-table:: Ten worst setup paths at SS, func mode, release 1.3 at 909 ps (paths-1.3-909)
+.. list-table:: Ten worst setup paths at SS, func mode, release 1.3 final layout at 909 ps (paths-1.3b-909)
    :header-rows: 1
 
    * - slack (ps)
@@ -306,56 +313,56 @@ Setup at SS, before and after
      - to
      - startpoint
      - endpoint
-   * - +47.7
+   * - +38.3
+     - port
+     - register
+     - ``wgt_tdata[118]``
+     - ``u_wgt_load.wgt_wr_data[246]$_DFFE_PP_/D``
+   * - +38.7
+     - register
+     - register
+     - ``u_bcast.g_group[6].activation[1]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[27].u_lane.product[14]$_DFF_P_/D``
+   * - +41.4
+     - register
+     - register
+     - ``u_post.scale_0[58]$_DFF_P_/QN``
+     - ``u_post.g_requant[3].u_requant.high_1[25]$_DFF_P_/D``
+   * - +42.0
      - port
      - register
      - ``wgt_tvalid``
-     - ``u_wgt_load.row[6]$_DFFE_PP_/D``
-   * - +47.9
+     - ``u_wgt_load.wgt_wr_data[76]$_DFFE_PP_/D``
+   * - +42.2
      - port
      - register
      - ``wgt_tvalid``
-     - ``u_wgt_load.row[4]$_DFFE_PP_/D``
-   * - +47.9
+     - ``u_wgt_load.wgt_wr_data[73]$_DFFE_PP_/D``
+   * - +42.3
+     - register
+     - register
+     - ``u_post.scale_0[44]$_DFF_P_/QN``
+     - ``u_post.g_requant[2].u_requant.high_1[33]$_DFF_P_/D``
+   * - +42.4
      - port
      - register
      - ``wgt_tvalid``
-     - ``u_wgt_load.row[7]$_DFFE_PP_/D``
-   * - +48.1
+     - ``u_wgt_load.wgt_wr_data[64]$_DFFE_PP_/D``
+   * - +42.4
      - port
      - register
      - ``wgt_tvalid``
-     - ``u_wgt_load.row[3]$_DFFE_PP_/D``
-   * - +48.4
-     - port
-     - register
-     - ``wgt_tvalid``
-     - ``u_wgt_load.row[1]$_DFFE_PP_/D``
-   * - +48.6
-     - port
-     - register
-     - ``wgt_tvalid``
-     - ``u_wgt_load.row[8]$_DFFE_PP_/D``
-   * - +48.7
-     - port
-     - register
-     - ``wgt_tvalid``
-     - ``u_wgt_load.row[5]$_DFFE_PP_/D``
-   * - +49.0
+     - ``u_wgt_load.wgt_wr_data[88]$_DFFE_PP_/D``
+   * - +42.6
      - register
      - register
-     - ``u_bcast.g_group[4].activation[3]$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[16].u_lane.product[14]$_DFF_P_/D``
-   * - +49.2
-     - port
-     - register
-     - ``wgt_tvalid``
-     - ``u_wgt_load.row[0]$_DFFE_PP_/D``
-   * - +49.4
+     - ``u_bcast.g_group[7].activation[3]$_DFF_P_/QN``
+     - ``u_mac_array.g_lane[28].u_lane.product[14]$_DFF_P_/D``
+   * - +42.6
      - register
      - register
-     - ``u_post.g_requant[2].u_requant.low_1[8]$_DFF_P_/QN``
-     - ``u_post.g_requant[2].u_requant.shifted_2[7]$_DFF_P_/D``
+     - ``u_post.scale_0[58]$_DFF_P_/QN``
+     - ``u_post.g_requant[3].u_requant.high_1[29]$_DFF_P_/D``
 
 Hold at FF, before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +443,7 @@ Hold at FF, before and after
      - ``g_group[4].u_stall.stall_flag_q[2]$_SDFF_PP0_/QN``
      - ``g_group[4].u_stall.stall_flag_q[0]$_SDFF_PP0_/SI``
 
-.. list-table:: Worst hold path of each group at FF, func mode, release 1.3 at 909 ps (paths-1.3-909)
+.. list-table:: Worst hold path of each group at FF, func mode, release 1.3 final layout at 909 ps (paths-1.3b-909)
    :header-rows: 1
 
    * - group
@@ -448,69 +455,69 @@ Hold at FF, before and after
      - startpoint
      - endpoint
    * - register to register
-     - +12.0
-     - 22829
+     - +8.3
+     - 22683
      - 1 (1)
-     - 41%
-     - 146
-     - ``u_wgt_load.wgt_wr_data[46]$_DFFE_PP_/QN``
-     - ``u_wgt_b1.u_macro/wd_in[46]``
+     - 42%
+     - 147
+     - ``u_wgt_load.wgt_wr_data[102]$_DFFE_PP_/QN``
+     - ``u_wgt_a0.u_macro/wd_in[102]``
    * - into the lane groups
-     - +12.4
+     - +12.1
      - 1901
      - 0 (0)
-     - 28%
-     - 4
-     - ``u_mac_array.g_lane[25].u_lane.product[2]$_DFF_P_/QN``
-     - ``u_bcast.g_group[5].bcast2[1]$_DFF_P_/SI``
-   * - lane groups to lanes
-     - +14.4
-     - 541
-     - 0 (0)
-     - 13%
+     - 8%
      - 5
-     - ``u_bcast.g_group[6].row_reg[6]$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[26].u_lane.acc_low[5]$_DFF_P_/SI``
+     - ``u_post.scale[148]$_DFFE_PP_/QN``
+     - ``u_bcast.g_group[4].row_reg[19]$_DFF_P_/SI``
+   * - lane groups to lanes
+     - +11.8
+     - 480
+     - 0 (0)
+     - 7%
+     - 4
+     - ``u_bcast.g_group[5].skid[8]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[23].u_lane.product[11]$_DFF_P_/SI``
    * - SRAM read
-     - +169.0
+     - +176.8
      - 1088
      - 1 (0)
      - 1%
-     - 23
-     - ``u_hist_1.u_macro/rd_out[40]``
-     - ``u_hist.resid_word[104]$_DFFE_PP_/D``
+     - 42
+     - ``u_hist_3.u_macro/rd_out[1]``
+     - ``u_hist.resid_word[193]$_DFFE_PP_/D``
    * - into an SRAM
-     - +12.0
-     - 1240
+     - +8.3
+     - 1236
      - 1 (1)
-     - 41%
-     - 146
-     - ``u_wgt_load.wgt_wr_data[46]$_DFFE_PP_/QN``
-     - ``u_wgt_b1.u_macro/wd_in[46]``
+     - 42%
+     - 147
+     - ``u_wgt_load.wgt_wr_data[102]$_DFFE_PP_/QN``
+     - ``u_wgt_a0.u_macro/wd_in[102]``
    * - input port
-     - +9.9
-     - 426
+     - +12.7
+     - 418
      - 1 (1)
-     - 63%
-     - 65
+     - 66%
+     - 66
      - ``scan_in[15]``
      - ``u_apb_regs.apb_prdata[11]$_DFFE_PP_/SI``
    * - output port
-     - +37.5
-     - 61
+     - +37.1
+     - 63
      - 2 (2)
-     - 18%
+     - 17%
      - 30
      - ``u_pcm_out.pcm_tdata[6]$_SDFFE_PP0P_/QN``
      - ``pcm_tdata[6]``
    * - global stall
-     - +14.0
-     - 63
+     - +15.0
+     - 74
      - 0 (0)
-     - 11%
-     - 1
-     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
-     - ``u_pcm_out.count[4]$_SDFF_PP0_/SI``
+     - 4%
+     - 2
+     - ``g_group[2].u_stall.stall_flag_q[0]$_SDFF_PP0_/QN``
+     - ``g_group[6].u_stall.stall_flag_q[2]$_SDFF_PP0_/SI``
 
 .. list-table:: Ten worst hold paths at FF, func mode, release 1.2 at 909 ps (paths-1.2-909)
    :header-rows: 1
@@ -571,7 +578,7 @@ Hold at FF, before and after
      - ``wgt_tdata[9]``
      - ``u_wgt_load.wgt_wr_data[137]$_DFFE_PP_/D``
 
-.. list-table:: Ten worst hold paths at FF, func mode, release 1.3 at 909 ps (paths-1.3-909)
+.. list-table:: Ten worst hold paths at FF, func mode, release 1.3 final layout at 909 ps (paths-1.3b-909)
    :header-rows: 1
 
    * - slack (ps)
@@ -579,56 +586,56 @@ Hold at FF, before and after
      - to
      - startpoint
      - endpoint
-   * - +9.9
-     - port
-     - register
-     - ``scan_in[15]``
-     - ``u_apb_regs.apb_prdata[11]$_DFFE_PP_/SI``
-   * - +12.0
+   * - +8.3
      - register
      - SRAM
-     - ``u_wgt_load.wgt_wr_data[46]$_DFFE_PP_/QN``
-     - ``u_wgt_b1.u_macro/wd_in[46]``
+     - ``u_wgt_load.wgt_wr_data[102]$_DFFE_PP_/QN``
+     - ``u_wgt_a0.u_macro/wd_in[102]``
+   * - +11.7
+     - register
+     - register
+     - ``u_mac_array.g_lane[19].u_lane.bias[15]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[23].u_lane.shadow[10]$_DFFE_PP_/SI``
+   * - +11.8
+     - register
+     - register
+     - ``u_bcast.g_group[5].skid[8]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[23].u_lane.product[11]$_DFF_P_/SI``
+   * - +12.0
+     - register
+     - register
+     - ``u_mac_array.g_lane[27].u_lane.acc_low[1]$_DFF_P_/QN``
+     - ``u_bcast.read_reg[293]$_DFFE_PP_/SI``
+   * - +12.1
+     - register
+     - register
+     - ``u_post.scale[148]$_DFFE_PP_/QN``
+     - ``u_bcast.g_group[4].row_reg[19]$_DFF_P_/SI``
+   * - +12.2
+     - register
+     - register
+     - ``u_bcast.read_reg[361]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[19].u_lane.first_q$_DFF_P_/SI``
    * - +12.4
      - register
      - register
-     - ``u_mac_array.g_lane[3].u_lane.product[9]$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[3].u_lane.product[12]$_DFF_P_/SI``
+     - ``u_mac_array.g_lane[23].u_lane.bias[13]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[23].u_lane.acc_low[11]$_DFF_P_/SI``
    * - +12.4
      - register
      - register
-     - ``u_mac_array.g_lane[25].u_lane.product[2]$_DFF_P_/QN``
-     - ``u_bcast.g_group[5].bcast2[1]$_DFF_P_/SI``
-   * - +12.8
+     - ``u_post.g_requant[0].u_requant.low_1[30]$_DFF_P_/QN``
+     - ``u_bcast.g_group[0].bcast2[0]$_DFF_P_/SI``
+   * - +12.4
      - register
      - register
-     - ``u_mel_in.fifo[15][1]$_DFFE_PP_/QN``
-     - ``u_mel_in.mel_wr_data[31]$_DFFE_PP_/SI``
-   * - +13.1
+     - ``u_mac_array.g_lane[11].u_lane.bias[23]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[11].u_lane.shadow[18]$_DFFE_PP_/SI``
+   * - +12.5
      - register
      - register
-     - ``u_mac_array.g_lane[30].u_lane.shadow[14]$_DFFE_PP_/QN``
-     - ``u_mac_array.g_lane[22].u_lane.acc_low[10]$_DFF_P_/SI``
-   * - +13.2
-     - register
-     - register
-     - ``u_mel_in.fifo[12][22]$_DFFE_PP_/QN``
-     - ``u_mel_in.fifo[8][17]$_DFFE_PP_/SI``
-   * - +13.3
-     - register
-     - register
-     - ``u_sched.out_pos[44]$_SDFFE_PP0P_/QN``
-     - ``u_sched.out_pos[64]$_SDFFE_PP0P_/SI``
-   * - +13.5
-     - register
-     - register
-     - ``u_bcast.bcast1[20]$_DFFE_PP_/QN``
-     - ``u_bcast.g_group[5].bcast2[4]$_DFF_P_/D``
-   * - +13.6
-     - register
-     - register
-     - ``u_sched.in_pos[77]$_SDFFE_PP0P_/QN``
-     - ``u_sched.in_pos[78]$_SDFFE_PP0P_/SI``
+     - ``u_mac_array.g_lane[15].u_lane.bias[18]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[15].u_lane.acc_high[1]$_DFF_P_/SI``
 
 What changed
 ~~~~~~~~~~~~
@@ -643,32 +650,48 @@ requantizer's stage 1 is the tenth. The weight port's worst path keeps
 ``wgt_tvalid`` (runs/closure-1.3.rst gives them by path). This count
 replaces the 22 endpoints that signoff-3 gave at 909 ps further down.
 
-On release 1.3 eight of the ten worst setup paths run from ``wgt_tvalid``
-into the loader's row counter ``u_wgt_load.row`` (+47.7 to +49.2 ps). The
-path is a port buffer, four AND gates that form the loader's ``take``
-(``wgt_tvalid`` and ``wgt_tready`` with the run state and the phase), an
-inverter and three AND-OR gates, 243 ps in all after the 550 ps budget,
-with no hold cell and a largest fanout of 8. On release 1.2's layout the
-worst ``wgt_tvalid`` path had a 66.4 ps port buffer, a buffer driving 41
-loads and a hold cell at the flop. The other two of the ten are the lane
-product of lane 16 (+49.0 ps), whose data path fell from 868 to 793 ps, and
-the requantizer's stage 2 (+49.4 ps). The accumulator no longer appears
-among the worst (sign-off gives it +110.0 ps).
+On the final layout of release 1.3 the weight port, the lane products and
+the requantizer's stage 1 lie within 4.3 ps of each other. The worst path
+runs from ``wgt_tdata[118]`` into ``u_wgt_load.wgt_wr_data[246]``
+(+38.3 ps), four more of the ten from ``wgt_tvalid`` into the same bank
+(+42.0 to +42.4 ps), two are lane products (lane 27 behind lane group 6's
+activation register at +38.7 ps, and lane 28) and three the requantizer's
+``high_1`` behind ``u_post.scale_0`` (+41.4 ps and up). The worst port path
+is two hold cells, the port buffer, two more hold cells and an AO32 gate,
+247.2 ps after the 550 ps budget, and the four hold cells take 196.7 ps of
+it. The padding stands on the port side of the AO32 gate, as the flow
+places it since commit d56804e, and the register's clock arrives 24 ps
+before the budget's reference register (``u_post.scale[275]``).
 
-The other groups gained more. The delivery into the lane groups went from
-+101.3 to +195.0 ps, and its worst path now runs 112 um from the
-scheduler's ``flush_left`` to a skid register rather than 203 um from
-``pass_bank``. The write into the history SRAMs went from +22.3 to
-+151.5 ps with 4 buffers on its path instead of 11, the global stall from
-+66.9 to +143.8 ps, and the worst scan output from +64.5 to +71.6 ps.
+On the layout of trial a1 and signoff-10, which this one replaced, eight of
+the ten worst setup paths ran from ``wgt_tvalid`` into the loader's row
+counter ``u_wgt_load.row`` (+47.7 to +49.2 ps), with no hold cell on the
+row data, and the lane product came next at +49.0 ps. The weight port and
+the lane products each gave up 9 to 10 ps with the scan enable tree held,
+and we did not trace how. On release 1.2's layout the worst
+``wgt_tvalid`` path had a 66.4 ps port buffer, a buffer driving 41 loads
+and a hold cell at the flop.
 
-Hold at FF is +9.9 ps at worst on release 1.3, at ``scan_in[15]`` into the
-scan input of ``u_apb_regs.apb_prdata[11]``. The weight SRAM write data
-follow at +12.0 ps, and 22,829 endpoints of the register group lie within
-50 ps of its worst. On release 1.2's layout the worst hold path is
-``scan_in[8]`` into ``u_bcast.g_group[4].row_reg[5]`` (+6.5 ps), a single
-BUFx2 from the pin to a flop behind lane group 4's clock gate, followed by
-the weight stream data into ``u_wgt_load.wgt_wr_data`` (+8.7 ps and up).
+The other groups kept their gain over release 1.2. The delivery into the
+lane groups went from +101.3 to +220.6 ps (+195.0 on trial a1), and its
+worst path still runs about 200 um from the scheduler's ``pass_bank``. The
+write into the history SRAMs went from +22.3 to +151.6 ps, the global stall
+from +66.9 to +102.6 ps, and the worst scan output from +64.5 to +85.2 ps.
+The stall's worst path runs from ``u_hist.u_stall.stall_flag_q[1]`` into
+``u_sched.word_phase[2]`` through 17 cells, 5 of them buffers, over
+107 um. It kept +143.8 ps on trial a1, and we did not trace the 41 ps that
+it gave up.
+
+Hold at FF is +8.3 ps at worst on the final layout, from
+``u_wgt_load.wgt_wr_data[102]`` into the write data of ``u_wgt_a0``, one
+buffer over 147 um with a wire share of 42%. The lane registers follow from
++11.7 ps, and 22,683 endpoints of the register group lie within 50 ps of
+its worst. The input ports keep +12.7 ps at ``scan_in[15]``. On trial a1
+the worst hold path was ``scan_in[15]`` (+9.9 ps), and on release 1.2's
+layout ``scan_in[8]`` into ``u_bcast.g_group[4].row_reg[5]`` (+6.5 ps), a
+single BUFx2 from the pin to a flop behind lane group 4's clock gate,
+followed by the weight stream data into ``u_wgt_load.wgt_wr_data`` (+8.7 ps
+and up).
 
 Against sign-off at 909 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,29 +712,31 @@ Against sign-off at 909 ps
      - +6.5 ps at ``scan_in[8]``
      - +6.6 ps, the same path (base12_1g1)
    * - release 1.3, worst setup at SS
-     - +47.7 ps, ``wgt_tvalid`` into ``u_wgt_load.row[6]`` (paths-1.3-909)
-     - +48.3 ps, the same path (signoff-10, 1.1 GHz)
+     - +38.3 ps, ``wgt_tdata[118]`` into ``u_wgt_load.wgt_wr_data[246]``
+       (paths-1.3b-909)
+     - +37.9 ps, the same path (signoff-11, 1.1 GHz)
    * - release 1.3, worst hold at FF
-     - +9.9 ps, ``scan_in[15]``
-     - +9.9 ps, the same path (signoff-10)
+     - +8.3 ps, ``u_wgt_load.wgt_wr_data[102]`` into ``u_wgt_a0``
+     - +8.3 ps, the same path (signoff-11)
    * - release 1.3, worst output at SS
-     - +71.6 ps, ``u_bcast.read_reg[464]`` to ``scan_out[12]``
-     - +97.1 ps, the same path (signoff-10, 1.1 GHz)
+     - +85.2 ps, ``u_bcast.read_reg[129]`` to ``scan_out[11]``
+     - +100.2 ps, the same path (signoff-11, 1.1 GHz)
 
 The register paths and the hold paths agree within 0.4 ps. Until commit
 0c4d56d the script read the constraints before the parasitics, in the
 order that the flow kept before commit d56804e, and it chose the register
-that the port budgets count from by arrivals without wires. On release
-1.3's layout that was ``u_bcast.g_group[7].skid[0]``, whose late arrival
+that the port budgets count from by arrivals without wires. On the layout
+of trial a1 that was ``u_bcast.g_group[7].skid[0]``, whose late arrival
 lies 15.0 ps after that of sign-off's ``u_mel_in.mel_wr_data[35]``, so every
 input port came out 15 ps low (+33.3 against +48.3 ps), and on release 1.2's
 layout the weight port read -14.6 ps and ``scan_in[8]`` +13.7 ps. With the
-constraints read after the parasitics the input ports of release 1.3 lie
-0.6 ps below sign-off. On release 1.2's layout the weight port still reads
-2.0 ps above sign-off's, and the scan output of release 1.3 25.5 ps below
-it. We did not trace either difference. The timing summary of signoff-10
-(doc/timing.rst) gives the same +71.6 ps for that output, so the port
-figures in the text are sign-off's.
+constraints read after the parasitics the input ports of trial a1 lay
+0.6 ps below sign-off, and those of the final layout lie 0.4 ps above it.
+On release 1.2's layout the weight port still reads 2.0 ps above
+sign-off's. The worst scan output reads 25.5 ps below sign-off on trial a1
+and 15.0 ps below it on the final layout. We did not trace these
+differences, and the port figures in the text are sign-off's where the two
+disagree.
 
 Release 1.0 at 1000 ps (signoff-3)
 ----------------------------------
@@ -1158,6 +1183,15 @@ delivery into the lane groups (+260.6 ps) near 1.35 GHz.
 
 Candidates for a clock faster than 1.1 GHz
 ------------------------------------------
+
+We read this section on the layout of trial a1, which the final layout
+replaced, and keep its figures as they were. On the final layout
+(paths-1.3b-909) the same three groups lead, the weight port at +38.3 ps,
+the lane product at +38.7 ps and the requantizer's stage 1 at +41.4 ps, so
+the list below still applies in the same order. The weight port's worst
+path now carries four hold cells (196.7 ps) on ``wgt_tdata``, which an
+input register at the port would also take off the budgeted path. We did
+not count the endpoints that would miss at 833 ps on the final layout.
 
 At 1.2 GHz (833 ps) every setup slack of trial a1 loses another 76 ps.
 By sign-off's slack list of a1_1g1, 372 endpoints would then miss: 201

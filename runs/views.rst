@@ -1,8 +1,116 @@
 Hand-off views
 ==============
 
-Release 1.3: one set of models for both grades
-----------------------------------------------
+Release 1.3: the final layout
+-----------------------------
+
+Release 1.3 is one layout signed off at 1.0 and 1.1 GHz, and it ships one
+set of views. After the layout of signoff-10 was replaced by that of trial
+a4 (runs/closure-1.3.rst), ``make release-views`` wrote the four Liberty
+models again from the new layout at 909 ps (commit 02f9820) and left the
+LEF as it was. The models in ``views/`` equal those that signoff-11 built
+in its clean clone apart from the comment line.
+
+``make view-check`` then compared them with flat timing of the signed-off
+DEF (SHA-1 05c77486), with sign-off's extraction of signoff-11
+(``parasitics/SS.spef`` and ``FF.spef`` of the 1.0 GHz configuration) and
+the derived constraints at 909 ps. ``make view-period-check`` wrote the
+functional models again at 1000 ps and found both equal to the built ones.
+Slews, loads and tolerances are those of release 1.2 (below).
+
+.. list-table:: Worst difference, model less flat, release 1.3 final layout (signoff-11), 21,144 figures
+   :header-rows: 1
+
+   * - figure
+     - tolerance
+     - functional, SS
+     - functional, FF
+     - shift, SS
+     - shift, FF
+     - misses
+   * - setup
+     - 5 ps
+     - -0.50 ps (``scan_in[6]``)
+     - -0.46 ps
+     - -0.50 ps
+     - -0.46 ps
+     - 0
+   * - hold
+     - 2 ps
+     - +0.07 ps (``scan_in[6]``)
+     - +0.04 ps
+     - +0.07 ps
+     - +0.04 ps
+     - 0
+   * - clock-to-output, late
+     - 5 ps
+     - +0.89 ps (``scan_out[11]``)
+     - +0.46 ps
+     - +0.89 ps
+     - +0.46 ps
+     - 0
+   * - clock-to-output, early
+     - 2 ps
+     - -0.79 ps (``pcm_tlast``)
+     - -0.44 ps
+     - -0.79 ps
+     - -0.44 ps
+     - 0
+   * - output slew
+     - 5 ps
+     - -0.33 ps (``scan_out[9]``)
+     - -0.27 ps
+     - -0.33 ps
+     - -0.27 ps
+     - 0
+   * - pin capacitance, 606 figures
+     - 0.1 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0
+   * - input slew limit, 298 ports
+     - 1 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0
+   * - output load limit, 70 ports
+     - 0.1 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0.00 fF
+     - 0
+
+No figure misses. The largest difference is again a late clock-to-output,
+0.89 ps at ``scan_out[11]`` at SS (0.83 ps on signoff-10's layout and
+0.86 ps on release 1.2's), and the worst optimistic one is setup at
+``scan_in[6]``, where the model asks for 0.50 ps less than the block needs.
+The five APB inputs that no cell reads again carry the model's slew limit
+alone. The LEF passed the abstract check with the same size and pins as
+before (131 north on M5, 118 west on M4, 19 east on M4 and 35 south on M5).
+
+.. code-block:: text
+
+   check_views: 21144 figures compared, table in build/checks/views/timing.txt
+   func_slow    clock_output_late       840       5 ps                +0.89 ps  scan_out[11] clock_output_late (fall, to clk, slew 140 ps, load 5 fF)  0
+   check_views: models: PASS
+   check_views: abstract: PASS
+   view-period-check: slow model at 1000 ps equals build/flow/views/vocoder_slow.lib
+   view-period-check: fast model at 1000 ps equals build/flow/views/vocoder_fast.lib
+   view-period-check: PASS
+
+The flat comparison ran at 909 ps only, and no model of the typical
+corner exists.
+
+Release 1.3 on the layout of signoff-10
+---------------------------------------
+
+This section keeps the check of the models of the layout that the final
+one replaced.
 
 Release 1.3 is one layout signed off at 1.0 and 1.1 GHz, and it ships one
 set of views. ``make release-views`` wrote the four Liberty models from the

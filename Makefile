@@ -90,7 +90,7 @@ $(PERIOD_STAMP): FORCE
 # there and at the thread count it was built with, and its routed DEF must give the SHA-1 that was signed
 # off. The folder of its layout is relative to that checkout.
 RELEASE_FOLDER := build/releases
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 
 release_commit.1.0 := 232a82aeac7b742a4bfecee9604d5407fc84ae65
 release_target.1.0 := final
@@ -107,19 +107,25 @@ release_target.1.2 := final
 release_layout.1.2 := build/flow
 release_sha1.1.2 := 171ec6afecc90c4f82440224bed291097bf4f7de
 
+release_commit.1.3 := 02f982009b35f8b89a2f8bfde4c251ca15d8a7e6
+release_target.1.3 := final
+release_layout.1.3 := build/flow
+release_sha1.1.3 := 05c774861bdbcfb115bc6c732ed0a7bf7b6071c9
+
 release_dir = $(RELEASE_FOLDER)/$(1)/source/$(release_layout.$(1))
 
 # Core period (ps) that each release was closed at
 release_period.1.0 := 1000
 release_period.1.1 := 1000
 release_period.1.2 := 1000
+release_period.1.3 := 909
 
 # ECO
 # An ECO patches the routed database of a base release to the netlist of newer sources. Its start is
 # rebuilt from the base release's commit and held to that release's SHA-1 before anything is patched. The
 # new sources are the tree's, or those of ECO_NEW_COMMIT, which are unpacked into the ECO's folder and
 # synthesized with the tree's settings.
-ECO_BASE ?= 1.2
+ECO_BASE ?= 1.3
 ECO_NEW_COMMIT ?=
 ECO_DIR ?= build/eco
 ECO_PREFIX := eco_

@@ -302,6 +302,16 @@ wires and ideal clocks. A record of each run is beside this file.
      - 0
      - 0
      - 61,119 cells (840 spare and tie), 58.4%
+   * - release-1.3
+     - 02f9820
+     - the build of signoff-11, release bars of both grades, SIGNOFF PASS
+       for each, checks PASS
+     - +128.9 and +37.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 61,119 cells, 58.4%
    * - drc-1.3b-seed2, drc-1.3b-seed3
      - 02f9820
      - DRC draws (seeds 2 and 3) on the layout of signoff-11, PASS

@@ -274,7 +274,23 @@ any draw (runs/drc-windows.rst).
 Release run
 -----------
 
-RELEASE-RUN
+After signoff-11, the same clean clone of commit 02f9820 ran the release
+bars of both grades (``make signoff-release``, run release-1.3), each into
+its own folder, and then ``make checks``::
+
+  SIGNOFF PASS vocoder: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS vocoder_1g1: 31 passed; not applicable: antenna, levels, faults
+  make signoff rc=0 in 2421 s
+  make signoff-release rc=0 in 2229 s
+  make checks rc=0 in 31 s
+  checks: PASS
+
+Both release runs gave the figures of signoff-11, with the record check
+passing against the figures that signoff-11 wrote (17 of 17 for each grade)
+and nothing on the pending list. release-1.3/release-excerpt.txt holds the
+check lines of both runs. The first start of the clean-clone build stopped
+when the disk filled during sign-off, and was started again from an empty
+build folder; only the second start is recorded.
 
 What the release leaves open
 ----------------------------

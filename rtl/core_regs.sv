@@ -70,7 +70,7 @@ module core_regs
 
   assign start_request = write && (access_addr == ADDR_CONTROL) && access_wdata[0] && !access_wdata[1];
   assign stop_request = write && (access_addr == ADDR_CONTROL) && access_wdata[1];
-  assign start_accept = start_request && !run_active && !wgt_in_packet && !mel_in_frame;
+  assign start_accept = start_request && !run_active && !wgt_in_packet && !mel_in_frame && !error;
   assign error = err_header || err_mel_len || err_schedule;
 
   // Run control

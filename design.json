@@ -72,7 +72,7 @@
    "+test=core_reset +seed=2",
    "+test=apb_reset +seed=1",
    "+test=reset_crossing +seed=1",
-   "+test=errors +seed=1",
+   "+test=errors+start_meets_error +seed=1",
    "+test=reach +seed=1",
    "+test=extremes +seed=1",
    "+test=rings +seed=1"

@@ -9,9 +9,11 @@ high, and a source keeps ``tvalid`` and its data steady until the beat
 transfers.
 
 Release 1.3 is a new layout of the release 1.2 RTL, signed off at 1.0 GHz
-and as a 1.1 GHz grade. Nothing at the ports or registers differs between
-the two grades or from release 1.2, and every cycle count below holds at
-both.
+and as a 1.1 GHz grade. Release 1.4 changes the register file of release 1.3
+in two places. A START that meets a unit's error in the same ``clk`` cycle is
+refused (see Where requests meet), and IDENT reads 0x0104_1020. Nothing else
+at the ports or registers differs between the two grades or from release
+1.2, and every cycle count below holds at both.
 
 Ports
 -----
@@ -172,10 +174,35 @@ and two scale rows, two beats a row. The first beat of a row is its bits
        bits ``16i+15:16i`` (unsigned 16 bits)
 
 The packets arrive in the order of the pass sequence (doc/spec.rst, Pass
-order), and each goes to bank ``SEQ mod 2``. The loader accepts packet ``s``
-once pass ``s - 2`` has finished and its bank is free, so ``wgt_tready`` may
-stay low for the length of a pass. A source that sends at its full rate is
-held back only by this.
+order), and each goes to bank ``SEQ mod 2``. A source that sends at its full
+rate is held back by the waits below, and by nothing else. Cycles are
+counted as in Run control, from cycle 0 in which START reaches the ``clk``
+domain, a beat transfers in the cycle that ends with its transfer edge, and
+LAST is the field of CONFIG.
+
+.. list-table:: Waits of ``wgt_tready``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - wait
+     - rule
+   * - header check
+     - ``wgt_tready`` is low in the two cycles after the one in which a
+       header beat transfers, while the header is checked against the plan.
+       It stays low longer only while the header's pass is not yet planned
+       or its bank is in use.
+   * - first plan
+     - The first header of a run is accepted in cycle LAST + 8 at the
+       earliest. A first header that transfers in cycle ``h`` (1 at the
+       earliest) keeps ``wgt_tready`` low through cycle
+       ``max(h + 2, LAST + 8)``. With the workload's 13 descriptors (LAST 12)
+       a header in cycle 1 waits 19 cycles. Later passes are planned while
+       earlier ones load and run. A source that starts after the START write
+       has completed on APB never sees the first plan's wait.
+   * - bank
+     - The loader accepts packet ``s`` once pass ``s - 2`` has finished and
+       its bank is free, so ``wgt_tready`` may stay low for the length of a
+       pass.
 
 Row layout by kind: a dilated layer's row ``k*C + c`` is tap ``k`` of channel
 ``c``; a transposed layer's row ``(p + S*m)*C + c`` is tap ``p + S*m``; a
@@ -273,7 +300,8 @@ PSLVERR is raised only for an access during a core reset (see Resets).
      - layer 0 was planned without room; the run stopped
    * - 7
      - START_REFUSED
-     - the last START arrived mid-packet or mid-frame, or during a run
+     - the last START arrived mid-packet or mid-frame, during a run, or in
+       the cycle of a unit's error
    * - 8
      - WGT_IN_PACKET
      - the weight port has taken a beat without ``wgt_tlast`` since the last
@@ -289,7 +317,7 @@ a write to it neither changes it nor has any other effect. Release 1.0 did not
 map this address and reads zero there, which software can take as release 1.0
 with 32 lanes and 16 descriptor slots.
 
-.. list-table:: IDENT (0x018), releases 1.2 and 1.3
+.. list-table:: IDENT (0x018), release 1.4
    :header-rows: 1
 
    * - bits
@@ -306,19 +334,19 @@ with 32 lanes and 16 descriptor slots.
      - layer descriptor slots, DESC_0 to DESC_(SLOTS-1)
    * - 23:16
      - MINOR
-     - 2
+     - 4
      - minor revision
    * - 31:24
      - MAJOR
      - 1
      - major revision
 
-The whole word reads 0x0102_1020 in release 1.2 (0x0101_1020 in release 1.1).
-Release 1.3 reads the same at both grades. Its RTL is that of release 1.2,
-so software can tell neither the release nor the grade from IDENT. MINOR
-and MAJOR come from tie cells in the layout, so a metal-only release can
-change them without new base layers, and software tells such a release
-apart by this register (see the integration notes).
+The whole word reads 0x0104_1020 in release 1.4, 0x0102_1020 in releases 1.2
+and 1.3 and 0x0101_1020 in release 1.1. It reads the same at both grades, so
+software cannot tell the grade from IDENT, nor release 1.3 from 1.2, whose
+RTL it shares. MINOR and MAJOR come from tie cells in the layout, so a
+metal-only release can change them without new base layers, and software
+tells such a release apart by this register (see the integration notes).
 
 .. list-table:: Descriptor fields
    :header-rows: 1
@@ -435,13 +463,18 @@ gives the same PCM as it would after a reset.
 Run control
 ~~~~~~~~~~~
 
-A write of CONTROL with START set begins a run if no run is active and
-neither stream port is mid-packet or mid-frame (STATUS bits 8 and 9 clear).
-Otherwise it sets START_REFUSED and does nothing else. An accepted START
-clears the error bits, START_REFUSED and the counters. STOP ends a run at once:
-it clears the pipelines, the FIFOs and BUSY, and the stream ports go back to
-discarding. If one write sets both bits, STOP wins and START is ignored without setting
-START_REFUSED.
+A register write reaches the ``clk`` domain in the cycle that begins at the
+third ``clk`` edge after the ``pclk`` edge that ends its setup phase, or at
+the fourth when the request meets the first synchronizer flop's setup window.
+We count that cycle as cycle 0 of the write. A write of CONTROL with START
+set begins a run if, in its cycle 0, no run is active, neither stream port is
+mid-packet or mid-frame (STATUS bits 8 and 9 clear) and no unit reports an
+error. Otherwise it sets START_REFUSED and does nothing else. An accepted
+START acts at the end of cycle 0, so the ports take beats for the run from
+cycle 1 on. It clears the error bits, START_REFUSED and the counters. STOP
+ends a run at once: it clears the pipelines, the FIFOs and BUSY, and the
+stream ports go back to discarding. If one write sets both bits, STOP wins and
+START is ignored without setting START_REFUSED.
 
 Where requests meet
 -------------------
@@ -460,6 +493,16 @@ Where requests meet
        written (doc/integration.rst)
    * - two errors in one cycle
      - both bits are set
+   * - START reaching the ``clk`` domain in the cycle in which a unit reports
+       an error
+     - START is refused. START_REFUSED is set, the error bits and the
+       counters are kept, and no run begins. With both ports between packets
+       this happens when a run stops on one error and a second error from the
+       same cycle is reported one cycle later. For example, a header beat with
+       ``wgt_tlast`` transfers at the end of cycle ``t`` and the last beat of a
+       short mel frame at the end of ``t + 1``. The run stops at the end of
+       ``t + 2``, a START in cycle ``t + 3`` is refused, and one in ``t + 4``
+       begins a run
    * - descriptor write during a run
      - ignored, and the APB access completes normally
    * - APB access while ``rst_n`` is asserted
@@ -467,8 +510,17 @@ Where requests meet
    * - APB access starting within three ``pclk`` cycles after ``rst_n`` rises
      - either completes with PSLVERR and no effect, or completes normally
    * - ``rst_n`` asserted during an APB access
-     - the access completes with PSLVERR; any effect it had is cleared by
-       the reset
+     - The access completes normally if the ``clk`` side acknowledged it
+       before the core reset reached it, and a read then returns the data
+       from before the reset. This is the case when the third ``clk`` edge
+       after ``rst_n`` falls comes later than the ``pclk`` edge two cycles
+       before the one at which ``apb_pready`` would rise without the reset.
+       The window is the last two ``pclk`` cycles before that edge plus the
+       two to three ``clk`` cycles of the reset synchronizer, 2.2 to 2.3
+       ``pclk`` cycles at 1 GHz. Otherwise the access completes with PSLVERR.
+       Either way any effect of the access is cleared by the reset, and
+       ``apb_pready`` rises by the fourth ``pclk`` edge after ``rst_n`` falls
+       (by the third for a normal completion)
    * - ``presetn`` asserted during an APB access
      - the access is either completed in the ``clk`` domain or dropped, never
        half-written; the APB master sees no response

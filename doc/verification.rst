@@ -32,6 +32,156 @@ the 0.1 point between the two lane figures comes from that and not from the
 design. The testbench is that of release 1.2 and is not changed here
 (design review, row E2).
 
+Release 1.4 refuses a START that meets a unit's error in the same ``clk``
+cycle (design review, row F1) and reads IDENT 0x0104_1020. All three
+testbenches expect the new IDENT. The top-level testbench keeps every check
+of release 1.3 and adds a directed test for F1, a check of the weight port's
+waits (F3), a bound on an APB access across a core reset taken from the
+interface specification (F2), and cycle counts on ``clk`` edges (E2). These
+are described in the next section.
+
+Checks added in release 1.4
+---------------------------
+
+START against an error
+~~~~~~~~~~~~~~~~~~~~~~
+
+The test ``start_meets_error`` builds the case of the interface
+specification's row for a START in the cycle of an error. On the workload,
+each of its 40 steps starts a run with the first weight header two cycles
+after START, sends one mel frame and waits for the first pass, so FRAMES,
+PASSES and SAMPLES read 1, 1 and 0. It then sends a header beat with
+``wgt_tlast`` at a ``clk`` edge T, which stops the run, and a one-beat mel
+frame at T + 1, whose error arrives one cycle after the run stopped. A START
+write goes with them, its request edge (the ``pclk`` edge that ends the setup
+phase) placed at T plus an offset. The offsets run from three ``clk`` periods
+before T to two after it, in eighths of a period. The testbench places the
+edge by holding ``pclk`` low for up to two ``pclk`` cycles before it, and
+checks that the beats and the edge landed where planned.
+
+Each step must end in one of the two outcomes that the interface
+specification allows. Either the START is refused, with STATUS 0x0000_00B0
+(ERR_HEADER, ERR_MEL_LEN and START_REFUSED) and the counters of the stopped
+run, or it begins a run, with STATUS 0x0000_0001 and the counters cleared,
+which the test then stops. A step that is refused while the step one
+``clk`` period later begins a run met the error in its own cycle. The test
+counts these steps and fails if there are none. It also checks that they are
+exactly the steps whose request edge lies in the ``clk`` period before T,
+where cycle 0 of the write (Run control in the interface specification)
+falls on the mel error. Eight of the 40 steps met the error at both clock
+periods. Sign-off allows twelve bench runs and all twelve were taken, so the
+test runs after ``errors`` in the run ``+test=errors+start_meets_error
++seed=1``. A run's ``+test`` names one test or several joined by ``+``.
+
+The mutant that removes the new term (``&& !error`` in ``start_accept``) is
+the register file of release 1.3. We checked that the test fails on it. The
+file from ``git show 02f9820:rtl/core_regs.sv`` went into a scratch copy of
+design.json in place of rtl/core_regs.sv, with the one run
+``+test=start_meets_error +seed=1``, and ``signoff run --only bench`` ran the
+bench of a scratch configuration that includes the locked limits and the
+block's common configuration (signoff/vocoder_block.toml) with that design
+file. It failed at the first step in the error's cycle, for the reason of F1::
+
+    BENCH FAIL: step 16, START request at -0.938 ns from the header error's
+    edge neither began a run nor was refused: STATUS 00000020, FRAMES 0,
+    PASSES 0, SAMPLES 0 (run 1 left 1, 1, 0)
+
+The same run passes on the tree's RTL, as part of the bench of both sign-off
+configurations.
+
+Waits of the weight port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every header beat that the weight source sends in a run, ``wgt_tready``
+must be low in the next two cycles. For the first header of a run, the
+testbench finds cycle 0 of the START write from its request edge and checks
+that ``wgt_tready`` stays low through cycle ``max(h + 2, LAST + 8)`` and is
+high in the next, as the interface specification's table of waits gives. Runs
+that the tests start in the usual way send the first header after the START
+write has completed, around cycle 35, so they check a wait of exactly two
+cycles. The first plan's wait is checked by ``start_meets_error``, once on the
+tiny case (LAST 2, 8 cycles from a header in cycle 2) and 40 times on the
+workload (LAST 12, 18 cycles). The check is left out once a fault is injected
+and from STOP or a core reset on, because the run may have ended. Each run
+prints how many headers it checked.
+
+APB access across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test ``reset_crossing`` no longer accepts a normal completion up to 50 ns
+after ``rst_n`` falls. A normal completion must raise ``apb_pready`` by the
+third ``pclk`` edge after the fall, any completion by the fourth, and the
+outcome must be the one that the interface specification's rule gives. The
+testbench takes the third ``clk`` edge after the fall and the ``pclk`` edge
+two cycles before the one at which a plain write raises ``apb_pready``,
+measured at the start of the test. Besides the earlier reset in each ``pclk``
+cycle of the write, the test now steps a core reset across the write in 1 ns
+steps. At seed 1 the write's ``apb_pready`` rises 35 ns after its setup edge,
+52 resets gave a normal completion and 15 gave PSLVERR, and normal completions
+began with a reset 13.5 ns after the setup edge, as the rule gives for that
+clock phase.
+
+Cycles of the workload
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench counts the ``clk`` edges from the START write to the edge on
+which the last sample transfers, rather than dividing the elapsed time by the
+nominal period.
+
+.. list-table:: Workload, two frames, release 1.4
+   :header-rows: 1
+   :widths: 22 18 14 14 32
+
+   * - clock
+     - period applied
+     - lanes busy
+     - cycles
+     - command
+   * - 1.0 GHz
+     - 1.000 ns
+     - 87.7%
+     - 242,169
+     - ``signoff run signoff/vocoder.toml --only design,bench``
+   * - 1.1 GHz grade
+     - 0.910 ns
+     - 87.7%
+     - 242,180
+     - ``signoff run signoff/vocoder_1g1.toml --only design,bench``
+
+Release 1.3 gave 242,168 cycles at 1.0 GHz, half a cycle earlier because it
+timed the last sample from the falling edge before it, and 87.6% at the grade
+from its count at the nominal 0.909 ns. The eleven cycles between the two
+grades come from the two APB accesses between START and the sources' first
+beats, which last about 10% more ``clk`` cycles at the faster clock.
+
+Changes to the testbenches since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``git diff --stat 02f9820 -- tb/`` gives::
+
+    tb/tb_descriptor_limits.sv |   4 +-
+    tb/tb_forced_stall.sv      |   2 +-
+    tb/tb_vocoder.sv           | 389 ++++++++++++++++++++++++++++++++++++++++++---
+    tb/weight_source.sv        |   3 +
+    4 files changed, 370 insertions(+), 28 deletions(-)
+
+* ``IDENT_RELEASE`` is 0x0104_1020 in all three testbenches, with the comments
+  that name the release.
+* ``pclk`` can be held low to place its next rising edge, which only
+  ``start_meets_error`` uses.
+* One process counts ``clk`` edges and records the START request edge, the
+  third ``clk`` edge after ``rst_n`` falls and the last transfers of each port.
+* The same process checks ``wgt_tready`` after every header of a run, and
+  ``weight_source`` flags its header beat for it.
+* The lane figure and the cycles printed at the end of each case come from
+  the edge counts.
+* ``reset_across_transfer`` takes an optional delay and checks the new bound
+  and the predicted outcome, and ``reset_crossing`` adds the 1 ns steps.
+* The test ``start_meets_error`` is new, with a task that starts a run with
+  its first header right after START.
+* ``+test`` takes several tests joined by ``+``, and each run prints its count
+  of checked headers.
+
 Two further testbenches of the same top count for coverage and mutants
 (``[[extra_bench]]`` in each release's sign-off configuration). Sign-off leaves them out
 of its release figures.
@@ -96,7 +246,8 @@ What has been run
 
 The RTL, testbenches, model and cases of release 1.3 are those of release
 1.2, so the rows on the RTL stand for both releases. The rows on netlists
-and on the layout are given for each release.
+and on the layout are given for each release. Rows that name release 1.4 ran
+on its RTL and testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +266,32 @@ and on the layout are given for each release.
    * - the same twelve runs with ``clk`` at 909 ps
      - pass, 87.6% lanes busy on the workload, IDENT checked in every run
      - bench of the 1.1 GHz configuration, commit fef46aa and signoff-11
+   * - twelve testbench runs in Verilator, release 1.4, with
+       ``start_meets_error`` after ``errors``
+     - pass, 87.7% lanes busy in 242,169 cycles on the workload, IDENT
+       (0x0104_1020) checked in every run
+     - ``signoff run signoff/vocoder.toml --only design,bench``
+   * - the same twelve runs with ``clk`` at 909 ps, release 1.4
+     - pass, 87.7% lanes busy in 242,180 cycles
+     - ``signoff run signoff/vocoder_1g1.toml --only design,bench``
+   * - ``start_meets_error`` on the register file of release 1.3
+     - fails at step 16, the first in the error's cycle
+     - ``signoff run --only bench`` on a scratch configuration (see Checks
+       added in release 1.4)
+   * - forced-stall testbench (three runs) and descriptor testbench (six
+       seeds), release 1.4
+     - pass, IDENT 0x0104_1020
+     - built and run in Verilator with sign-off's bench options, outside
+       sign-off
+   * - ``errors+start_meets_error``, ``reset_crossing`` and ``workload`` in
+       the four-state simulator at both periods, release 1.4
+     - pass with the same counts and figures, and ``start_meets_error``
+       fails at the same step on the register file of release 1.3
+     - run by hand, not in CI
+   * - coverage, mutants and the netlist runs with the testbenches of release
+       1.4
+     - not run yet
+     - ``make function``, ``make signoff``
    * - the same runs on the synthesized and the final netlist, from three
        random starts and from all ones, release 1.2
      - pass
@@ -207,7 +384,7 @@ These are open and stay listed until a test covers them.
 * The lane-busy figure takes the lane count from IDENT, but the cases and
   the weight source still assume 32-lane rows of 256 bits. A derivative with
   another lane count needs new cases, and its IDENT fails the exact check of
-  0x0102_1020 on purpose.
+  0x0104_1020 on purpose.
 * The ECO stage finds changed logic by simulating both netlists on 16,384
   random patterns per source, which is not a proof. The patched netlist is
   then proved equal to its new RTL (``make eco-equivalence`` and sign-off's
@@ -215,9 +392,27 @@ These are open and stay listed until a test covers them.
 * The ECO stage does not map a patch onto the spare cells, so no test has
   taken a change through metal alone. The spare cells themselves are only
   checked for presence, ties and placement, not used in any simulation.
-* For an APB access that meets a core reset, the testbench accepts a normal
-  completion within 50 ns of the reset's assertion, because the response can
-  already be in the crossing.
+* An APB write across a core reset is judged against the interface
+  specification's rule at one ``pclk`` phase for each seed, and in 1 ns steps,
+  so the edge of the window is seen only to within 1 ns. A reset that falls
+  on a ``clk`` edge, or whose third ``clk`` edge falls on the ``pclk`` edge of
+  the rule, is counted but not judged, because the simulator may order the
+  two either way. None did at seed 1.
+* ``start_meets_error`` tells the steps in the error's cycle by comparing
+  steps one ``clk`` period apart, and checks them against the synchronizer
+  count of Run control. Both rest on the write's cycle 0 moving by exactly one
+  cycle when the write moves by one period, which holds in simulation but
+  leaves out the synchronizer's setup window. To place its request edges the
+  test holds ``pclk`` low for up to two cycles, so ``pclk`` is not periodic in
+  that run.
+* A refused START keeps FRAMES 1, PASSES 1 and SAMPLES 0 in that test, so a
+  SAMPLES counter that was cleared would not be seen.
+* The test shares its bench run with ``errors``, because sign-off allows
+  twelve runs, so a failure in ``errors`` stops it before it starts.
+* The first plan's wait is checked for LAST 2 and 12 only, and the exact wait
+  of two cycles only for the first header of a run. Later headers are held to
+  at least two cycles, because the testbench does not follow the bank and
+  plan waits that may lengthen them.
 
 Project checks seen to fail
 ---------------------------
@@ -301,6 +496,24 @@ it should. The bad inputs were scratch copies and are not kept.
      - no extraction of the routed DEF
      - ``parasitics: a routed database needs its extraction in
        CHECK_PARASITICS``
+   * - testbench, release 1.4
+     - the register file of release 1.3, without the term that refuses a
+       START in the cycle of an error
+     - ``BENCH FAIL: step 16, START request at -0.938 ns from the header
+       error's edge neither began a run nor was refused: STATUS 00000020,
+       FRAMES 0, PASSES 0, SAMPLES 0 (run 1 left 1, 1, 0)``
+   * - testbench, waits of the weight port
+     - scratch copies in which the first header's wait ends in cycle LAST + 7
+       and in LAST + 9
+     - ``wgt_tready 0 after the first header's wait``; ``wgt_tready 1, 1
+       cycles before the end of a header's wait``
+   * - testbench, APB write across a core reset
+     - scratch copies in which the rule's ``pclk`` edge is one cycle before
+       ``apb_pready`` instead of two, and in which a normal completion must
+       come by the second ``pclk`` edge
+     - ``core reset 13.500 ns into an APB write: PSLVERR 0, expected 1 (third
+       clk edge 15.763 ns, acknowledge edge 25.000 ns)``; ``an APB write
+       completed without PSLVERR at pclk edge 3 after rst_n fell``
    * - testbench, release 1.2
      - a bench that still expects release 1.1's IDENT, on the RTL of release
        1.2

@@ -25,13 +25,14 @@ module tb_vocoder;
 
   localparam logic [31:0] DESC_MASK [0:2] = '{32'h03FF_FFF3, 32'h0FFF_0FFF, 32'h01FF_073F};
   localparam logic [31:0] CONFIG_MASK = 32'h1FFF_000F;
-  localparam logic [31:0] IDENT_RELEASE = 32'h0102_1020;
+  localparam logic [31:0] IDENT_RELEASE = 32'h0104_1020;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real RESET_MIN_NS = 4 * PCLK_PERIOD_NS;
 
   // Clocks and resets
   real period_ns = 1.0;
   real pclk_phase_ns;
+  realtime pclk_low_until = 0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -150,7 +151,12 @@ module tb_vocoder;
     void'(next_random());
     pclk_phase_ns = 0.001 * random_range(1, 9999);
     #(pclk_phase_ns);
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+
+      // A test may hold pclk low for a while to place its next rising edge against clk
+      if (!pclk && pclk_low_until > $realtime) #(pclk_low_until - $realtime);
+    end
   end
 
   initial begin
@@ -195,6 +201,12 @@ module tb_vocoder;
     if (apb_edges_in_reset >= 3 && $isunknown(apb_pready)) fail("apb_pready unknown");
   end
 
+  // Clock edges
+  longint clk_edges = 0;
+  realtime last_clk_rise = 0;
+  realtime clk_period_seen = 0;
+  realtime last_pclk_rise = 0;
+
   // APB master
   // Accesses run in one process that the tasks below hand requests to. Requests are driven at the falling
   // pclk edge and apb_pready is judged a quarter period later, so either kind of slave response is seen
@@ -209,6 +221,8 @@ module tb_vocoder;
   bit apb_response_completed;
   realtime access_start_time;
   realtime access_end_time;
+  longint access_start_edges;
+  realtime access_ready_time;
 
   initial forever begin
     wait (apb_request);
@@ -217,6 +231,7 @@ module tb_vocoder;
     apb_response_data = '0;
     if (!apb_request_now) @(negedge pclk);
     access_start_time = $realtime;
+    access_start_edges = clk_edges;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = apb_request_write;
@@ -230,6 +245,7 @@ module tb_vocoder;
       if ($isunknown(apb_pready)) fail("apb_pready unknown during an access");
       if (apb_pready) begin
         access_end_time = $realtime;
+        access_ready_time = last_pclk_rise;
         apb_response_completed = 1;
         apb_response_data = apb_prdata;
         apb_response_error = apb_pslverr;
@@ -342,7 +358,7 @@ module tb_vocoder;
     check_ident($sformatf("case %s", case_name));
   endtask
 
-  // IDENT against release 1.2 and, once a case is loaded, against the model. Its LANES field sets the lane
+  // IDENT against release 1.4 and, once a case is loaded, against the model. Its LANES field sets the lane
   // count of the figures.
   int lanes;
 
@@ -376,8 +392,105 @@ module tb_vocoder;
     endcase
   endfunction
 
+  // Edges around START and a core reset
+  realtime start_request_time = 0;
+  longint start_request_edge = 0;
+  bit start_request_counted = 1;
+  realtime core_reset_time = 0;
+  int clk_edges_after_reset = 3;
+  realtime third_clk_edge_after_reset = 0;
+
+  always @(posedge pclk) begin
+    last_pclk_rise = $realtime;
+    if (apb_psel && !apb_penable && apb_pwrite && apb_paddr == CONTROL && apb_pwdata[1:0] == 2'b01) begin
+      start_request_time = $realtime;
+      start_request_counted = 0;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_time = $realtime;
+    clk_edges_after_reset = 0;
+  end
+
+  // Header rule of the weight port
+  bit header_rule_armed = 0;
+  bit first_header_pending = 0;
+  longint first_header_request_edge = 0;
+  int header_low_left = 0;
+  bit header_high_next = 0;
+  int headers_checked = 0;
+  int first_plans_checked = 0;
+  int first_plan_longest = 0;
+
+  // Port events of the directed tests
+  realtime wgt_last_time = 0;
+  realtime mel_last_time = 0;
+  longint last_beat_edge = 0;
+
+  // Every count and check on clk edges is in this one process, so that all of them see the same edge. Values of
+  // the design read here are those from before the edge.
+  always @(posedge clk) begin
+    if (clk_edges > 0) clk_period_seen = $realtime - last_clk_rise;
+    clk_edges++;
+    last_clk_rise = $realtime;
+    if (!start_request_counted && $realtime > start_request_time) begin
+      start_request_counted = 1;
+      start_request_edge = clk_edges;
+    end
+    if (clk_edges_after_reset < 3 && $realtime > core_reset_time) begin
+      clk_edges_after_reset++;
+      if (clk_edges_after_reset == 3) third_clk_edge_after_reset = $realtime;
+    end
+    if (pcm_tvalid === 1'b1 && pcm_tready === 1'b1) last_beat_edge = clk_edges;
+    if (wgt_tvalid === 1'b1 && wgt_tready === 1'b1 && wgt_tlast === 1'b1) wgt_last_time = $realtime;
+    if (mel_tvalid === 1'b1 && mel_tready === 1'b1 && mel_tlast === 1'b1) mel_last_time = $realtime;
+
+    // wgt_tready after a header beat
+    if (header_low_left > 0) begin
+      if (wgt_tready !== 1'b0) begin
+        fail($sformatf("wgt_tready %b, %0d cycles before the end of a header's wait", wgt_tready, header_low_left));
+      end
+      header_low_left--;
+    end else if (header_high_next) begin
+      header_high_next = 0;
+      if (wgt_tready !== 1'b1) fail($sformatf("wgt_tready %b after the first header's wait", wgt_tready));
+    end
+
+    // The first header of a run waits for the first plan. Edge K1 is the first clk edge after the START
+    // request, START acts in cycle 0 from edge K3 to K4, and the header transfers at the end of cycle h.
+    if (header_rule_armed && wgt_tvalid === 1'b1 && wgt_tready === 1'b1 && u_weights.header_beat) begin
+      headers_checked++;
+      header_low_left = 2;
+      if (first_header_pending) begin
+        int header_cycle;
+        int last_low_cycle;
+        first_header_pending = 0;
+        header_cycle = int'(clk_edges - first_header_request_edge) + 1 - 4;
+        last_low_cycle = header_cycle + 2 > case_last + 8 ? header_cycle + 2 : case_last + 8;
+        if (header_cycle < 1) fail($sformatf("first header in cycle %0d of the run", header_cycle));
+        header_low_left = last_low_cycle - header_cycle;
+        header_high_next = 1;
+        first_plans_checked++;
+        if (header_low_left > first_plan_longest) first_plan_longest = header_low_left;
+      end
+    end
+  end
+
+  task automatic arm_header_rule(input bit first_header);
+    header_rule_armed = 1;
+    first_header_pending = first_header;
+    first_header_request_edge = start_request_edge;
+  endtask
+
+  task automatic disarm_header_rule();
+    header_rule_armed = 0;
+    first_header_pending = 0;
+  endtask
+
   // Runs
   realtime start_time;
+  longint start_edge;
   bit refused_expected = 0;
   int run_frames;
   int run_passes;
@@ -423,7 +536,9 @@ module tb_vocoder;
     u_sink.arm(run_samples, case_frame_samples);
     write_register(CONTROL, 32'h1);
     start_time = access_start_time;
+    start_edge = access_start_edges;
     expect_status(32'h0000_00F1, 32'h1, "after START");
+    if (u_weights.fault_pass < 0 && u_mel.fault_frame < 0) arm_header_rule(1);
     fork
       u_weights.run_packets();
     join_none
@@ -470,10 +585,11 @@ module tb_vocoder;
     if (u_sink.errors > 0) fail($sformatf("%s: %s", case_name, u_sink.first_error));
     $display("[%0t] case %s: %0d frames, %0d passes, %0d samples checked, %0d cycles from START, sink stalled %0d",
              $realtime, case_name, run_frames, run_passes, run_samples,
-             longint'((u_sink.last_beat_time - start_time) / period_ns), u_sink.stall_cycles);
+             last_beat_edge - start_edge, u_sink.stall_cycles);
   endtask
 
   task automatic stop_run();
+    disarm_header_rule();
     u_weights.stop_request = 1;
     u_mel.stop_request = 1;
     u_sink.allow_drop = 1;
@@ -500,7 +616,7 @@ module tb_vocoder;
     real cycles;
     macs = 0;
     for (int index = 0; index < run_passes; index++) macs += pass_macs(int'(case_passes[index]));
-    cycles = (u_sink.last_beat_time - start_time) / period_ns;
+    cycles = real'(last_beat_edge - start_edge);
     $display("FIGURE lane_busy_pct %0.1f", 100.0 * macs / (lanes * cycles));
     $display("FIGURE cycles %0d", longint'(cycles));
   endtask
@@ -544,6 +660,7 @@ module tb_vocoder;
       @(posedge clk);
     end
     random_phase();
+    disarm_header_rule();
     u_sink.allow_drop = 1;
     if (finish_transfers) sources_after = "finish their transfers";
     else sources_after = "restart";
@@ -623,8 +740,17 @@ module tb_vocoder;
     if (data[BUSY] !== 1'b1 || (data & ERROR_BITS) != 0) fail($sformatf("STATUS %08h after presetn alone", data));
   endtask
 
-  // Each reset across each pclk cycle of an APB write, at the specification's minimum length
-  task automatic reset_across_transfer(input bit core, input bit apb, input int offset_cycles);
+  // Core resets across an APB write, by outcome
+  realtime write_ready_offset = 0;
+  int reset_normal_completions = 0;
+  int reset_error_completions = 0;
+  int reset_outcomes_unpredicted = 0;
+  real first_normal_delay = -1.0;
+
+  // Each reset across each pclk cycle of an APB write, at the specification's minimum length. A delay from the
+  // start of the write, where given, replaces the whole pclk cycles and the random phase.
+  task automatic reset_across_transfer(input bit core, input bit apb, input int offset_cycles,
+                                       input real delay_ns = -1.0);
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -638,16 +764,49 @@ module tb_vocoder;
       apb_access(1, DESC + 4, new_value, data, slave_error, completed);
       begin
         wait (apb_psel === 1'b1);
-        repeat (offset_cycles) @(posedge pclk);
-        #(0.01 * PCLK_PERIOD_NS * random_range(5, 95));
+        if (delay_ns >= 0.0) begin
+          #(delay_ns);
+        end else begin
+          repeat (offset_cycles) @(posedge pclk);
+          #(0.01 * PCLK_PERIOD_NS * random_range(5, 95));
+        end
         reset_time = $realtime;
         pulse_reset(core, apb, RESET_MIN_NS);
       end
     join
     if (!apb && !completed) fail("an APB access across a core reset never completed");
-    // the pclk side learns of a core reset through its synchronizer and a registered response
-    if (core && !apb && completed && !slave_error && access_end_time > reset_time + RESET_MIN_NS + PCLK_PERIOD_NS) begin
-      fail($sformatf("an APB write %0.1f ns into a core reset completed without PSLVERR", access_end_time - reset_time));
+
+    // The pclk side learns of a core reset through two synchronizers and a registered response. A normal
+    // completion rises by the third pclk edge after rst_n falls and PSLVERR by the fourth, and the access
+    // completes normally exactly when the core reset arrives after the pclk edge two before the one at which
+    // apb_pready would rise without the reset.
+    if (core && !apb && completed) begin
+      int ready_edges;
+      realtime acknowledge_edge;
+      bit normal_expected;
+      ready_edges = int'($ceil((access_ready_time - reset_time) / PCLK_PERIOD_NS - 0.0001));
+      if (!slave_error && ready_edges > 3) begin
+        fail($sformatf("an APB write completed without PSLVERR at pclk edge %0d after rst_n fell", ready_edges));
+      end
+      if (ready_edges > 4) fail($sformatf("an APB write across a core reset completed at pclk edge %0d", ready_edges));
+      acknowledge_edge = access_start_time + write_ready_offset - 2 * PCLK_PERIOD_NS;
+      normal_expected = third_clk_edge_after_reset > acknowledge_edge;
+
+      // A reset on a clk edge, or a third edge on the pclk edge, is taken either way
+      if (third_clk_edge_after_reset - reset_time > 3 * clk_period_seen - 0.001
+          || third_clk_edge_after_reset - acknowledge_edge < 0.001 && acknowledge_edge - third_clk_edge_after_reset < 0.001) begin
+        reset_outcomes_unpredicted++;
+      end else if (normal_expected == slave_error) begin
+        fail($sformatf("core reset %0.3f ns into an APB write: PSLVERR %0b, expected %0b (third clk edge %0.3f ns, acknowledge edge %0.3f ns)",
+                       reset_time - access_start_time, slave_error, !normal_expected,
+                       third_clk_edge_after_reset - access_start_time, acknowledge_edge - access_start_time));
+      end
+      if (slave_error) begin
+        reset_error_completions++;
+      end else begin
+        reset_normal_completions++;
+        if (first_normal_delay < 0.0 && delay_ns >= 0.0) first_normal_delay = delay_ns;
+      end
     end
     if (core) first_access_after_core_reset();
     if (apb) begin
@@ -686,6 +845,7 @@ module tb_vocoder;
   endtask
 
   task automatic after_error(input string what);
+    disarm_header_rule();
     u_sink.allow_drop = 1;
     u_weights.stop_request = 1;
     u_mel.stop_request = 1;
@@ -845,11 +1005,20 @@ module tb_vocoder;
     // an access lasts from its setup cycle to the cycle that completes it
     write_register(DESC + 4, case_desc[1]);
     transfer_cycles = int'((access_end_time - access_start_time) / PCLK_PERIOD_NS) + 2;
+    write_ready_offset = access_ready_time - access_start_time;
     $display("[%0t] an APB write takes %0d pclk cycles", $realtime, transfer_cycles);
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset <= transfer_cycles; offset++) begin
         reset_across_transfer(kind != 1, kind != 0, offset);
       end
+    end
+
+    // core reset alone at 1 ns steps across the write
+    for (int delay = 0; delay < 10 * transfer_cycles; delay++) reset_across_transfer(1, 0, 0, delay + 0.5);
+    $display("[%0t] core reset across an APB write: %0d normal completions, the first %0.1f ns after the write began, %0d with PSLVERR, %0d on an edge",
+             $realtime, reset_normal_completions, first_normal_delay, reset_error_completions, reset_outcomes_unpredicted);
+    if (reset_normal_completions == 0 || reset_error_completions == 0) begin
+      fail("the core resets across an APB write never reached one of the two outcomes");
     end
     program_case();
     quiet_sources();
@@ -913,6 +1082,7 @@ module tb_vocoder;
     quiet_sources();
     start_run(case_frame_count);
     wait_samples(30, 200000, "samples before STOP with START");
+    disarm_header_rule();
     u_weights.stop_request = 1;
     u_mel.stop_request = 1;
     u_sink.allow_drop = 1;
@@ -1009,6 +1179,173 @@ module tb_vocoder;
     run_case("tiny", 24, 400000);
   endtask
 
+  // START meeting an error in one clk cycle. A run ends on a header beat with wgt_tlast at edge T, and a one-beat
+  // mel frame at T + 1 gives its error pulse in the first cycle after the run stopped. The START write is swept
+  // across that cycle in eighths of a clk period by holding pclk low before its request edge. A step that is
+  // refused while the same write one clk period later begins a run met the error in the same cycle.
+  localparam int SWEEP_STEPS = 40;
+  localparam int REFUSED = 0;
+  localparam int ACCEPTED = 1;
+
+  // A run whose START request lies half a clk period from an edge and whose first header follows two cycles
+  // after START, so that the header waits for the first plan
+  task automatic start_with_early_header();
+    realtime period;
+    realtime request_edge;
+    quiet_sources();
+    @(posedge pclk);
+    period = clk_period_seen;
+    request_edge = last_clk_rise + period * ($ceil(($realtime + PCLK_PERIOD_NS - last_clk_rise) / period) + 0.5);
+    pclk_low_until = request_edge - PCLK_PERIOD_NS / 2.0;
+    fork
+      write_register(CONTROL, 32'h1);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge pclk);
+        repeat (5) @(posedge clk);
+        arm_header_rule(1);
+        @(negedge clk);
+        u_weights.send_packet(0);
+      end
+    join
+    expect_status(32'h0000_03F1, 32'h1, "a run after its first packet");
+    if (first_header_pending) fail("the first header of a run was not seen");
+    disarm_header_rule();
+  endtask
+
+  task automatic start_meets_error_step(input int step, input realtime offset_ns, output int outcome);
+    logic [31:0] frames;
+    logic [31:0] passes;
+    logic [31:0] samples;
+    logic [31:0] status;
+    logic [31:0] kept_frames;
+    logic [31:0] kept_passes;
+    logic [31:0] kept_samples;
+    logic [31:0] refused_status;
+    realtime error_edge;
+    realtime request_edge;
+    realtime period;
+
+    // Run 1
+    start_with_early_header();
+    u_mel.send_fragment(u_mel.beats_per_frame, 1);
+    wait_passes(1, 100);
+    read_register(FRAMES, kept_frames);
+    read_register(PASSES, kept_passes);
+    read_register(SAMPLES, kept_samples);
+    if (kept_frames != 1) fail($sformatf("FRAMES %0d after one frame", kept_frames));
+
+    // Header error at T, mel error one edge later, START request at T + offset
+    @(posedge pclk);
+    period = clk_period_seen;
+    error_edge = last_clk_rise + period * $ceil(($realtime + PCLK_PERIOD_NS + 4 * period + 1.0 - last_clk_rise) / period);
+    request_edge = error_edge + offset_ns;
+    pclk_low_until = request_edge - PCLK_PERIOD_NS / 2.0;
+    fork
+      write_register(CONTROL, 32'h1);
+      begin
+        #(error_edge - 0.75 * period - $realtime);
+        u_weights.send_fragment(1, 1);
+      end
+      begin
+        #(error_edge + 0.25 * period - $realtime);
+        u_mel.send_fragment(1, 1);
+      end
+    join
+    if (start_request_time - request_edge > 0.0005 || request_edge - start_request_time > 0.0005) begin
+      fail($sformatf("START request at %0.3f ns, planned at %0.3f ns", start_request_time, request_edge));
+    end
+    if (wgt_last_time - error_edge > 0.0005 || error_edge - wgt_last_time > 0.0005
+        || mel_last_time - error_edge - period > 0.0005 || error_edge + period - mel_last_time > 0.0005) begin
+      fail($sformatf("error beats at %0.3f and %0.3f ns, planned at %0.3f and %0.3f ns", wgt_last_time, mel_last_time,
+                     error_edge, error_edge + period));
+    end
+
+    // Refused with the error bits and counters kept, or a new run
+    repeat (10) @(posedge clk);
+    read_register(STATUS, status);
+    read_register(FRAMES, frames);
+    read_register(PASSES, passes);
+    read_register(SAMPLES, samples);
+    refused_status = 32'(1 << ERR_HEADER) | 32'(1 << ERR_MEL_LEN) | 32'(1 << START_REFUSED);
+    if (status == refused_status && frames == kept_frames && passes == kept_passes && samples == kept_samples) begin
+      outcome = REFUSED;
+    end else if (status == 32'(1 << BUSY) && frames == 0 && passes == 0 && samples == 0) begin
+      outcome = ACCEPTED;
+      write_register(CONTROL, 32'h2);
+      expect_status(32'hFFFF_FFFF, 32'h0, "STOP after a START that began a run");
+    end else begin
+      fail($sformatf("step %0d, START request at %0.3f ns from the header error's edge neither began a run nor was refused: STATUS %08h, FRAMES %0d, PASSES %0d, SAMPLES %0d (run 1 left %0d, %0d, %0d)",
+                     step, offset_ns, status, frames, passes, samples, kept_frames, kept_passes, kept_samples));
+    end
+    $display("[%0t] step %0d: START request %0.3f ns from the header error's edge, %s", $realtime, step, offset_ns,
+             outcome == REFUSED ? "refused" : "began a run");
+  endtask
+
+  task automatic test_start_meets_error();
+    int outcome [SWEEP_STEPS];
+    realtime offset [SWEEP_STEPS];
+    int period_ps;
+    int fraction_ps;
+    int same_cycle;
+
+    // The first plan after three descriptors
+    load_case("tiny");
+    program_case();
+    start_with_early_header();
+    write_register(CONTROL, 32'h2);
+    expect_status(32'hFFFF_FFFF, 32'h0, "STOP after the first packet");
+
+    load_case("workload");
+    program_case();
+
+    // Offsets in whole picoseconds, the simulator's step
+    period_ps = int'(clk_period_seen * 1000.0);
+    fraction_ps = period_ps / 8;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      offset[step] = 0.001 * ((step / 8 - 3) * period_ps + (step % 8) * fraction_ps + fraction_ps / 2);
+      start_meets_error_step(step, offset[step], outcome[step]);
+    end
+
+    for (int step = 1; step < SWEEP_STEPS; step++) begin
+      if (outcome[step] == REFUSED && outcome[step - 1] == ACCEPTED) fail($sformatf("step %0d refused after a run began", step));
+    end
+
+    // The request edge between T - 1 and T puts START's cycle (K3 to K4) on the mel error's pulse (T + 2 to T + 3)
+    same_cycle = 0;
+    for (int step = 0; step + 8 < SWEEP_STEPS; step++) begin
+      bit observed;
+      bit predicted;
+      observed = outcome[step] == REFUSED && outcome[step + 8] == ACCEPTED;
+      predicted = offset[step] > -clk_period_seen && offset[step] < 0.0;
+      if (observed != predicted) begin
+        fail($sformatf("step %0d, START request %0.3f ns from the error's edge: same cycle seen %0b, expected %0b", step,
+                       offset[step], observed, predicted));
+      end
+      same_cycle += int'(observed);
+    end
+    $display("[%0t] START against an error: %0d of %0d steps met the error in its cycle, %0d first plans checked, the longest wait %0d cycles",
+             $realtime, same_cycle, SWEEP_STEPS, first_plans_checked, first_plan_longest);
+    if (same_cycle == 0) fail("no step put START in the cycle of an error");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "slow_weights": test_slow_weights();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "reset_crossing": test_reset_crossing();
+      "errors": test_errors();
+      "extremes": test_extremes();
+      "rings": test_rings();
+      "reach": test_reach();
+      "start_meets_error": test_start_meets_error();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1043,21 +1380,23 @@ module tb_vocoder;
     expect_status(32'hFFFF_FFFF, 32'h0, "after a write to IDENT");
     write_register(CONFIG, 32'h0);
 
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "slow_weights": test_slow_weights();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "reset_crossing": test_reset_crossing();
-      "errors": test_errors();
-      "extremes": test_extremes();
-      "rings": test_rings();
-      "reach": test_reach();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests joined by '+'
+    begin
+      string names [$];
+      int from;
+      from = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == "+") begin
+          names.push_back(test_name.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+      foreach (names[index]) run_test(names[index]);
+    end
 
     if (u_sink.errors > 0) fail(u_sink.first_error);
+    $display("[%0t] wgt_tready held after %0d headers, %0d of them the first of a run", $realtime, headers_checked,
+             first_plans_checked);
     $display("[%0t] test %s done", $realtime, test_name);
     $display("BENCH PASS");
     $finish;

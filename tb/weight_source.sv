@@ -38,6 +38,7 @@ module weight_source (
   // State
   bit busy = 0;
   bit in_packet = 0;
+  bit header_beat = 0;
   bit aborted = 0;
   int sent_passes = 0;
   logic [31:0] random_state = 32'h1234_5678;
@@ -126,7 +127,9 @@ module weight_source (
     endcase
     early = (fault == FAULT_EARLY_LAST) ? int'(next_random() % total) : -1;
 
+    header_beat = 1;
     send_beat(header, early == 0);
+    header_beat = 0;
     if (aborted || early == 0) return;
     beat = 1;
     for (int index = 0; index < rows + 6; index++) begin

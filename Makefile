@@ -126,9 +126,15 @@ release_period.1.3 := 909
 # new sources are the tree's, or those of ECO_NEW_COMMIT, which are unpacked into the ECO's folder and
 # synthesized with the tree's settings.
 ECO_BASE ?= 1.3
+# cells: new cells placed and routed with the start's; metal: the patch on spare cells, metal and vias only
+ECO_MODE ?= metal
+# The spare gates of a cluster (flops aside) and their tie cell, as the layout settings give them
+SPARE_GATES := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 2 && $$1 !~ /^SDF/ {print $$1}')
+SPARE_TIE := $(shell awk '$$2 == "spare_tie" {print $$3}' flow/settings.tcl)
 ECO_NEW_COMMIT ?=
 ECO_DIR ?= build/eco
 ECO_PREFIX := eco_
+ECO_STOP_DIR := build/eco_stops
 ECO_START = $(call release_dir,$(ECO_BASE))
 # The patch is repaired at the period that its base was closed at
 ECO_PERIOD = $(release_period.$(ECO_BASE))
@@ -142,9 +148,10 @@ else
 endif
 
 # The released layout, its netlist before layout and its RTL
-LAYOUT_DIR := $(FLOW_DIR)
-LAYOUT_SYNTH := $(FLOW_DIR)/synth.v
-LAYOUT_RTL_FILES = $(RTL_FILES)
+# Release 1.4 is a metal-only ECO on release 1.3, so its layout is the ECO's.
+LAYOUT_DIR := $(ECO_DIR)
+LAYOUT_SYNTH := $(ECO_NEW_SYNTH)
+LAYOUT_RTL_FILES = $(ECO_NEW_RTL_FILES)
 LAYOUT_SOURCE := .
 
 include tools/tools.mk
@@ -250,6 +257,7 @@ $(ECO_DIR)/changes.tcl: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_NEW_SYNTH) $(c
 	grep -v "changed " $(ECO_DIR)/logs/compare.log
 	mv $@.tmp $@
 
+ifeq ($(ECO_MODE),cells)
 $(ECO_DIR)/eco_patch.odb: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_DIR)/changes.tcl \
   $(call content,flow/eco_patch.tcl flow/load_corners.tcl flow/settings.tcl $(SDC_FUNC))
 	STAGE_INPUT=$(ECO_START)/final.odb STAGE_OUTPUT=$@.tmp ECO_PATCH=$(ECO_DIR)/changes.tcl ECO_PREFIX=$(ECO_PREFIX) \
@@ -262,6 +270,54 @@ $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_patch.odb $(call content,flow/eco_route
 	  $(call router,flow/eco_route.tcl,$(ECO_DIR)/logs/eco_route.log) > /dev/null \
 	  || { tail -20 $(ECO_DIR)/logs/eco_route.log; exit 1; }
 	mv $@.tmp $@
+
+else
+# Metal-only: the patch goes onto free spares and the revision bits move between their tie cells. The
+# touched nets are routed in a scratch session around all other wires, and their wiring is spliced into the
+# patched DEF, so nothing else changes.
+$(ECO_DIR)/patch.json: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_NEW_SYNTH) \
+  $(call content,flow/eco_metal.py flow/eco_compare.py) | $(ECO_DIR)/logs
+	python3 flow/eco_metal.py --old $(ECO_START)/synth.v --new $(ECO_NEW_SYNTH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_SLOW) \
+	  --spares $(SPARE_GATES) --tie $(SPARE_TIE) --prefix $(ECO_PREFIX) \
+	  --out $@.tmp --tcl $(ECO_DIR)/patch.tcl.tmp > $(ECO_DIR)/logs/compare.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
+	cat $(ECO_DIR)/logs/compare.log
+	mv $(ECO_DIR)/patch.tcl.tmp $(ECO_DIR)/patch.tcl
+	mv $@.tmp $@
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.json
+	test -f $@
+
+$(ECO_DIR)/eco_patch.odb: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_DIR)/patch.tcl \
+  $(call content,flow/eco_metal_patch.tcl flow/load_corners.tcl flow/settings.tcl $(SDC_FUNC))
+	STAGE_INPUT=$(ECO_START)/final.odb STAGE_OUTPUT=$@.tmp ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	  $(call router,flow/eco_metal_patch.tcl,$(ECO_DIR)/logs/eco_patch.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/eco_patch.log; exit 1; }
+	grep "^eco_metal_patch: " $(ECO_DIR)/logs/eco_patch.log
+	mv $@.tmp.def $(ECO_DIR)/eco_patch.def
+	mv $@.tmp $@
+
+$(ECO_DIR)/eco_patch.def: $(ECO_DIR)/eco_patch.odb
+	test -f $@
+
+$(ECO_DIR)/eco_scratch.def: $(ECO_DIR)/eco_patch.def $(call content,flow/eco_metal_route.tcl flow/settings.tcl)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp ECO_TOUCHED=$(ECO_DIR)/eco_touched_nets.txt \
+	  $(call router,flow/eco_metal_route.tcl,$(ECO_DIR)/logs/eco_route.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/eco_route.log; exit 1; }
+	grep "^eco_metal_route: " $(ECO_DIR)/logs/eco_route.log
+	mv $@.tmp $@
+
+$(ECO_DIR)/eco_route.def: $(ECO_DIR)/eco_scratch.def $(call content,flow/eco_splice.py)
+	python3 flow/eco_splice.py --patched $(ECO_DIR)/eco_patch.def --routed $< \
+	  --nets $(ECO_DIR)/eco_touched_nets.txt --out $@.tmp
+	mv $@.tmp $@
+
+$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.def $(call content,flow/read_def.tcl)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp $(call router,flow/read_def.tcl,$(ECO_DIR)/logs/read_def.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/read_def.log; exit 1; }
+	mv $@.tmp $@
+endif
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_route.odb $(call content,flow/final.tcl flow/load_corners.tcl flow/settings.tcl $(SDC_FUNC))
 	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp $(call router,flow/final.tcl,$(ECO_DIR)/logs/final.log) > /dev/null \
@@ -282,7 +338,8 @@ $(ECO_DIR)/final_equivalence.v $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
 # copies to signoff/eco_frozen.toml.
 $(ECO_DIR)/patch_report.txt: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_DIR)/final.def $(call content,flow/eco_report.py)
 	python3 flow/eco_report.py --start $(ECO_START)/final.def --final $(ECO_DIR)/final.def --out $@.tmp --base "release $(ECO_BASE)" \
-	  --frozen $(ECO_DIR)/frozen.toml
+	  --frozen $(ECO_DIR)/frozen.toml \
+	  $(if $(filter metal,$(ECO_MODE)),--spares $(ECO_DIR)/eco_spares.txt --cut $(ECO_DIR)/eco_cut_cells.txt)
 	mv $@.tmp $@
 	head -12 $@
 
@@ -303,7 +360,7 @@ ECO_REPLAY_COMMIT := 6d84c2d7668ea8623395eb813d31f239b6a6ec52
 ECO_REPLAY_FIGURES := cells_added=88 cells_removed=81 cells_moved=0 cells_resized=0
 
 eco-replay:
-	$(MAKE) --no-print-directory ECO_BASE=1.0 ECO_NEW_COMMIT=$(ECO_REPLAY_COMMIT) ECO_DIR=build/eco_replay \
+	$(MAKE) --no-print-directory ECO_BASE=1.0 ECO_MODE=cells ECO_NEW_COMMIT=$(ECO_REPLAY_COMMIT) ECO_DIR=build/eco_replay \
 	  eco eco-equivalence
 	for figure in $(ECO_REPLAY_FIGURES); do \
 	  grep -qx "$${figure%=*} $${figure#*=}" build/eco_replay/patch_report.txt \
@@ -311,13 +368,39 @@ eco-replay:
 	done
 	@echo "eco-replay: PASS, $(ECO_REPLAY_FIGURES), DEF SHA-1 $$(sha1sum build/eco_replay/final.def | cut -c1-8)"
 
+# The metal-only stage must stop, and add no cell, on a change that adds a register and on a patch with more
+# gates of one kind than free spares within reach. Both inputs are test cases written for release 1.3.
+ECO_STOP_START = $(call release_dir,1.3)
+
+.PHONY: eco-stops
+
+eco-stops: $(RELEASE_FOLDER)/1.3/built $(ECO_STOP_DIR)/register/synth.v | $(ECO_STOP_DIR)/logs
+	if python3 flow/eco_metal.py --old $(ECO_STOP_START)/synth.v --new $(ECO_STOP_DIR)/register/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_SLOW) \
+	  --spares $(SPARE_GATES) --tie $(SPARE_TIE) --out $(ECO_STOP_DIR)/register/patch.json \
+	  --tcl $(ECO_STOP_DIR)/register/patch.tcl > $(ECO_STOP_DIR)/logs/register.log 2>&1; then \
+	  echo "eco-stops: FAIL, the stage took a change that adds a register"; exit 1; fi
+	grep "adds no register" $(ECO_STOP_DIR)/logs/register.log
+	rm -f $(ECO_STOP_DIR)/spares.odb
+	if STAGE_INPUT=$(ECO_STOP_START)/final.odb STAGE_OUTPUT=$(ECO_STOP_DIR)/spares.odb \
+	  ECO_PATCH=tests/cases/eco_stops/spares_exhausted.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	  $(call router,flow/eco_metal_patch.tcl,$(ECO_STOP_DIR)/logs/spares.log) > /dev/null; then \
+	  echo "eco-stops: FAIL, the stage patched more gates than the spares within reach"; exit 1; fi
+	grep "^eco_metal_patch: \|no free" $(ECO_STOP_DIR)/logs/spares.log | tail -4
+	grep -q "no free XOR2x1_ASAP7_75t_L within" $(ECO_STOP_DIR)/logs/spares.log
+	test ! -f $(ECO_STOP_DIR)/spares.odb
+	@echo "eco-stops: PASS, both inputs stopped the stage"
+
+$(ECO_STOP_DIR)/logs:
+	mkdir -p $@
+
 # Supply bumps for the static drop
 # The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the
 # integration notes give. The others shift the grid by half a pitch, exchange VDD and VSS, or both. The sources are committed under
 # signoff/bumps, and make signoff fails when they no longer match the layout's M9 straps.
 BUMP_OFFSETS := base:22.91:11.265 shift_x:47.91:11.265 shift_y:22.91:36.265 shift_xy:47.91:36.265 \
   swap:72.91:11.265 swap_x:97.91:11.265 swap_y:72.91:36.265 swap_xy:97.91:36.265
-BUMP_DIR := $(FLOW_DIR)/bumps
+BUMP_DIR := $(LAYOUT_DIR)/bumps
 BUMP_FILES := $(foreach offset,$(BUMP_OFFSETS),$(BUMP_DIR)/$(word 1,$(subst :, ,$(offset))).toml)
 
 $(BUMP_DIR)/%.toml: $(LAYOUT_DIR)/final.def $(call content,scripts/bump_sources.py)
@@ -368,7 +451,11 @@ $(VIEW_SHIFT_MODEL_SDC): $(call content,$(SDC_SHIFT)) | $(FLOW_DIR)/logs
 	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(SDC_SHIFT) > $@.tmp
 	mv $@.tmp $@
 
-$(VIEW_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb $(call content,flow/write_abstract.tcl) | $(VIEW_DIR)
+# The abstract blocks every layer in use over the die, so routes don't change it. A metal-only ECO writes it from
+# its patched database, which holds the base's pins and nets in the base's order, as the abstract lists them.
+VIEW_ABSTRACT_DB := $(if $(filter metal,$(ECO_MODE)),$(ECO_DIR)/eco_patch.odb,$(LAYOUT_DIR)/final.odb)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_ABSTRACT_DB) $(call content,flow/write_abstract.tcl) | $(VIEW_DIR)
 	STAGE_INPUT=$< VIEW_LEF=$@.tmp $(call router,flow/write_abstract.tcl,$(LAYOUT_DIR)/logs/view_lef.log) > /dev/null \
 	  || { tail -20 $(LAYOUT_DIR)/logs/view_lef.log; exit 1; }
 	$(call view_head,$@.tmp,# $(call view_note,flow/write_abstract.tcl),^#)
@@ -428,12 +515,13 @@ release-views: $(RELEASED_VIEWS)
 	cp $^ $(RELEASE_DIR)/
 
 # Sign-off of the routed block, rebuilt from the sources, at both grades one after the other
-# Its [frozen] table starts from the DEF of release 1.2, rebuilt from that release's commit.
-FROZEN_BASE := 1.2
+# Its [frozen] table starts from the DEF of release 1.3, rebuilt from that release's commit.
+FROZEN_BASE := 1.3
 FROZEN_START_BUILT := $(RELEASE_FOLDER)/$(FROZEN_BASE)/built
 
 # The project's own checks run even when sign-off fails, and any failure fails the target.
-signoff: $(FLOW_DIR)/final.def $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.gds $(FROZEN_START_BUILT) views bump-check
+signoff: $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/patch_report.txt \
+  $(FROZEN_START_BUILT) views bump-check
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml --out build/signoff/$$grade -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

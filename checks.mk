@@ -82,8 +82,10 @@ vt-check: $(VT_LAYOUT) | $(CHECK_DIR)
 
 # Spare and revision cells of the routed layout, held to the stitched placement, the settings' mix and reach,
 # and the RTL's revision
-spare-check: $(LAYOUT_DIR)/final.def $(FLOW_DIR)/scan_stitch.def | $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) python3 scripts/check_spares --def $(LAYOUT_DIR)/final.def --placed $(FLOW_DIR)/scan_stitch.def \
+# A metal-only release is held to its base's routed layout, less the spares that its patch used.
+spare-check: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/patch_report.txt | $(CHECK_DIR)
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_spares --def $(LAYOUT_DIR)/final.def --placed $(ECO_START)/final.def \
+	  --used $(LAYOUT_DIR)/eco_spares.txt --cut $(LAYOUT_DIR)/eco_cut_cells.txt \
 	  --settings flow/settings.tcl --package rtl/vocoder_pkg.sv
 
 # Control outputs known after reset, four-state RTL

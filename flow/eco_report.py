@@ -28,8 +28,24 @@ def read_def(path):
         name = entry.split(None, 1)[0]
         pins = sorted(re.findall(r"\( (\S+) (\S+) \)", entry.split("+", 1)[0]))
         routing = entry.split("+ ROUTED", 1)[1] if "+ ROUTED" in entry else ""
-        nets[name] = (tuple(pins), hashlib.sha1(routing.encode()).hexdigest())
+        nets[name] = (tuple(pins), hashlib.sha1(routing.encode()).hexdigest(), wire_length(routing))
     return components, nets
+
+
+def wire_length(routing):
+    """Length of a net's wiring in DEF units: the segments between points of each path, vias aside."""
+    total = 0
+    for path in re.split(r"\b(?:ROUTED|NEW)\b", routing):
+        previous = None
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", path):
+            if previous is not None:
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                total += abs(x - previous[0]) + abs(y - previous[1])
+            else:
+                x, y = int(x), int(y)
+            previous = (x, y)
+    return total
 
 
 def main():
@@ -39,6 +55,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--frozen", help="the sign-off configuration's [frozen] table for this patch")
     parser.add_argument("--base", default="the base release", help="the start's name in the table's reason")
+    parser.add_argument("--spares", help="spares that a metal-only patch used, as its stage listed them")
+    parser.add_argument("--cut", help="gates that a metal-only patch cut")
+    parser.add_argument("--units", type=int, default=1000, help="DEF units per um")
     args = parser.parse_args()
 
     start_cells, start_nets = read_def(args.start)
@@ -82,6 +101,35 @@ def main():
     lines += [f"net_removed {name}" for name in gone_nets]
     lines += [f"net_rewired {name}" for name in rewired]
     lines += [f"net_rerouted {name}" for name in rerouted]
+    # Metal-only patch: spares used, gates cut, wire of each rerouted net, and the cells with and without spares
+    if args.spares is not None:
+        used = [line.split() for line in open(args.spares) if line.strip()]
+        cut = [line.split() for line in open(args.cut) if line.strip()] if args.cut else []
+        touched = sorted(set(rerouted) | set(new_nets))
+
+        def logic(name, master):
+            return not master.startswith(("FILLER", "TAPCELL", "fakeram", "DECAP"))
+
+        cells = sum(1 for name, (master, _) in final_cells.items() if logic(name, master))
+        used_names = {row[0] for row in used}
+        free = sum(1 for name, (master, _) in final_cells.items()
+                   if name.startswith("spare_") and name not in used_names)
+        before = sum(final_nets[n][2] for n in touched) - sum(start_nets[n][2] for n in touched if n in start_nets)
+        summary = [
+            f"spares_used {len(used)}",
+            f"gates_cut {len(cut)}",
+            f"wire_added_um {before / args.units:.2f}",
+            f"cells_with_spares {cells}",
+            f"cells_without_spares {cells - free}",
+            "",
+        ]
+        summary += [f"spare {row[0]} {row[1]} cluster {row[2]} gate {row[3]} {row[5]} um to its farthest pin"
+                    for row in used]
+        summary += [f"cut {' '.join(row)}" for row in cut]
+        for name in touched:
+            old = start_nets[name][2] / args.units if name in start_nets else 0.0
+            summary.append(f"route {name} {old:.2f} um before, {final_nets[name][2] / args.units:.2f} um after")
+        lines = lines[:11] + summary + lines[12:]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

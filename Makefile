@@ -119,6 +119,10 @@ release_period.1.0 := 1000
 release_period.1.1 := 1000
 release_period.1.2 := 1000
 release_period.1.3 := 909
+release_period.1.4 := 909
+
+# Netlist of a metal-only release's logic, in its layout folder
+release_netlist.1.4 := netlist.v
 
 # ECO
 # An ECO patches the routed database of a base release to the netlist of newer sources. Its start is
@@ -136,6 +140,9 @@ ECO_DIR ?= build/eco
 ECO_PREFIX := eco_
 ECO_STOP_DIR := build/eco_stops
 ECO_START = $(call release_dir,$(ECO_BASE))
+# The base's logic: the netlist that its layout was built from, or for a metal-only release the one that its
+# ECO wrote, whose names are the layout's
+ECO_OLD_NETLIST = $(ECO_START)/$(or $(release_netlist.$(ECO_BASE)),synth.v)
 # The patch is repaired at the period that its base was closed at
 ECO_PERIOD = $(release_period.$(ECO_BASE))
 ECO_NEW_SOURCE := $(ECO_DIR)/new/source
@@ -277,7 +284,7 @@ else
 # patched DEF, so nothing else changes.
 $(ECO_DIR)/patch.json: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_NEW_SYNTH) \
   $(call content,flow/eco_metal.py flow/eco_compare.py) | $(ECO_DIR)/logs
-	python3 flow/eco_metal.py --old $(ECO_START)/synth.v --new $(ECO_NEW_SYNTH) \
+	python3 flow/eco_metal.py --old $(ECO_OLD_NETLIST) --new $(ECO_NEW_SYNTH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_SLOW) \
 	  --spares $(SPARE_GATES) --tie $(SPARE_TIE) --prefix $(ECO_PREFIX) \
 	  --out $@.tmp --tcl $(ECO_DIR)/patch.tcl.tmp > $(ECO_DIR)/logs/compare.log 2>&1 \
@@ -311,6 +318,11 @@ $(ECO_DIR)/eco_scratch.def: $(ECO_DIR)/eco_patch.def $(call content,flow/eco_met
 $(ECO_DIR)/eco_route.def: $(ECO_DIR)/eco_scratch.def $(call content,flow/eco_splice.py)
 	python3 flow/eco_splice.py --patched $(ECO_DIR)/eco_patch.def --routed $< \
 	  --nets $(ECO_DIR)/eco_touched_nets.txt --out $@.tmp
+	mv $@.tmp $@
+
+$(ECO_DIR)/netlist.v: $(ECO_DIR)/eco_patch.odb $(call content,flow/eco_netlist.py)
+	python3 flow/eco_netlist.py --base $(ECO_OLD_NETLIST) --patch $(ECO_DIR)/patch.json \
+	  --spares $(ECO_DIR)/eco_spares.txt --tie $(SPARE_TIE) --prefix $(ECO_PREFIX) --out $@.tmp
 	mv $@.tmp $@
 
 $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.def $(call content,flow/read_def.tcl)
@@ -351,7 +363,7 @@ $(ECO_DIR)/frozen.toml: $(ECO_DIR)/patch_report.txt
 eco-frozen: $(ECO_DIR)/frozen.toml
 	cp $< signoff/eco_frozen.toml
 
-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/patch_report.txt
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/patch_report.txt $(if $(filter metal,$(ECO_MODE)),$(ECO_DIR)/netlist.v)
 
 # The change of release 1.1 replayed, to keep the stage tested from end to end: base 1.0, and the sources
 # of commit 6d84c2d, which are those of release 1.1. The patch must come out as it did for the release,
@@ -393,6 +405,26 @@ eco-stops: $(RELEASE_FOLDER)/1.3/built $(ECO_STOP_DIR)/register/synth.v | $(ECO_
 
 $(ECO_STOP_DIR)/logs:
 	mkdir -p $@
+
+# The metal-only change of release 1.4 replayed on release 1.3 from the sources of commit b2748d1, which are
+# those of release 1.4. The patch must come out as it did for the release, with the release's DEF bit for
+# bit, and its netlist is proved against those sources.
+ECO_REPLAY_METAL_COMMIT := b2748d12aa6fb3db533e336f9c53c1d0944c2c47
+ECO_REPLAY_METAL_FIGURES := cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 spares_used=1 gates_cut=0
+ECO_REPLAY_METAL_SHA1 := 0eb98d6837d6be8fb6cedaca5a98adf7ccbc12ef
+
+.PHONY: eco-replay-metal
+
+eco-replay-metal:
+	$(MAKE) --no-print-directory ECO_BASE=1.3 ECO_MODE=metal ECO_NEW_COMMIT=$(ECO_REPLAY_METAL_COMMIT) \
+	  ECO_DIR=build/eco_replay_metal eco eco-equivalence
+	for figure in $(ECO_REPLAY_METAL_FIGURES); do \
+	  grep -qx "$${figure%=*} $${figure#*=}" build/eco_replay_metal/patch_report.txt \
+	    || { echo "eco-replay-metal: expected $${figure%=*} $${figure#*=}, the patch gave $$(grep "^$${figure%=*} " build/eco_replay_metal/patch_report.txt)"; exit 1; }; \
+	done
+	echo "$(ECO_REPLAY_METAL_SHA1)  build/eco_replay_metal/final.def" | sha1sum -c --quiet \
+	  || { echo "eco-replay-metal: the DEF's SHA-1 is $$(sha1sum build/eco_replay_metal/final.def | cut -d' ' -f1), the release's $(ECO_REPLAY_METAL_SHA1)"; exit 1; }
+	@echo "eco-replay-metal: PASS, $(ECO_REPLAY_METAL_FIGURES), DEF SHA-1 $$(sha1sum build/eco_replay_metal/final.def | cut -c1-8)"
 
 # Supply bumps for the static drop
 # The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the
@@ -587,7 +619,7 @@ model-check:
 # Continuous integration of the ECO stage: the change of release 1.1 replayed on release 1.0
 .PHONY: ci-eco
 
-ci-eco: eco-replay
+ci-eco: eco-replay eco-replay-metal
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants, and the grade's lock, design
 # and testbench at its period

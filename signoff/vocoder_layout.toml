@@ -1,17 +1,17 @@
-# The layout of release 1.3 and its benches, which both clock grades sign off
+# The layout of release 1.4 and its benches, which both clock grades sign off
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
 
-# Release 1.3 is a new layout of the release 1.2 RTL, closed at the 1.1 GHz grade. It must keep the block's
-# boundary and its supply straps as release 1.2 gave them, so the chip's abstract and bump plan stand unchanged.
+# Release 1.4 is a metal-only change of release 1.3: one spare gate and two revision bits rewired, and the
+# nets that they touch routed again on M1 to M7.
 [frozen]
-start = "build/releases/1.2/source/build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/releases/1.3/source/build/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a new layout inside the boundary of release 1.2; placement, clock tree and M1 to M7 are rebuilt for the faster clock"
+reason = "a metal-only change of release 1.3: every cell, the fill and the clock tree stay as they were, and only signal nets on M1 to M7 are rewired and routed again"
 
 # Second testbenches of the same top
 # The forced-stall bench sets the registered stall flags inside the design, which no port-level stimulus
@@ -31,8 +31,8 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5", "+seed=6"]
 # Released views, committed by make release-views
 [[rebuilt]]
 committed = "views/vocoder.lef"
-built = "build/flow/views/vocoder.lef"
+built = "build/eco/views/vocoder.lef"
 
 [[rebuilt]]
 committed = "views/vocoder_*.lib"
-built = "build/flow/views/vocoder_*.lib"
+built = "build/eco/views/vocoder_*.lib"

@@ -616,10 +616,10 @@ model-check:
 	python3 model/make_cases.py --check
 	python3 -m unittest discover -s model
 
-# Continuous integration of the ECO stage: the change of release 1.1 replayed on release 1.0
+# Continuous integration of the ECO stage: the replays of releases 1.1 and 1.4, and the metal-only stage's stops
 .PHONY: ci-eco
 
-ci-eco: eco-replay eco-replay-metal
+ci-eco: eco-replay eco-replay-metal eco-stops
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants, and the grade's lock, design
 # and testbench at its period

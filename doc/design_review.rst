@@ -6,9 +6,10 @@ working concrete cases through it. A second set of cases followed from a later
 reading of the plan, a third from a review of the changes made since
 (rows C1 to C6), a fourth from a review of release 1.2's spare cells,
 revision cells and fixed pins (rows D1 to D9), and a fifth from a review of
-release 1.3's 1.1 GHz grade (rows E1 to E7). Every case that held is below
-with the fix that the specification now carries and the testbench run or
-flow run that covers it.
+release 1.3's 1.1 GHz grade (rows E1 to E7). A sixth, on the register
+file and run control of release 1.3, has its own section at the end (rows
+F1 to F3). Every case that held is below with the fix that the
+specification now carries and the testbench run or flow run that covers it.
 Run names are the testbench's ``+test=`` arguments (tests/README.rst).
 
 .. list-table::
@@ -259,15 +260,18 @@ Run names are the testbench's ``+test=`` arguments (tests/README.rst).
        own figure.
      - run ir-1.3, the grade's eight offsets
    * - E2
-     - The testbench turns the workload's elapsed time into cycles with the
+     - The testbench turned the workload's elapsed time into cycles with the
        nominal 0.909 ns, while the simulator applies 0.910 ns (the half
-       period rounded to the 1 ps time step). The grade's cycle count is
-       about 266 cycles high, and lanes busy reads 87.6% where 87.7% holds.
+       period rounded to the 1 ps time step). The grade's cycle count was
+       about 266 cycles high, and lanes busy read 87.6% where 87.7% holds.
      - low
-     - None in the testbench, which is locked at release 1.2. The figure
-       understates the grade's lane use by about 0.1 point, and the
-       verification notes say so.
-     - signoff-10 ``bench`` at both grades
+     - Left open in release 1.3, whose testbench was that of release 1.2.
+       From release 1.4 the testbench counts ``clk`` edges from the START
+       write to the last sample's transfer, and lanes busy reads 87.7% at
+       both grades.
+     - ``bench`` of both grades at release 1.4 (``signoff run
+       signoff/vocoder.toml --only design,bench`` and the same with
+       signoff/vocoder_1g1.toml)
    * - E3
      - The documents make release 1.3 the base of the next ECO, repaired at
        909 ps, but the release table had no row for it and the ECO's base
@@ -317,3 +321,63 @@ Run names are the testbench's ``+test=`` arguments (tests/README.rst).
        flop 0.36 ns after the pin, setup included, through four buffers.
      - sign-off ``electrical`` of the release run; a one-off query of the
        tree's depth and the enable's arrival, given in the run record
+
+Register file and run control at release 1.3
+--------------------------------------------
+
+This review read the RTL of the register file, the crossing, the scheduler
+and the stream ports of release 1.3 against the interface specification. It
+found one defect and two places where the specification misstated the RTL.
+The defect is fixed in release 1.4, a metal-only change of release 1.3's
+layout, and the two statements are corrected in the interface
+specification. The datapath was not traced in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A run stops on a header beat with ``wgt_tlast``, and a short mel
+       frame that ended one cycle later reports its error in the first
+       cycle after the stop. A START that reaches the ``clk`` domain in that
+       cycle, with both ports between packets, clears ERR_HEADER,
+       START_REFUSED and the counters, and only ERR_MEL_LEN is set again.
+       The START neither begins a run nor is refused, so the cause of the
+       stop is lost.
+     - medium
+     - ``start_accept`` also needs no error in that cycle. Such a START is
+       refused with START_REFUSED set, and the error bits and counters are
+       kept. The interface specification lists the case among the requests
+       that meet. Release 1.4 reads MINOR 4 (IDENT 0x0104_1020).
+     - ``start_meets_error`` (run ``errors+start_meets_error``), which fails
+       on the register file of release 1.3. That file is also the mutant
+       that removes the new term.
+   * - F2
+     - The interface specification said that an APB access during which
+       ``rst_n`` is asserted always completes with PSLVERR. When the
+       ``clk`` side has already acknowledged it, the access completes
+       normally, and a read returns data from before the reset. The
+       testbench accepted a normal completion up to 50 ns after ``rst_n``
+       fell.
+     - low (document)
+     - The row of the requests that meet now gives what the RTL does, with
+       the window in ``pclk`` cycles. The RTL is unchanged, because a fix
+       could only narrow the window.
+     - ``reset_crossing``, with its bound taken from the corrected row and a
+       core reset stepped across a write in 1 ns steps
+   * - F3
+     - The interface specification said that a weight source at full rate
+       is held back only by the bank wait. The RTL also holds
+       ``wgt_tready`` low for two cycles after every header while it checks
+       it, and after START until the first pass is planned (19 cycles for
+       the workload's 13 layers with the header in cycle 1).
+     - low (document)
+     - The interface specification gives the three waits of ``wgt_tready``
+       as rules in cycles. The RTL is unchanged.
+     - the testbench's check of the waits after every header of a run; the
+       first plan's wait in ``start_meets_error``

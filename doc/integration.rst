@@ -2,10 +2,12 @@ Integration notes
 =================
 
 The vocoder engine is one flat ASAP7 block with two clocks, two resets and
-four stream or bus ports. Release 1.3 is one layout of the release 1.2 RTL,
-closed at 909 ps and signed off twice, as the 1.0 GHz part and as the
-1.1 GHz grade. These notes are for the chip top and for the software that
-drives the block.
+four stream or bus ports. Release 1.4 is a metal-only change of release 1.3,
+which is one layout of the release 1.2 RTL closed at 909 ps. Both are signed
+off twice, as the 1.0 GHz part and as the 1.1 GHz grade. Release 1.4 refuses
+a START that meets an error and reads IDENT 0x0104_1020, and its pins,
+placement, clock tree and power grid are those of release 1.3. These notes
+are for the chip top and for the software that drives the block.
 
 Pins
 ----
@@ -189,11 +191,32 @@ The block cannot see a source that paused mid-packet across a core reset,
 so software must know from the source that it is idle before it writes
 START. The mel source follows the same rules frame by frame.
 
+Apart from the wait for a free bank, ``wgt_tready`` is low for two cycles
+after every header while the loader checks it. After the first header of a
+run it can stay low longer, until the first pass is planned in cycle
+LAST + 8 of the START write. A source that must reach a given throughput
+allows for both waits. A source that starts only after the START write has
+completed on APB, as in the bring-up sequence below, does not meet the
+longer one. The interface specification gives the exact rules in its table
+of the waits of ``wgt_tready``. The workload's lane figure already includes
+them (87.7% at both grades, from ``signoff run signoff/vocoder.toml --only
+design,bench`` and the same run of signoff/vocoder_1g1.toml).
+
 The mel source and the weight source must be idle when software writes
 START. A START that arrives while either port is in the middle of a packet or
 frame is refused (STATUS.START_REFUSED), and software tries again. Before
 START both ports accept and discard every beat, so a source that was cut off
 by a reset can always finish its transfer.
+
+From release 1.4 a START written while a run is stopping on an error may
+also be refused, when it reaches the core in the same cycle as that error
+(interface specification, Where requests meet). START_REFUSED is then set,
+and the error bits and the counters are kept. A driver therefore reads
+STATUS after every START. If START_REFUSED is set together with an error
+bit, it handles the error as for any stopped run, reading the counters of
+that run, and then writes START again. In release 1.3 such a START cleared
+the error bits and the counters and began no run, so it was lost silently
+and the cause of the stop with it.
 
 The PCM sink may apply backpressure for any length of time. The engine then
 stalls within its pass and loses no sample.
@@ -202,10 +225,13 @@ Bring-up sequence
 -----------------
 
 1. Release ``presetn`` and ``rst_n``. Read IDENT (0x018) to learn the lane
-   count, the descriptor slots and the release (0x0102_1020 for releases 1.2
-   and 1.3, at either grade). A read of zero means release 1.0.
+   count, the descriptor slots and the release, at either grade. Release 1.4
+   reads 0x0104_1020, and releases 1.2 and 1.3 read 0x0102_1020, so
+   software tells release 1.4 from 1.3 by MINOR (4 against 2). A read of
+   zero means release 1.0.
 2. Write the descriptors (0x100 onwards) and CONFIG.
-3. Check that STATUS bits 8 and 9 are clear, then write START.
+3. Check that STATUS bits 8 and 9 are clear, then write START and read
+   STATUS. If START_REFUSED is set, see Sources and sinks.
 4. Start the weight source at sequence 0 and the mel source at frame 0.
 5. Read PCM. Poll STATUS for errors. STOP ends the run.
 
@@ -332,6 +358,14 @@ defined from the third edge of each clock with its reset asserted, so the
 neighbours must still be in reset then. doc/interface.rst (Resets) gives
 the edge at which each port closes and opens.
 
+An APB access that is in flight when ``rst_n`` falls may still complete
+normally, if the core had already acknowledged it, and a read then returns
+data from before the reset. Otherwise it completes with PSLVERR. The
+interface specification gives the window in ``pclk`` cycles (Where requests
+meet). Either way the reset clears any effect of the access. The APB master
+must therefore not take a normal completion during a core reset as proof
+that the core was out of reset.
+
 Inside the block the resets are bounded by a max delay of one core period
 from the pin (1 ns, or 909 ps in the faster grade's constraints), with no
 clock latency, and have no hold check. From the pin to the first
@@ -448,45 +482,45 @@ Release 1.3 is a new layout of the same RTL, closed at 909 ps. Its
 sign-off holds the outline, pins and supply straps to release 1.2 in the
 ``[frozen]`` table, and its spare and revision cells follow the same rule
 (56 clusters and 784 spare cells, ``make spare-check`` in run signoff-11).
-The base of the next ECO is release 1.3. An ECO is repaired
-at the period that its base release was closed at, so a change on release
-1.3 closes at 909 ps, while the replay of release 1.1 on release 1.0 runs at
-1000 ps.
+An ECO is repaired at the period that its base release was closed at, so a
+change on release 1.3 or 1.4 closes at 909 ps, while the replay of release
+1.1 on release 1.0 runs at 1000 ps.
 
-A metal-only change keeps every base layer of this release and changes only
-metal and vias:
+Release 1.4 is a metal-only change of release 1.3. Every cell, the fill,
+the clock tree and the power grid stand where release 1.3 has them, so the
+LEF, the pins and the supply straps are unchanged, and only signal wires on
+M1 to M7 differ. It is the base of the next ECO, repaired at 909 ps.
 
-1. The patch is found as for any ECO, from the netlist of the changed RTL
-   against this release's (specification, Engineering changes).
-2. Each new gate of the patch is mapped onto a free spare of the same
-   function in the nearest cluster (an AO22 and an inverter for a mux, two
-   NANDs for an AND, and so on), and each new flop onto a spare SDFHx1. A
-   spare leaves its cluster's tie net and joins the patch's nets. Old gates
-   that the patch no longer needs stay in place, with their outputs cut and
-   their inputs tied, as spares of a later change.
-3. A spare flop that is used takes its clock from a leaf net of the same
-   clock and the same clock gate as the registers of the logic it joins
-   (``pclk`` for the APB side, a lane group's gated clock for a lane group),
-   never merely the nearest leaf. It also joins the nearest scan chain in
-   metal (SE to a ``scan_en`` buffer net, SI and QN spliced into the chain),
-   or the scan checks, which count a flop off the tie cells as a chained
-   flop, fail on it.
-4. The revision is set by moving each bit of MINOR (and MAJOR if needed)
-   from one of its two tie cells to the other, beside the register file
-   (an M1 and M2 change of under a micron), so software reads the new
-   revision from IDENT. ``make spare-check`` holds the wired cells to the
-   revision in the RTL.
-5. The touched nets are routed again, and the change's sign-off holds every
-   cell's place and master and every base layer to this release in its
-   ``[frozen]`` table, with no fill placed again.
+A metal-only change keeps every base layer and changes only metal and vias.
+``make eco`` does it as the specification's Engineering changes section
+describes:
 
-The ECO stage does not yet do this. Given a change of IDENT's revision alone
-(MINOR from 2 to 3), it adds five new gates rather than moving one wire, it
-removes the gates that a patch no longer needs, places fill again and
-refuses an added register, so it changes the base layers. That mode is written with the
-first change that needs it. The stage already keeps every spare and
-revision cell marked as it found them, and never takes a net behind the
-revision cells as a constant of its own patch.
+1. The patch is found from the netlist of the changed RTL against the base's
+   (for a base that was itself a metal-only release, the netlist that its
+   ECO wrote, build/eco/netlist.v).
+2. Each gate of the patch is a gate of the spares' mix and goes onto a free
+   spare of that cell within 80 um of every pin it reaches. A used spare
+   leaves its cluster's tie net, except for inputs that the patch holds low.
+   Old gates that the patch no longer reads stay in place, their outputs
+   open and their inputs on a tie net, as spares of a later change.
+3. The revision is set by moving each bit of MINOR (and MAJOR if needed)
+   from one of its two tie cells to the other beside the register file, so
+   software reads the new revision from IDENT.
+4. The touched nets are routed again around every other wire, and no fill
+   is placed again. ``make spare-check`` holds the layout to the spares that
+   remain and the revision to the RTL.
+
+The stage stops, and never adds a cell, on an added register or on a gate
+with no free spare of its function within reach. A change that needs a new
+register would use a spare SDFHx1: it must take its clock from a leaf net of
+the same clock and clock gate as the registers of the logic it joins, never
+merely the nearest leaf, and join the nearest scan chain in metal (SE to a
+``scan_en`` buffer net, SI and QN spliced into the chain), or the scan checks
+fail on it. The stage does not do that yet.
+
+The patch of release 1.4 used one spare gate (the AO22 of cluster
+spare_grid_3), moved MINOR's bits 1 and 2 and routed eight nets again. The
+run records give its figures and the slack of the patched paths.
 
 What was not checked
 --------------------

@@ -637,7 +637,9 @@ accepts a transfer while that logic is in reset.
        edge after it is asserted until the third after it is released,
        ``mel_tready``, ``wgt_tready`` and ``pcm_tvalid`` are low. An APB access to
        a ``clk``-domain register meanwhile completes with PSLVERR and no
-       effect. After release the engine is idle, and the mel and weight ports
+       effect, except one whose acknowledge is already in the crossing, which
+       may complete normally within the window that the interface
+       specification gives (Where requests meet). After release the engine is idle, and the mel and weight ports
        discard beats until START.
    * - ``presetn``
      - Clears the APB state machine and the ``pclk`` side of the handshake.
@@ -656,6 +658,16 @@ the middle of a packet or frame, so the first beat after START always begins a
 packet and a frame. A START that arrives mid-packet or mid-frame is refused
 and sets STATUS.START_REFUSED. Software retries once the sources have
 finished their interrupted transfers.
+
+From release 1.4 a START is also refused when it reaches the ``clk`` domain
+in the same cycle as a unit's error. With both ports between packets this
+happens when a run stops on one error and a second error from the same cycle
+is reported one cycle later. The refused START sets STATUS.START_REFUSED and
+keeps the error bits and the counters, so software still sees why the run
+stopped. Release 1.3 took such a START in part. It cleared the error bits,
+START_REFUSED and the counters, set only the late error again, and began no
+run. The exact cycles are in the interface specification (Where requests
+meet).
 
 After an accepted START, the first weight packet must carry sequence number
 0 and the first-pass flag, and every later packet the next sequence number
@@ -974,7 +986,9 @@ cells (taps and fill aside), and 1.4% with their 52 tie cells. The
 README's picture marks them. Release 1.3 places its spares by the same rule
 on its own placement and has 56 clusters and 784 spare cells, because four
 more 25 um squares needed a cluster (``make spare-check`` in run
-signoff-11).
+signoff-11). Release 1.4 keeps them all in place and uses one, the AO22 of
+cluster spare_grid_3, so 783 remain free. Its ``make spare-check`` holds the
+layout to release 1.3's spares, less the one that the patch lists.
 
 Revision cells
 ~~~~~~~~~~~~~~
@@ -994,50 +1008,102 @@ Once a release is signed off, a change of function can go in as an ECO on
 its routed database, so that the placement, the clock tree and the power
 grid that were signed off stay where they are. The tree holds the sources of
 the newest release, and every earlier release builds from its own commit:
-``make release-1.0``, ``make release-1.1`` and ``make release-1.2`` unpack
-that commit into build/releases, run the make target that built it there
-and hold the routed DEF to the SHA-1 that was signed off. Release 1.1 was
-such an ECO on release 1.0, adding the IDENT register. Release 1.2 is a new
-layout, because its spare cells change the base layers anyway. Release 1.3
-is a new layout again, because the faster grade needs its own placement and
-clock tree. It is the base of the next ECO. An ECO is repaired at the period
-that its base release was closed at, 909 ps on release 1.3 and 1000 ps on
-the earlier releases.
+``make release-1.0`` to ``make release-1.4`` unpack that commit into
+build/releases, run the make target that built it there and hold the routed
+DEF to the SHA-1 that was signed off. Release 1.1 was an ECO on release 1.0
+that added the IDENT register. Releases 1.2 and 1.3 are new layouts, the
+first because its spare cells change the base layers anyway and the second
+because the faster grade needs its own placement and clock tree. Release 1.4
+is a metal-only ECO on release 1.3 and is the base of the next ECO. An ECO
+is repaired at the period that its base release was closed at, 909 ps on
+releases 1.3 and 1.4 and 1000 ps on the earlier ones.
 
 The ECO stage (``make eco``) starts from a base release (``ECO_BASE``,
 rebuilt as above and checked before anything is patched) and takes the
 tree's netlist as the new one, or that of the sources of a commit
-(``ECO_NEW_COMMIT``). It works from the two netlists and never names the
-change:
+(``ECO_NEW_COMMIT``). The new RTL is synthesized with the tree's settings.
+The stage works from the two netlists and never names the change. It has two
+modes (``ECO_MODE``). The default, ``metal``, keeps every base layer. The
+mode ``cells`` adds and removes cells and is kept for the replay of release
+1.1.
 
-1. The new RTL is synthesized with the tree's settings, and
-   both netlists are simulated on the same random values at their ports and
-   at the outputs of registers and macros. A register input or output port
-   whose values differ has a changed fan-in cone. The stage stops on an
-   added or removed register, which it does not handle.
-2. The gates of the new netlist that those cones need, and whose output
-   equals no old net, are copied into the routed database. Their other
-   inputs connect to the equal old nets, found through the old driver's pin,
-   which keeps its net when the flow buffers a load. The changed register
-   inputs are rewired, and old gates that then drive nothing are removed.
-3. The new cells start at the mean position of what they connect to, and
-   are legalized with every cell of the start locked. Repair may size the
-   new cells and buffer the nets that the patch touches, and nothing else.
-4. The touched nets lose their wires and are routed again, globally and
-   then in detail, antennas are repaired, and fill is placed again.
+Metal-only mode
+~~~~~~~~~~~~~~~
+
+1. The old netlist is the base's: the netlist that its layout was built
+   from, or for a metal-only release the one that its ECO wrote
+   (build/eco/netlist.v), whose names are the layout's. Registers, ports
+   and the revision nets are the sources of both netlists, matched by name.
+   Nets of equal structure (by cell function, with interchangeable pins in
+   sorted order) are equal. Every other new net is proved equal to an old
+   net of the same values on random patterns by an SMT solver, within six
+   levels of logic, and a register input or output port that is still not
+   matched is proved equal over its whole cone or gives a counterexample.
+   The stage stops on an added or removed register, and on a proof that the
+   solver leaves undecided.
+2. A changed endpoint is mended at one old net, the point. With the
+   counterexamples added to the patterns, the point is an old net in the
+   fan-in of every changed endpoint whose value, flipped where some endpoint
+   differs, mends every endpoint and breaks none. The flip is written as the
+   point AND NOT h, the point OR h, or the point XOR h, where h is an old
+   net, its complement, or the AND or OR of two. The cheapest circuit of
+   the spare gates' functions with that truth table is found by
+   enumeration, and an input that the circuit holds low stays on the spare's
+   tie net. Every endpoint behind the point is then proved equal to the new
+   netlist on the patched old netlist. A candidate that fails gives a
+   counterexample, and the search runs again with it.
+3. The point's driver keeps its inputs and feeds a net of its own, which the
+   patch reads. Each gate of the patch goes onto the free spare of its cell
+   that lies within the reach of 80 um of every pin it will connect and
+   nearest their centre. It leaves its cluster's tie net for the patch's
+   nets. A driver that the patch no longer reads is cut, its output left open
+   and its inputs moved to the nearest cluster's tie net, as a spare of a
+   later change. Each revision bit that changes moves from one tie cell of
+   its pair to the other. The stage stops, and adds no cell, when a gate
+   has no free spare of its function within reach.
+4. Only the nets whose pins changed lose their wires. They are routed on the
+   signal layers (wires on M2 to M7, pins reached on M1) in a session in
+   which every other net is held as a special net
+   with its present wires, so the router can't move them. Only the touched
+   nets' wiring is copied into the patched DEF, and an antenna fault stops
+   the stage, since a diode would be a new cell. No fill is placed again.
+
+``make eco-stops`` shows the stage stopping on two inputs of
+tests/cases/eco_stops: a change that adds a register, and a patch of 24 XOR
+gates at one point, where the 24th finds no free XOR2 within reach.
 
 The patch report (build/eco/patch_report.txt) lists the cells added,
-removed and resized and the nets rerouted, and writes the ``[frozen]``
-table of the sign-off configuration, which holds the ports, pins, outline,
-placement, clock tree and the power-only layers V7 to M9 to the start.
+removed, resized and moved (none in this mode), each used spare with its
+cluster and its distance to its farthest pin, the cut gates, and each
+rerouted net with its wire before and after. ``make spare-check`` holds the
+layout to the base's spares, less those that the patch used. The sign-off
+configuration's ``[frozen]`` table keeps ``base_layers`` (the same cells in
+the same places, fill too), the ports, pins, pin order, outline, the clock
+tree and the power-only layers V7 to M9.
 
-``make ci-eco`` keeps the stage tested from end to end. It replays the
-change of release 1.1, with release 1.0 as the base and the sources of
-commit 6d84c2d (those of release 1.1) as the new ones, and must give the
-same patch: 88 cells added, 81 removed, none moved or resized. It then
-proves the patched netlist against those sources.
+Release 1.4 is this mode's first change. On release 1.3 with the RTL of
+release 1.4 it found 68 changed endpoints (the three error bits,
+START_REFUSED and the 64 counter bits), one point, the start accept gate,
+and one gate, an AO22 that ANDs the old start accept with the old "no
+error" net, on a free spare 17 um from its farthest pin. MINOR's bits 1 and
+2 moved between their tie cells, and eight nets were routed again.
 
-The stage adds new cells. It does not yet map a patch onto the spare cells,
-so it changes the base layers; a metal-only change is described in the
-integration notes, and that mode of the stage is written with the first
-change that needs it.
+Cells mode
+~~~~~~~~~~
+
+The gates of the new netlist that the changed cones need, and whose output
+equals no old net, are copied into the routed database and placed at the
+mean position of what they connect to, legalized with every start cell
+locked. Repair may size the new cells and buffer the touched nets. Old gates
+that drive nothing are removed, the touched nets are routed again and fill
+is placed again. Its ``[frozen]`` table keeps placement rather than the base
+layers.
+
+``make ci-eco`` keeps both modes tested from end to end. It replays the
+change of release 1.1 in cells mode, with release 1.0 as the base and the
+sources of commit 6d84c2d (those of release 1.1), which must give 88 cells
+added, 81 removed and none moved or resized. It replays the change of
+release 1.4 in metal-only mode, with release 1.3 as the base and the sources
+of commit b2748d1 (those of release 1.4), which must give one spare used,
+no cell added, removed, moved or resized, and the release's DEF bit for bit.
+Each patched netlist is then proved against its sources.

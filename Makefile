@@ -426,6 +426,28 @@ eco-replay-metal:
 	  || { echo "eco-replay-metal: the DEF's SHA-1 is $$(sha1sum build/eco_replay_metal/final.def | cut -d' ' -f1), the release's $(ECO_REPLAY_METAL_SHA1)"; exit 1; }
 	@echo "eco-replay-metal: PASS, $(ECO_REPLAY_METAL_FIGURES), DEF SHA-1 $$(sha1sum build/eco_replay_metal/final.def | cut -c1-8)"
 
+# The mutant that removes the new term of start_accept, which gives the register file of release 1.3: the
+# testbench's F1 test must fail on it, for the F1 reason.
+F1_MUTANT_DIR := build/f1_mutant
+
+.PHONY: f1-mutant
+
+f1-mutant:
+	rm -rf $(F1_MUTANT_DIR)
+	mkdir -p $(F1_MUTANT_DIR)
+	sed 's/ \&\& !error;$$/;/' rtl/core_regs.sv > $(F1_MUTANT_DIR)/core_regs.sv
+	if cmp -s rtl/core_regs.sv $(F1_MUTANT_DIR)/core_regs.sv; then echo "f1-mutant: FAIL, no term removed"; exit 1; fi
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] if f == "rtl/core_regs.sv" else f for f in d["files"]]; \
+	  d["bench"]["plusargs"] = ["+test=start_meets_error +seed=1"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $(F1_MUTANT_DIR)/core_regs.sv $(F1_MUTANT_DIR)/design.json
+	printf 'include = ["signoff/vocoder.limits.toml", "signoff/vocoder_block.toml"]\nname = "vocoder_f1_mutant"\ndesign = "%s"\n' \
+	  $(F1_MUTANT_DIR)/design.json > $(F1_MUTANT_DIR)/mutant.toml
+	if signoff run $(F1_MUTANT_DIR)/mutant.toml --only bench --out $(F1_MUTANT_DIR)/signoff > $(F1_MUTANT_DIR)/signoff.log 2>&1; then \
+	  echo "f1-mutant: FAIL, the testbench passed on the mutant"; exit 1; fi
+	grep -h "BENCH FAIL: step" $(F1_MUTANT_DIR)/signoff/bench/*.log | head -1
+	@echo "f1-mutant: PASS, start_meets_error fails on the mutant"
+
 # Supply bumps for the static drop
 # The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the
 # integration notes give. The others shift the grid by half a pitch, exchange VDD and VSS, or both. The sources are committed under
@@ -622,17 +644,20 @@ model-check:
 ci-eco: eco-replay eco-replay-metal eco-stops
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants, and the grade's lock, design
-# and testbench at its period
+# and testbench at its period, then the F1 test on the mutant that removes the new term
 function ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/$(DESIGN)_1g1.toml --only lock,design,bench --out build/signoff/function_1g1
+	$(MAKE) --no-print-directory f1-mutant
 
 # The ECO's new cells in the routed block, for the run record
 .PHONY: eco-picture
+
+ECO_PICTURE ?= runs/eco-1.4.png
 
 eco-picture: $(ECO_DIR)/final.def $(ECO_DIR)/patch_report.txt
 	QT_QPA_PLATFORM=offscreen DEF=$< PATCH_REPORT=$(ECO_DIR)/patch_report.txt PICTURE=$(abspath $(ECO_DIR))/patch.png \
 	  openroad -no_init -no_splash -gui -exit flow/picture_eco.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
 	grep "^picture_eco: " $(ECO_DIR)/logs/picture.log
-	convert $(ECO_DIR)/patch.png -resize 640x -colors 64 -strip runs/eco-patch.png
+	convert $(ECO_DIR)/patch.png -resize 640x -colors 64 -strip $(ECO_PICTURE)

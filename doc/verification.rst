@@ -88,6 +88,8 @@ file. It failed at the first step in the error's cycle, for the reason of F1::
 
 The same run passes on the tree's RTL, as part of the bench of both sign-off
 configurations.
+``make f1-mutant``, which CI runs, repeats this check: it removes the term from
+a copy of rtl/core_regs.sv with sed and must see the F1 test fail on it.
 
 Waits of the weight port
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,12 +8,15 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Cells that the patch report lists as added
+# Cells that the patch report lists as added or as used spares, and the nets it routed again
 set handle [open $::env(PATCH_REPORT)]
 set added {}
+set routed {}
 while {[gets $handle line] >= 0} {
-  if {[lindex $line 0] eq "added"} {
+  if {[lindex $line 0] in {added spare}} {
     lappend added [string map {\\ {}} [lindex $line 1]]
+  } elseif {[lindex $line 0] eq "route"} {
+    lappend routed [lindex [split $line] 1]
   }
 }
 close $handle
@@ -38,7 +41,22 @@ foreach name $added {
       [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
   }
 }
-puts "picture_eco: [llength $added] new cells"
+foreach name $routed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "picture_eco: net $name is not in the DEF"
+  }
+  gui::highlight_net $name 2
+  foreach iterm [$net getITerms] {
+    set bbox [[$iterm getInst] getBBox]
+    if {$box eq {}} {
+      set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+    set box [list [expr {min([lindex $box 0], [$bbox xMin])}] [expr {min([lindex $box 1], [$bbox yMin])}] \
+      [expr {max([lindex $box 2], [$bbox xMax])}] [expr {max([lindex $box 3], [$bbox yMax])}]]
+  }
+}
+puts "picture_eco: [llength $added] new or used cells, [llength $routed] nets routed again"
 set margin 20.0
 set area [lmap value $box sign {-1 -1 1 1} { expr {$value / double($dbu) + $sign * $margin} }]
 save_image -area $area -width 1200 $::env(PICTURE)

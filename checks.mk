@@ -303,8 +303,8 @@ timing-corners:
 # moved by more than 1 ps get their worst paths in both layouts, and the reason is read off those paths.
 ECO_TIMING_DIR ?= $(ECO_DIR)/timing
 ECO_TIMING_RUNS := func_ss func_ff shift_ss shift_ff
-# The period of the sessions alone, so that the other grade is timed without touching the flow's period
-ECO_TIMING_PERIOD ?= $(ECO_PERIOD)
+# The sessions take CHECK_PERIOD, so the other grade is timed without touching the flow's period
+# (make eco-timing CHECK_PERIOD=1000)
 
 $(ECO_DIR)/timing_start.spef $(ECO_DIR)/timing_final.spef: $(ECO_DIR)/timing_%.spef: $(ECO_DIR)/final.def $(RELEASE_FOLDER)/$(ECO_BASE)/built $(call content,flow/extract.tcl)
 	EXTRACT_DEF=$(if $(filter start,$*),$(ECO_START)/final.def,$(ECO_DIR)/final.def) EXTRACT_SPEF=$@.tmp \
@@ -319,7 +319,7 @@ define newline
 
 endef
 
-eco_timing_session = CORE_PERIOD=$(ECO_TIMING_PERIOD) CHECK_CORNER=$(2) CHECK_SDC=$(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT)) \
+eco_timing_session = CHECK_CORNER=$(2) CHECK_SDC=$(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT)) \
   CHECK_SPEF=$(ECO_DIR)/timing_$(3).spef CHECK_OUTPUT=$(ECO_TIMING_DIR)/$(3)_$(4)$(1)_$(2).txt $(5) \
   $(call check_router,scripts/report_endpoints.tcl,$(if $(filter start,$(3)),$(ECO_START),$(ECO_DIR))/final.odb,$(ECO_TIMING_DIR)/$(3)_$(4)$(1)_$(2).log)
 

@@ -90,7 +90,7 @@ $(PERIOD_STAMP): FORCE
 # there and at the thread count it was built with, and its routed DEF must give the SHA-1 that was signed
 # off. The folder of its layout is relative to that checkout.
 RELEASE_FOLDER := build/releases
-RELEASES := 1.0 1.1 1.2 1.3
+RELEASES := 1.0 1.1 1.2 1.3 1.4
 
 release_commit.1.0 := 232a82aeac7b742a4bfecee9604d5407fc84ae65
 release_target.1.0 := final
@@ -112,6 +112,11 @@ release_target.1.3 := final
 release_layout.1.3 := build/flow
 release_sha1.1.3 := 05c774861bdbcfb115bc6c732ed0a7bf7b6071c9
 
+release_commit.1.4 := 57bd00ac1318ec3eab25c7653977f2c62e73dd08
+release_target.1.4 := eco
+release_layout.1.4 := build/eco
+release_sha1.1.4 := 0eb98d6837d6be8fb6cedaca5a98adf7ccbc12ef
+
 release_dir = $(RELEASE_FOLDER)/$(1)/source/$(release_layout.$(1))
 
 # Core period (ps) that each release was closed at
@@ -129,6 +134,8 @@ release_netlist.1.4 := netlist.v
 # rebuilt from the base release's commit and held to that release's SHA-1 before anything is patched. The
 # new sources are the tree's, or those of ECO_NEW_COMMIT, which are unpacked into the ECO's folder and
 # synthesized with the tree's settings.
+# This tree's layout, release 1.4, is the metal-only ECO on release 1.3. A change after it sets ECO_BASE to
+# 1.4, whose netlist and layout make release-1.4 rebuilds.
 ECO_BASE ?= 1.3
 # cells: new cells placed and routed with the start's; metal: the patch on spare cells, metal and vias only
 ECO_MODE ?= metal

@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set touched [dict create]
 set handle [open $::env(ECO_TOUCHED)]
 foreach name [split [string trim [read $handle]] "\n"] {
+  if {$name eq ""} continue
   if {[$block findNet $name] eq "NULL"} {
     error "eco_metal_route: touched net $name is not in the patched layout"
   }
@@ -55,10 +56,14 @@ foreach net [$block getNets] {
 puts "eco_metal_route: $held nets held as special nets with $shapes shapes, [dict size $touched] nets to route"
 
 # Routes
+# A patch that touches no net (a change that the layout already has) leaves nothing to route.
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
-global_route -congestion_report_file [file join $logs eco_global_route_congestion.rpt] -verbose
-detailed_route -output_drc [file join $logs eco_route_drc.rpt] -droute_end_iter 64 -verbose 1
-set antenna_violations [check_antennas -report_file [file join $logs eco_route_antenna.rpt]]
+set antenna_violations 0
+if {[dict size $touched] > 0} {
+  global_route -congestion_report_file [file join $logs eco_global_route_congestion.rpt] -verbose
+  detailed_route -output_drc [file join $logs eco_route_drc.rpt] -droute_end_iter 64 -verbose 1
+  set antenna_violations [check_antennas -report_file [file join $logs eco_route_antenna.rpt]]
+}
 puts "eco_metal_route: $antenna_violations nets break the antenna rules"
 if {$antenna_violations > 0} {
   error "eco_metal_route: $antenna_violations nets break the antenna rules, and a metal-only change adds no diode"

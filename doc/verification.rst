@@ -90,7 +90,7 @@ The same run passes on the tree's RTL, as part of the bench of both sign-off
 configurations.
 ``make f1-mutant``, which CI runs, repeats this check: it removes the term from
 a copy of rtl/core_regs.sv with sed and must see the F1 test fail on it.
-Sign-off's own draw of 50 mutants holds four in rtl/core_regs.sv (the reset of
+Sign-off's own draw of mutants holds four in rtl/core_regs.sv (the reset of
 CONFIG and three in the descriptor writes), and the benches catch all four
 (``signoff run signoff/vocoder.toml --only mutants`` in CI on commit 88a9cba).
 

@@ -111,9 +111,10 @@ def main():
             return not master.startswith(("FILLER", "TAPCELL", "fakeram", "DECAP"))
 
         cells = sum(1 for name, (master, _) in final_cells.items() if logic(name, master))
-        used_names = {row[0] for row in used}
+        # A spare is free while its output is open, whichever change used it
+        driving = {instance for pins, _, _ in final_nets.values() for instance, pin in pins if pin in ("Y", "QN")}
         free = sum(1 for name, (master, _) in final_cells.items()
-                   if name.startswith("spare_") and name not in used_names)
+                   if name.startswith("spare_") and (name.endswith("_tie") or name not in driving))
         before = sum(final_nets[n][2] for n in touched) - sum(start_nets[n][2] for n in touched if n in start_nets)
         summary = [
             f"spares_used {len(used)}",

@@ -341,6 +341,57 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - drop at worst 1.001% (estimate), base offset 0.853% in signoff-11
+   * - t14-1g1
+     - a47dd2d
+     - timing trial of the metal-only ECO layout at 909 ps (logic and
+       timing groups), PASS
+     - +37.9
+     - 0
+     - +8.3
+     -
+     -
+     - 61,119 cells, 58.4%
+   * - signoff-12
+     - a47dd2d
+     - make signoff in the working tree, both grades SIGNOFF PASS, make
+       checks PASS; replaced as run of record by signoff-13 (an accidental
+       rebuild of the netlist at 1000 ps during the run)
+     - +128.9, +37.9
+     - 0
+     - +8.3
+     - 0
+     - 0 judged
+     - 61,119 cells, 58.4%
+   * - signoff-13
+     - 57bd00a
+     - make signoff --record in a clean clone, release 1.4 (metal-only ECO
+       on release 1.3, DEF 0eb98d68), both grades SIGNOFF PASS
+     - +128.9, +37.9
+     - 0
+     - +8.3
+     - 0
+     - 0 judged
+     - 61,119 cells, 58.4%
+   * - release-1.4
+     - 57bd00a
+     - make signoff-release after signoff-13, both grades SIGNOFF PASS with
+       nothing open, then make checks PASS
+     - +128.9, +37.9
+     - 0
+     - +8.3
+     - 0
+     - 0 judged
+     - 61,119 cells, 58.4%
+   * - ir-1.4
+     - 57bd00a
+     - static drop of the release 1.4 layout at seven shifted bump offsets
+       at both grades
+     -
+     -
+     -
+     -
+     -
+     - drop at worst 0.912% and 1.001% (estimate)
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
@@ -359,11 +410,16 @@ release-1.1.rst (signoff-6, release-1.1 and drc-eco-6), release-1.2.rst
 (base12_1g1, trial a1 and signoff-10, the scan enable tree with trials a2 to
 a4, and signoff-11, how the layout was closed at 909 ps) and release-1.3.rst
 (signoff-11 at both grades, with ir-1.3b, ir-1.3b-1g1 and the DRC draws,
-against release 1.2). signoff.csv holds signoff-11's figures for both grades
-(rows ``vocoder`` and ``vocoder_1g1``), written by sign-off's ``--record``.
+against release 1.2), eco-1.4.rst (the metal-only ECO of release 1.4,
+t14-1g1, and the slack of every endpoint against release 1.3 at both grades,
+listed in eco-1.4-timing-909.csv and eco-1.4-timing-1000.csv) and
+release-1.4.rst (signoff-12, signoff-13, release-1.4 and ir-1.4, against
+release 1.3). signoff.csv holds signoff-13's figures for both grades (rows
+``vocoder`` and ``vocoder_1g1``), written by sign-off's ``--record``.
 
-layout.png is the routed block of signoff-11 (release 1.3) with its spare
+layout.png is the routed block of signoff-13 (release 1.4) with its spare
 cells in red, drawn by ``make runs-picture``, and units.png the placed cells
 of signoff-3 coloured by unit, drawn by ``make unit-picture``. eco-patch.png
-shows the 88 cells that the ECO of release 1.1 added, drawn by ``make
+shows the 88 cells that the ECO of release 1.1 added and eco-1.4.png the
+used spare and rerouted nets of release 1.4, both drawn by ``make
 eco-picture``.

@@ -361,6 +361,17 @@ Until the rerun the records scaled each 1.0 GHz figure by the base
 offset's factor of 1.096, and that estimate came within 0.001 points of
 every figure of ir-1.3-1g1.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps every cell and the grid of release 1.3 and changes six
+signal nets and one spare, so the same runs on its DEF (SHA-1 0eb98d68,
+run ir-1.4, ``--only ir`` at each shifted offset of both grades, each with
+its own ``--out``) gave the same figures as ir-1.3b and ir-1.3b-1g1 to the
+third decimal at every offset: worst of eight 0.912% at 1.0 GHz and 1.001%
+at 1.1 GHz, both at ``swap_xy``, and 0.778% and 0.853% at the base offset
+(signoff-13).
+
 Not checked
 -----------
 

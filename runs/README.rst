@@ -353,8 +353,8 @@ wires and ideal clocks. A record of each run is beside this file.
      - 61,119 cells, 58.4%
    * - signoff-12
      - a47dd2d
-     - make signoff in the working tree, both grades SIGNOFF PASS, make
-       checks PASS; replaced as run of record by signoff-13 (an accidental
+     - make signoff in the working tree (with edits of documents and CI not
+       yet committed), both grades SIGNOFF PASS, make checks PASS; replaced as run of record by signoff-13 (an accidental
        rebuild of the netlist at 1000 ps during the run)
      - +128.9, +37.9
      - 0

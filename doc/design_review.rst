@@ -356,7 +356,7 @@ specification. The datapath was not traced in this review.
        that meet. Release 1.4 reads MINOR 4 (IDENT 0x0104_1020).
      - ``start_meets_error`` (run ``errors+start_meets_error``), which fails
        on the register file of release 1.3. That file is also the mutant
-       that removes the new term.
+       that removes the new term, which ``make f1-mutant`` builds in CI.
    * - F2
      - The interface specification said that an APB access during which
        ``rst_n`` is asserted always completes with PSLVERR. When the

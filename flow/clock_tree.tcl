@@ -3,22 +3,10 @@
 set clock_tree_built 0
 source [file join [file dirname [info script]] load_corners.tcl]
 
-# SRAM clock pins
-# The tree builder would give the macros a tree of their own, clocked well ahead of their read registers, so
-# their clock pins leave the net while the tree is built and join the register tree afterwards.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $macro_clock_pin]
-  lappend macro_clocks [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-
-# Trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_sink_cluster
-
-# Leaf nets of a clock that no clock gate lies above
+# SRAM clocks
+# The tree builder would give the macros a tree of their own, clocked well ahead of their read registers. So
+# each SRAM's clock gate leaves the net while the tree is built and joins the register tree afterwards, at
+# the level of the register leaves. An SRAM without a gate has its clock pin taken off the same way.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -27,6 +15,29 @@ proc net_driver {net} {
   }
   return NULL
 }
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $macro_clock_pin]
+  set driver [net_driver [$pin getNet]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+    set sink [$gate findITerm CLK]
+  } else {
+    set gate NULL
+    set sink $pin
+  }
+  lappend macro_clocks [list $pin $gate $sink [$sink getNet]]
+  $sink disconnect
+}
+
+# Trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_sink_cluster
+
+# Leaf nets of a clock that no clock gate lies above
 
 proc clock_root {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -57,14 +68,15 @@ foreach net [$block getNets] {
   }
 }
 
-# SRAM clock buffers
-# Each SRAM pin (25 fF, the load of some forty flops) gets a buffer of its own at the level of the register
-# leaves, fed by the net that feeds the nearest leaf buffer of its clock's ungated tree.
+# SRAM clock gates and buffers
+# Each SRAM pin (25 fF, the load of some forty flops) is driven by its clock gate, sized for that load and
+# placed at the pin, or else by a buffer of its own there. The gate or buffer hangs at the level of the
+# register leaves, from the net that feeds the nearest leaf buffer of its clock's ungated tree.
 set index 0
 foreach item $macro_clocks {
-  lassign $item iterm old_net
+  lassign $item pin gate sink old_net
   set root [clock_root $old_net]
-  set pin_box [$iterm getBBox]
+  set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best NULL
@@ -79,24 +91,30 @@ foreach item $macro_clocks {
     }
   }
   if {$best eq "NULL"} {
-    error "clock_tree: no register leaf for [[$iterm getInst] getName]"
+    error "clock_tree: no register leaf for [[$pin getInst] getName]"
   }
   set parent [[[[net_driver $best] getInst] findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clock_macro_buffer_$index"]
-  set net [odb::dbNet_create $block "clock_macro_net_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  if {$gate ne "NULL"} {
+    set cell $gate
+    $sink connect $parent
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  } else {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clock_macro_buffer_$index"]
+    set net [odb::dbNet_create $block "clock_macro_net_$index"]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $parent
+    [$cell findITerm Y] connect $net
+    $pin connect $net
+    incr index
+  }
+  $cell setLocation $pin_x $pin_y
+  $cell setPlacementStatus PLACED
   if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
     odb::dbNet_destroy $old_net
   }
-  puts [format "clock_tree: %s/%s buffered from %s, whose leaf lies %.1f um away" [[$iterm getInst] getName] \
-    $macro_clock_pin [$parent getName] [expr {double($best_distance) / $dbu}]]
-  incr index
+  puts [format "clock_tree: %s/%s driven by %s from %s, whose leaf lies %.1f um away" [[$pin getInst] getName] \
+    $macro_clock_pin [$cell getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement
@@ -105,6 +123,51 @@ detailed_placement
 estimate_parasitics -placement
 read_constraints
 report_corners clock_tree_built
+
+# Balance of the SRAM gates
+# A gate at the pin takes about 60 ps at the slow corner, twice the leaf buffer that it stands beside, and a
+# weight SRAM's gate also hangs at the end of a long wire. Each SRAM pin that lands after the registers'
+# median arrival tries its gate one level up the tree and keeps the level that lands nearer that median.
+proc register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+set median [register_median]
+puts [format "clock_tree: registers' median clock arrival %.1f ps" $median]
+foreach item $macro_clocks {
+  lassign $item pin gate sink old_net
+  set arrival [pin_arrival $pin]
+  set parent [$sink getNet]
+  set driver [net_driver $parent]
+  set level "leaf"
+  if {$arrival > $median && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $sink disconnect
+    $sink connect $upper
+    estimate_parasitics -placement
+    set upper_arrival [pin_arrival $pin]
+    if {abs($upper_arrival - $median) < abs($arrival - $median)} {
+      set level "one above the leaf"
+      set arrival $upper_arrival
+    } else {
+      $sink disconnect
+      $sink connect $parent
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "clock_tree: %s/%s at %.1f ps, hung %s" [[$pin getInst] getName] $macro_clock_pin $arrival $level]
+}
 
 # Repair at both corners
 hold_scan_enable 1

@@ -112,6 +112,7 @@ set clock_insertion_limit 350
 set clock_skew_limit 80
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_gate ICGx5_ASAP7_75t_L
 
 # Timing repair (ps)
 set setup_margin 15

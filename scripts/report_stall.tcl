@@ -36,6 +36,20 @@ if {![llength $flags]} {
 }
 puts "stall: [llength $flags] stall flag registers"
 
+# SRAM clock gates: the clock gates whose output clocks an SRAM
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} continue
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend sram_gates [[$driver getInst] getName]
+    }
+  }
+}
+puts "stall: [llength $sram_gates] SRAM clock gates"
+
 # Paths by corner
 # One path to every endpoint that a flag reaches, so the count of enables is seen as well as the worst one.
 set failed 0
@@ -48,18 +62,28 @@ foreach corner {ss tt ff} {
     continue
   }
 
-  set kinds [dict create register 0 {clock gate} 0 SRAM 0 port 0]
+  # An SRAM's clock gate is told from a lane group's by the SRAM that its output clocks.
+  set kinds [dict create register 0 {lane group gate} 0 {SRAM gate} 0 SRAM 0 port 0]
+  set sram_gate_worst ""
   foreach end $ends {
     set pin [get_property $end endpoint]
     if {[get_property $pin is_port]} {
       dict incr kinds port
       continue
     }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
     if {[string match fakeram* $master]} {
       dict incr kinds SRAM
     } elseif {[string match ICG* $master]} {
-      dict incr kinds {clock gate}
+      if {[get_full_name $cell] in $sram_gates} {
+        dict incr kinds {SRAM gate}
+        if {$sram_gate_worst eq ""} {
+          set sram_gate_worst [list [get_property $end slack] [get_full_name $pin]]
+        }
+      } else {
+        dict incr kinds {lane group gate}
+      }
     } else {
       dict incr kinds register
     }
@@ -70,6 +94,12 @@ foreach corner {ss tt ff} {
   set endpoint [get_full_name [get_property $worst endpoint]]
   set counts [join [lmap {kind count} $kinds { string cat "$count $kind" }] ", "]
   puts [format "stall: %s worst setup slack %.1f ps at %s, %d endpoints (%s)" $corner $slack $endpoint [llength $ends] $counts]
+  if {[dict get $kinds {SRAM gate}] != [llength $sram_gates]} {
+    puts "stall: FAIL $corner: the stall reaches [dict get $kinds {SRAM gate}] of the [llength $sram_gates] SRAM clock gates"
+    incr failed
+  } elseif {[llength $sram_gates]} {
+    puts [format "stall: %s worst setup slack at an SRAM gate enable %.1f ps at %s" $corner {*}$sram_gate_worst]
+  }
   if {$slack < 0} {
     puts "stall: FAIL $corner: negative slack on the stall"
     incr failed

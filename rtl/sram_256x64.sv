@@ -1,6 +1,7 @@
 // 256 x 64 single-port SRAM, eight channels of the history store
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,20 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // Macro clock
+  // The macro spends its clock energy on every edge, selected or not, so it gets an edge only in a cycle
+  // with an access, by the same select that drives ce_in.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

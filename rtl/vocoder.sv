@@ -368,39 +368,43 @@ module vocoder
   );
 
   sram_256x64 u_hist_0 (
-    .clk   (clk),
-    .ce    (hist_ce[0]),
-    .we    (hist_we[0]),
-    .addr  (hist_addr[0]),
-    .wdata (hist_wdata[0]),
-    .rdata (hist_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (hist_ce[0]),
+    .we          (hist_we[0]),
+    .addr        (hist_addr[0]),
+    .wdata       (hist_wdata[0]),
+    .rdata       (hist_rdata[0])
   );
 
   sram_256x64 u_hist_1 (
-    .clk   (clk),
-    .ce    (hist_ce[1]),
-    .we    (hist_we[1]),
-    .addr  (hist_addr[1]),
-    .wdata (hist_wdata[1]),
-    .rdata (hist_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (hist_ce[1]),
+    .we          (hist_we[1]),
+    .addr        (hist_addr[1]),
+    .wdata       (hist_wdata[1]),
+    .rdata       (hist_rdata[1])
   );
 
   sram_256x64 u_hist_2 (
-    .clk   (clk),
-    .ce    (hist_ce[2]),
-    .we    (hist_we[2]),
-    .addr  (hist_addr[2]),
-    .wdata (hist_wdata[2]),
-    .rdata (hist_rdata[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (hist_ce[2]),
+    .we          (hist_we[2]),
+    .addr        (hist_addr[2]),
+    .wdata       (hist_wdata[2]),
+    .rdata       (hist_rdata[2])
   );
 
   sram_256x64 u_hist_3 (
-    .clk   (clk),
-    .ce    (hist_ce[3]),
-    .we    (hist_we[3]),
-    .addr  (hist_addr[3]),
-    .wdata (hist_wdata[3]),
-    .rdata (hist_rdata[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (hist_ce[3]),
+    .we          (hist_we[3]),
+    .addr        (hist_addr[3]),
+    .wdata       (hist_wdata[3]),
+    .rdata       (hist_rdata[3])
   );
 
   // Lane group clocks
@@ -480,39 +484,39 @@ module vocoder
   );
 
   sram_256x256 u_wgt_a0 (
-    .clk   (clk),
-    .ce    (wgt_ce[0]),
-    .we    (wgt_we[0]),
-    .addr  (wgt_addr[0]),
-    .wdata (wgt_wdata),
-    .rdata (wgt_rdata[0])
+    .clk         (clk),
+    .ce          (wgt_ce[0]),
+    .we          (wgt_we[0]),
+    .addr        (wgt_addr[0]),
+    .wdata       (wgt_wdata),
+    .rdata       (wgt_rdata[0])
   );
 
   sram_256x256 u_wgt_a1 (
-    .clk   (clk),
-    .ce    (wgt_ce[1]),
-    .we    (wgt_we[1]),
-    .addr  (wgt_addr[1]),
-    .wdata (wgt_wdata),
-    .rdata (wgt_rdata[1])
+    .clk         (clk),
+    .ce          (wgt_ce[1]),
+    .we          (wgt_we[1]),
+    .addr        (wgt_addr[1]),
+    .wdata       (wgt_wdata),
+    .rdata       (wgt_rdata[1])
   );
 
   sram_256x256 u_wgt_b0 (
-    .clk   (clk),
-    .ce    (wgt_ce[2]),
-    .we    (wgt_we[2]),
-    .addr  (wgt_addr[2]),
-    .wdata (wgt_wdata),
-    .rdata (wgt_rdata[2])
+    .clk         (clk),
+    .ce          (wgt_ce[2]),
+    .we          (wgt_we[2]),
+    .addr        (wgt_addr[2]),
+    .wdata       (wgt_wdata),
+    .rdata       (wgt_rdata[2])
   );
 
   sram_256x256 u_wgt_b1 (
-    .clk   (clk),
-    .ce    (wgt_ce[3]),
-    .we    (wgt_we[3]),
-    .addr  (wgt_addr[3]),
-    .wdata (wgt_wdata),
-    .rdata (wgt_rdata[3])
+    .clk         (clk),
+    .ce          (wgt_ce[3]),
+    .we          (wgt_we[3]),
+    .addr        (wgt_addr[3]),
+    .wdata       (wgt_wdata),
+    .rdata       (wgt_rdata[3])
   );
 
   // MAC array

@@ -485,6 +485,7 @@ module vocoder
 
   sram_256x256 u_wgt_a0 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (wgt_ce[0]),
     .we          (wgt_we[0]),
     .addr        (wgt_addr[0]),
@@ -494,6 +495,7 @@ module vocoder
 
   sram_256x256 u_wgt_a1 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (wgt_ce[1]),
     .we          (wgt_we[1]),
     .addr        (wgt_addr[1]),
@@ -503,6 +505,7 @@ module vocoder
 
   sram_256x256 u_wgt_b0 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (wgt_ce[2]),
     .we          (wgt_we[2]),
     .addr        (wgt_addr[2]),
@@ -512,6 +515,7 @@ module vocoder
 
   sram_256x256 u_wgt_b1 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (wgt_ce[3]),
     .we          (wgt_we[3]),
     .addr        (wgt_addr[3]),

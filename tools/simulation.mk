@@ -19,3 +19,19 @@ timeout $(SIMULATION_TIMEOUT) poppy sim $(2) $(LAYOUT_SOURCE)/tb/scan_shift_tb.s
 grep -E "^scan_shift: " $(1)/shift.log
 grep -qE "^scan_shift: PASS" $(1)/shift.log
 endef
+
+# $(call forced_stall_simulation,FOLDER,RUNS): the forced-stall testbench on the RTL in four states, one run for
+# each test:seed of RUNS, each of which must end in BENCH PASS
+define forced_stall_simulation
+mkdir -p $(1)
+for run in $(2); do \
+  test=$${run%:*}; seed=$${run#*:}; \
+  timeout $(SIMULATION_TIMEOUT) poppy sim $(LAYOUT_RTL_FILES) $(addprefix $(LAYOUT_SOURCE)/,$(FORCED_STALL_FILES)) \
+    $(LAYOUT_SOURCE)/tb/models/*.v --top tb_forced_stall --timescale 1ns/1ps --threads $(THREADS) --seed $$seed \
+    +test=$$test +seed=$$seed > $(1)/$$test.log 2>&1 \
+    || { grep -h "BENCH FAIL" $(1)/$$test.log | head -3; echo "forced_stall: FAIL in $$test, see $(1)/$$test.log"; exit 1; }; \
+  tail -1 $(1)/$$test.log | grep -qx "BENCH PASS" || { echo "forced_stall: FAIL, $$test ended without BENCH PASS"; exit 1; }; \
+  echo "forced_stall: $$test: $$(grep -E '^FIGURE (core_edges|hist_macro_edges|weight_macro_edges|scan_enable_macro_edges) ' $(1)/$$test.log | cut -d' ' -f2- | paste -sd' ')"; \
+done
+echo "forced_stall: PASS"
+endef

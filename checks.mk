@@ -32,12 +32,12 @@ CHECK_PERIOD ?= $(CORE_PERIOD)
 # $(call check_router,SCRIPT,DATABASE,LOG): the router's run of a check script, under a time limit
 check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) CORE_PERIOD=$(CHECK_PERIOD) timeout $(CHECK_TIMEOUT) $(call router,$(1),$(3)) > /dev/null
 
-.PHONY: checks stall-slack clock-check vt-check spare-check reset-x scan-shift
+.PHONY: checks stall-slack clock-check vt-check spare-check reset-x scan-shift forced-stall
 
 # Every check runs, and the list of those that failed ends the run.
 checks:
 	@failed=""; \
-	for check in stall-slack clock-check vt-check spare-check reset-x scan-shift final-equivalence; do \
+	for check in stall-slack clock-check vt-check spare-check reset-x forced-stall scan-shift final-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
@@ -83,9 +83,11 @@ vt-check: $(VT_LAYOUT) | $(CHECK_DIR)
 # Spare and revision cells of the routed layout, held to the stitched placement, the settings' mix and reach,
 # and the RTL's revision
 # A metal-only release is held to its base's routed layout, less the spares that its patch used.
-spare-check: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/patch_report.txt | $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) python3 scripts/check_spares --def $(LAYOUT_DIR)/final.def --placed $(ECO_START)/final.def \
-	  --used $(LAYOUT_DIR)/eco_spares.txt --cut $(LAYOUT_DIR)/eco_cut_cells.txt \
+# A new layout holds its spares where they were placed, and a metal-only ECO's where its start had them, less
+# those that it used or cut.
+spare-check: $(LAYOUT_DIR)/final.def $(if $(LAYOUT_IS_ECO),$(LAYOUT_PATCH_REPORT),$(FLOW_DIR)/scan_stitch.def) | $(CHECK_DIR)
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_spares --def $(LAYOUT_DIR)/final.def \
+	  $(if $(LAYOUT_IS_ECO),--placed $(ECO_START)/final.def --used $(LAYOUT_DIR)/eco_spares.txt --cut $(LAYOUT_DIR)/eco_cut_cells.txt,--placed $(FLOW_DIR)/scan_stitch.def) \
 	  --settings flow/settings.tcl --package rtl/vocoder_pkg.sv
 
 # Control outputs known after reset, four-state RTL
@@ -93,17 +95,37 @@ reset-x: | $(CHECK_DIR)
 	$(call reset_x_simulation,$(CHECK_DIR)/reset_x,1)
 	$(call reset_x_simulation,$(CHECK_DIR)/reset_x,2)
 
+# The forced-stall testbench in the four-state simulator
+# Its SRAM clock assertions hold at every edge of every run: a selected SRAM gets exactly one clock edge, an
+# unselected one none unless scan_en is high, and a forced stalled edge clocks no weight SRAM for a read. The
+# runs are those of the [[extra_bench]] entry in signoff/vocoder_layout.toml.
+FORCED_STALL_DIR := $(CHECK_DIR)/forced_stall
+FORCED_STALL_FILES := tb/weight_source.sv tb/mel_source.sv tb/pcm_sink.sv tb/tb_forced_stall.sv
+FORCED_STALL_RUNS := workload:1 deep:2 rings:3
+
+.PHONY: forced-stall
+
+forced-stall:
+	@$(call forced_stall_simulation,$(FORCED_STALL_DIR),$(FORCED_STALL_RUNS))
+
 # Scan shift through every chain of the stitched netlist
-# Cell models come from the kit's Liberty, except the clock gate and the SRAMs, which have behavioural models.
+# Cell models come from the kit's Liberty, except the clock gates and the SRAMs, which have behavioural models.
+# The SRAMs' gates are a larger drive of the same cell, and their models are copies of the first one's.
 SCAN_DIR := $(CHECK_DIR)/scan_shift
-SCAN_MODELS := $(addprefix tb/models/,ICGx1_ASAP7_75t_L.v fakeram7_256x256.v fakeram_256x64.v)
+SCAN_MODELS := $(addprefix tb/models/,ICGx1_ASAP7_75t_L.v fakeram7_256x256.v fakeram_256x64.v) $(SCAN_DIR)/clock_gates.v
+SCAN_GATE_SIZES := 2 3 4 5
+
+$(SCAN_DIR)/clock_gates.v: tb/models/ICGx1_ASAP7_75t_L.v | $(CHECK_DIR)
+	mkdir -p $(@D)
+	for size in $(SCAN_GATE_SIZES); do sed -e "s/ICGx1_/ICGx$${size}_/" $<; done > $@.tmp
+	mv $@.tmp $@
 
 $(SCAN_DIR)/cells.v: $(LIBERTY_LVT_SS) $(LIBERTY_SLVT_SS) | $(CHECK_DIR)
 	mkdir -p $(@D)
 	yosys -q -l $(SCAN_DIR)/cells.log -p "$(foreach library,$^,read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
+scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v
 	timeout $(CHECK_TIMEOUT) python3 scripts/scan_chains --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/chains.svh
 	$(call scan_shift_simulation,$(SCAN_DIR),$(SCAN_DIR)/cells.v $(SCAN_MODELS) $(SCAN_NETLIST),1)
 

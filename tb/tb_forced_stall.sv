@@ -48,6 +48,102 @@ bind stall_flag stall_flag_deposit u_deposit ();
 bind fakeram7_256x256 weight_read_probe u_read_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
 bind ICGx1_ASAP7_75t_L lane_clock_probe u_clock_probe (.CLK(CLK), .ENA(ENA));
 
+// Clock gates outside the lane groups
+module macro_gate_probe (
+  input logic CLK,
+  input logic ENA
+);
+
+  bit lane_group = 0;
+
+  // lane_clock_probe counts every gate cell, so this one subtracts the enables of each gate outside g_group.
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int index = 0; index + 8 <= path.len(); index++) begin
+      if (path.substr(index, index + 7) == "g_group[") lane_group = 1;
+    end
+    if (lane_group) tb_forced_stall.lane_group_gates++;
+    else tb_forced_stall.macro_gates++;
+  end
+
+  always @(posedge CLK) begin
+    if (ENA && !lane_group) tb_forced_stall.lane_clock_enables--;
+  end
+
+endmodule
+
+// Clock pin of one SRAM macro against its select
+module macro_clock_probe #(
+  parameter bit HISTORY = 1'b0
+) (
+  input logic core_clock,
+  input logic test_enable,
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  bit armed = 0;
+  bit edge_select = 0;
+  bit edge_test_enable = 0;
+  int rises = 0;
+
+  initial tb_forced_stall.macro_probes++;
+
+  // The gate latches its enable while the core clock is low, so the values before the edge decide it.
+  always @(posedge core_clock) begin
+    edge_select = ce_in;
+    edge_test_enable = test_enable;
+  end
+
+  // Reads at a stalled edge
+  // Residual reads and prefetch refills of the history SRAMs run outside the stall, so only their count is kept.
+  // A change from X is no edge, so a four-state simulator counts only the rise to 1.
+  always @(posedge clk) begin
+    if (clk === 1'b1) begin
+      rises++;
+      if (HISTORY) tb_forced_stall.hist_macro_edges++;
+      else tb_forced_stall.weight_macro_edges++;
+      if (ce_in && !we_in && tb_forced_stall.edge_forced) begin
+        if (HISTORY) begin
+          tb_forced_stall.forced_hist_reads++;
+        end else begin
+          tb_forced_stall.fail($sformatf("%m: a forced stalled edge clocked the macro for a read"));
+        end
+      end
+    end
+  end
+
+  // One edge exactly when selected or in scan shift
+  always @(negedge core_clock) begin
+    if (armed && rises != int'(edge_select || edge_test_enable)) begin
+      tb_forced_stall.fail($sformatf("%m: %0d macro clock edges at a clk edge with ce_in %0b, test_enable %0b", rises,
+                                     edge_select, edge_test_enable));
+    end
+    rises = 0;
+    armed = tb_forced_stall.rst_n === 1'b1;
+  end
+
+endmodule
+
+// The macros and gate cells stand as they are in the mutant runs too, where the wrappers are flattened.
+bind ICGx1_ASAP7_75t_L macro_gate_probe u_gate_probe (.CLK(CLK), .ENA(ENA));
+bind fakeram_256x64 macro_clock_probe #(.HISTORY(1'b1)) u_macro_clock_probe (
+  .core_clock(tb_forced_stall.clk),
+  .test_enable(tb_forced_stall.dut.scan_en),
+  .clk(clk),
+  .ce_in(ce_in),
+  .we_in(we_in)
+);
+bind fakeram7_256x256 macro_clock_probe #(.HISTORY(1'b0)) u_macro_clock_probe (
+  .core_clock(tb_forced_stall.clk),
+  .test_enable(tb_forced_stall.dut.scan_en),
+  .clk(clk),
+  .ce_in(ce_in),
+  .we_in(we_in)
+);
+
 module tb_forced_stall;
 
   localparam logic [11:0] CONTROL = 12'h000;
@@ -352,6 +448,26 @@ module tb_forced_stall;
     if (edge_forced) ->deposit_stall;
   end
 
+  // Clock gates and macro clocks
+  int lane_group_gates = 0;
+  int macro_gates = 0;
+  int macro_probes = 0;
+  longint core_edges = 0;
+  longint hist_macro_edges = 0;
+  longint weight_macro_edges = 0;
+  longint forced_hist_reads = 0;
+  longint scan_window_edges = 0;
+
+  initial begin
+    #1;
+    if (lane_group_gates != GROUPS || macro_gates != macro_probes) begin
+      fail($sformatf("%0d lane group and %0d other clock gates for %0d SRAM macros", lane_group_gates, macro_gates,
+                     macro_probes));
+    end
+  end
+
+  always @(posedge clk) core_edges++;
+
   // Runs
   task automatic run_case(input string name, input int frames, input longint timeout);
     logic [31:0] data;
@@ -462,6 +578,26 @@ module tb_forced_stall;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // Scan shift opens every SRAM gate
+    // After the last check no state matters, so the test enable is forced high for four edges, at each of which
+    // the macro clock probes must see every SRAM clocked once.
+    @(negedge clk);
+    scan_window_edges = hist_macro_edges + weight_macro_edges;
+    force dut.scan_en = 1'b1;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    release dut.scan_en;
+    scan_window_edges = hist_macro_edges + weight_macro_edges - scan_window_edges;
+    $display("FIGURE scan_enable_macro_edges %0d", scan_window_edges);
+    if (scan_window_edges != 4 * macro_probes) begin
+      fail($sformatf("%0d SRAM clock edges in four edges with scan_en high, %0d expected", scan_window_edges,
+                     4 * macro_probes));
+    end
+
+    $display("FIGURE hist_macro_edges %0d", hist_macro_edges);
+    $display("FIGURE weight_macro_edges %0d", weight_macro_edges);
+    $display("FIGURE core_edges %0d", core_edges);
+    $display("FIGURE forced_hist_reads %0d", forced_hist_reads);
     $display("FIGURE forced_stall_cycles %0d", forced_edges);
     $display("FIGURE frozen_cycles %0d", frozen_edges);
     $display("FIGURE stall_patterns %0d", patterns);

@@ -134,9 +134,9 @@ release_netlist.1.4 := netlist.v
 # rebuilt from the base release's commit and held to that release's SHA-1 before anything is patched. The
 # new sources are the tree's, or those of ECO_NEW_COMMIT, which are unpacked into the ECO's folder and
 # synthesized with the tree's settings.
-# This tree's layout, release 1.4, is the metal-only ECO on release 1.3. A change after it sets ECO_BASE to
-# 1.4, whose netlist and layout make release-1.4 rebuilds.
-ECO_BASE ?= 1.3
+# Release 1.4 is the last metal-only ECO, on release 1.3. This tree's layout is a new one of the flow, and
+# the ECO that follows it sets ECO_BASE to its release.
+ECO_BASE ?= 1.4
 # cells: new cells placed and routed with the start's; metal: the patch on spare cells, metal and vias only
 ECO_MODE ?= metal
 # The spare gates of a cluster (flops aside) and their tie cell, as the layout settings give them
@@ -162,10 +162,13 @@ else
 endif
 
 # The released layout, its netlist before layout and its RTL
-# Release 1.4 is a metal-only ECO on release 1.3, so its layout is the ECO's.
-LAYOUT_DIR := $(ECO_DIR)
-LAYOUT_SYNTH := $(ECO_NEW_SYNTH)
-LAYOUT_RTL_FILES = $(ECO_NEW_RTL_FILES)
+# Release 1.5 is a new layout of the flow.
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_SYNTH := $(FLOW_DIR)/synth.v
+LAYOUT_RTL_FILES = $(RTL_FILES)
+# An ECO's layout has a patch report, and a metal-only one its used spares and cut gates.
+LAYOUT_IS_ECO := $(filter $(ECO_DIR),$(LAYOUT_DIR))
+LAYOUT_PATCH_REPORT := $(if $(LAYOUT_IS_ECO),$(LAYOUT_DIR)/patch_report.txt)
 LAYOUT_SOURCE := .
 
 include tools/tools.mk
@@ -514,7 +517,7 @@ $(VIEW_SHIFT_MODEL_SDC): $(call content,$(SDC_SHIFT)) | $(FLOW_DIR)/logs
 
 # The abstract blocks every layer in use over the die, so routes don't change it. A metal-only ECO writes it from
 # its patched database, which holds the base's pins and nets in the base's order, as the abstract lists them.
-VIEW_ABSTRACT_DB := $(if $(filter metal,$(ECO_MODE)),$(ECO_DIR)/eco_patch.odb,$(LAYOUT_DIR)/final.odb)
+VIEW_ABSTRACT_DB := $(if $(and $(LAYOUT_IS_ECO),$(filter metal,$(ECO_MODE))),$(ECO_DIR)/eco_patch.odb,$(LAYOUT_DIR)/final.odb)
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_ABSTRACT_DB) $(call content,flow/write_abstract.tcl) | $(VIEW_DIR)
 	STAGE_INPUT=$< VIEW_LEF=$@.tmp $(call router,flow/write_abstract.tcl,$(LAYOUT_DIR)/logs/view_lef.log) > /dev/null \
@@ -576,12 +579,12 @@ release-views: $(RELEASED_VIEWS)
 	cp $^ $(RELEASE_DIR)/
 
 # Sign-off of the routed block, rebuilt from the sources, at both grades one after the other
-# Its [frozen] table starts from the DEF of release 1.3, rebuilt from that release's commit.
-FROZEN_BASE := 1.3
+# Its [frozen] table starts from the DEF of release 1.4, rebuilt from that release's commit.
+FROZEN_BASE := 1.4
 FROZEN_START_BUILT := $(RELEASE_FOLDER)/$(FROZEN_BASE)/built
 
 # The project's own checks run even when sign-off fails, and any failure fails the target.
-signoff: $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/patch_report.txt \
+signoff: $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_PATCH_REPORT) \
   $(FROZEN_START_BUILT) views bump-check
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -651,11 +654,13 @@ model-check:
 ci-eco: eco-replay eco-replay-metal eco-stops
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants, and the grade's lock, design
-# and testbench at its period, then the F1 test on the mutant that removes the new term
+# and testbench at its period, then the F1 test on the mutant that removes the new term and the forced-stall
+# testbench's SRAM clock assertions
 function ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/$(DESIGN)_1g1.toml --only lock,design,bench --out build/signoff/function_1g1
 	$(MAKE) --no-print-directory f1-mutant
+	$(MAKE) --no-print-directory forced-stall
 
 # The ECO's new cells in the routed block, for the run record
 .PHONY: eco-picture

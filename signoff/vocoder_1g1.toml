@@ -1,4 +1,4 @@
-# Sign-off of the vocoder engine's 1.1 GHz grade, release 1.4
+# Sign-off of the vocoder engine's 1.1 GHz grade, release 1.5
 # The same layout, netlist and benches as signoff/vocoder.toml, with the core clock at 909 ps in the
 # functional mode and the SRAM power of the faster access rate. Scan shift is the same at both grades.
 include = ["signoff/vocoder_1g1.limits.toml", "signoff/vocoder_block.toml", "signoff/vocoder_layout.toml", "signoff/bumps/base.toml"]
@@ -12,3 +12,8 @@ vars = { CORE_PERIOD = "909" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power of release 1.5 on the sustained workload: 15% below release 1.4's 79.5 mW
+[[goal]]
+figure = "power_mw"
+max = 67.6

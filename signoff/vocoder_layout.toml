@@ -1,17 +1,16 @@
-# The layout of release 1.4 and its benches, which both clock grades sign off
+# The layout of release 1.5 and its benches, which both clock grades sign off
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
-# Release 1.4 is a metal-only change of release 1.3: one spare gate and two revision bits rewired, and the
-# nets that they touch routed again on M1 to M7.
+# Release 1.5 is a new layout of release 1.4's function with a clock gate in front of every SRAM. It keeps the
+# block's outline and pins, so that it drops into the chip in place of release 1.4.
 [frozen]
-start = "build/releases/1.3/source/build/flow/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change of release 1.3: every cell, the fill and the clock tree stay as they were, and only signal nets on M1 to M7 are rewired and routed again"
+start = "build/releases/1.4/source/build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout with the outline, pins and pin order of release 1.4, which the chip's floorplan was built around"
 
 # Second testbenches of the same top
 # The forced-stall bench sets the registered stall flags inside the design, which no port-level stimulus
@@ -31,8 +30,8 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5", "+seed=6"]
 # Released views, committed by make release-views
 [[rebuilt]]
 committed = "views/vocoder.lef"
-built = "build/eco/views/vocoder.lef"
+built = "build/flow/views/vocoder.lef"
 
 [[rebuilt]]
 committed = "views/vocoder_*.lib"
-built = "build/eco/views/vocoder_*.lib"
+built = "build/flow/views/vocoder_*.lib"

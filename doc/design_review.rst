@@ -381,3 +381,77 @@ specification. The datapath was not traced in this review.
        as rules in cycles. The RTL is unchanged.
      - the testbench's check of the waits after every header of a run; the
        first plan's wait in ``start_meets_error``
+
+SRAM clock gates of release 1.5
+-------------------------------
+
+Release 1.5 puts a clock gate in front of every SRAM, enabled by the select
+that drives the macro's ``ce_in``, because the SRAM model spends 1.345 pJ on
+every clock edge whether the macro is selected or not. This review worked
+cases through the changed wrappers, the clock tree and the testbenches. The
+function and the register map are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A history read is issued in the cycle in which the stall rises. If the
+       gate took its enable from the read request alone, the macro would be
+       clocked with ``ce_in`` low (no harm) or, with an enable that lacks the
+       fill term, a write-back in a stalled cycle would lose its edge.
+     - high
+     - The gate's enable is the macro's ``ce_in`` itself, so a macro is
+       clocked in exactly the cycles in which it is selected.
+     - the forced-stall testbench's assertion at every SRAM, in every run;
+       the planted fault that gates the history SRAMs on writes only
+   * - G2
+     - The gate latches its enable while ``clk`` is low and sees the clock
+       about 60 ps ahead of the macro pin, so the select has less time than
+       it had to ``ce_in``. The select is decided from the registered stall
+       flags and no multicycle path covers it.
+     - medium
+     - The gate enable is a stall-path endpoint. ``make stall-slack`` counts
+       the SRAM gate enables apart from the lane-group ones and reports
+       their worst slack at SS, TT and FF at both grades.
+     - ``make stall-slack``
+   * - G3
+     - A gate at the SRAM pin takes about 60 ps at SS where the buffer it
+       replaces took 25, so hung where the buffer was, the SRAM pins were
+       the latest sinks of the tree (297 ps against a register median of
+       252 ps, skew 55 ps).
+     - medium
+     - The clock tree stage tries each SRAM gate one level up the tree and
+       keeps the level that brings the pin nearer the registers' median
+       arrival.
+     - ``make clock-check`` at SS, TT and FF, counted to every register and
+       SRAM clock pin
+   * - G4
+     - The forced-stall testbench binds its probe to every ICGx1 instance
+       and takes each as a lane group's gate. With eight SRAM gates its
+       lane-group enable count would be wrong.
+     - low
+     - The probe tells the gates apart by instance, and the testbench also
+       checks that a forced stalled edge clocks no SRAM for a read.
+     - ``tb_forced_stall``
+   * - G5
+     - In scan shift the SRAMs must keep their clock, or the shift would
+       differ from release 1.4 at the macro pins.
+     - low
+     - The gate's test enable is on the scan enable tree, so every SRAM is
+       clocked while ``scan_en`` is high.
+     - the forced-stall assertion (clocked when the test enable is high);
+       ``make scan-shift``
+   * - G6
+     - The saving rests on the SRAM model's energy per clock edge. A real
+       macro may spend less when it is not selected, so the saving would be
+       smaller.
+     - low (estimate)
+     - The power figures of release 1.5 are marked as estimates in the
+       README, the run records and the integration notes.
+     - sign-off's ``power`` check on the sustained workload, with its note

@@ -2,12 +2,12 @@ Integration notes
 =================
 
 The vocoder engine is one flat ASAP7 block with two clocks, two resets and
-four stream or bus ports. Release 1.4 is a metal-only change of release 1.3,
-which is one layout of the release 1.2 RTL closed at 909 ps. Both are signed
-off twice, as the 1.0 GHz part and as the 1.1 GHz grade. Release 1.4 refuses
-a START that meets an error and reads IDENT 0x0104_1020, and its pins,
-placement, clock tree and power grid are those of release 1.3. These notes
-are for the chip top and for the software that drives the block.
+four stream or bus ports. Release 1.5 is a new layout of release 1.4's
+function, with a clock gate in front of every SRAM to save power, and it is
+signed off twice, as the 1.0 GHz part and as the 1.1 GHz grade. Its outline,
+pins, pin order and supply straps are those of releases 1.0 to 1.4, so it
+drops into the chip in place of release 1.4. These notes are for the chip
+top and for the software that drives the block.
 
 Pins
 ----
@@ -225,10 +225,12 @@ Bring-up sequence
 -----------------
 
 1. Release ``presetn`` and ``rst_n``. Read IDENT (0x018) to learn the lane
-   count, the descriptor slots and the release, at either grade. Release 1.4
-   reads 0x0104_1020, and releases 1.2 and 1.3 read 0x0102_1020, so
-   software tells release 1.4 from 1.3 by MINOR (4 against 2). A read of
-   zero means release 1.0.
+   count, the descriptor slots and the release, at either grade. Releases
+   1.4 and 1.5 read 0x0104_1020, and releases 1.2 and 1.3 read
+   0x0102_1020, so software tells release 1.4 from 1.3 by MINOR (4 against
+   2). A read of zero means release 1.0. Release 1.5 reads the same IDENT
+   as 1.4, because its function and register map are 1.4's and software
+   sees no difference.
 2. Write the descriptors (0x100 onwards) and CONFIG.
 3. Check that STATUS bits 8 and 9 are clear, then write START and read
    STATUS. If START_REFUSED is set, see Sources and sinks.
@@ -489,7 +491,18 @@ change on release 1.3 or 1.4 closes at 909 ps, while the replay of release
 Release 1.4 is a metal-only change of release 1.3. Every cell, the fill,
 the clock tree and the power grid stand where release 1.3 has them, so the
 LEF, the pins and the supply straps are unchanged, and only signal wires on
-M1 to M7 differ. It is the base of the next ECO, repaired at 909 ps.
+M1 to M7 differ.
+
+Release 1.5 is a new layout of release 1.4's function, closed at 909 ps,
+with a clock gate in each SRAM wrapper. It keeps the outline, the pins and
+their order and the supply straps (the LEF is unchanged), and its spare and
+revision cells follow the same rule. Software can't tell it from release
+1.4, since IDENT and every register read the same. Integration tells the
+two layouts apart by the SHA-1 of the routed DEF and the GDS that the
+README's release table gives for each, and in the hand-off netlist by the
+eight SRAM clock gates (``u_hist_0.u_clock_gate.u_icg`` to
+``u_wgt_b1.u_clock_gate.u_icg``) that drive the macros' ``clk`` pins.
+Release 1.5 is the base of the next ECO, repaired at 909 ps.
 
 A metal-only change keeps every base layer and changes only metal and vias.
 ``make eco`` does it as the specification's Engineering changes section

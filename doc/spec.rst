@@ -852,6 +852,23 @@ buffers and flops are LVT. Each lane group of four lanes has its own clock
 gate, enabled when the group has work and the stall is low. ``pclk`` has its
 own small tree.
 
+From release 1.5 every SRAM has a clock gate in its wrapper, enabled by the
+select that drives its ``ce_in``, with its test enable on ``scan_en``. The
+SRAM model spends 1.345 pJ on each clock edge whether the macro is selected
+or not, which was about 2.7 mW a macro at 1.0 GHz, and a macro is selected
+in few cycles. On the sustained workload a history SRAM is clocked in about
+7% of the cycles, the lower half of each weight bank in about half of them
+(one bank computes while the other loads), and the upper halves in under 1%,
+because the workload's passes reach them only for their bias and scale
+rows. A gated macro
+gets an edge in exactly the cycles in which it is selected, so its read data
+stays valid after a read rather than turning to X, which nothing uses. The
+gate enable is decided from the stall flags like ``ce_in`` and is timed as a
+stall-path endpoint. Each gate (ICGx5, sized for the 25 fF pin) stands at
+its SRAM's clock pin. Because the gate is slower than the leaf buffer it
+takes the place of, the clock tree stage hangs it one level up the tree
+where that brings the SRAM pin nearer the registers' median arrival.
+
 Scan
 ~~~~
 

@@ -209,6 +209,68 @@ of its release figures.
   sample, and ROWS of 507 to 511 must end the first weight packet with
   ERR_HEADER.
 
+Checks added in release 1.5
+---------------------------
+
+Release 1.5 gives every SRAM a clock gate enabled by its select (design
+review, rows G1 to G6). The function, the register map and IDENT are those
+of release 1.4, so the top-level testbench, its cases and the descriptor
+testbench are unchanged, and the bench's runs give the same figures
+(242,169 cycles and 87.7% of lanes busy at 1.0 GHz). The forced-stall
+testbench gains the checks of the gates. ``git diff --stat 57bd00a --
+tb/tb_forced_stall.sv`` gives ``1 file changed`` with only added lines:
+
+* A second probe on every clock gate cell tells lane-group gates from SRAM
+  gates by instance (``g_group[`` in its path) and takes the SRAM gates'
+  enables back out of the lane-group count, so the existing check of each
+  forced edge again sees exactly the eight lane-group gates. The testbench
+  fails unless it finds eight lane-group gates and one other gate for each
+  SRAM.
+* A probe on every SRAM macro checks at each ``clk`` edge after reset that
+  the macro's clock pin rose once if its ``ce_in`` or ``scan_en`` was high
+  before the edge, and not at all otherwise. So a selected SRAM never misses
+  its edge, and an unselected one is never clocked outside scan shift.
+* A forced stalled edge may clock no weight SRAM for a read. History reads
+  at such an edge are residual reads and prefetch refills, which the
+  specification lets run outside the stall, so they are only counted
+  (``FIGURE forced_hist_reads``).
+* After the last check of a run, ``scan_en`` is forced high for four edges,
+  at each of which every SRAM must be clocked (``FIGURE
+  scan_enable_macro_edges``, 32).
+* Each run prints its core edges and the clock edges of the history and
+  weight SRAMs.
+
+``make forced-stall`` runs the testbench's three runs in the four-state
+simulator in a few seconds. It is one of ``make checks`` and runs in CI.
+Three faults under tests/faults are planted by sign-off's ``faults`` check
+(``[[fault]]`` in signoff/vocoder.toml), and ``make forced-stall`` must fail
+on each with its own message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it changes
+     - first failure
+   * - macro_gate_always_on
+     - the weight SRAMs' gate enable tied high, which changes no output
+     - an unselected SRAM clocked (``1 macro clock edges at a clk edge with
+       ce_in 0``)
+   * - macro_gate_read_term
+     - the history SRAMs' gate opens on writes only
+     - a selected SRAM not clocked (``0 macro clock edges ... ce_in 1``); the
+       top-level testbench also fails on the PCM samples
+   * - macro_gate_test_enable
+     - the history SRAMs' gate test enable tied low
+     - no edge with ``scan_en`` high (``... ce_in 0, test_enable 1``)
+
+The gate enable is the SRAM's select itself, so a mutant of a term of
+``hist_ce`` or ``wgt_ce`` changes both the gate and ``ce_in``. Sign-off's
+draw is by text, so whether it holds such a mutant is up to the draw. A
+mutant that holds a gate open changes no output, and sign-off replaces it as
+proved, so the planted faults above are what shows that the assertions catch
+it.
+
 Which stalls the ports reach
 ----------------------------
 

@@ -90,7 +90,7 @@ $(PERIOD_STAMP): FORCE
 # there and at the thread count it was built with, and its routed DEF must give the SHA-1 that was signed
 # off. The folder of its layout is relative to that checkout.
 RELEASE_FOLDER := build/releases
-RELEASES := 1.0 1.1 1.2 1.3 1.4
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 
 release_commit.1.0 := 232a82aeac7b742a4bfecee9604d5407fc84ae65
 release_target.1.0 := final
@@ -117,6 +117,11 @@ release_target.1.4 := eco
 release_layout.1.4 := build/eco
 release_sha1.1.4 := 0eb98d6837d6be8fb6cedaca5a98adf7ccbc12ef
 
+release_commit.1.5 := 6ffe999adc9f4e7fb8bff0aeab9c1e6e2b9a8e97
+release_target.1.5 := final
+release_layout.1.5 := build/flow
+release_sha1.1.5 := 1abeeaad538d403f379ee8f4c78a962c92c063a5
+
 release_dir = $(RELEASE_FOLDER)/$(1)/source/$(release_layout.$(1))
 
 # Core period (ps) that each release was closed at
@@ -125,6 +130,7 @@ release_period.1.1 := 1000
 release_period.1.2 := 1000
 release_period.1.3 := 909
 release_period.1.4 := 909
+release_period.1.5 := 909
 
 # Netlist of a metal-only release's logic, in its layout folder
 release_netlist.1.4 := netlist.v
@@ -134,9 +140,9 @@ release_netlist.1.4 := netlist.v
 # rebuilt from the base release's commit and held to that release's SHA-1 before anything is patched. The
 # new sources are the tree's, or those of ECO_NEW_COMMIT, which are unpacked into the ECO's folder and
 # synthesized with the tree's settings.
-# Release 1.4 is the last metal-only ECO, on release 1.3. This tree's layout is a new one of the flow, and
-# the ECO that follows it sets ECO_BASE to its release.
-ECO_BASE ?= 1.4
+# Release 1.4 is the last metal-only ECO, on release 1.3. This tree's layout, release 1.5, is a new one of
+# the flow, and the base of the next ECO.
+ECO_BASE ?= 1.5
 # cells: new cells placed and routed with the start's; metal: the patch on spare cells, metal and vias only
 ECO_MODE ?= metal
 # The spare gates of a cluster (flops aside) and their tie cell, as the layout settings give them

@@ -294,7 +294,8 @@ CI runs on every landing:
 
 * lock, design and bench of both sign-off configurations, the grade's bench
   at 909 ps, and coverage and mutants once, on the 1.0 GHz configuration,
-  because both grades share the RTL and the testbenches
+  because both grades share the RTL and the testbenches, then the F1
+  mutant and the forced-stall testbench in the four-state simulator
   (``make ci-function``);
 * the flow through global placement and scan stitching at 909 ps, its stage
   and floorplan checks, the equivalence of the stitched netlist with the RTL,
@@ -414,6 +415,25 @@ on its RTL and testbenches.
        of release 1.1
      - ``make ci-eco``, in CI
 
+   * - twelve testbench runs at each grade, release 1.5
+     - pass, 87.7% lanes busy in 242,169 and 242,180 cycles, as release 1.4
+     - sign-off bench (signoff-14 and signoff-15)
+   * - coverage, mutants and the netlist runs, release 1.5
+     - 100% of lines and branches; 28 of 30 and 20 of 20 mutants caught;
+       all 24 gatesim runs of each grade pass
+     - sign-off coverage, mutants and gatesim (signoff-14 and signoff-15)
+   * - forced-stall testbench with the SRAM clock assertions, release 1.5
+     - pass in the four-state simulator and in Verilator, 32 SRAM edges in
+       each four-edge scan window
+     - ``make forced-stall`` (in ``make checks`` of signoff-15 and in CI),
+       sign-off coverage and mutants
+   * - the three SRAM gate faults
+     - each makes ``make forced-stall`` fail with its own message
+     - sign-off ``faults`` (signoff-15, 3 of 3)
+   * - scan shift, reset-x and the routed netlist's equivalence, release 1.5
+     - pass, proved
+     - ``make checks`` (signoff-15)
+
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random
 cycles (632 in both configurations of signoff-11). The routed netlist's
@@ -480,6 +500,16 @@ These are open and stay listed until a test covers them.
   of two cycles only for the first header of a run. Later headers are held to
   at least two cycles, because the testbench does not follow the bank and
   plan waits that may lengthen them.
+* The SRAM clock assertions run on the RTL only. The gates' own timing in
+  the layout is left to the static timing of their enables.
+* At a forced stalled edge only the weight SRAMs are held to no read. The
+  history SRAMs' reads at such edges (residual reads and prefetch refills,
+  which run outside the stall) are counted, not judged against the model
+  of which request made each one.
+* The test enable is exercised only in a four-edge window after the last
+  check of each run, with ``scan_en`` forced high. No run shifts scan data
+  with the gates in place, apart from ``make scan-shift`` on the netlist,
+  which does not look at the SRAMs.
 
 Project checks seen to fail
 ---------------------------
@@ -541,6 +571,16 @@ it should. The bad inputs were scratch copies and are not kept.
    * - descriptor testbench
      - the RTL with the PCM FIFO count left by STOP
      - ``BENCH FAIL: trial 2 (OUTS 0): pcm_tvalid 1 after STOP``
+   * - ``forced-stall`` (``make forced-stall``)
+     - the three faults of tests/faults: an SRAM gate held open, the read
+       term of a gate dropped, a test enable tied low
+     - ``1 macro clock edges at a clk edge with ce_in 0, test_enable 0``,
+       ``0 macro clock edges at a clk edge with ce_in 1, test_enable 0``,
+       ``0 macro clock edges at a clk edge with ce_in 0, test_enable 1``
+   * - ``stall-slack``, SRAM gates
+     - a layout of the RTL with the weight SRAMs' gates held open, which
+       synthesis then removes
+     - ``stall: FAIL 4 of 8 SRAMs have no clock gate``
    * - ``paths``
      - a missing Liberty file; a corner without one SRAM's view; SDC with a
        false path from the stall flags

@@ -37,9 +37,12 @@ if {![llength $flags]} {
 puts "stall: [llength $flags] stall flag registers"
 
 # SRAM clock gates: the clock gates whose output clocks an SRAM
+# Every SRAM is clocked through a gate whose enable is its select, so an SRAM without one fails.
 set sram_gates {}
+set srams 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  incr srams
   set net [[$inst findITerm clk] getNet]
   if {$net eq "NULL"} continue
   foreach driver [$net getITerms] {
@@ -48,7 +51,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "stall: [llength $sram_gates] SRAM clock gates"
+puts "stall: [llength $sram_gates] SRAM clock gates for $srams SRAMs"
+if {[llength $sram_gates] != $srams} {
+  puts "stall: FAIL [expr {$srams - [llength $sram_gates]}] of $srams SRAMs have no clock gate"
+  exit 1
+}
 
 # Paths by corner
 # One path to every endpoint that a flag reaches, so the count of enables is seen as well as the worst one.

@@ -253,13 +253,13 @@ SRAM power that the specification gives for it (4 mW per weight SRAM and
 1.5 mW per history SRAM at 1.0 GHz, 4.4 and 1.65 mW at 1.1 GHz). Each offset
 is named by the position of a VDD bump from the die's lower left corner.
 At both grades the base offset is sign-off's own analysis in run
-signoff-11. The other seven were analysed on the same layout by ``signoff
-run signoff/vocoder_bumps.toml --only ir`` at 1.0 GHz (runs ir-1.3b) and by
-``signoff run signoff/vocoder_1g1_bumps.toml --only ir`` at 1.1 GHz (runs
-ir-1.3b-1g1). Every figure is an estimate, because the SRAMs' share of
-the current is the power assigned to them and their model is typical-only.
+signoff-15. The other seven were analysed on the same layout by ``signoff
+run signoff/vocoder_bumps.toml --only ir`` at 1.0 GHz and by ``signoff run
+signoff/vocoder_1g1_bumps.toml --only ir`` at 1.1 GHz (run ir-1.5). Every
+figure is an estimate, because the SRAMs' share of the current is the
+power assigned to them and their model is typical-only.
 
-.. list-table:: Worst static drop of either rail, release 1.3, runs signoff-11, ir-1.3b and ir-1.3b-1g1 (estimates)
+.. list-table:: Worst static drop of either rail, release 1.5, runs signoff-15 and ir-1.5 (estimates)
    :header-rows: 1
 
    * - offset
@@ -268,54 +268,59 @@ the current is the power assigned to them and their model is typical-only.
      - 1.1 GHz
    * - base
      - (22.91, 11.265)
-     - 0.78%
-     - 0.85%
+     - 0.63%
+     - 0.69%
    * - shift_x
      - (47.91, 11.265)
-     - 0.83%
-     - 0.91%
+     - 0.74%
+     - 0.81%
    * - shift_y
      - (22.91, 36.265)
-     - 0.79%
-     - 0.87%
+     - 0.66%
+     - 0.73%
    * - shift_xy
      - (47.91, 36.265)
-     - 0.87%
-     - 0.95%
+     - 0.75%
+     - 0.83%
    * - swap (VDD and VSS exchanged)
      - (72.91, 11.265)
+     - 0.71%
      - 0.78%
-     - 0.85%
    * - swap_x
      - (97.91, 11.265)
+     - 0.71%
      - 0.78%
-     - 0.85%
    * - swap_y
      - (72.91, 36.265)
-     - 0.87%
-     - 0.95%
+     - 0.72%
+     - 0.79%
    * - swap_xy
      - (97.91, 36.265)
-     - 0.91%
-     - 1.00%
+     - 0.74%
+     - 0.81%
 
 Any placement on such a grid lies within a quarter pitch (12.5 um) in x
 and in y of one of these offsets. The drop between them was not analysed,
 but it changes smoothly with the offset, and the worst of the sixteen
-figures (1.00%, swap_xy at 1.1 GHz) leaves 1.00 point of the 2% that
+figures (0.83%, shift_xy at 1.1 GHz) leaves 1.17 points of the 2% that
 the specification allows. The top's own grid must keep its drop within the
 rest. Another bump pitch or pad size needs a new analysis (``make
 bump-sources`` with the offsets changed in the Makefile, then ``signoff run
 signoff/vocoder_bumps.toml --only ir -D bumps=NAME``, and the same with
 ``signoff/vocoder_1g1_bumps.toml`` for the faster grade).
 
-Power on the sustained workload at the typical corner (run signoff-11) is
-72.5 mW at 1.0 GHz and 79.5 mW at 1.1 GHz. Both are estimates, because
-44.7 and 49.0 mW of them are the SRAMs' typical-only model and the power
-that the specification assigns to them. The clock takes 6.6 and 7.3 mW,
-and leakage 1.1 mW at either grade. The spare cells have their inputs tied
-and add leakage only. Sign-off reports the workload of the 1.1 GHz grade
-as run with ``clk`` at 0.91 ns, the simulator's rounding of 909 ps.
+Power on the sustained workload at the typical corner (run signoff-15) is
+54.5 mW at 1.0 GHz and 59.7 mW at 1.1 GHz, against 72.5 and 79.5 mW for
+release 1.4. All are estimates. 26.6 and 29.1 mW of them are the SRAMs:
+the power that the specification assigns to them (22.0 and 24.2 mW) and
+their typical-only model. The saving of release 1.5 comes from gating each
+SRAM's clock in the cycles in which it is not selected, and rests on that
+model's energy of 1.345 pJ on every clock edge. A real macro may spend
+less while it is not selected, and then saves less. The clock takes 6.6
+and 7.3 mW, and leakage 1.1 mW at either grade. The spare cells have their
+inputs tied and add leakage only. Sign-off reports the workload of the
+1.1 GHz grade as run with ``clk`` at 0.91 ns, the simulator's rounding of
+909 ps.
 
 Scan
 ----

@@ -1025,15 +1025,17 @@ Once a release is signed off, a change of function can go in as an ECO on
 its routed database, so that the placement, the clock tree and the power
 grid that were signed off stay where they are. The tree holds the sources of
 the newest release, and every earlier release builds from its own commit:
-``make release-1.0`` to ``make release-1.4`` unpack that commit into
+``make release-1.0`` to ``make release-1.5`` unpack that commit into
 build/releases, run the make target that built it there and hold the routed
 DEF to the SHA-1 that was signed off. Release 1.1 was an ECO on release 1.0
 that added the IDENT register. Releases 1.2 and 1.3 are new layouts, the
 first because its spare cells change the base layers anyway and the second
 because the faster grade needs its own placement and clock tree. Release 1.4
-is a metal-only ECO on release 1.3 and is the base of the next ECO. An ECO
-is repaired at the period that its base release was closed at, 909 ps on
-releases 1.3 and 1.4 and 1000 ps on the earlier ones.
+is a metal-only ECO on release 1.3. Release 1.5 is a new layout again,
+because its SRAM clock gates are new cells in the base layers, and it is the
+base of the next ECO. An ECO is repaired at the period that its base release
+was closed at, 909 ps on releases 1.3 to 1.5 and 1000 ps on the earlier
+ones.
 
 The ECO stage (``make eco``) starts from a base release (``ECO_BASE``,
 rebuilt as above and checked before anything is patched) and takes the

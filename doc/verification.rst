@@ -218,7 +218,8 @@ of release 1.4, so the top-level testbench, its cases and the descriptor
 testbench are unchanged, and the bench's runs give the same figures
 (242,169 cycles and 87.7% of lanes busy at 1.0 GHz). The forced-stall
 testbench gains the checks of the gates. ``git diff --stat 57bd00a --
-tb/tb_forced_stall.sv`` gives ``1 file changed`` with only added lines:
+tb/`` gives ``tb/tb_forced_stall.sv | 136 +++``, ``1 file changed, 136
+insertions(+)``, so no line of it was removed or changed:
 
 * A second probe on every clock gate cell tells lane-group gates from SRAM
   gates by instance (``g_group[`` in its path) and takes the SRAM gates'

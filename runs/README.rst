@@ -392,6 +392,78 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - drop at worst 0.912% and 1.001% (estimate)
+   * - power-1.4
+     - 57bd00a
+     - sign-off's power check again on release 1.4's layout (rebuilt by make
+       release-1.4) at both grades, for its power classes
+     -
+     -
+     -
+     -
+     -
+     - 72.5 and 79.5 mW on the workload (estimate), as signoff-13
+   * - power-1
+     - 0929130
+     - flow to GDS with the history SRAMs gated, sign-off's power check at
+       1.0 GHz only
+     -
+     -
+     -
+     -
+     -
+     - 62.3 mW on the workload (estimate)
+   * - power-2
+     - 878f119
+     - flow to GDS with all eight SRAMs gated, gates hung at the leaf level;
+       power check at 1.0 GHz, make clock-check (SRAM pins latest, skew
+       55 ps at SS)
+     - +40.4 (flow, 909 ps)
+     - 0
+     - +8.4 (flow)
+     -
+     -
+     - 54.6 mW on the workload (estimate)
+   * - signoff-14
+     - 6ffe999
+     - make signoff in the working tree with the sources of 6ffe999, both
+       grades failing only on the committed views and the record, which
+       the release then renewed; make checks PASS
+     - +123.9, +32.9
+     - 0
+     - +5.0
+     - 0
+     - 0 judged
+     - 59,580 cells, 58.2%; 54.5 and 59.7 mW
+   * - signoff-15
+     - 6ffe999
+     - make signoff --record in a clean clone, release 1.5 (DEF 1abeeaad),
+       both grades SIGNOFF PASS with the power goals met
+     - +123.9, +32.9
+     - 0
+     - +5.0
+     - 0
+     - 0 judged
+     - 59,580 cells, 58.2%; 54.5 and 59.7 mW
+   * - release-1.5
+     - 6ffe999
+     - make signoff-release after signoff-15, both grades SIGNOFF PASS with
+       nothing open, then make checks PASS
+     - +123.9, +32.9
+     - 0
+     - +5.0
+     - 0
+     - 0 judged
+     - 59,580 cells, 58.2%
+   * - ir-1.5
+     - 6ffe999
+     - static drop of the release 1.5 layout at seven shifted bump offsets
+       at both grades
+     -
+     -
+     -
+     -
+     -
+     - drop at worst 0.753% and 0.826% (estimate), shift_xy
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
@@ -414,10 +486,12 @@ against release 1.2), eco-1.4.rst (the metal-only ECO of release 1.4,
 t14-1g1, and the slack of every endpoint against release 1.3 at both grades,
 listed in eco-1.4-timing-909.csv and eco-1.4-timing-1000.csv) and
 release-1.4.rst (signoff-12, signoff-13, release-1.4 and ir-1.4, against
-release 1.3). signoff.csv holds signoff-13's figures for both grades (rows
-``vocoder`` and ``vocoder_1g1``), written by sign-off's ``--record``.
+release 1.3) and release-1.5.rst (power-1, power-2, signoff-14, signoff-15,
+release-1.5, ir-1.5 and power-1.4, against release 1.4, with every power class).
+signoff.csv holds signoff-15's figures for both grades (rows ``vocoder`` and
+``vocoder_1g1``), written by sign-off's ``--record``.
 
-layout.png is the routed block of signoff-13 (release 1.4) with its spare
+layout.png is the routed block of signoff-15 (release 1.5) with its spare
 cells in red, drawn by ``make runs-picture``, and units.png the placed cells
 of signoff-3 coloured by unit, drawn by ``make unit-picture``. eco-patch.png
 shows the 88 cells that the ECO of release 1.1 added and eco-1.4.png the

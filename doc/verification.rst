@@ -267,10 +267,13 @@ on each with its own message:
 
 The gate enable is the SRAM's select itself, so a mutant of a term of
 ``hist_ce`` or ``wgt_ce`` changes both the gate and ``ce_in``. Sign-off's
-draw is by text, so whether it holds such a mutant is up to the draw. A
-mutant that holds a gate open changes no output, and sign-off replaces it as
-proved, so the planted faults above are what shows that the assertions catch
-it.
+draw is by text. In run signoff-15 it held ``u_hist.wb_hit[0]`` stuck at 0
+(rtl/hist.sv, the write-back term of history SRAM 0's select, and so of its
+gate enable) and the ``we_in`` pins of ``u_wgt_a0`` and ``u_hist_3`` stuck
+at 0 in the wrappers, and the testbenches caught all three. The two
+survivors are those of earlier releases (Known weaknesses). A mutant that
+holds a gate open changes no output, and sign-off replaces it as proved, so
+the planted faults above are what shows that the assertions catch it.
 
 Which stalls the ports reach
 ----------------------------

@@ -25,8 +25,11 @@ ran the flow to GDS (DEF SHA-1 1abeeaad) and signed off both grades.
   (run release-1.5, ``make signoff-release``), and ``make checks`` passed
   after them.
 * ``make release-1.5`` rebuilds the same DEF from commit 6ffe999, and
-  ``make ci-eco`` still replays the changes of releases 1.1 and 1.4 bit for
-  bit.
+  ``make eco ECO_BASE=1.5`` on the tree's RTL found no changed endpoint and
+  gave that DEF again.
+* CI (``bash .ci/run``) in a clean clone of commit a7a5303 with an empty
+  HOME passed in 12 min 36 s, and its ``make ci-eco`` replayed the changes
+  of releases 1.1 and 1.4 bit for bit (DEF SHA-1 5716d4d7 and 0eb98d68).
 * ``make view-check`` held the rebuilt Liberty models to flat timing
   (21,144 figures, no miss) and ``make view-period-check`` found the models
   written at 909 ps equal to those at 1000 ps. The LEF equals release 1.4's.

@@ -13,7 +13,10 @@ and as a 1.1 GHz grade. Release 1.4 changes the register file of release 1.3
 in two places. A START that meets a unit's error in the same ``clk`` cycle is
 refused (see Where requests meet), and IDENT reads 0x0104_1020. Nothing else
 at the ports or registers differs between the two grades or from release
-1.2, and every cycle count below holds at both.
+1.2, and every cycle count below holds at both. Releases 1.5 and 1.6 keep the
+registers of release 1.4. Release 1.7 adds STATUS.PCM_HELD, which tells
+software that the PCM sink held the output off during the run, and IDENT
+reads 0x0107_1020.
 
 Ports
 -----
@@ -310,6 +313,24 @@ PSLVERR is raised only for an access during a core reset (see Resets).
      - MEL_IN_FRAME
      - the mel port has taken a beat without ``mel_tlast`` since the last one
        with it
+   * - 10
+     - PCM_HELD
+     - from release 1.7: the PCM sink held off a beat while a run was
+       active, at some time since the last accepted START
+
+PCM_HELD is set at the end of every ``clk`` cycle in which a run is active
+(BUSY set) and ``pcm_tvalid`` is high while ``pcm_tready`` is low. Only an
+accepted START and a core reset clear it. STOP, a refused START, a run that
+stops on an error, a write to STATUS and ``presetn`` alone leave it as it
+is, so after a run software can read whether the audio subsystem ever held
+the output off. A read returns STATUS as it is in cycle 0 of the read (see
+Run control), so a beat held off in cycle ``t`` shows in a read whose cycle
+0 is ``t + 1`` or later, and not in one whose cycle 0 is ``t``. In the
+cycle of an accepted START no run is active yet, so a beat held off in that
+cycle does not set the bit. A run ends at the end of cycle 0 of a STOP, or
+of the cycle of an error, so a beat held off in that cycle sets the bit.
+``pcm_tvalid`` falls one cycle later, and a beat held off in that last cycle
+does not set it. The bit reads 0 in releases up to 1.6.
 
 IDENT tells software which derivative it runs on. Every field is a
 constant of the RTL, so it reads the same in every cycle, in a run or not, and
@@ -317,7 +338,7 @@ a write to it neither changes it nor has any other effect. Release 1.0 did not
 map this address and reads zero there, which software can take as release 1.0
 with 32 lanes and 16 descriptor slots.
 
-.. list-table:: IDENT (0x018), release 1.4
+.. list-table:: IDENT (0x018), release 1.7
    :header-rows: 1
 
    * - bits
@@ -334,14 +355,15 @@ with 32 lanes and 16 descriptor slots.
      - layer descriptor slots, DESC_0 to DESC_(SLOTS-1)
    * - 23:16
      - MINOR
-     - 4
+     - 7
      - minor revision
    * - 31:24
      - MAJOR
      - 1
      - major revision
 
-The whole word reads 0x0104_1020 in release 1.4, 0x0102_1020 in releases 1.2
+The whole word reads 0x0107_1020 in release 1.7, 0x0104_1020 in releases
+1.4 to 1.6, 0x0102_1020 in releases 1.2
 and 1.3 and 0x0101_1020 in release 1.1. It reads the same at both grades, so
 software cannot tell the grade from IDENT, nor release 1.3 from 1.2, whose
 RTL it shares. MINOR and MAJOR come from tie cells in the layout, so a
@@ -503,6 +525,20 @@ Where requests meet
        short mel frame at the end of ``t + 1``. The run stops at the end of
        ``t + 2``, a START in cycle ``t + 3`` is refused, and one in ``t + 4``
        begins a run
+   * - accepted START in a cycle in which ``pcm_tvalid`` is high and
+       ``pcm_tready`` low
+     - PCM_HELD is cleared. The beat does not set it, because the run begins
+       at the end of that cycle. ``pcm_tvalid`` is high with no run active
+       only in the cycle after a run ends, so this needs a START in the
+       cycle after an error, and no APB write can follow a STOP so closely
+   * - STATUS read in the cycle in which PCM_HELD is set
+     - the read returns the bit as it was before that cycle, and the next
+       read returns it set
+   * - STOP or an error in a cycle in which ``pcm_tvalid`` is high and
+       ``pcm_tready`` low
+     - PCM_HELD is set, because the run ends at the end of that cycle. A beat
+       held off in the next cycle, the last one with ``pcm_tvalid`` high, does
+       not set it
    * - descriptor write during a run
      - ignored, and the APB access completes normally
    * - APB access while ``rst_n`` is asserted

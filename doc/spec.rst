@@ -640,12 +640,15 @@ accepts a transfer while that logic is in reset.
        effect, except one whose acknowledge is already in the crossing, which
        may complete normally within the window that the interface
        specification gives (Where requests meet). After release the engine is idle, and the mel and weight ports
-       discard beats until START.
+       discard beats until START. STATUS.PCM_HELD reads 0 in every read
+       that completes without PSLVERR after release.
    * - ``presetn``
      - Clears the APB state machine and the ``pclk`` side of the handshake.
        ``apb_pready`` is low while it is asserted. A request already passed to
        the ``clk`` side either completes or is dropped, never half-written,
-       because its held address and data have no reset. The engine runs on.
+       because its held address and data have no reset. The engine runs on,
+       and every ``clk``-domain register, STATUS.PCM_HELD included, keeps its
+       value.
 
 START and the stream ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -678,6 +681,12 @@ missing from it), sets STATUS.ERR_HEADER and stops the run. A mel frame whose
 STATUS.ERR_MEL_LEN and stops the run. Stopping, by an error or by STOP,
 clears the run state and the PCM FIFO, but not the descriptors or the error
 bits, which the next accepted START clears.
+
+From release 1.7 STATUS.PCM_HELD records whether the PCM sink held off a
+beat while the run was active. It is kept over STOP, errors and refused
+STARTs, and cleared only by an accepted START and a core reset, so it
+describes the last run that began. On the sustained workload with
+``pcm_tready`` always high it stays 0.
 
 After a core reset, the weight source sets its pass sequence back to 0 and
 waits for START before it sends (see doc/integration.rst).

@@ -28,7 +28,9 @@ module core_regs
   input  logic                       err_schedule,
   input  logic                       frame_accepted,
   input  logic                       pass_done,
-  input  logic                       sample_sent
+  input  logic                       sample_sent,
+  input  logic                       pcm_valid,
+  input  logic                       pcm_ready
 );
 
   // Word addresses
@@ -54,6 +56,7 @@ module core_regs
   logic        err_mel_len_bit;
   logic        err_schedule_bit;
   logic        start_refused;
+  logic        pcm_held;
   logic [15:0] frames;
   logic [15:0] passes;
   logic [31:0] samples;
@@ -113,6 +116,15 @@ module core_regs
       if (err_schedule) begin
         err_schedule_bit <= 1'b1;
       end
+    end
+  end
+
+  // PCM back-pressure in a run, kept until the next accepted START
+  always_ff @(posedge clk) begin
+    if (!reset_n || start_accept) begin
+      pcm_held <= 1'b0;
+    end else if (run_active && pcm_valid && !pcm_ready) begin
+      pcm_held <= 1'b1;
     end
   end
 
@@ -189,7 +201,7 @@ module core_regs
 
   assign ident = {revision, 8'(LAYERS), 8'(LANES)};
 
-  assign status = {22'd0, mel_in_frame, wgt_in_packet, start_refused, err_schedule_bit,
+  assign status = {21'd0, pcm_held, mel_in_frame, wgt_in_packet, start_refused, err_schedule_bit,
                    err_mel_len_bit, err_header_bit, 3'd0, run_active};
 
   always_comb begin

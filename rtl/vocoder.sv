@@ -145,7 +145,9 @@ module vocoder
     .err_schedule   (err_schedule),
     .frame_accepted (frame_accepted),
     .pass_done      (pass_done),
-    .sample_sent    (sample_sent)
+    .sample_sent    (sample_sent),
+    .pcm_valid      (pcm_tvalid),
+    .pcm_ready      (pcm_tready)
   );
 
   // Stream inputs

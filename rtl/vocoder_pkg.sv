@@ -10,7 +10,7 @@ package vocoder_pkg;
 
   // Release of the design, read from the IDENT register
   localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd4;
+  localparam logic [7:0] REVISION_MINOR = 8'd7;
 
   // Layer kinds
   localparam logic [1:0] KIND_DILATED = 2'd0;

@@ -37,7 +37,7 @@ check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) CORE_PERIOD=$(CHECK_PERIOD) ti
 # Every check runs, and the list of those that failed ends the run.
 checks:
 	@failed=""; \
-	for check in stall-slack clock-check vt-check spare-check reset-x forced-stall scan-shift final-equivalence; do \
+	for check in stall-slack clock-check vt-check spare-check reset-x forced-stall pcm-held scan-shift final-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
@@ -107,6 +107,18 @@ FORCED_STALL_RUNS := workload:1 deep:2 rings:3
 
 forced-stall:
 	@$(call forced_stall_simulation,$(FORCED_STALL_DIR),$(FORCED_STALL_RUNS))
+
+# STATUS.PCM_HELD in the four-state simulator, the pcm_held test of the top-level testbench at two seeds
+# The faults of tests/faults/pcm_held_*.patch are planted under this target ([[fault]] in signoff/vocoder.toml).
+PCM_HELD_DIR := $(CHECK_DIR)/pcm_held
+PCM_HELD_FILES := tb/weight_source.sv tb/mel_source.sv tb/pcm_sink.sv tb/tb_vocoder.sv
+PCM_HELD_CASES ?= $(LAYOUT_SOURCE)/tests/cases
+PCM_HELD_SEEDS := 1 2
+
+.PHONY: pcm-held
+
+pcm-held:
+	@$(call pcm_held_simulation,$(PCM_HELD_DIR),$(PCM_HELD_CASES),$(PCM_HELD_SEEDS))
 
 # Scan shift through every chain of the stitched netlist
 # Cell models come from the kit's Liberty, except the clock gates and the SRAMs, which have behavioural models.

@@ -69,7 +69,7 @@
    "+test=stalls +seed=2",
    "+test=slow_weights +seed=1",
    "+test=core_reset +seed=1",
-   "+test=core_reset +seed=2",
+   "+test=core_reset+pcm_held +seed=2",
    "+test=apb_reset +seed=1",
    "+test=reset_crossing +seed=1",
    "+test=errors+start_meets_error +seed=1",

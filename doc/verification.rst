@@ -295,6 +295,163 @@ locked copy). The layout adds two things to check:
   that comes out of order. Sign-off's ``frozen`` check holds the ports and
   the pin order of every edge to release 1.5's DEF.
 
+Checks added in release 1.7
+---------------------------
+
+Release 1.7 adds STATUS.PCM_HELD (bit 10), which records that the PCM sink
+held off a beat while a run was active, and IDENT reads 0x0107_1020. The
+model's MINOR is 7. The cases carry the model's IDENT in config.hex, so
+model/make_cases.py writes them again, which changes that one line of each.
+All three testbenches expect the new IDENT.
+
+The top-level testbench counts the ``clk`` edges at which ``pcm_tvalid`` is
+high and ``pcm_tready`` low since the last START that a test wrote, and
+every run holds the existing STATUS reads to that count:
+
+* After every START that begins a run, PCM_HELD reads 0. A run that follows
+  one with back-pressure therefore shows the clear by an accepted START.
+* At the end of each utterance it reads 1 exactly when the sink held a beat.
+* After STOP it reads the same, unless every held beat came after the STOP
+  request (see below).
+* On the workload the sink never holds a beat, and PCM_HELD reads 0 at the
+  end of the run and again after STOP.
+* In ``apb_reset``, the first read after each ``presetn`` that follows a
+  held beat must show the bit still set (more than 30 of the 40 resets at
+  seed 1).
+
+The new test ``pcm_held`` runs on ``tiny``. Its runs place the START
+request half a ``clk`` period before an edge and start the sources eight
+edges later, so the first PCM beat comes at the same edge in each of them,
+1,304 edges after the request. A first run with a sink that is always ready
+finds that edge and must leave PCM_HELD clear. Each later run holds off that
+beat alone, for one cycle, and the testbench checks that the beat came and
+was held where planned. Requests are placed as in ``start_meets_error``, and
+cycle 0 of an access is counted as in Run control of the interface
+specification. With ``t`` the cycle in which the beat is held, the test
+checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - step
+     - PCM_HELD
+   * - STATUS read with cycle 0 in ``t - 2``, ``t - 1`` and ``t``
+     - 0, and 1 in the read after it
+   * - STATUS read with cycle 0 in ``t + 1`` and ``t + 2``
+     - 1
+   * - STOP with cycle 0 in ``t``, ``t + 1``
+     - 1 after the run
+   * - STOP with cycle 0 in ``t - 1``
+     - 0, with the beat still offered and held in ``t``
+   * - STOP with cycle 0 in ``t - 4`` to ``t - 2``
+     - 0, with no beat offered
+   * - in a run with the sink ready 30% of cycles: a START during the run,
+       a write of all ones to STATUS, then ``presetn`` alone
+     - kept at 1 each time, with START_REFUSED set
+   * - after that run's STOP: ``presetn`` alone, a write of zero to STATUS,
+       a START refused mid-packet
+     - kept at 1
+   * - an accepted START, then a run that a header error stops after held
+       beats
+     - 0 after START, 1 before and after the error
+   * - six core resets in traffic, after PCM_HELD was read set (two at the
+       minimum length, four longer, the last with ``presetn``)
+     - 0 in the first STATUS read without PSLVERR after ``rst_n`` rises, with
+       BUSY and the error bits
+
+After each core reset the test reads STATUS back to back from the first
+``pclk`` cycle. In every run so far the first of these reads ended with
+PSLVERR (6 to 9 such reads over the six resets at seeds 1 to 12), so the
+read that is judged is the first one that returns data.
+
+The STOP steps show something that the testbench had not met before. A
+STOP ends the run at the end of its cycle 0, but ``pcm_tvalid`` falls only
+one cycle later, so a beat that becomes valid at the end of cycle 0 is
+offered for one cycle outside the run and the sink can hold it off there.
+PCM_HELD does not count it, as the interface specification's rule gives,
+because the bit counts only cycles in which a run is active. This is why
+``stop_run`` leaves the bit unjudged when every held beat came after the
+STOP request.
+
+The four-state reset simulation now also reads STATUS right after both
+resets and again after its idle traffic. Each read that completes without
+PSLVERR must return known bits with PCM_HELD clear, and at least one must
+(both do at seeds 1 and 2).
+
+Sign-off takes at most twelve bench runs, and all twelve are used, so
+``pcm_held`` runs after ``core_reset`` in the run ``+test=core_reset+pcm_held
++seed=2``. ``make pcm-held`` runs it in the four-state simulator at seeds 1
+and 2, in under a second each. Three faults in rtl/core_regs.sv are planted
+under that target by sign-off's ``faults`` check (``[[fault]]`` in
+signoff/vocoder.toml), and each fails it with its own message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - fault
+     - what it changes
+     - first failure
+   * - pcm_held_set_dropped
+     - the set term removed, so the bit never sets
+     - ``the read after one placed on a held beat: register 008 reads
+       00000101, expected 00000400``
+   * - pcm_held_start_clear_dropped
+     - an accepted START no longer clears the bit
+     - ``after a placed START: register 008 reads 00000501, expected
+       00000001``
+   * - pcm_held_reset_clear_dropped
+     - the core reset no longer clears the bit
+     - ``read of 008 gave unknown bits 00000X00``, the power-up read, because
+       the bit starts unknown in four states
+
+In two states, with registers starting at zero, the third fault shows in
+``pcm_held`` as ``the first STATUS read after a core reset gave 00000400``
+and in ``core_reset`` as a STATUS of 0x0000_0400 after the reset. Of the
+twelve bench runs in the four-state simulator, the first fault fails six
+(both ``stalls`` runs, ``slow_weights``, ``apb_reset``, ``reach`` and
+``rings``), the second three (both ``stalls`` runs and ``rings``) and the
+third all twelve, so the existing runs catch each of them as well. ``make
+reset-x`` also fails on the third (``reset_x: STATUS is 00000X00``).
+
+``git diff --stat f9157de -- tb/`` gives::
+
+    tb/reset_x_tb.sv           |  24 ++++
+    tb/tb_descriptor_limits.sv |   4 +-
+    tb/tb_forced_stall.sv      |   2 +-
+    tb/tb_vocoder.sv           | 332 ++++++++++++++++++++++++++++++++++++++++++++-
+    4 files changed, 354 insertions(+), 8 deletions(-)
+
+Every other line is added. The eight changed lines are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - line
+     - change
+     - reason
+   * - ``IDENT_RELEASE`` in all three testbenches
+     - 0x0104_1020 to 0x0107_1020
+     - MINOR is 7
+   * - the comments above the IDENT checks of tb_vocoder.sv and
+       tb_descriptor_limits.sv
+     - release 1.4 to 1.7
+     - they name the release whose IDENT is checked
+   * - ``expect_status`` after START in ``start_run``
+     - mask 0x0000_00F1 to 0x0000_04F1
+     - an accepted START clears PCM_HELD
+   * - ``expect_status`` at the end of the utterance in ``finish_run``
+     - mask 0x0000_04F1, and PCM_HELD expected when a beat was held
+     - the bit follows the sink's back-pressure in the run
+   * - ``expect_status`` after STOP in ``stop_run``
+     - mask 0x0000_0301 to 0x0000_0701, with PCM_HELD expected when a beat
+       was held before the STOP request, and the old mask when the only held
+       beats came after it
+     - STOP keeps the bit, and a beat offered after the run's end does not
+       set it
+
 Which stalls the ports reach
 ----------------------------
 
@@ -474,6 +631,28 @@ on its RTL and testbenches.
    * - port registers within 25 um of every stream data pin
      - 20.3, 16.3 and 11.8 um
      - ``make check-floorplan`` (in CI and on the layout of signoff-18)
+   * - twelve testbench runs in Verilator, release 1.7, with ``pcm_held``
+       after ``core_reset`` at seed 2, on cases written again with IDENT
+       0x0107_1020
+     - pass, 87.7% lanes busy in 242,169 cycles, 11.7 s of simulation for
+       all twelve
+     - ``signoff run --only bench`` on a copy of the tree
+   * - the same twelve runs, the forced-stall testbench (three runs) and the
+       descriptor testbench (six seeds) in the four-state simulator, release
+       1.7
+     - pass, the same figures
+     - run by hand, not in CI
+   * - ``pcm_held`` in the four-state simulator at seeds 1 to 12, and at
+       seeds 1 to 3 with ``clk`` at 0.91 ns
+     - pass, the first beat 1,304 edges after START in every run
+     - run by hand
+   * - the three PCM_HELD faults, each in a copy of the tree
+     - each makes ``make pcm-held`` fail with its own message, and the
+       unchanged copy passes
+     - ``make pcm-held``, by hand; sign-off's ``faults`` not run yet
+   * - four-state simulation of both resets, release 1.7
+     - pass, two STATUS reads known with PCM_HELD clear at each seed
+     - ``make reset-x``, by hand
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random
@@ -551,6 +730,19 @@ These are open and stay listed until a test covers them.
   check of each run, with ``scan_en`` forced high. No run shifts scan data
   with the gates in place, apart from ``make scan-shift`` on the netlist,
   which does not look at the SRAMs.
+* The interface specification's row for an accepted START in a cycle in
+  which ``pcm_tvalid`` is high and ``pcm_tready`` low cannot be reached from
+  the ports. ``pcm_tvalid`` is low whenever START can be accepted, because a
+  START during a run is refused. No test covers it.
+* No error is placed on the held cycle. ``pcm_held`` only checks that a bit
+  set before a header error is kept after it.
+* The placed steps of ``pcm_held`` rest on ``tiny`` repeating to the cycle
+  after a STOP. Each run checks that the first beat came at the planned
+  edge, so a change of timing fails the test instead of leaving the steps
+  unchecked.
+* After a core reset the first STATUS read has always ended with PSLVERR, so
+  the read that is judged is the first one that returns data, not the first
+  access.
 
 Project checks seen to fail
 ---------------------------
@@ -715,3 +907,11 @@ it should. The bad inputs were scratch copies and are not kept.
    * - ``drc_windows.py``
      - a folder without window GDS files
      - ``drc_windows: no window GDS in build/flow/drc``
+   * - ``pcm-held`` (``make pcm-held``)
+     - the three faults of PCM_HELD in tests/faults; the cases of release 1.6
+       with IDENT 0x0104_1020
+     - the three messages of Checks added in release 1.7; ``case tiny: IDENT
+       reads 01071020, the model gives 01041020``
+   * - ``reset-x``, release 1.7
+     - the RTL with the core reset's clear of PCM_HELD dropped
+     - ``reset_x: STATUS is 00000X00 at 123.655 ns``

@@ -88,7 +88,7 @@ class Workload(unittest.TestCase):
 class Registers(unittest.TestCase):
 
     def test_ident(self):
-        self.assertEqual(IDENT, 0x0104_1020)
+        self.assertEqual(IDENT, 0x0107_1020)
 
 
 def small_network(ring12_log2=5):

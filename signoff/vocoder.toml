@@ -42,3 +42,23 @@ name = "macro_gate_test_enable"
 patch = "tests/faults/macro_gate_test_enable.patch"
 command = "make forced-stall"
 says = "0 macro clock edges at a clk edge with ce_in 0, test_enable 1"
+
+# Faults of STATUS.PCM_HELD, each of which the pcm_held test of the top-level testbench must catch in the
+# four-state simulator. A dropped reset leaves the bit unknown from power-up, which the first STATUS read shows.
+[[fault]]
+name = "pcm_held_set_dropped"
+patch = "tests/faults/pcm_held_set_dropped.patch"
+command = "make pcm-held"
+says = "the read after one placed on a held beat: register 008 reads"
+
+[[fault]]
+name = "pcm_held_start_clear_dropped"
+patch = "tests/faults/pcm_held_start_clear_dropped.patch"
+command = "make pcm-held"
+says = "after a placed START: register 008 reads"
+
+[[fault]]
+name = "pcm_held_reset_clear_dropped"
+patch = "tests/faults/pcm_held_reset_clear_dropped.patch"
+command = "make pcm-held"
+says = "read of 008 gave unknown bits 00000X00"

@@ -110,6 +110,9 @@ module reset_x_tb;
 
   // APB master
   // Address and data are x outside an access, as a master may leave them.
+  logic [31:0] read_data;
+  logic        read_error;
+
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
     @(negedge pclk);
     apb_psel = 1'b1;
@@ -122,12 +125,27 @@ module reset_x_tb;
       @(posedge pclk);
       if (apb_pready === 1'b1) break;
     end
+    read_data = apb_prdata;
+    read_error = apb_pslverr;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 'x;
     apb_paddr = 'x;
     apb_pwdata = 'x;
+  endtask
+
+  // A STATUS read that completes without PSLVERR returns known bits, and PCM_HELD clear since no run began
+  int status_reads = 0;
+
+  task automatic check_status();
+    if (read_error !== 1'b0) return;
+    status_reads++;
+    if ($isunknown(read_data)) unknown("STATUS", $sformatf("%h", read_data));
+    else if (read_data[10] !== 1'b0) begin
+      failures++;
+      $error("reset_x: STATUS reads %h, PCM_HELD set without a run, at %.3f ns", read_data, $realtime);
+    end
   endtask
 
   // Idle traffic
@@ -138,10 +156,13 @@ module reset_x_tb;
   initial begin
     wait (rst_n && presetn);
     apb_access(1'b0, 12'h008, 'x);
+    check_status();
     apb_access(1'b1, 12'h004, 32'h0100_000c);
     apb_access(1'b0, 12'h004, 'x);
     apb_access(1'b0, 12'h014, 'x);
     apb_access(1'b0, 12'h7fc, 'x);
+    apb_access(1'b0, 12'h008, 'x);
+    check_status();
     accesses_done = 1;
   end
 
@@ -155,7 +176,10 @@ module reset_x_tb;
       $error("reset_x: only %0d clk and %0d pclk edges in reset", core_edges, apb_edges);
     end else if (failures) begin
       $error("reset_x: FAIL, %0d samples unknown", failures);
+    end else if (status_reads == 0) begin
+      $error("reset_x: FAIL, no STATUS read completed without PSLVERR");
     end else begin
+      $display("reset_x: %0d STATUS reads without PSLVERR, each known with PCM_HELD clear", status_reads);
       $display("reset_x: PASS, control outputs known from the third edge in reset through %0d idle cycles", IDLE_CYCLES);
     end
     $finish;

@@ -22,7 +22,7 @@ module tb_descriptor_limits;
 
   localparam logic [31:0] DESC_MASK [0:2] = '{32'h03FF_FFF3, 32'h0FFF_0FFF, 32'h01FF_073F};
   localparam logic [31:0] CONFIG_MASK = 32'h1FFF_000F;
-  localparam logic [31:0] IDENT_RELEASE = 32'h0104_1020;
+  localparam logic [31:0] IDENT_RELEASE = 32'h0107_1020;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int MAX_PASSES = 4096;
 
@@ -316,7 +316,7 @@ module tb_descriptor_limits;
     u_sink.load(folder);
   endtask
 
-  // IDENT against release 1.4 and the model
+  // IDENT against release 1.7 and the model
   task automatic check_ident(input string what);
     logic [31:0] data;
     read_register(IDENT, data);

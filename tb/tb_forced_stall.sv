@@ -153,7 +153,7 @@ module tb_forced_stall;
   localparam logic [11:0] SAMPLES = 12'h014;
   localparam logic [11:0] IDENT = 12'h018;
   localparam logic [11:0] DESC = 12'h100;
-  localparam logic [31:0] IDENT_RELEASE = 32'h0104_1020;
+  localparam logic [31:0] IDENT_RELEASE = 32'h0107_1020;
   localparam int GROUPS = 8;
   localparam real PCLK_PERIOD_NS = 10.0;
 

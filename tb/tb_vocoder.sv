@@ -21,11 +21,12 @@ module tb_vocoder;
   localparam int START_REFUSED = 7;
   localparam int WGT_IN_PACKET = 8;
   localparam int MEL_IN_FRAME = 9;
+  localparam int PCM_HELD = 10;
   localparam logic [31:0] ERROR_BITS = 32'h0000_00F0;
 
   localparam logic [31:0] DESC_MASK [0:2] = '{32'h03FF_FFF3, 32'h0FFF_0FFF, 32'h01FF_073F};
   localparam logic [31:0] CONFIG_MASK = 32'h1FFF_000F;
-  localparam logic [31:0] IDENT_RELEASE = 32'h0104_1020;
+  localparam logic [31:0] IDENT_RELEASE = 32'h0107_1020;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real RESET_MIN_NS = 4 * PCLK_PERIOD_NS;
 
@@ -358,7 +359,7 @@ module tb_vocoder;
     check_ident($sformatf("case %s", case_name));
   endtask
 
-  // IDENT against release 1.4 and, once a case is loaded, against the model. Its LANES field sets the lane
+  // IDENT against release 1.7 and, once a case is loaded, against the model. Its LANES field sets the lane
   // count of the figures.
   int lanes;
 
@@ -400,8 +401,19 @@ module tb_vocoder;
   int clk_edges_after_reset = 3;
   realtime third_clk_edge_after_reset = 0;
 
+  // PCM beats held off by the sink since the last START that a test wrote
+  int pcm_held_edges = 0;
+  longint first_held_edge = -1;
+  longint first_valid_edge = -1;
+
+  // Request edge of every APB access, and the beats held before that of the last STOP
+  realtime request_edge_time = 0;
+  int held_before_stop = 0;
+
   always @(posedge pclk) begin
     last_pclk_rise = $realtime;
+    if (apb_psel && !apb_penable) request_edge_time = $realtime;
+    if (apb_psel && !apb_penable && apb_pwrite && apb_paddr == CONTROL && apb_pwdata[1]) held_before_stop = pcm_held_edges;
     if (apb_psel && !apb_penable && apb_pwrite && apb_paddr == CONTROL && apb_pwdata[1:0] == 2'b01) begin
       start_request_time = $realtime;
       start_request_counted = 0;
@@ -443,6 +455,11 @@ module tb_vocoder;
       if (clk_edges_after_reset == 3) third_clk_edge_after_reset = $realtime;
     end
     if (pcm_tvalid === 1'b1 && pcm_tready === 1'b1) last_beat_edge = clk_edges;
+    if (pcm_tvalid === 1'b1 && first_valid_edge < 0) first_valid_edge = clk_edges;
+    if (pcm_tvalid === 1'b1 && pcm_tready === 1'b0) begin
+      pcm_held_edges++;
+      if (first_held_edge < 0) first_held_edge = clk_edges;
+    end
     if (wgt_tvalid === 1'b1 && wgt_tready === 1'b1 && wgt_tlast === 1'b1) wgt_last_time = $realtime;
     if (mel_tvalid === 1'b1 && mel_tready === 1'b1 && mel_tlast === 1'b1) mel_last_time = $realtime;
 
@@ -524,6 +541,13 @@ module tb_vocoder;
     end
   endtask
 
+  // pcm_tvalid is low between runs, so the watch can be cleared at any point before START
+  task automatic clear_pcm_watch();
+    pcm_held_edges = 0;
+    first_held_edge = -1;
+    first_valid_edge = -1;
+  endtask
+
   task automatic start_run(input int frames);
     if (frames < 1 || frames > case_frame_count) fail($sformatf("case %s has no %0d frames", case_name, frames));
     if (u_weights.busy || u_mel.busy) fail("START while a source is busy");
@@ -534,10 +558,11 @@ module tb_vocoder;
     u_mel.frame_limit = frames;
     u_sink.allow_drop = 0;
     u_sink.arm(run_samples, case_frame_samples);
+    clear_pcm_watch();
     write_register(CONTROL, 32'h1);
     start_time = access_start_time;
     start_edge = access_start_edges;
-    expect_status(32'h0000_00F1, 32'h1, "after START");
+    expect_status(32'h0000_04F1, 32'h1, "after START");
     if (u_weights.fault_pass < 0 && u_mel.fault_frame < 0) arm_header_rule(1);
     fork
       u_weights.run_packets();
@@ -576,7 +601,8 @@ module tb_vocoder;
   task automatic finish_run(input longint timeout);
     wait_samples(run_samples, timeout, $sformatf("case %s, %0d frames", case_name, run_frames));
     wait_passes(run_passes, 2000);
-    expect_status(32'h0000_00F1, 32'(1 << BUSY) | 32'(refused_expected) << START_REFUSED, "at the end of the utterance");
+    expect_status(32'h0000_04F1, 32'(1 << BUSY) | 32'(refused_expected) << START_REFUSED | 32'(pcm_held_edges > 0) << PCM_HELD,
+                  "at the end of the utterance");
     expect_register(FRAMES, 32'h0000_FFFF, run_frames, "FRAMES");
     expect_register(SAMPLES, 32'hFFFF_FFFF, run_samples, "SAMPLES");
     check_ident("in a run");
@@ -597,7 +623,11 @@ module tb_vocoder;
     wait_sources_idle("STOP");
     repeat (10) @(posedge clk);
     u_sink.disarm();
-    expect_status(32'h0000_0301, 32'h0, "after STOP");
+
+    // A beat held in the cycle after the STOP's cycle 0 is still offered at the port, but the run has ended and
+    // PCM_HELD does not count it. The bit is not judged when every held beat came after the STOP request.
+    expect_status(held_before_stop > 0 || pcm_held_edges == 0 ? 32'h0000_0701 : 32'h0000_0301,
+                  32'(held_before_stop > 0) << PCM_HELD, "after STOP");
     u_weights.stop_request = 0;
     u_mel.stop_request = 0;
     if (u_sink.errors > 0) fail($sformatf("%s: %s", case_name, u_sink.first_error));
@@ -644,6 +674,10 @@ module tb_vocoder;
     if (pcm_tvalid !== 1'b0) fail($sformatf("%s: pcm_tvalid %b while idle", what, pcm_tvalid));
   endtask
 
+  // With status_after_reset set, a core reset in traffic comes once PCM_HELD has been read set, and the first
+  // accesses after it read STATUS
+  bit status_after_reset = 0;
+
   // Core reset in mid-traffic, then a new run from sequence number 0
   task automatic core_reset_in_traffic(input int iteration, input real length_ns, input bit with_apb);
     bit finish_transfers;
@@ -655,6 +689,10 @@ module tb_vocoder;
     u_sink.ready_percent = 60;
     start_run(case_frame_count);
     repeat (random_range(500, 4000)) @(posedge clk);
+    if (status_after_reset) begin
+      wait_pcm_held("before a core reset");
+      expect_status(32'h0000_04F1, 32'(1 << BUSY) | 32'(1 << PCM_HELD), "before a core reset");
+    end
     for (int cycle = 0; !(u_weights.in_packet && u_mel.in_frame); cycle++) begin
       if (cycle > 100000) fail("sources never mid-packet and mid-frame together");
       @(posedge clk);
@@ -705,11 +743,30 @@ module tb_vocoder;
   endtask
 
   // An access in the first pclk cycle after rst_n rises either ends with PSLVERR and no effect, or works
+  int status_reads_after_reset = 0;
+  int status_reads_refused = 0;
+
   task automatic first_access_after_core_reset();
     logic [31:0] data;
     bit slave_error;
     bit completed;
     if (!rst_n) @(posedge rst_n);
+
+    // STATUS reads back to back from the first pclk cycle, and the first one without PSLVERR is judged
+    if (status_after_reset) begin
+      slave_error = 1;
+      for (int attempt = 0; slave_error; attempt++) begin
+        if (attempt == 4) fail("four STATUS reads after a core reset ended with PSLVERR");
+        apb_request_now = 1;
+        apb_access(0, STATUS, 32'h0, data, slave_error, completed);
+        if (!completed) fail("a STATUS read after a core reset never completed");
+        status_reads_refused += int'(slave_error);
+      end
+      status_reads_after_reset++;
+      if ($isunknown(data) || (data & 32'h0000_04F1) != 0) begin
+        fail($sformatf("the first STATUS read after a core reset gave %08h", data));
+      end
+    end
     apb_request_now = 1;
     apb_access(1, DESC + 16 + 4, 32'h0000_0A05, data, slave_error, completed);
     if (!completed) fail("the first APB access after a core reset never completed");
@@ -719,10 +776,14 @@ module tb_vocoder;
   endtask
 
   // presetn during APB traffic while a run goes on
+  int apb_resets_over_pcm_held = 0;
+
   task automatic apb_reset_in_traffic(input real length_ns, input int offset_cycles);
     logic [31:0] data;
     bit slave_error;
     bit completed;
+    int held_before_reset;
+    held_before_reset = pcm_held_edges;
     fork
       apb_access(0, SAMPLES, 32'h0, data, slave_error, completed);
       begin
@@ -738,6 +799,10 @@ module tb_vocoder;
     apb_access(0, STATUS, 32'h0, data, slave_error, completed);
     if (!completed || slave_error) fail("the first APB access after presetn failed");
     if (data[BUSY] !== 1'b1 || (data & ERROR_BITS) != 0) fail($sformatf("STATUS %08h after presetn alone", data));
+    if (held_before_reset > 0) begin
+      apb_resets_over_pcm_held++;
+      if (data[PCM_HELD] !== 1'b1) fail($sformatf("STATUS %08h after presetn alone, PCM_HELD was set before it", data));
+    end
   endtask
 
   // Core resets across an APB write, by outcome
@@ -891,6 +956,10 @@ module tb_vocoder;
     finish_run(600000);
     report_figures();
     stop_run();
+
+    // pcm_tready is high in every cycle of the workload
+    if (pcm_held_edges != 0 || u_sink.stall_cycles != 0) fail("the sink held off a beat of the workload");
+    expect_status(32'(1 << PCM_HELD), 32'h0, "PCM_HELD after the workload");
   endtask
 
   task automatic test_stalls();
@@ -995,6 +1064,8 @@ module tb_vocoder;
     end
     finish_run(400000);
     stop_run();
+    $display("[%0t] presetn alone: %0d resets after the sink held a beat, PCM_HELD kept", $realtime, apb_resets_over_pcm_held);
+    if (apb_resets_over_pcm_held == 0) fail("no presetn came after the sink held a beat");
   endtask
 
   task automatic test_reset_crossing();
@@ -1329,6 +1400,256 @@ module tb_vocoder;
     if (same_cycle == 0) fail("no step put START in the cycle of an error");
   endtask
 
+  // PCM_HELD against single held beats. Runs of tiny have their START request half a clk period before an edge
+  // and start their sources a fixed number of edges later, so that the first PCM beat comes at the same edge
+  // after START in each of them. A first run with the sink always ready finds that edge, and each run after it
+  // holds off that beat alone while a STATUS read or a STOP is placed around it.
+  localparam int PLACED_FRAMES = 6;
+  localparam int SOURCE_DELAY_EDGES = 8;
+  localparam int STOP_FIRST_OFFSET = -4;
+  localparam int STOP_LAST_OFFSET = 1;
+  longint first_beat_offset = -1;
+  realtime planned_request_time = 0;
+
+  function automatic realtime edge_time(input longint edge_number);
+    return last_clk_rise + (edge_number - clk_edges) * clk_period_seen;
+  endfunction
+
+  // Called at a rising pclk edge. pclk is held low so that the next access has its request edge half a clk
+  // period before clk edge `edge_number`, which makes that edge K1 and the cycle from K3 to K4 cycle 0 of the
+  // access.
+  task automatic place_request(input longint edge_number);
+    planned_request_time = edge_time(edge_number) - clk_period_seen / 2.0;
+    if (planned_request_time < $realtime + PCLK_PERIOD_NS) begin
+      fail($sformatf("a request edge at %0.3f ns cannot be placed at %0.3f ns", planned_request_time, $realtime));
+    end
+    pclk_low_until = planned_request_time - PCLK_PERIOD_NS / 2.0;
+  endtask
+
+  task automatic check_placed_request(input string what);
+    if (request_edge_time - planned_request_time > 0.0005 || planned_request_time - request_edge_time > 0.0005) begin
+      fail($sformatf("%s request at %0.3f ns, planned at %0.3f ns", what, request_edge_time, planned_request_time));
+    end
+  endtask
+
+  task automatic start_placed_run();
+    longint request_edge;
+    run_frames = PLACED_FRAMES;
+    run_passes = int'(case_frames[PLACED_FRAMES - 1][63:32]);
+    run_samples = int'(case_frames[PLACED_FRAMES - 1][31:0]);
+    u_weights.pass_limit = case_pass_total;
+    u_mel.frame_limit = PLACED_FRAMES;
+    u_sink.allow_drop = 0;
+    u_sink.arm(run_samples, case_frame_samples);
+    clear_pcm_watch();
+    @(posedge pclk);
+    request_edge = clk_edges + longint'($ceil(PCLK_PERIOD_NS / clk_period_seen)) + 2;
+    place_request(request_edge);
+    fork
+      write_register(CONTROL, 32'h1);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge pclk);
+        repeat (SOURCE_DELAY_EDGES) @(posedge clk);
+        arm_header_rule(1);
+        fork
+          u_weights.run_packets();
+          u_mel.run_frames();
+        join_none
+      end
+    join
+    check_placed_request("START");
+    if (start_request_edge != request_edge) fail($sformatf("START request before edge %0d, planned %0d", start_request_edge, request_edge));
+    start_time = access_start_time;
+    start_edge = access_start_edges;
+    expect_status(32'h0000_04F1, 32'h1, "after a placed START");
+  endtask
+
+  // The sink holds pcm_tready low at clk edge `edge_number` and at no other
+  task automatic hold_sink_at(input longint edge_number);
+    while (clk_edges < edge_number - 1) begin
+      @(posedge clk);
+      #(clk_period_seen / 4.0);
+    end
+    if (clk_edges != edge_number - 1) fail($sformatf("the sink's hold at edge %0d was set at edge %0d", edge_number, clk_edges));
+    u_sink.ready_percent = 0;
+    @(posedge clk);
+    #(clk_period_seen / 4.0);
+    u_sink.ready_percent = 100;
+  endtask
+
+  task automatic check_first_beat(input longint held_edge);
+    while (clk_edges <= held_edge) @(posedge clk);
+    if (first_valid_edge >= 0 && first_valid_edge != held_edge) begin
+      fail($sformatf("the first PCM beat came %0d edges after START, in the first run %0d",
+                     first_valid_edge - start_request_edge, first_beat_offset));
+    end
+    if (pcm_held_edges > 0 && (first_held_edge != held_edge || pcm_held_edges != 1)) begin
+      fail($sformatf("%0d beats held from edge %0d, planned one at edge %0d", pcm_held_edges, first_held_edge, held_edge));
+    end
+  endtask
+
+  // STATUS read whose cycle 0 is `offset` cycles after the cycle in which the sink holds off the first beat
+  task automatic held_read_step(input int offset);
+    logic [31:0] data;
+    longint held_edge;
+    quiet_sources();
+    start_placed_run();
+    held_edge = start_request_edge + first_beat_offset;
+    fork
+      hold_sink_at(held_edge);
+    join_none
+    @(posedge pclk);
+    place_request(held_edge - 3 + longint'(offset));
+    read_register(STATUS, data);
+    check_placed_request("STATUS read");
+    check_first_beat(held_edge);
+    if (pcm_held_edges != 1) fail($sformatf("no beat held at edge %0d", held_edge));
+    if (data[PCM_HELD] !== 1'(offset > 0)) begin
+      fail($sformatf("a STATUS read with cycle 0 %0d cycles after the held cycle gave %08h", offset, data));
+    end
+    expect_status(32'(1 << PCM_HELD), 32'(1 << PCM_HELD), "the read after one placed on a held beat");
+    $display("[%0t] STATUS read with cycle 0 %0d cycles after the held cycle: PCM_HELD %0b", $realtime, offset,
+             data[PCM_HELD]);
+    finish_run(200000);
+    stop_run();
+  endtask
+
+  // STOP whose cycle 0 is `offset` cycles after the cycle in which the sink holds off the first beat
+  task automatic held_stop_step(input int offset, output bit held);
+    longint held_edge;
+    string beat;
+    quiet_sources();
+    start_placed_run();
+    held_edge = start_request_edge + first_beat_offset;
+    fork
+      hold_sink_at(held_edge);
+    join_none
+    @(posedge pclk);
+    place_request(held_edge - 3 + longint'(offset));
+    disarm_header_rule();
+    u_sink.allow_drop = 1;
+    write_register(CONTROL, 32'h2);
+    check_placed_request("STOP");
+    u_weights.stop_request = 1;
+    u_mel.stop_request = 1;
+    wait_sources_idle("a placed STOP");
+    check_first_beat(held_edge);
+    repeat (10) @(posedge clk);
+    u_sink.disarm();
+    u_weights.stop_request = 0;
+    u_mel.stop_request = 0;
+    if (u_sink.errors > 0) fail($sformatf("%s: %s", case_name, u_sink.first_error));
+    held = pcm_held_edges > 0;
+    beat = held ? "held" : "never valid";
+    expect_status(32'h0000_07F1, 32'(offset >= 0) << PCM_HELD, $sformatf("a STOP with cycle 0 %0d cycles after the held cycle", offset));
+    $display("[%0t] STOP with cycle 0 %0d cycles after the held cycle: beat %s, PCM_HELD %0b", $realtime, offset, beat,
+             offset >= 0);
+  endtask
+
+  // presetn alone at a random phase, and a STATUS read from the first pclk cycle after it
+  task automatic apb_reset_alone(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit slave_error;
+    bit completed;
+    @(posedge pclk);
+    #(0.01 * PCLK_PERIOD_NS * random_range(5, 95));
+    pulse_reset(0, 1, RESET_MIN_NS + random_range(0, 100));
+    apb_request_now = 1;
+    apb_access(0, STATUS, 32'h0, data, slave_error, completed);
+    if (!completed || slave_error) fail("the first APB access after presetn failed");
+    if ((data & mask) !== expected) fail($sformatf("STATUS %08h after presetn alone %s, expected %08h under mask %08h", data, what, expected, mask));
+  endtask
+
+  task automatic wait_pcm_held(input string what);
+    for (int cycle = 0; pcm_held_edges == 0; cycle++) begin
+      if (cycle > 200000) fail($sformatf("watchdog: no beat held %s", what));
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic test_pcm_held();
+    load_case("tiny");
+    program_case();
+
+    // A sink that is always ready leaves the bit clear
+    quiet_sources();
+    start_placed_run();
+    finish_run(200000);
+    if (pcm_held_edges != 0 || first_valid_edge < 0) fail("the sink held a beat or no beat came");
+    first_beat_offset = first_valid_edge - start_request_edge;
+    stop_run();
+    expect_status(32'(1 << PCM_HELD), 32'h0, "after a run with pcm_tready always high");
+    $display("[%0t] the first PCM beat of tiny comes %0d edges after the START request", $realtime, first_beat_offset);
+
+    // A read in the held cycle returns the bit from before that cycle, the next read returns it set
+    for (int offset = -2; offset <= 2; offset++) held_read_step(offset);
+
+    // The run ends at the end of the STOP's cycle 0, and pcm_tvalid is low from two cycles after its start. A
+    // beat held in cycle t therefore sets the bit for a STOP from cycle t on. For a STOP in t - 1 it may still be
+    // offered and held in t, outside the run, and for an earlier STOP it is never offered.
+    for (int offset = STOP_FIRST_OFFSET; offset <= STOP_LAST_OFFSET; offset++) begin
+      bit held;
+      held_stop_step(offset, held);
+      if (offset >= 0 && !held) fail($sformatf("a STOP with cycle 0 %0d cycles after the held cycle: no beat held", offset));
+      if (offset <= -2 && held) fail($sformatf("a STOP with cycle 0 %0d cycles before the held cycle: a beat held", -offset));
+    end
+
+    // Kept over a START refused in a run, a write to STATUS and presetn alone
+    quiet_sources();
+    u_sink.ready_percent = 30;
+    start_run(PLACED_FRAMES);
+    wait_pcm_held("with a sink ready 30% of cycles");
+    expect_status(32'h0000_04F1, 32'h0000_0401, "after a held beat");
+    write_register(CONTROL, 32'h1);
+    refused_expected = 1;
+    expect_status(32'h0000_04F1, 32'h0000_0481, "START during a run");
+    write_register(STATUS, 32'hFFFF_FFFF);
+    expect_status(32'h0000_04F1, 32'h0000_0481, "after a write to STATUS");
+    apb_reset_alone(32'h0000_04F1, 32'h0000_0481, "in a run");
+    finish_run(400000);
+    stop_run();
+
+    // Kept while idle
+    apb_reset_alone(32'h0000_07F1, 32'h0000_0480, "after STOP");
+    write_register(STATUS, 32'h0);
+    expect_status(32'h0000_05F1, 32'h0000_0480, "after a write to STATUS");
+    u_weights.send_fragment(5, 0);
+    write_register(CONTROL, 32'h1);
+    expect_status(32'h0000_05F1, 32'h0000_0580, "START mid-packet");
+    u_weights.send_fragment(1, 1);
+    expect_status(32'h0000_05F1, 32'h0000_0480, "after the packet closed");
+
+    // Cleared by an accepted START, then kept by a run that stops on an error
+    quiet_sources();
+    u_sink.ready_percent = 30;
+    u_weights.fault_kind = u_weights.FAULT_LAYER;
+    u_weights.fault_pass = 20;
+    start_run(case_frame_count);
+    wait_pcm_held("before the header error");
+    expect_status(32'h0000_04F1, 32'h0000_0401, "before the header error");
+    wait_status_bit(ERR_HEADER, 2000, "a wrong layer after held beats");
+    after_error("a wrong layer after held beats");
+    expect_status(32'h0000_07F1, 32'h0000_0410, "a run stopped by a header error");
+    recover(PLACED_FRAMES);
+
+    // Cleared by a core reset, alone and with presetn
+    status_after_reset = 1;
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      program_case();
+      core_reset_in_traffic(iteration, iteration < 2 ? RESET_MIN_NS : RESET_MIN_NS + random_range(0, 300), iteration == 5);
+    end
+    status_after_reset = 0;
+    $display("[%0t] PCM_HELD clear in the first STATUS read after %0d core resets, %0d reads before them with PSLVERR",
+             $realtime, status_reads_after_reset, status_reads_refused);
+    program_case();
+    quiet_sources();
+    start_run(PLACED_FRAMES);
+    finish_run(200000);
+    stop_run();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -1342,6 +1663,7 @@ module tb_vocoder;
       "rings": test_rings();
       "reach": test_reach();
       "start_meets_error": test_start_meets_error();
+      "pcm_held": test_pcm_held();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -35,3 +35,18 @@ for run in $(2); do \
 done
 echo "forced_stall: PASS"
 endef
+
+# $(call pcm_held_simulation,FOLDER,CASES,SEEDS): the pcm_held test of the top-level testbench on the RTL in four
+# states, one run for each seed of SEEDS, each of which must end in BENCH PASS
+define pcm_held_simulation
+mkdir -p $(1)
+for seed in $(3); do \
+  timeout $(SIMULATION_TIMEOUT) poppy sim $(LAYOUT_RTL_FILES) $(addprefix $(LAYOUT_SOURCE)/,$(PCM_HELD_FILES)) \
+    $(LAYOUT_SOURCE)/tb/models/*.v --top tb_vocoder --timescale 1ns/1ps --threads $(THREADS) --seed $$seed \
+    +test=pcm_held +seed=$$seed +cases=$(2) > $(1)/seed_$$seed.log 2>&1 \
+    || { grep -h "BENCH FAIL" $(1)/seed_$$seed.log | head -3; echo "pcm_held: FAIL at seed $$seed, see $(1)/seed_$$seed.log"; exit 1; }; \
+  tail -1 $(1)/seed_$$seed.log | grep -qx "BENCH PASS" || { echo "pcm_held: FAIL, seed $$seed ended without BENCH PASS"; exit 1; }; \
+  echo "pcm_held: seed $$seed: $$(grep -cE 'STATUS read with cycle 0|STOP with cycle 0' $(1)/seed_$$seed.log) placed accesses, $$(grep -oE '[0-9]+ core resets' $(1)/seed_$$seed.log)"; \
+done
+echo "pcm_held: PASS"
+endef

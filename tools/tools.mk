@@ -24,14 +24,6 @@ $(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(
 $(ECO_DIR)/synth.v: $(ECO_DIR)/new/commit $(call content,$(SDC_FUNC) tools/synth.tcl) | $(ECO_DIR)/logs
 	$(call synthesize,$@,$(ECO_NEW_RTL_FILES),$(ECO_DIR)/synth_stages,$(ECO_DIR)/logs/synth.log)
 
-# The changed sources of the metal-only stage's stop test
-$(ECO_STOP_DIR)/register/synth.v: tests/cases/eco_stops/added_register.patch $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
-	rm -rf $(@D)/source
-	mkdir -p $(@D)/source
-	cp -r rtl $(@D)/source/
-	patch -s -d $(@D)/source -p1 < tests/cases/eco_stops/added_register.patch
-	$(call synthesize,$@,$(addprefix $(@D)/source/,$(RTL_FILES)),$(@D)/synth_stages,$(@D)/synth.log)
-
 # Equivalence of the stitched netlist with the RTL
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below. Scan outputs leave both sides, scan_en is held low as in functional mode, and

@@ -154,6 +154,8 @@ ECO_MODE ?= metal
 # The spare gates of a cluster (flops aside) and their tie cell, as the layout settings give them
 SPARE_GATES := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 2 && $$1 !~ /^SDF/ {print $$1}')
 SPARE_TIE := $(shell awk '$$2 == "spare_tie" {print $$3}' flow/settings.tcl)
+SPARE_FLOP := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 2 && $$1 ~ /^SDF/ {print $$1}')
+SPARE_REACH := $(shell awk '$$2 == "spare_reach" {print $$3}' flow/settings.tcl)
 ECO_NEW_COMMIT ?=
 ECO_DIR ?= build/eco
 ECO_PREFIX := eco_
@@ -174,10 +176,10 @@ else
 endif
 
 # The released layout, its netlist before layout and its RTL
-# Release 1.6 is a new layout of the flow.
-LAYOUT_DIR := $(FLOW_DIR)
-LAYOUT_SYNTH := $(FLOW_DIR)/synth.v
-LAYOUT_RTL_FILES = $(RTL_FILES)
+# Release 1.7 is a metal-only ECO on release 1.6, so its layout is the ECO's.
+LAYOUT_DIR := $(ECO_DIR)
+LAYOUT_SYNTH := $(ECO_NEW_SYNTH)
+LAYOUT_RTL_FILES = $(ECO_NEW_RTL_FILES)
 # An ECO's layout has a patch report, and a metal-only one its used spares and cut gates.
 LAYOUT_IS_ECO := $(filter $(ECO_DIR),$(LAYOUT_DIR))
 LAYOUT_PATCH_REPORT := $(if $(LAYOUT_IS_ECO),$(LAYOUT_DIR)/patch_report.txt)
@@ -305,10 +307,11 @@ else
 # touched nets are routed in a scratch session around all other wires, and their wiring is spliced into the
 # patched DEF, so nothing else changes.
 $(ECO_DIR)/patch.json: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_NEW_SYNTH) \
-  $(call content,flow/eco_metal.py flow/eco_compare.py) | $(ECO_DIR)/logs
+  $(call content,flow/eco_metal.py flow/eco_metal_register.py flow/eco_compare.py) | $(ECO_DIR)/logs
 	python3 flow/eco_metal.py --old $(ECO_OLD_NETLIST) --new $(ECO_NEW_SYNTH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_SLOW) \
 	  --spares $(SPARE_GATES) --tie $(SPARE_TIE) --prefix $(ECO_PREFIX) \
+	  --spare-flop $(SPARE_FLOP) --reach $(SPARE_REACH) --def $(ECO_START)/final.def \
 	  --out $@.tmp --tcl $(ECO_DIR)/patch.tcl.tmp > $(ECO_DIR)/logs/compare.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
 	cat $(ECO_DIR)/logs/compare.log
@@ -344,7 +347,8 @@ $(ECO_DIR)/eco_route.def: $(ECO_DIR)/eco_scratch.def $(call content,flow/eco_spl
 
 $(ECO_DIR)/netlist.v: $(ECO_DIR)/eco_patch.odb $(call content,flow/eco_netlist.py)
 	python3 flow/eco_netlist.py --base $(ECO_OLD_NETLIST) --patch $(ECO_DIR)/patch.json \
-	  --spares $(ECO_DIR)/eco_spares.txt --tie $(SPARE_TIE) --prefix $(ECO_PREFIX) --out $@.tmp
+	  --spares $(ECO_DIR)/eco_spares.txt --tie $(SPARE_TIE) --prefix $(ECO_PREFIX) \
+	  --registers $(ECO_DIR)/eco_register_cells.txt --out $@.tmp
 	mv $@.tmp $@
 
 $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.def $(call content,flow/read_def.tcl)
@@ -373,7 +377,8 @@ $(ECO_DIR)/final_equivalence.v $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
 $(ECO_DIR)/patch_report.txt: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_DIR)/final.def $(call content,flow/eco_report.py)
 	python3 flow/eco_report.py --start $(ECO_START)/final.def --final $(ECO_DIR)/final.def --out $@.tmp --base "release $(ECO_BASE)" \
 	  --frozen $(ECO_DIR)/frozen.toml \
-	  $(if $(filter metal,$(ECO_MODE)),--spares $(ECO_DIR)/eco_spares.txt --cut $(ECO_DIR)/eco_cut_cells.txt)
+	  $(if $(filter metal,$(ECO_MODE)),--spares $(ECO_DIR)/eco_spares.txt --cut $(ECO_DIR)/eco_cut_cells.txt \
+	    --registers $(ECO_DIR)/eco_registers.txt --relays $(ECO_DIR)/eco_relays.txt)
 	mv $@.tmp $@
 	head -12 $@
 
@@ -402,28 +407,29 @@ eco-replay:
 	done
 	@echo "eco-replay: PASS, $(ECO_REPLAY_FIGURES), DEF SHA-1 $$(sha1sum build/eco_replay/final.def | cut -c1-8)"
 
-# The metal-only stage must stop, and add no cell, on a change that adds a register and on a patch with more
-# gates of one kind than free spares within reach. Both inputs are test cases written for release 1.3.
+# The metal-only stage must stop, and add no cell, on more added registers at one place than free spare flops
+# within reach, on an added register whose clock has no leaf net within reach, and on a patch with more gates
+# of one kind than free spares within reach. The inputs are test cases written for release 1.3.
 ECO_STOP_START = $(call release_dir,1.3)
+ECO_STOPS := flops_exhausted:no-free-SDFHx1_ASAP7_75t_L-within clock_out_of_reach:no-leaf-net-of-the-clock \
+  spares_exhausted:no-free-XOR2x1_ASAP7_75t_L-within
 
 .PHONY: eco-stops
 
-eco-stops: $(RELEASE_FOLDER)/1.3/built $(ECO_STOP_DIR)/register/synth.v | $(ECO_STOP_DIR)/logs
-	if python3 flow/eco_metal.py --old $(ECO_STOP_START)/synth.v --new $(ECO_STOP_DIR)/register/synth.v \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_SLOW) \
-	  --spares $(SPARE_GATES) --tie $(SPARE_TIE) --out $(ECO_STOP_DIR)/register/patch.json \
-	  --tcl $(ECO_STOP_DIR)/register/patch.tcl > $(ECO_STOP_DIR)/logs/register.log 2>&1; then \
-	  echo "eco-stops: FAIL, the stage took a change that adds a register"; exit 1; fi
-	grep "adds no register" $(ECO_STOP_DIR)/logs/register.log
-	rm -f $(ECO_STOP_DIR)/spares.odb
-	if STAGE_INPUT=$(ECO_STOP_START)/final.odb STAGE_OUTPUT=$(ECO_STOP_DIR)/spares.odb \
-	  ECO_PATCH=tests/cases/eco_stops/spares_exhausted.tcl ECO_PREFIX=$(ECO_PREFIX) \
-	  $(call router,flow/eco_metal_patch.tcl,$(ECO_STOP_DIR)/logs/spares.log) > /dev/null; then \
-	  echo "eco-stops: FAIL, the stage patched more gates than the spares within reach"; exit 1; fi
-	grep "^eco_metal_patch: \|no free" $(ECO_STOP_DIR)/logs/spares.log | tail -4
-	grep -q "no free XOR2x1_ASAP7_75t_L within" $(ECO_STOP_DIR)/logs/spares.log
-	test ! -f $(ECO_STOP_DIR)/spares.odb
-	@echo "eco-stops: PASS, both inputs stopped the stage"
+eco-stops: $(RELEASE_FOLDER)/1.3/built | $(ECO_STOP_DIR)/logs
+	for stop in $(ECO_STOPS); do \
+	  case=$${stop%%:*}; says="$$(echo $${stop#*:} | tr '-' ' ')"; \
+	  rm -f $(ECO_STOP_DIR)/$$case.odb; \
+	  if STAGE_INPUT=$(ECO_STOP_START)/final.odb STAGE_OUTPUT=$(ECO_STOP_DIR)/$$case.odb \
+	    ECO_PATCH=tests/cases/eco_stops/$$case.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	    $(call router,flow/eco_metal_patch.tcl,$(ECO_STOP_DIR)/logs/$$case.log) > /dev/null; then \
+	    echo "eco-stops: FAIL, the stage took $$case"; exit 1; fi; \
+	  grep -q "$$says" $(ECO_STOP_DIR)/logs/$$case.log \
+	    || { echo "eco-stops: FAIL, $$case stopped without '$$says'"; tail -3 $(ECO_STOP_DIR)/logs/$$case.log; exit 1; }; \
+	  test ! -f $(ECO_STOP_DIR)/$$case.odb || { echo "eco-stops: FAIL, $$case wrote a database"; exit 1; }; \
+	  echo "eco-stops: $$case stopped: $$(grep -o "$$says.*" $(ECO_STOP_DIR)/logs/$$case.log | head -1 | cut -c1-120)"; \
+	done
+	@echo "eco-stops: PASS, every input stopped the stage"
 
 $(ECO_STOP_DIR)/logs:
 	mkdir -p $@
@@ -602,8 +608,8 @@ release-views: $(RELEASED_VIEWS)
 	cp $^ $(RELEASE_DIR)/
 
 # Sign-off of the routed block, rebuilt from the sources, at both grades one after the other
-# Its [frozen] table starts from the DEF of release 1.5, rebuilt from that release's commit.
-FROZEN_BASE := 1.5
+# Its [frozen] table starts from the DEF of release 1.6, rebuilt from that release's commit.
+FROZEN_BASE := 1.6
 FROZEN_START_BUILT := $(RELEASE_FOLDER)/$(FROZEN_BASE)/built
 
 # The project's own checks run even when sign-off fails, and any failure fails the target.
@@ -684,6 +690,7 @@ function ci-function:
 	signoff run signoff/$(DESIGN)_1g1.toml --only lock,design,bench --out build/signoff/function_1g1
 	$(MAKE) --no-print-directory f1-mutant
 	$(MAKE) --no-print-directory forced-stall
+	$(MAKE) --no-print-directory pcm-held
 
 # The ECO's new cells in the routed block, for the run record
 .PHONY: eco-picture

@@ -14,6 +14,7 @@ proved equal, is the patch, which is then mapped onto the spare cells' functions
 
 import argparse
 import hashlib
+import itertools
 import json
 import os
 import re
@@ -24,6 +25,7 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_compare as base  # noqa: E402
+import eco_metal_register as register_logic  # noqa: E402
 
 WORDS = 256
 
@@ -526,10 +528,11 @@ class Comparison:
 
 
 # Changed endpoints
-def changed_endpoints(old, new, mapping, quick, full, log):
-    """Endpoints whose new function differs from the old, with an assignment of the sources for each."""
-    old_points = old.netlist.endpoints()
-    new_points = new.netlist.endpoints()
+def changed_endpoints(old, new, mapping, quick, full, log, added=()):
+    """Endpoints whose new function differs from the old, with an assignment of the sources for each. The
+    inputs of added registers are left out: their logic is built on its own."""
+    old_points = {k: v for k, v in old.netlist.endpoints().items() if k.split("/")[0] not in added}
+    new_points = {k: v for k, v in new.netlist.endpoints().items() if k.split("/")[0] not in added}
     if old_points.keys() != new_points.keys():
         fail("the endpoints differ: " + ", ".join(sorted(old_points.keys() ^ new_points.keys())[:10]))
     old_keys = quick.old_keys
@@ -651,7 +654,38 @@ def divisors(old, old_values, point, differs, limit):
                     found.append((kind + "_" + operator, [group[i][:2], group[j][:2]]))
                     if len(found) >= limit:
                         return found
+    if found:
+        return found
+    # Then by tightness, where the first 400 by name gave nothing: the covering nets that are high in the
+    # fewest cared-for patterns first, and the safe ones that reach the most
+    covering.sort(key=lambda item: (ones_in(item[2] & care), item[0], item[1]))
+    safe.sort(key=lambda item: (-ones_in(item[2] & care), item[0], item[1]))
+    for group, operator in ((covering, "and"), (safe, "or")):
+        group = group[:400]
+        for i in range(len(group)):
+            for j in range(i + 1, len(group)):
+                a, b = group[i][2], group[j][2]
+                words = a & b if operator == "and" else a | b
+                if not ((words ^ target) & care).any():
+                    found.append((kind + "_" + operator, [group[i][:2], group[j][:2]]))
+                    if len(found) >= limit:
+                        return found
+    if found:
+        return found
+    for group, operator in ((covering, "and"), (safe, "or")):
+        group = group[:60]
+        for i, j, k in itertools.combinations(range(len(group)), 3):
+            a, b, c = group[i][2], group[j][2], group[k][2]
+            words = a & b & c if operator == "and" else a | b | c
+            if not ((words ^ target) & care).any():
+                found.append((kind + "_" + operator, [group[i][:2], group[j][:2], group[k][:2]]))
+                if len(found) >= limit:
+                    return found
     return found
+
+
+def ones_in(words):
+    return int(numpy.unpackbits(words.view(numpy.uint8)).sum())
 
 
 # Mapping onto the spares' functions
@@ -735,12 +769,9 @@ def flip_table(kind, inverted):
     full = (1 << (1 << count)) - 1
     point = tables[0]
     divisor = [~tables[1 + i] & full if flag else tables[1 + i] for i, flag in enumerate(inverted)]
-    if len(divisor) == 1:
-        h = divisor[0]
-    elif kind.endswith("_and"):
-        h = divisor[0] & divisor[1]
-    else:
-        h = divisor[0] | divisor[1]
+    h = divisor[0]
+    for other in divisor[1:]:
+        h = h & other if kind.endswith("_and") else h | other
     base_kind = kind.split("_")[0]
     if base_kind == "andnot":
         return point & ~h & full
@@ -890,6 +921,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--spares", nargs="+", required=True, help="masters of the spare gates")
     parser.add_argument("--tie", required=True, help="master of the spares' tie cells")
+    parser.add_argument("--spare-flop", default="SDFHx1_ASAP7_75t_L", help="master of the spare flops")
+    parser.add_argument("--def", dest="def_file", help="the base layout, for the places of an added register's inputs")
+    parser.add_argument("--reach", type=float, default=80.0, help="how far a spare may be from its pins, um")
     parser.add_argument("--revision-cells", default="u_revision")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True, help="patch description, JSON")
@@ -905,11 +939,13 @@ def main():
     new = Design(args.new, lef_pins, state_cells, functions, args.revision_cells)
     if old.netlist.inputs != new.netlist.inputs or old.netlist.outputs != new.netlist.outputs:
         fail("the ports differ, which no metal-only change can make")
-    old_state = {n for n, c in old.cells.items() if c["state"]}
-    new_state = {n for n, c in new.cells.items() if c["state"]}
-    if old_state != new_state:
-        fail(f"registers or macros differ (added {sorted(new_state - old_state)[:5]}, removed "
-             f"{sorted(old_state - new_state)[:5]}): a metal-only change adds no register")
+    registers = register_logic.added_registers(old, new, args.liberty, args.spare_flop)
+    if registers and not args.def_file:
+        fail("an added register needs the base layout's DEF for the places of its inputs")
+    register_logic.augment(old, registers, args.prefix)
+    for register in registers:
+        log(f"added register {register['name']} ({register['master']}), clock "
+            f"{register['clock'].get('port') or register['clock'].get('gate')}")
 
     moves = revision_moves(old, new)
     for move in moves:
@@ -921,7 +957,35 @@ def main():
     quick = Comparison(old, new, patterns, quick_solver, 6, log)
     full = Comparison(old, new, patterns, full_solver, 1000, log)
     mapping = quick.map_nets()
-    changed, old_points, new_points = changed_endpoints(old, new, mapping, quick, full, log)
+    changed, old_points, new_points = changed_endpoints(old, new, mapping, quick, full, log,
+                                                        {register["name"] for register in registers})
+
+    # Added registers: D logic on spare gates, proved against the new netlist
+    registers_out = []
+    if registers:
+        positions = register_logic.read_positions(args.def_file)
+        gates = gate_tables(functions, args.spares)
+        for register in registers:
+            cells = register_logic.d_logic(register, old, new, mapping, positions, gates, args.prefix,
+                                           args.reach, log)
+            extended = register_logic.Extended(old, cells, f"{args.prefix}tied", args.tie)
+            proof = Comparison(extended, new, Patterns(), full_solver, 1000, log)
+            if not proof.equal_new_old(register["new_d"], register["d_net"], mapping):
+                if full_solver.unknown:
+                    fail(f"the solver decided nothing on the D logic of {register['name']}")
+                fail(f"the D logic of {register['name']} on spares differs from the new netlist's")
+            log(f"register {register['name']}: D logic proved equal to the new netlist's")
+            drivers = {}
+            for _, _, connections in cells:
+                for net in connections.values():
+                    if net in old.driver and net != register["q_net"]:
+                        drivers[net] = list(old.driver[net])
+                    elif net not in old.driver and net in old.netlist.inputs:
+                        drivers[net] = ["port", net]
+            registers_out.append({"name": register["name"], "master": args.spare_flop, "q_pin": register["output"],
+                                  "q_net": register["q_net"], "d_net": register["d_net"],
+                                  "clock": register["clock"], "drivers": drivers,
+                                  "cells": [{"name": n, "master": m, "pins": p} for n, m, p in cells]})
     points_out = []
     if changed:
         for example in changed.values():
@@ -944,7 +1008,10 @@ def main():
                     # an input left on the spare's tie net reads 0
                     signals = {"point": tables[0], "low": 0}
                     signals.update({f"d{i + 1}": tables[1 + i] for i in range(len(divisor_list))})
-                    circuit = synthesize(table, signals, gates)
+                    if len(divisor_list) <= 2:
+                        circuit = synthesize(table, signals, gates)
+                    else:
+                        circuit = register_logic.synthesize_rows(table, signals, gates, 1 << (1 + len(divisor_list)))
                     if circuit is None:
                         continue
                     kept = f"{args.prefix}kept{point}"
@@ -972,9 +1039,10 @@ def main():
             f"{', '.join(net + (' inverted' if flag else '') for net, flag in divisor_list)}: "
             f"{len(cells)} gates, {checked} endpoints behind the point proved equal")
         signal_drivers = {}
+        q_nets = {register["q_net"] for register in registers}
         for cell_name, master, connections in cells:
             for pin, net in connections.items():
-                if net in old.driver and net != point:
+                if net in old.driver and net != point and net not in q_nets:
                     signal_drivers[net] = list(old.driver[net])
         points_out.append({"net": point, "driver": list(old.driver[point]), "kept": kept, "kind": kind,
                            "divisors": [{"net": net, "inverted": flag} for net, flag in divisor_list],
@@ -983,16 +1051,18 @@ def main():
 
     report = {"old": args.old, "new": args.new, "changed_endpoints": sorted(changed),
               "proofs": quick_solver.calls + full_solver.calls, "patterns": 64 * len(patterns.words("port:clk")),
-              "revision": moves, "points": points_out}
+              "revision": moves, "points": points_out, "registers": registers_out}
     with open(args.out, "w") as handle:
         json.dump(report, handle, indent=1, sort_keys=True)
         handle.write("\n")
     with open(args.tcl, "w") as handle:
-        handle.write("set patch " + tcl_value({"revision": moves, "points": points_out}) + "\n")
+        handle.write("set patch " + tcl_value({"revision": moves, "points": points_out, "registers": registers_out})
+                     + "\n")
     quick_solver.close()
     full_solver.close()
     log(f"{len(changed)} changed endpoints, {len(points_out)} points, "
-        f"{sum(len(p['cells']) for p in points_out)} gates, {len(moves)} revision bits moved")
+        f"{sum(len(p['cells']) for p in points_out)} gates, {len(registers_out)} registers with "
+        f"{sum(len(r['cells']) for r in registers_out)} gates, {len(moves)} revision bits moved")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
-# Metal-only ECO on the routed database: the patch's gates on free spares, revision bits moved between their
-# tie cells. No cell is added, removed, moved or resized. Every net whose pins change loses its wires, and
+# Metal-only ECO on the routed database: the patch's gates and registers on free spares, revision bits moved
+# between their tie cells. No cell is added, removed, moved or resized. Every net whose pins change loses its wires, and
 # the routing stage routes exactly those nets again.
 
 source [file join [file dirname [info script]] load_corners.tcl]
@@ -135,9 +135,569 @@ proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Patch
+# Added registers
+# Each new register goes onto the free spare flop nearest to the median of the pins that it will meet
+# (the loads of the points that read it and the drivers of its D logic), within reach of the points' pins.
+# Its D logic follows on spare gates, inputs first, each near its inputs and the flop. A patch net longer
+# than the reach gets spare inverter pairs as repeaters. The clock pin joins the nearest leaf net of the
+# register's clock, and the flop joins the nearest link of a scan chain of the core clock.
 set reach [expr {round($spare_reach * $dbu)}]
 set used_report {}
+set register_cells {}
+set patch_nets [dict create]
+set register_report {}
+set relay_report {}
+set relay_count 0
+
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [expr {double(max(1, [llength $points]))}]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc nearest_pin {net point} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set distance [manhattan [center [$iterm getInst]] $point]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set distance [manhattan [list [$box xMin] [$box yMin]] $point]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# The net of an old netlist's driver. An input port is read behind its port buffer, as every other reader
+# reads it.
+proc driver_net {source} {
+  lassign $source inst_name pin
+  if {$inst_name eq "port"} {
+    set bterm [$::block findBTerm $pin]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "eco_metal_patch: no port $pin in the base layout"
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+    if {$buffer ne "" && [regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+    }
+    error "eco_metal_patch: port $pin has no port buffer to read behind"
+  }
+  set net [[find_iterm $inst_name $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco_metal_patch: $inst_name/$pin drives no net"
+  }
+  return $net
+}
+
+proc net_anchor {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [center [$driver getInst]]
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  set box [$bterm getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# The free spare of a master nearest to goal whose distance to each input (a net, or a point) is within reach
+proc pick_spare {master goal inputs} {
+  set best ""
+  set best_distance 0
+  if {![dict exists $::spares_by_master $master]} {
+    return ""
+  }
+  foreach spare [dict get $::spares_by_master $master] {
+    set here [center $spare]
+    set far 0
+    foreach input $inputs {
+      if {[llength $input] == 2} {
+        set far [expr {max($far, [manhattan $here $input])}]
+      } else {
+        set far [expr {max($far, [nearest_pin $input $here])}]
+      }
+    }
+    if {$far > $::reach} continue
+    set distance [manhattan $here $goal]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc take_spare {spare} {
+  set master [[$spare getMaster] getName]
+  dict set ::spares_by_master $master [lsearch -inline -all -not -exact [dict get $::spares_by_master $master] $spare]
+}
+
+proc tie_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# A repeater of two spare inverters that brings net from point from within reach of point to: the pair stands
+# as far along the way as the reach allows
+proc relay {net from to} {
+  set length [manhattan $from $to]
+  set step [expr {min(1.0, 0.9 * $::reach / max(1, $length))}]
+  set goal [list [expr {round([lindex $from 0] + $step * ([lindex $to 0] - [lindex $from 0]))}] \
+    [expr {round([lindex $from 1] + $step * ([lindex $to 1] - [lindex $from 1]))}]]
+  set first [pick_spare $::relay_master $goal [list $from]]
+  if {$first eq ""} {
+    error "eco_metal_patch: no free $::relay_master within $::spare_reach um of [format %.1f [um [lindex $from 0]]],\
+      [format %.1f [um [lindex $from 1]]] for a repeater of [$net getName]"
+  }
+  take_spare $first
+  set second [pick_spare $::relay_master [center $first] [list [center $first]]]
+  if {$second eq ""} {
+    error "eco_metal_patch: no second free $::relay_master near [$first getName] for a repeater of [$net getName]"
+  }
+  take_spare $second
+  set middle [odb::dbNet_create $::block "$::prefix[format relay%d_a $::relay_count]"]
+  set out [odb::dbNet_create $::block "$::prefix[format relay%d_y $::relay_count]"]
+  incr ::relay_count
+  foreach object [list $middle $out] {
+    $object setSigType SIGNAL
+    touch $object
+  }
+  foreach {inst input output} [list $first $net $middle $second $middle $out] {
+    touch [tie_net_of $inst]
+    held_edit [$inst findITerm A] $input
+    held_edit [$inst findITerm Y] $output
+  }
+  lappend ::relay_report [list [$first getName] [$second getName] [$net getName] [$out getName] \
+    [format %.1f [um [manhattan $from [center $first]]]]]
+  foreach inst [list $first $second] input [list [$net getName] [$middle getName]] output [list [$middle getName] [$out getName]] {
+    lappend ::used_report [list [$inst getName] $::relay_master [cluster_of [$inst getName]] "${output}_driver" \
+      [format %.1f [um [manhattan $goal [center $inst]]]] [format %.1f [um [manhattan $from [center $inst]]]]]
+    lappend ::register_cells [list [$inst getName] $::relay_master [cluster_of [$inst getName]] "A=$input" "Y=$output"]
+  }
+  puts "eco_metal_patch: repeater [$first getName] and [$second getName] on [$net getName]"
+  return [list $out [center $second]]
+}
+
+# Leaf nets of a clock: nets below its root through buffers and inverters, which reach a register's clock
+# pin; clock gates end the walk, since their registers have a clock of their own
+proc clock_leaves {root} {
+  set leaves {}
+  set stack [list $root]
+  set seen [dict create]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+      if {[$master isSequential] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[string match "ICG*" [$master getName]]} continue
+        incr sinks
+      } elseif {[llength $outputs] == 1 && [llength [$inst getITerms]] <= 4 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        lappend stack [[lindex $outputs 0] getNet]
+      }
+    }
+    if {$sinks > 0 && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc clock_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets that carry the scan enable: the port's net and the buffers' outputs below it
+proc enable_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match "BUF*" [$master getName]] && ![string match "HB*" [$master getName]]} continue
+      foreach term [[$iterm getInst] getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend nets [$term getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Scan links: a flop whose scan input comes straight from another flop's output. A chain is found from a
+# flop back to its scan input port, through buffers, and forward to its scan output port.
+proc is_scan_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SI] ne "NULL" && [cluster_of [$inst getName]] eq ""}]
+}
+
+proc scan_links {} {
+  set links {}
+  foreach inst [$::block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_scan_flop [$driver getInst]]} continue
+    lappend links [list [$driver getInst] $inst]
+  }
+  return $links
+}
+
+# The chain and the position of a flop in it (1 for the first), counted back to the scan input port
+proc chain_position {inst} {
+  set position 1
+  set net [[$inst findITerm SI] getNet]
+  for {set steps 0} {$steps < 100000} {incr steps} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+        return [list $chain $position]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} {
+      incr position
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set net [[lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
+    }
+  }
+  return [list -1 0]
+}
+
+# Flops after a flop in its chain, up to the scan output port
+proc chain_rest {inst} {
+  set count 0
+  set net [[$inst findITerm QN] getNet]
+  for {set steps 0} {$steps < 100000} {incr steps} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next ne ""} {
+      incr count
+      set net [[$next findITerm QN] getNet]
+      continue
+    }
+    set buffered ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match HB* [$master getName]])} {
+        set buffered [[lindex [lmap term [[$iterm getInst] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
+      }
+    }
+    if {$buffered eq ""} break
+    set net $buffered
+  }
+  return $count
+}
+
+set relay_master $eco_relay_master
+if {![dict exists $patch registers]} {
+  dict set patch registers {}
+}
+foreach register [dict get $patch registers] {
+  set name [dict get $register name]
+  set q_name [dict get $register q_net]
+  set d_name [dict get $register d_net]
+
+  # Pins that the output will meet: the points that read it, their drivers and loads
+  set anchors {}
+  foreach point [dict get $patch points] {
+    set reads 0
+    foreach cell [dict get $point cells] {
+      if {[lsearch -exact [dict values [dict get $cell pins]] $q_name] >= 0} {
+        set reads 1
+      }
+    }
+    if {!$reads} continue
+    lassign [dict get $point driver] driver_inst driver_pin
+    set driver [find_iterm $driver_inst $driver_pin]
+    lappend anchors [center [$driver getInst]] {*}[net_points [$driver getNet] [$driver getInst]]
+  }
+  set leaf_points {}
+  dict for {net source} [dict get $register drivers] {
+    lappend leaf_points [net_anchor [driver_net $source]]
+  }
+  set everything [concat $anchors $leaf_points]
+  if {[llength $everything] == 0} {
+    error "eco_metal_patch: $name neither drives nor reads a net of the base layout"
+  }
+  set goal [list [median [lmap point $everything { lindex $point 0 }]] [median [lmap point $everything { lindex $point 1 }]]]
+  # Within reach of what the register drives, or of what it reads when nothing reads it yet
+  set flop [pick_spare [dict get $register master] $goal [expr {[llength $anchors] > 0 ? $anchors : $leaf_points}]]
+  if {$flop eq ""} {
+    error "eco_metal_patch: no free [dict get $register master] within $spare_reach um of the pins that $name\
+      meets (centre [format %.1f [um [lindex $goal 0]]], [format %.1f [um [lindex $goal 1]]]); a metal-only change\
+      never adds a cell"
+  }
+  take_spare $flop
+  set flop_place [center $flop]
+  set q_net [odb::dbNet_create $block $q_name]
+  set d_net [odb::dbNet_create $block $d_name]
+  foreach object [list $q_net $d_net] {
+    $object setSigType SIGNAL
+    touch $object
+    dict set patch_nets [$object getName] $object
+  }
+  touch [tie_net_of $flop]
+  held_edit [$flop findITerm [dict get $register q_pin]] $q_net
+  held_edit [$flop findITerm D] $d_net
+  set clock [dict get $register clock]
+  lappend register_cells [list [$flop getName] [dict get $register master] [cluster_of [$flop getName]] \
+    "[dict get $register q_pin]=$q_name" "D=$d_name" \
+    "CLK=[expr {[dict exists $clock port] ? "port:[dict get $clock port]" : "pin:[dict get $clock gate]/[dict get $clock pin]"}]" \
+    "SE=${prefix}tied" "SI=${prefix}tied"]
+  set far 0
+  foreach anchor $anchors {
+    set far [expr {max($far, [manhattan $flop_place $anchor])}]
+  }
+  lappend used_report [list [$flop getName] [dict get $register master] [cluster_of [$flop getName]] $name \
+    [format %.1f [um [manhattan $flop_place $goal]]] [format %.1f [um $far]]]
+  puts "eco_metal_patch: $name on [$flop getName] ([cluster_of [$flop getName]]), [format %.1f [um $far]] um to\
+    the farthest pin that it drives"
+
+  # Clock
+  set clock [dict get $register clock]
+  if {[dict exists $clock port]} {
+    set root [[$block findBTerm [dict get $clock port]] getNet]
+    set clock_name "port [dict get $clock port]"
+  } else {
+    set root [[find_iterm [dict get $clock gate] [dict get $clock pin]] getNet]
+    set clock_name "gate [dict get $clock gate]"
+  }
+  set leaf ""
+  foreach net [clock_leaves $root] {
+    set distance [nearest_pin $net $flop_place]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+      set leaf $net
+      set leaf_distance $distance
+    }
+  }
+  if {$leaf eq "" || $leaf_distance > round($eco_clock_reach * $dbu)} {
+    error "eco_metal_patch: no leaf net of the clock ($clock_name) within $eco_clock_reach um of [$flop getName]"
+  }
+  set sinks_before [clock_sinks $leaf]
+  held_edit [$flop findITerm CLK] $leaf
+  touch $leaf
+  set clock_row [list [$leaf getName] $sinks_before [clock_sinks $leaf] [format %.1f [um $leaf_distance]]]
+  puts "eco_metal_patch: [$flop getName] clock on [$leaf getName] ([format %.1f [um $leaf_distance]] um),\
+    $sinks_before sinks before and [clock_sinks $leaf] after"
+
+  # Scan: the nearest link of a core-clock chain between two flops, and the nearest scan enable net
+  set candidates {}
+  foreach link [scan_links] {
+    lassign $link before after
+    set cost [expr {[manhattan [center $before] $flop_place] + [manhattan $flop_place [center $after]] \
+      - [manhattan [center $before] [center $after]]}]
+    lappend candidates [list $cost $before $after]
+  }
+  set chain_row [list none 0 0 none none none 0]
+  set joined 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost before after
+    if {$cost > $reach} break
+    lassign [chain_position $after] chain position
+    if {$chain < 0 || $chain >= $scan_chains_core} continue
+    set length [expr {$position + [chain_rest $after]}]
+    set link_net [[$after findITerm SI] getNet]
+    held_edit [$after findITerm SI] $q_net
+    held_edit [$flop findITerm SI] $link_net
+    touch $link_net
+    set enable ""
+    foreach net [enable_nets [[$block findBTerm scan_en] getNet]] {
+      set distance [nearest_pin $net $flop_place]
+      if {$enable eq "" || $distance < $enable_distance} {
+        set enable $net
+        set enable_distance $distance
+      }
+    }
+    held_edit [$flop findITerm SE] $enable
+    touch $enable
+    set chain_row [list $chain $position [expr {$length + 1}] [$before getName] [$after getName] \
+      [$enable getName] [format %.1f [um $enable_distance]]]
+    puts "eco_metal_patch: [$flop getName] joins scan chain $chain at position $position of\
+      [expr {$length + 1}], between [$before getName] and [$after getName], scan enable on [$enable getName]\
+      ([format %.1f [um $enable_distance]] um)"
+    set joined 1
+    break
+  }
+  if {!$joined} {
+    puts "eco_metal_patch: [$flop getName] joins no scan chain: no link of a core clock chain within $spare_reach um"
+  }
+
+  # D logic, inputs first
+  set cells [dict get $register cells]
+  set placed [dict create]
+  set places [dict create $q_name $flop_place]
+  set outputs [dict create]
+  foreach cell $cells {
+    dict set outputs [dict get $cell pins Y] [dict get $cell name]
+  }
+  while {[dict size $placed] < [llength $cells]} {
+    set progress 0
+    foreach cell $cells {
+      set cell_name [dict get $cell name]
+      if {[dict exists $placed $cell_name]} continue
+      set ready 1
+      dict for {pin net_name} [dict get $cell pins] {
+        if {$pin ne "Y" && [dict exists $outputs $net_name] && ![dict exists $places $net_name]} {
+          set ready 0
+        }
+      }
+      if {!$ready} continue
+      set progress 1
+
+      # Inputs: old nets by their pins, patch nets by their drivers' places, and the flop for its D. The
+      # gate stands at the centre of its old inputs, the flop and the patch inputs within reach, and a patch
+      # input farther away comes through repeaters, each pair as far along as the reach allows.
+      set inputs {}
+      set fixed {}
+      set connections [dict create]
+      dict for {pin net_name} [dict get $cell pins] {
+        if {$pin eq "Y" || $net_name eq "${prefix}tied"} continue
+        if {[dict exists $places $net_name]} {
+          dict set connections $pin [list patch $net_name $net_name]
+        } else {
+          set net [driver_net [dict get $register drivers $net_name]]
+          dict set connections $pin [list old $net $net_name]
+          lappend inputs $net
+          lappend fixed [net_anchor $net]
+        }
+      }
+      set output_name [dict get $cell pins Y]
+      if {$output_name eq $d_name} {
+        lappend fixed $flop_place
+      }
+      set near {}
+      set all {}
+      dict for {pin connection} $connections {
+        lassign $connection kind net_name
+        if {$kind ne "patch"} continue
+        lappend all [dict get $places $net_name]
+        if {[llength $fixed] == 0 || [manhattan [dict get $places $net_name] [centroid $fixed]] <= $reach} {
+          lappend near [dict get $places $net_name]
+        }
+      }
+      set goal [centroid [expr {[llength $fixed] + [llength $near] > 0 ? [concat $fixed $near] : $all}]]
+      dict for {pin connection} $connections {
+        lassign $connection kind net_name
+        if {$kind ne "patch"} continue
+        if {![dict exists $patch_nets $net_name]} {
+          error "eco_metal_patch: patch net $net_name has no net yet"
+        }
+        set net [dict get $patch_nets $net_name]
+        set from [dict get $places $net_name]
+        while {[manhattan $from $goal] > 0.75 * $reach} {
+          lassign [relay $net $from $goal] net from
+        }
+        dict set connections $pin [list relayed $net [$net getName]]
+        lappend inputs $from
+      }
+      if {$output_name eq $d_name} {
+        lappend inputs $flop_place
+      }
+      set spare [pick_spare [dict get $cell master] $goal $inputs]
+      if {$spare eq ""} {
+        error "eco_metal_patch: no free [dict get $cell master] within $spare_reach um of every pin of $cell_name\
+          (centre [format %.1f [um [lindex $goal 0]]], [format %.1f [um [lindex $goal 1]]]); a metal-only change never\
+          adds a cell"
+      }
+      set far 0
+      foreach input $inputs {
+        if {[llength $input] == 2} {
+          set far [expr {max($far, [manhattan [center $spare] $input])}]
+        } else {
+          set far [expr {max($far, [nearest_pin $input [center $spare]])}]
+        }
+      }
+      take_spare $spare
+      touch [tie_net_of $spare]
+      set logic_pins {}
+      dict for {pin connection} $connections {
+        lassign $connection kind net logical
+        if {$kind eq "patch"} {
+          set net [dict get $patch_nets $net]
+        }
+        held_edit [$spare findITerm $pin] $net
+        touch $net
+        lappend logic_pins "$pin=$logical"
+      }
+      dict for {pin net_name} [dict get $cell pins] {
+        if {$net_name eq "${prefix}tied"} {
+          lappend logic_pins "$pin=$net_name"
+        }
+      }
+      lappend logic_pins "Y=$output_name"
+      lappend register_cells [list [$spare getName] [dict get $cell master] [cluster_of [$spare getName]] {*}$logic_pins]
+      if {![dict exists $patch_nets $output_name]} {
+        set net [odb::dbNet_create $block $output_name]
+        $net setSigType SIGNAL
+        dict set patch_nets $output_name $net
+      }
+      held_edit [$spare findITerm Y] [dict get $patch_nets $output_name]
+      touch [dict get $patch_nets $output_name]
+      dict set places $output_name [center $spare]
+      dict set placed $cell_name 1
+      lappend used_report [list [$spare getName] [dict get $cell master] [cluster_of [$spare getName]] $cell_name \
+        [format %.1f [um [manhattan [center $spare] $goal]]] [format %.1f [um $far]]]
+      puts "eco_metal_patch: $cell_name on [$spare getName] ([cluster_of [$spare getName]]),\
+        [format %.1f [um $far]] um to its farthest input"
+    }
+    if {!$progress} {
+      error "eco_metal_patch: the D logic of $name has a loop"
+    }
+  }
+  if {[dict exists $places $d_name] && [manhattan [dict get $places $d_name] $flop_place] > $reach} {
+    error "eco_metal_patch: the D logic of $name ends beyond reach of [$flop getName]"
+  }
+  lappend register_report [list $name [$flop getName] [cluster_of [$flop getName]] \
+    [format %.1f [um [manhattan $flop_place $goal]]] {*}$clock_row {*}$chain_row]
+}
+
+# Patch
 set cut_report {}
 foreach point [dict get $patch points] {
   lassign [dict get $point driver] driver_inst driver_pin
@@ -148,8 +708,8 @@ foreach point [dict get $patch points] {
   }
   set loads [net_points $root [$driver getInst]]
 
-  # Nets of the patch by their netlist names
-  set nets [dict create [dict get $point net] $root]
+  # Nets of the patch by their netlist names, an added register's output among them
+  set nets [dict merge $patch_nets [dict create [dict get $point net] $root]]
   set kept [odb::dbNet_create $block [dict get $point kept]]
   $kept setSigType SIGNAL
   held_edit $driver $kept
@@ -292,13 +852,29 @@ foreach row $cut_report {
   puts $handle [join $row " "]
 }
 close $handle
+set handle [open [file join $out_dir eco_registers.txt] w]
+foreach row $register_report {
+  puts $handle [join $row " "]
+}
+close $handle
+set handle [open [file join $out_dir eco_register_cells.txt] w]
+foreach row $register_cells {
+  puts $handle [join $row " "]
+}
+close $handle
+set handle [open [file join $out_dir eco_relays.txt] w]
+foreach row $relay_report {
+  puts $handle [join $row " "]
+}
+close $handle
 set handle [open [file join $out_dir eco_revision.txt] w]
 foreach row $revision_report {
   puts $handle [join $row " "]
 }
 close $handle
-puts "eco_metal_patch: [llength $used_report] spares used, [llength $cut_report] gates cut,\
-  [llength $revision_report] revision bits moved, [dict size $touched] nets to route"
+puts "eco_metal_patch: [llength $used_report] spares used, [llength $register_report] registers added,\
+  [llength $relay_report] repeaters, [llength $cut_report] gates cut, [llength $revision_report] revision bits moved,\
+  [dict size $touched] nets to route"
 
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(STAGE_OUTPUT).def

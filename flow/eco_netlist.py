@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--spares", required=True, help="the spares used, as the patch stage listed them")
     parser.add_argument("--tie", required=True, help="master of the spares' tie cells")
     parser.add_argument("--prefix", default="eco_", help="prefix of the patch's own names")
+    parser.add_argument("--registers", help="cells of added registers, as the patch stage listed them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -73,6 +74,34 @@ def main():
                     wires.append(net)
                 connections.append(f".{cell_pin}({verilog_name(net)})")
             cells.append(f"  {master} {verilog_name(spare)} ({', '.join(connections)});")
+    # Added registers, their D logic and repeaters, as the patch stage placed them. The netlist is the
+    # logic before scan, so the flop's scan pins stay tied here as in the base's netlist.
+    if args.registers:
+        for line in open(args.registers):
+            words = line.split()
+            if not words:
+                continue
+            spare, master, cluster = words[:3]
+            connections = []
+            for pair in words[3:]:
+                pin, net = pair.split("=", 1)
+                if net == args.prefix + "tied":
+                    net = f"{cluster}_tied"
+                    ties.add(cluster)
+                elif net.startswith("port:"):
+                    net = net[5:]
+                elif net.startswith("pin:"):
+                    instance, instance_pin = net[4:].rsplit("/", 1)
+                    found = re.search(r"\n\s*\S+\s+" + re.escape(verilog_name(instance)) + r"\s*\((.*?)\);", text, re.S)
+                    driven = found and re.search(r"\." + instance_pin + r"\(\s*([^()]*?)\s*\)", found.group(1))
+                    if not driven:
+                        fail(f"no pin {instance_pin} of {instance} for the clock of {spare}")
+                    net = driven.group(1).lstrip("\\").strip()
+                elif net.startswith(args.prefix):
+                    wires.append(net)
+                connections.append(f".{pin}({verilog_name(net)})")
+            cells.append(f"  {master} {verilog_name(spare)} ({', '.join(connections)});")
+
     for cluster in sorted(ties):
         wires.append(f"{cluster}_tied")
         cells.append(f"  {args.tie} {cluster}_tie (.L({cluster}_tied));")

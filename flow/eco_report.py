@@ -57,6 +57,8 @@ def main():
     parser.add_argument("--base", default="the base release", help="the start's name in the table's reason")
     parser.add_argument("--spares", help="spares that a metal-only patch used, as its stage listed them")
     parser.add_argument("--cut", help="gates that a metal-only patch cut")
+    parser.add_argument("--registers", help="registers that a metal-only patch added, as its stage listed them")
+    parser.add_argument("--relays", help="repeaters of a metal-only patch, as its stage listed them")
     parser.add_argument("--units", type=int, default=1000, help="DEF units per um")
     args = parser.parse_args()
 
@@ -127,6 +129,23 @@ def main():
         summary += [f"spare {row[0]} {row[1]} cluster {row[2]} gate {row[3]} {row[5]} um to its farthest pin"
                     for row in used]
         summary += [f"cut {' '.join(row)}" for row in cut]
+        # Added registers: the spare flop, its clock leaf and its place in a scan chain
+        registers = [line.split() for line in open(args.registers) if line.strip()] if args.registers else []
+        for row in registers:
+            name, spare, cluster, distance, leaf, sinks_before, sinks_after, leaf_distance = row[:8]
+            chain, position, length, before_flop, after_flop, enable, enable_distance = row[8:15]
+            summary.append(f"register {name} on spare flop {spare} of cluster {cluster}, {distance} um from the "
+                           "median of the pins that it meets")
+            summary.append(f"register {name} clock on {leaf} ({leaf_distance} um), {sinks_before} sinks before and "
+                           f"{sinks_after} after")
+            if chain == "none":
+                summary.append(f"register {name} joins no scan chain")
+            else:
+                summary.append(f"register {name} in scan chain {chain} at position {position} of {length}, between "
+                               f"{before_flop} and {after_flop}, scan enable on {enable} ({enable_distance} um)")
+        relays = [line.split() for line in open(args.relays) if line.strip()] if args.relays else []
+        summary += [f"repeater {row[0]} and {row[1]} from {row[2]} to {row[3]}" for row in relays]
+        summary.insert(2, f"registers_added {len(registers)}")
         for name in touched:
             old = start_nets[name][2] / args.units if name in start_nets else 0.0
             summary.append(f"route {name} {old:.2f} um before, {final_nets[name][2] / args.units:.2f} um after")

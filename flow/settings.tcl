@@ -93,6 +93,10 @@ set spare_cluster_rows 3
 set spare_bin 2.7
 set spare_search_step 1.08
 set spare_search_radius 8.0
+# A register that a metal-only change adds takes its clock from a leaf net within this distance, and a
+# patch net longer than spare_reach passes through a pair of spare inverters
+set eco_clock_reach 25
+set eco_relay_master INVx2_ASAP7_75t_L
 set revision_instance u_revision
 set revision_bits 16
 

@@ -1,16 +1,19 @@
-# The layout of release 1.6 and its benches, which both clock grades sign off
+# The layout of release 1.7 and its benches, which both clock grades sign off
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
 
-# Release 1.6 is a new layout of release 1.5's function in an outline a fifth smaller. Its pins move with the
-# edges, and each edge keeps its pins and their order.
+# Release 1.7 is a metal-only change of release 1.6: one spare flop and spare gates rewired, two revision bits
+# moved, and the nets that they touch routed again on M1 to M7. The used spare flop is a new sink of a leaf
+# net of the clock tree.
 [frozen]
-start = "build/releases/1.5/source/build/flow/final.def"
-keep = ["ports", "pin_order"]
-reason = "a smaller outline for the chip's floorplan, whose wiring to the block keeps the ports, edges and pin order of release 1.5"
+start = "build/releases/1.6/source/build/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_registers_2_13"]
+reason = "a metal-only change of release 1.6: every cell, the fill and the clock tree stay as they were, except that the spare flop which takes the new STATUS bit joins a leaf net of the clock tree, and only signal nets on M1 to M7 are rewired and routed again"
 
 # Second testbenches of the same top
 # The forced-stall bench sets the registered stall flags inside the design, which no port-level stimulus
@@ -30,8 +33,8 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5", "+seed=6"]
 # Released views, committed by make release-views
 [[rebuilt]]
 committed = "views/vocoder.lef"
-built = "build/flow/views/vocoder.lef"
+built = "build/eco/views/vocoder.lef"
 
 [[rebuilt]]
 committed = "views/vocoder_*.lib"
-built = "build/flow/views/vocoder_*.lib"
+built = "build/eco/views/vocoder_*.lib"

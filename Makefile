@@ -138,16 +138,21 @@ release_period.1.4 := 909
 release_period.1.5 := 909
 release_period.1.6 := 909
 
-# Netlist of a metal-only release's logic, in its layout folder
+# The netlist of a release that an ECO compares with, in its layout folder: by default the netlist that the
+# layout was built from, for release 1.4 the one that its ECO wrote, and from release 1.6 on the netlist
+# written from the routed layout itself. Repair can move loads between a net and the copies that it buffers,
+# so only the layout's own netlist ties every net name to the logic that the layout has there.
 release_netlist.1.4 := netlist.v
+release_netlist.1.6 := final.v
+release_netlist.1.7 := final.v
 
 # ECO
 # An ECO patches the routed database of a base release to the netlist of newer sources. Its start is
 # rebuilt from the base release's commit and held to that release's SHA-1 before anything is patched. The
 # new sources are the tree's, or those of ECO_NEW_COMMIT, which are unpacked into the ECO's folder and
 # synthesized with the tree's settings.
-# Release 1.4 is the last metal-only ECO, on release 1.3. This tree's layout, release 1.6, is a new one of
-# the flow in a smaller outline, and the base of the next ECO. Release 1.5 stays the base for the old outline.
+# This tree's layout, release 1.7, is a metal-only ECO on release 1.6, which stays the base for a chip that
+# wants no change. Release 1.5 stays the base for the old outline.
 ECO_BASE ?= 1.6
 # cells: new cells placed and routed with the start's; metal: the patch on spare cells, metal and vias only
 ECO_MODE ?= metal
@@ -161,9 +166,9 @@ ECO_DIR ?= build/eco
 ECO_PREFIX := eco_
 ECO_STOP_DIR := build/eco_stops
 ECO_START = $(call release_dir,$(ECO_BASE))
-# The base's logic: the netlist that its layout was built from, or for a metal-only release the one that its
-# ECO wrote, whose names are the layout's
+# The base's logic, and whether it is the layout's own netlist, with scan, repair buffers and spares
 ECO_OLD_NETLIST = $(ECO_START)/$(or $(release_netlist.$(ECO_BASE)),synth.v)
+ECO_LAYOUT_NETLIST = $(filter final.v,$(release_netlist.$(ECO_BASE)))
 # The patch is repaired at the period that its base was closed at
 ECO_PERIOD = $(release_period.$(ECO_BASE))
 ECO_NEW_SOURCE := $(ECO_DIR)/new/source
@@ -311,7 +316,7 @@ $(ECO_DIR)/patch.json: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_NEW_SYNTH) \
 	python3 flow/eco_metal.py --old $(ECO_OLD_NETLIST) --new $(ECO_NEW_SYNTH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_SLOW) \
 	  --spares $(SPARE_GATES) --tie $(SPARE_TIE) --prefix $(ECO_PREFIX) \
-	  --spare-flop $(SPARE_FLOP) --reach $(SPARE_REACH) --def $(ECO_START)/final.def \
+	  --spare-flop $(SPARE_FLOP) --reach $(SPARE_REACH) --def $(ECO_START)/final.def $(if $(ECO_LAYOUT_NETLIST),--layout-netlist) \
 	  --out $@.tmp --tcl $(ECO_DIR)/patch.tcl.tmp > $(ECO_DIR)/logs/compare.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
 	cat $(ECO_DIR)/logs/compare.log
@@ -390,7 +395,10 @@ $(ECO_DIR)/frozen.toml: $(ECO_DIR)/patch_report.txt
 eco-frozen: $(ECO_DIR)/frozen.toml
 	cp $< signoff/eco_frozen.toml
 
-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/patch_report.txt $(if $(filter metal,$(ECO_MODE)),$(ECO_DIR)/netlist.v)
+# A metal-only ECO on a base compared by its synthesized netlist writes that netlist with the patch applied
+# for the next change. One on a base compared by its layout's netlist needs none: its own final.v serves.
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/patch_report.txt \
+  $(if $(and $(filter metal,$(ECO_MODE)),$(if $(ECO_LAYOUT_NETLIST),,1)),$(ECO_DIR)/netlist.v)
 
 # The change of release 1.1 replayed, to keep the stage tested from end to end: base 1.0, and the sources
 # of commit 6d84c2d, which are those of release 1.1. The patch must come out as it did for the release,
@@ -453,6 +461,27 @@ eco-replay-metal:
 	echo "$(ECO_REPLAY_METAL_SHA1)  build/eco_replay_metal/final.def" | sha1sum -c --quiet \
 	  || { echo "eco-replay-metal: the DEF's SHA-1 is $$(sha1sum build/eco_replay_metal/final.def | cut -d' ' -f1), the release's $(ECO_REPLAY_METAL_SHA1)"; exit 1; }
 	@echo "eco-replay-metal: PASS, $(ECO_REPLAY_METAL_FIGURES), DEF SHA-1 $$(sha1sum build/eco_replay_metal/final.def | cut -c1-8)"
+
+# The metal-only change of release 1.7, which adds a register, replayed on release 1.6 from the sources of
+# commit 3f1ab5c, which are those of release 1.7. The patch must come out as it did for the release, with the
+# release's DEF bit for bit, and the routed netlist is proved against those sources.
+ECO_REPLAY_REGISTER_COMMIT := 3f1ab5c917d660564f1c10152e0929d08a8cb940
+ECO_REPLAY_REGISTER_FIGURES := cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 cells_renamed=1 \
+  spares_used=15 registers_added=1 gates_cut=0
+ECO_REPLAY_REGISTER_SHA1 := 81d8ea8d9ed3ae5cafa19c9e3c722cc7cdd976dc
+
+.PHONY: eco-replay-register
+
+eco-replay-register:
+	$(MAKE) --no-print-directory ECO_BASE=1.6 ECO_MODE=metal ECO_NEW_COMMIT=$(ECO_REPLAY_REGISTER_COMMIT) \
+	  ECO_DIR=build/eco_replay_register eco eco-equivalence
+	for figure in $(ECO_REPLAY_REGISTER_FIGURES); do \
+	  grep -qx "$${figure%=*} $${figure#*=}" build/eco_replay_register/patch_report.txt \
+	    || { echo "eco-replay-register: expected $${figure%=*} $${figure#*=}, the patch gave $$(grep "^$${figure%=*} " build/eco_replay_register/patch_report.txt)"; exit 1; }; \
+	done
+	echo "$(ECO_REPLAY_REGISTER_SHA1)  build/eco_replay_register/final.def" | sha1sum -c --quiet \
+	  || { echo "eco-replay-register: the DEF's SHA-1 is $$(sha1sum build/eco_replay_register/final.def | cut -d' ' -f1), the release's $(ECO_REPLAY_REGISTER_SHA1)"; exit 1; }
+	@echo "eco-replay-register: PASS, $(ECO_REPLAY_REGISTER_FIGURES), DEF SHA-1 $$(sha1sum build/eco_replay_register/final.def | cut -c1-8)"
 
 # The mutant that removes the new term of start_accept, which gives the register file of release 1.3: the
 # testbench's F1 test must fail on it, for the F1 reason.

@@ -206,6 +206,18 @@ class Design:
             # By function, not by master, so that sizes and threshold flavours match, and with the inputs of
             # each group of interchangeable pins in sorted order
             _, cell, pin, function = self.gate(net)
+            # In a layout's netlist a buffer or a pair of inverters passes its input on unchanged
+            if getattr(self, "transparent", False) and len(cell["inputs"]) == 1:
+                child = keys[cell["pins"][cell["inputs"][0]]]
+                if function == "A":
+                    keys[net] = child
+                    continue
+                if function == "!A" and child.startswith("not:"):
+                    keys[net] = child[4:]
+                    continue
+                if function == "!A":
+                    keys[net] = "not:" + child
+                    continue
             groups = symmetric_groups(function, tuple(cell["inputs"]))
             text = function + ":" + "|".join(
                 ",".join(sorted(keys[cell["pins"][p]] for p in group)) for group in groups)
@@ -515,7 +527,14 @@ class Comparison:
                 continue
             if new.source(net) is not None:
                 continue
-            for candidate in by_words.get(new_values[net].tobytes(), [])[:3]:
+            candidates = by_words.get(new_values[net].tobytes(), [])
+            if getattr(old, "transparent", False):
+                # Rare values (a wide decode is low in nearly every pattern) are shared by many nets, so in a
+                # layout's netlist those whose driver computes the same function come first
+                function = new.gate(net)[3]
+                candidates = sorted(candidates, key=lambda other: old.source(other) is not None
+                                    or old.gate(other)[3] != function)
+            for candidate in candidates[:3]:
                 if self.equal_new_old(net, candidate, mapping):
                     mapping[net] = candidate
                     proved += 1
@@ -533,6 +552,17 @@ def changed_endpoints(old, new, mapping, quick, full, log, added=()):
     inputs of added registers are left out: their logic is built on its own."""
     old_points = {k: v for k, v in old.netlist.endpoints().items() if k.split("/")[0] not in added}
     new_points = {k: v for k, v in new.netlist.endpoints().items() if k.split("/")[0] not in added}
+    # A layout's netlist has scan: the scan pins of its flops and the scan outputs are left out, as sign-off's
+    # equivalence leaves them out with scan enable held low
+    if getattr(old, "transparent", False):
+        for key in sorted(old_points.keys() - new_points.keys()):
+            name, _, pin = key.rpartition("/")
+            if (name and pin in ("SE", "SI") and name in new.cells) or any(
+                    re.fullmatch(pattern, key) for pattern in old.inserted):
+                del old_points[key]
+        for key in [k for k in new_points if any(re.fullmatch(pattern, k) for pattern in old.inserted)]:
+            del new_points[key]
+            old_points.pop(key, None)
     if old_points.keys() != new_points.keys():
         fail("the endpoints differ: " + ", ".join(sorted(old_points.keys() ^ new_points.keys())[:10]))
     old_keys = quick.old_keys
@@ -924,6 +954,10 @@ def main():
     parser.add_argument("--spare-flop", default="SDFHx1_ASAP7_75t_L", help="master of the spare flops")
     parser.add_argument("--def", dest="def_file", help="the base layout, for the places of an added register's inputs")
     parser.add_argument("--reach", type=float, default=80.0, help="how far a spare may be from its pins, um")
+    parser.add_argument("--layout-netlist", action="store_true",
+                        help="the old netlist is written from the base's layout, with scan, repair and spares")
+    parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"],
+                        help="ports that layout adds or rewires, not compared")
     parser.add_argument("--revision-cells", default="u_revision")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True, help="patch description, JSON")
@@ -937,6 +971,13 @@ def main():
     state_cells, functions = base.read_liberty(args.liberty)
     old = Design(args.old, lef_pins, state_cells, functions, args.revision_cells)
     new = Design(args.new, lef_pins, state_cells, functions, args.revision_cells)
+    if args.layout_netlist:
+        # The base's netlist as its layout has it: repair buffers pass through, idle spares are no logic, and
+        # the ports that scan adds are not compared
+        old.transparent = True
+        old.inserted = [re.escape(port).replace(r"\*", ".*") for port in args.inserted_ports]
+        dropped = register_logic.drop_idle_spares(old)
+        log(f"the base's layout netlist: {dropped} idle spare and tie cells left out")
     if old.netlist.inputs != new.netlist.inputs or old.netlist.outputs != new.netlist.outputs:
         fail("the ports differ, which no metal-only change can make")
     registers = register_logic.added_registers(old, new, args.liberty, args.spare_flop)
@@ -982,7 +1023,8 @@ def main():
                         drivers[net] = list(old.driver[net])
                     elif net not in old.driver and net in old.netlist.inputs:
                         drivers[net] = ["port", net]
-            registers_out.append({"name": register["name"], "master": args.spare_flop, "q_pin": register["output"],
+            registers_out.append({"name": register["name"], "master": args.spare_flop,
+                                  "register_master": register["master"], "q_pin": register["output"],
                                   "q_net": register["q_net"], "d_net": register["d_net"],
                                   "clock": register["clock"], "drivers": drivers,
                                   "cells": [{"name": n, "master": m, "pins": p} for n, m, p in cells]})

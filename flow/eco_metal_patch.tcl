@@ -424,7 +424,7 @@ proc chain_rest {inst} {
     set buffered ""
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match HB* [$master getName]])} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
         set buffered [[lindex [lmap term [[$iterm getInst] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
       }
     }
@@ -486,10 +486,11 @@ foreach register [dict get $patch registers] {
   held_edit [$flop findITerm [dict get $register q_pin]] $q_net
   held_edit [$flop findITerm D] $d_net
   set clock [dict get $register clock]
-  lappend register_cells [list [$flop getName] [dict get $register master] [cluster_of [$flop getName]] \
+  # In the logic netlist the flop stands as the new netlist's register, as every scan flop of the base
+  # stands there as its flop before scan
+  lappend register_cells [list $name [dict get $register register_master] [cluster_of [$flop getName]] \
     "[dict get $register q_pin]=$q_name" "D=$d_name" \
-    "CLK=[expr {[dict exists $clock port] ? "port:[dict get $clock port]" : "pin:[dict get $clock gate]/[dict get $clock pin]"}]" \
-    "SE=${prefix}tied" "SI=${prefix}tied"]
+    "CLK=[expr {[dict exists $clock port] ? "port:[dict get $clock port]" : "pin:[dict get $clock gate]/[dict get $clock pin]"}]"]
   set far 0
   foreach anchor $anchors {
     set far [expr {max($far, [manhattan $flop_place $anchor])}]
@@ -693,7 +694,17 @@ foreach register [dict get $patch registers] {
   if {[dict exists $places $d_name] && [manhattan [dict get $places $d_name] $flop_place] > $reach} {
     error "eco_metal_patch: the D logic of $name ends beyond reach of [$flop getName]"
   }
-  lappend register_report [list $name [$flop getName] [cluster_of [$flop getName]] \
+  # The flop takes the register's name, so that equivalence and a later change find the register by it.
+  # A name is no mask data, and the cell stays where it was.
+  set spare_name [$flop getName]
+  set cluster [cluster_of $spare_name]
+  $flop setDoNotTouch 0
+  if {![$flop rename $name]} {
+    error "eco_metal_patch: $spare_name can't take the name $name"
+  }
+  $flop setDoNotTouch 1
+  puts "eco_metal_patch: $spare_name takes the name $name"
+  lappend register_report [list $name $spare_name $cluster \
     [format %.1f [um [manhattan $flop_place $goal]]] {*}$clock_row {*}$chain_row]
 }
 

@@ -84,6 +84,35 @@ def spread(points):
     return max(xs) - min(xs) + max(ys) - min(ys)
 
 
+def drop_idle_spares(design):
+    """Leave out spare cells whose every input is on a tie cell and whose outputs nothing reads, and tie cells
+    that then drive nothing. Returns how many cells were left out."""
+    ties = {name for name, cell in design.cells.items()
+            if not cell["inputs"] and not cell["state"] and design.revision.isdisjoint(cell["pins"].values())}
+    tie_nets = {net for name in ties for net in design.cells[name]["pins"].values()}
+    idle = []
+    for name, cell in design.cells.items():
+        if name in ties or not cell["inputs"]:
+            continue
+        outputs = [net for pin, net in cell["pins"].items() if pin not in cell["inputs"]]
+        if all(cell["pins"][pin] in tie_nets for pin in cell["inputs"]) and not any(
+                design.readers.get(net) for net in outputs):
+            idle.append(name)
+    for name in idle:
+        cell = design.cells.pop(name)
+        for pin, net in cell["pins"].items():
+            if design.driver.get(net) == (name, pin):
+                del design.driver[net]
+            if net in design.readers:
+                design.readers[net] = [entry for entry in design.readers[net] if entry[0] != name]
+    unused = [name for name in ties if not any(design.readers.get(net) for net in design.cells[name]["pins"].values())]
+    for name in unused:
+        cell = design.cells.pop(name)
+        for pin, net in cell["pins"].items():
+            design.driver.pop(net, None)
+    return len(idle) + len(unused)
+
+
 # Added registers
 def added_registers(old, new, liberty, spare_flop):
     old_state = {n for n, c in old.cells.items() if c["state"]}
@@ -438,7 +467,14 @@ class Extended:
             for pin in cell["inputs"]:
                 self.readers.setdefault(cell["pins"][pin], []).append((name, pin))
 
-    source = metal.Design.source
-    gate = metal.Design.gate
-    order = metal.Design.order
-    strash = metal.Design.strash
+    def source(self, net):
+        return metal.Design.source(self, net)
+
+    def gate(self, net):
+        return metal.Design.gate(self, net)
+
+    def order(self, nets):
+        return metal.Design.order(self, nets)
+
+    def strash(self):
+        return metal.Design.strash(self)

@@ -70,6 +70,16 @@ def main():
 
     added = sorted(n for n in final_cells.keys() - start_cells.keys() if not is_fill(final_cells[n][0]))
     removed = sorted(n for n in start_cells.keys() - final_cells.keys() if not is_fill(start_cells[n][0]))
+    # A spare flop that took an added register's name is the same cell in the same place
+    renamed = []
+    if args.registers:
+        for line in open(args.registers):
+            words = line.split()
+            if len(words) > 1 and words[0] in added and words[1] in removed \
+                    and final_cells[words[0]] == start_cells[words[1]]:
+                renamed.append((words[1], words[0]))
+                added.remove(words[0])
+                removed.remove(words[1])
     common = start_cells.keys() & final_cells.keys()
     resized = sorted(n for n in common if start_cells[n][0] != final_cells[n][0] and not is_fill(start_cells[n][0]))
     moved = sorted(n for n in common if start_cells[n][1] != final_cells[n][1] and not is_fill(start_cells[n][0]))
@@ -86,6 +96,7 @@ def main():
         f"cells_removed {len(removed)}",
         f"cells_resized {len(resized)}",
         f"cells_moved {len(moved)}",
+        f"cells_renamed {len(renamed)}",
         f"fill_added {fill_added}",
         f"fill_removed {fill_removed}",
         f"fill_changed {fill_changed}",
@@ -99,6 +110,7 @@ def main():
         lines += [f"{title} {name} {table[name][0]}" for name in names]
     lines += [f"resized {name} {start_cells[name][0]} {final_cells[name][0]}" for name in resized]
     lines += [f"moved {name} {final_cells[name][0]}" for name in moved]
+    lines += [f"renamed {old} {new} {final_cells[new][0]}" for old, new in renamed]
     lines += [f"net_added {name}" for name in new_nets]
     lines += [f"net_removed {name}" for name in gone_nets]
     lines += [f"net_rewired {name}" for name in rewired]
@@ -149,7 +161,7 @@ def main():
         for name in touched:
             old = start_nets[name][2] / args.units if name in start_nets else 0.0
             summary.append(f"route {name} {old:.2f} um before, {final_nets[name][2] / args.units:.2f} um after")
-        lines = lines[:11] + summary + lines[12:]
+        lines = lines[:12] + summary + lines[13:]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -13,8 +13,12 @@ set handle [open $::env(PATCH_REPORT)]
 set added {}
 set routed {}
 while {[gets $handle line] >= 0} {
-  if {[lindex $line 0] in {added spare}} {
-    lappend added [string map {\\ {}} [lindex $line 1]]
+  set name [string map {\\ {}} [lindex $line 1]]
+  if {[lindex $line 0] eq "added" || ([lindex $line 0] eq "spare" && [$block findInst $name] ne "NULL")} {
+    lappend added $name
+  } elseif {[lindex $line 0] eq "spare"} {
+    # a spare flop that took its register's name
+    lappend added [string map {\\ {}} [lindex $line 6]]
   } elseif {[lindex $line 0] eq "route"} {
     lappend routed [lindex [split $line] 1]
   }

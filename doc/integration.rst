@@ -2,13 +2,17 @@ Integration notes
 =================
 
 The vocoder engine is one flat ASAP7 block with two clocks, two resets and
-four stream or bus ports. Release 1.6 is a new layout of release 1.5's
-function in an outline 20.3% smaller, and it is signed off twice, as the
-1.0 GHz part and as the 1.1 GHz grade. Its pins keep the edges and the order
-of releases 1.0 to 1.5 but move with the new outline, so the chip's
-floorplan needs a new slot for it. Release 1.5 stays buildable (``make
-release-1.5``) for a chip that keeps the old slot. These notes are for the
-chip top and for the software that drives the block.
+four stream or bus ports. Release 1.7 is a metal-only change of release 1.6
+that adds one status bit, STATUS.PCM_HELD, which tells software that the
+PCM sink held the output off during the run. Its base layers, outline and
+pins are release 1.6's, and its LEF is the same file, so a chip that has a
+release 1.6 slot takes release 1.7 with new masks from M1 to M7 only. Release
+1.6 is a new layout of release 1.5's function in an outline 20.3% smaller.
+Both are signed off twice, as the 1.0 GHz part and as the 1.1 GHz grade.
+Release 1.6 stays buildable (``make release-1.6``) for a chip that wants no
+change, and release 1.5 (``make release-1.5``) for a chip that keeps the old
+slot. These notes are for the chip top and for the software that drives the
+block.
 
 Pins
 ----
@@ -52,7 +56,8 @@ in the gaps between them.
 
 A release 1.5 slot and a release 1.6 slot are told apart by the LEF's size
 and pins. Both releases read the same IDENT (0x0104_1020) and have the same
-registers, function and ports.
+registers, function and ports. Release 1.7 has release 1.6's LEF, and
+software tells it from 1.6 by IDENT (0x0107_1020).
 
 Clocks
 ------
@@ -229,22 +234,36 @@ and the cause of the stop with it.
 The PCM sink may apply backpressure for any length of time. The engine then
 stalls within its pass and loses no sample.
 
+From release 1.7 STATUS.PCM_HELD (bit 10) is set when the sink held off a
+beat while a run was active, and stays set until the next accepted START or
+core reset. STOP, errors, refused STARTs and an APB reset keep it, so a
+driver can read it after the run has ended. A set bit means that the audio
+subsystem did not take the output at the engine's rate for at least one
+cycle. No sample is lost, but the run took longer than the workload's
+cycle count, and a driver that meets a real-time deadline can report it.
+On the sustained workload with the sink always ready the bit stays 0. A
+driver reads IDENT first: releases before 1.7 read 0 in bit 10 whatever the
+sink did, so the bit means nothing there.
+
 Bring-up sequence
 -----------------
 
 1. Release ``presetn`` and ``rst_n``. Read IDENT (0x018) to learn the lane
-   count, the descriptor slots and the release, at either grade. Releases
-   1.4 to 1.6 read 0x0104_1020, and releases 1.2 and 1.3 read
-   0x0102_1020, so software tells release 1.4 from 1.3 by MINOR (4 against
-   2). A read of zero means release 1.0. Releases 1.5 and 1.6 read the same
-   IDENT as 1.4, because their function and register map are 1.4's and
-   software sees no difference. They differ only in the layout: release 1.5
-   adds the SRAM clock gates and release 1.6 the smaller outline.
+   count, the descriptor slots and the release, at either grade. Release
+   1.7 reads 0x0107_1020, releases 1.4 to 1.6 read 0x0104_1020, and
+   releases 1.2 and 1.3 read 0x0102_1020, so software tells release 1.7
+   from 1.6 by MINOR (7 against 4) and release 1.4 from 1.3 by MINOR (4
+   against 2). A read of zero means release 1.0. Releases 1.5 and 1.6 read
+   the same IDENT as 1.4, because their function and register map are
+   1.4's and software sees no difference. They differ only in the layout:
+   release 1.5 adds the SRAM clock gates and release 1.6 the smaller
+   outline.
 2. Write the descriptors (0x100 onwards) and CONFIG.
 3. Check that STATUS bits 8 and 9 are clear, then write START and read
    STATUS. If START_REFUSED is set, see Sources and sinks.
 4. Start the weight source at sequence 0 and the mel source at frame 0.
-5. Read PCM. Poll STATUS for errors. STOP ends the run.
+5. Read PCM. Poll STATUS for errors. STOP ends the run. From release 1.7,
+   STATUS.PCM_HELD then tells whether the sink held the output off.
 
 Supply and power
 ----------------

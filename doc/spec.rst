@@ -1140,7 +1140,7 @@ Once a release is signed off, a change of function can go in as an ECO on
 its routed database, so that the placement, the clock tree and the power
 grid that were signed off stay where they are. The tree holds the sources of
 the newest release, and every earlier release builds from its own commit:
-``make release-1.0`` to ``make release-1.6`` unpack that commit into
+``make release-1.0`` to ``make release-1.7`` unpack that commit into
 build/releases, run the make target that built it there and hold the routed
 DEF to the SHA-1 that was signed off. Release 1.1 was an ECO on release 1.0
 that added the IDENT register. Releases 1.2 and 1.3 are new layouts, the
@@ -1148,9 +1148,11 @@ first because its spare cells change the base layers anyway and the second
 because the faster grade needs its own placement and clock tree. Release 1.4
 is a metal-only ECO on release 1.3. Release 1.5 is a new layout again,
 because its SRAM clock gates are new cells in the base layers. Release 1.6
-is a new layout of release 1.5's RTL in a smaller outline, and it is the
-base of the next ECO. Release 1.5 stays the base for a chip that keeps its
-outline. An ECO is repaired at the period that its base release was closed
+is a new layout of release 1.5's RTL in a smaller outline. Release 1.7 is
+a metal-only ECO on release 1.6 that adds a register, and release 1.6 is the
+tree's ECO base (``ECO_BASE``), which ``make eco`` patches to give release
+1.7. Release 1.6 stays buildable for a chip that wants no change, and
+release 1.5 for a chip that keeps its outline. An ECO is repaired at the period that its base release was closed
 at, 909 ps on releases 1.3 to 1.6 and 1000 ps on the earlier ones.
 
 The ECO stage (``make eco``) starts from a base release (``ECO_BASE``,
@@ -1165,23 +1167,32 @@ mode ``cells`` adds and removes cells and is kept for the replay of release
 Metal-only mode
 ~~~~~~~~~~~~~~~
 
-1. The old netlist is the base's: the netlist that its layout was built
-   from, or for a metal-only release the one that its ECO wrote
-   (build/eco/netlist.v), whose names are the layout's. Registers, ports
+1. The old netlist is the base's. For releases up to 1.5 it is the netlist
+   that the layout was built from, or for release 1.4 the one that its ECO
+   wrote (build/eco/netlist.v). From release 1.6 on it is the netlist
+   written from the routed layout itself (final.v), because repair can move
+   loads between a net and the copies that it buffers and so leave a
+   synthesized net's name on a net of the other polarity. In the layout's
+   netlist buffers and pairs of inverters pass their input on, idle spares
+   are left out, and the scan pins of the flops and the scan outputs are
+   not compared, as sign-off's equivalence leaves them out with scan enable
+   low. Registers, ports
    and the revision nets are the sources of both netlists, matched by name.
    Nets of equal structure (by cell function, with interchangeable pins in
    sorted order) are equal. Every other new net is proved equal to an old
    net of the same values on random patterns by an SMT solver, within six
    levels of logic, and a register input or output port that is still not
    matched is proved equal over its whole cone or gives a counterexample.
-   The stage stops on an added or removed register, and on a proof that the
-   solver leaves undecided.
+   A register that the new netlist adds keeps its name as a source in both
+   (see Added registers). The stage stops on a removed register, and on a
+   proof that the solver leaves undecided.
 2. A changed endpoint is mended at one old net, the point. With the
    counterexamples added to the patterns, the point is an old net in the
    fan-in of every changed endpoint whose value, flipped where some endpoint
    differs, mends every endpoint and breaks none. The flip is written as the
    point AND NOT h, the point OR h, or the point XOR h, where h is an old
-   net, its complement, or the AND or OR of two. The cheapest circuit of
+   net, its complement, or the AND or OR of two, or of three when two give
+   nothing. An added register's output counts as an old net here. The cheapest circuit of
    the spare gates' functions with that truth table is found by
    enumeration, and an input that the circuit holds low stays on the spare's
    tie net. Every endpoint behind the point is then proved equal to the new
@@ -1203,18 +1214,68 @@ Metal-only mode
    nets' wiring is copied into the patched DEF, and an antenna fault stops
    the stage, since a diode would be a new cell. No fill is placed again.
 
-``make eco-stops`` shows the stage stopping on two inputs of
-tests/cases/eco_stops: a change that adds a register, and a patch of 24 XOR
-gates at one point, where the 24th finds no free XOR2 within reach.
+Added registers
+~~~~~~~~~~~~~~~
+
+A register that the new netlist adds goes onto a spare flop (SDFHx1, two in
+each cluster), which takes D as the new register does while scan enable is
+low. The stage checks that from both cells' Liberty functions.
+
+1. Its D function is taken from the new netlist's cone down to nets that
+   equal old ones and that the layout still has. An input port counts as
+   the net behind its port buffer, since repair can remove or rebuild the
+   gates of the synthesized netlist. The function is split into pieces of at
+   most three inputs, each piece a simple disjoint decomposition, and among
+   the splits that exist the one whose inputs lie closest together in the
+   base layout comes first. Each piece is mapped onto the spare gates'
+   functions as in step 2, with each input's complement free where the old
+   netlist has it on an inverter, and the whole D logic is proved equal to
+   the new netlist's.
+2. The flop is the free spare flop nearest to the median of the pins that
+   the register meets, within 80 um of the pins that it drives (of those
+   that it reads when nothing reads it yet). Its D logic follows, inputs
+   first, each gate within 80 um of its old inputs and of the flop. A patch
+   net that would be longer than that passes through pairs of spare
+   inverters, each pair as far along as the reach allows.
+3. The flop takes the register's name, so that sign-off's equivalence and a
+   later change find the register by it. A name is no mask data, and the
+   cell stays where it was, so ``[frozen]`` lists both names under
+   ``except`` only for the clock tree, to which the flop is a new sink.
+4. The clock pin joins the nearest leaf net of the register's clock in the
+   new netlist (the ``clk`` port's tree, or that below a clock gate), found
+   by walking the tree from that root through buffers and inverters. The
+   stage stops when no leaf net lies within 25 um.
+5. The flop joins the nearest link between two flops of a core-clock scan
+   chain. Its scan input takes the net of the first flop's output, its output
+   drives the second flop's scan input, and its scan enable joins the nearest
+   net of the scan-enable tree. ``make scan-shift`` traces the chains of the
+   layout's netlist, so the new length goes into the shift simulation and
+   the scan check. A flop that finds no link within 80 um stays out of the
+   chains, and the report says so.
+
+Hold on the new paths is left to the patch's own delays and is judged by
+sign-off at both corners. A miss would be mended with spare gates only, such
+as a pair of spare inverters ahead of the pin. The stage has no step for it
+yet, since release 1.7 needed none.
+
+``make eco-stops`` shows the stage stopping on three inputs of
+tests/cases/eco_stops, all written for release 1.3: 60 added registers that
+read one net, where the 59th finds no free spare flop within reach, an added
+register clocked by ``pclk`` beside the PCM port, where no leaf of the
+``pclk`` tree lies within 25 um, and a patch of 24 XOR gates at one point,
+where the 24th finds no free XOR2 within reach.
 
 The patch report (build/eco/patch_report.txt) lists the cells added,
 removed, resized and moved (none in this mode), each used spare with its
-cluster and its distance to its farthest pin, the cut gates, and each
-rerouted net with its wire before and after. ``make spare-check`` holds the
+cluster and its distance to its farthest pin, the cut gates, each added
+register with its spare flop, cluster and distance, the leaf net that it
+joined with that net's sinks before and after and its place in a scan
+chain, the repeaters, and each rerouted net with its wire before and after. ``make spare-check`` holds the
 layout to the base's spares, less those that the patch used. The sign-off
 configuration's ``[frozen]`` table keeps ``base_layers`` (the same cells in
 the same places, fill too), the ports, pins, pin order, outline, the clock
-tree and the power-only layers V7 to M9.
+tree and the power-only layers V7 to M9. A used spare flop is a new sink of
+the clock tree, so the table names it under ``except``.
 
 Release 1.4 is this mode's first change. On release 1.3 with the RTL of
 release 1.4 it found 68 changed endpoints (the three error bits,
@@ -1222,6 +1283,17 @@ START_REFUSED and the 64 counter bits), one point, the start accept gate,
 and one gate, an AO22 that ANDs the old start accept with the old "no
 error" net, on a free spare 17 um from its farthest pin. MINOR's bits 1 and
 2 moved between their tie cells, and eight nets were routed again.
+
+Release 1.7 is the first that adds a register. On release 1.6 with the RTL
+of release 1.7 it found one changed endpoint (bit 10 of the read data that
+the crossing takes) and the added register ``u_core_regs.pcm_held``. The D
+function reads six old nets and is split into four pieces on six spare
+gates: one beside the PCM port (``pcm_tvalid`` and not ``pcm_tready``), one
+beside the register file (reset and not START accepted), and two at the
+flop. The PCM piece reaches the register file through three pairs of spare
+inverters. The read data is mended at one point by two gates. MINOR's bits 0
+and 1 moved. The patch report and runs/release-1.7.rst give the spares,
+their distances and the rerouted nets.
 
 Cells mode
 ~~~~~~~~~~

@@ -6,14 +6,14 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # Release 1.7 is a metal-only change of release 1.6: one spare flop and spare gates rewired, two revision bits
-# moved, and the nets that they touch routed again on M1 to M7. The used spare flop is a new sink of a leaf
-# net of the clock tree.
+# moved, and the nets that they touch routed again on M1 to M7. The used spare flop takes the new register's
+# name and is a new sink of a leaf net of the clock tree, so the clock tree check sees it under both names.
 [frozen]
 start = "build/releases/1.6/source/build/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_registers_2_13", "u_core_regs.pcm_held$_SDFFE_PP0P_"]
-reason = "a metal-only change of release 1.6: every cell, the fill and the clock tree stay as they were, except that the spare flop which takes the new STATUS bit joins a leaf net of the clock tree, and only signal nets on M1 to M7 are rewired and routed again"
+reason = "a metal-only change of release 1.6: every cell, the fill and the clock tree stay as they were, except that the spare flop that holds the new STATUS bit takes the register's name (spare_registers_2_13 becomes u_core_regs.pcm_held) and joins a leaf net of the clock tree, and only signal nets on M1 to M7 are rewired and routed again"
 
 # Second testbenches of the same top
 # The forced-stall bench sets the registered stall flags inside the design, which no port-level stimulus

@@ -709,7 +709,7 @@ model-check:
 # Continuous integration of the ECO stage: the replays of releases 1.1 and 1.4, and the metal-only stage's stops
 .PHONY: ci-eco
 
-ci-eco: eco-replay eco-replay-metal eco-stops
+ci-eco: eco-replay eco-replay-metal eco-replay-register eco-stops
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants, and the grade's lock, design
 # and testbench at its period, then the F1 test on the mutant that removes the new term and the forced-stall

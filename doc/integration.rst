@@ -72,10 +72,11 @@ both grades. ``pclk`` runs at 100 MHz and has no phase relation to ``clk``. The
 port budgets count from the mean clock arrival at the block's registers, so
 that mean is the latency that the top balances against. The mean arrivals
 are sign-off's, and insertion and skew come from ``make clock-check``, both
-on the layout of run signoff-18 (release 1.6). The ``clk`` figures include
+on the layout of run signoff-19 (release 1.7). Release 1.6 gives the same
+figures to 0.1 ps: release 1.7 adds one flop to a leaf net of the tree. The ``clk`` figures include
 the SRAM clock pins, whose typical-only model makes them estimates.
 
-.. list-table:: Clock latency inside the block, release 1.6 (ps)
+.. list-table:: Clock latency inside the block, release 1.7 (ps)
    :header-rows: 1
 
    * - corner
@@ -101,7 +102,7 @@ the SRAM clock pins, whose typical-only model makes them estimates.
 
 The SRAM clock pins are the latest sinks, up to 10 ps after the latest
 register at SS. Sign-off's skew of the ``clk`` port registers about that
-mean is 8.7 ps at SS in run signoff-18, within its limit of 50 ps at 1.0 GHz
+mean is 8.7 ps at SS in run signoff-19, within its limit of 50 ps at 1.0 GHz
 and 45.45 ps at 1.1 GHz. The ``pclk`` port registers lie within 1 ps of
 their mean.
 
@@ -285,7 +286,10 @@ signoff-18. The other seven were analysed on the same layout by ``signoff
 run signoff/vocoder_bumps.toml --only ir`` at 1.0 GHz and by ``signoff run
 signoff/vocoder_1g1_bumps.toml --only ir`` at 1.1 GHz (run ir-1.6). Every
 figure is an estimate, because the SRAMs' share of the current is the
-power assigned to them and their model is typical-only.
+power assigned to them and their model is typical-only. Release 1.7 keeps
+release 1.6's cells, grid and power. Its base offset (run signoff-19) and
+its worst offset, shift_y (run ir-1.7), gave the same figures to 0.01 point,
+so the table stands for both releases.
 
 .. list-table:: Worst static drop of either rail, release 1.6, runs signoff-18 and ir-1.6 (estimates)
    :header-rows: 1
@@ -339,9 +343,11 @@ analysis (``make bump-sources`` with the offsets changed in the Makefile,
 then ``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=NAME``, and
 the same with ``signoff/vocoder_1g1_bumps.toml`` for the faster grade).
 
-Power on the sustained workload at the typical corner (run signoff-18) is
-54.4 mW at 1.0 GHz and 59.6 mW at 1.1 GHz, against 54.5 and 59.7 mW for
-release 1.5 and goals of 55.5 and 60.7 mW. All are estimates. 26.6 and 29.2
+Power on the sustained workload at the typical corner (run signoff-19,
+release 1.7) is 54.4 mW at 1.0 GHz and 59.6 mW at 1.1 GHz, the same as
+release 1.6 (run signoff-18), against 54.5 and 59.7 mW for release 1.5 and
+goals of 55.5 and 60.7 mW. The new register and its gates switch only while
+the PCM sink holds a beat, which the workload never does. All are estimates. 26.6 and 29.2
 mW of them are the SRAMs: the power that the specification assigns to them
 (22.0 and 24.2 mW) and their typical-only model. Release 1.5's saving, which
 release 1.6 keeps, comes from gating each SRAM's clock in the cycles in
@@ -358,16 +364,19 @@ Scan
 Every flop is a scan flop, in 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift on ``clk`` and hold
 749 or 750 flops each, and chain 15 shifts on ``pclk`` and holds 82 flops
-(11,322 in all), in the final netlists of releases 1.3 to 1.6. The spare
-flops (112 in release 1.3, 108 in releases 1.5 and 1.6) have their clock,
-scan enable and scan input tied off and are in no chain.
+(11,322 in all), in the final netlists of releases 1.3 to 1.6. Release 1.7
+adds its new flop to chain 10 at position 513, which then holds 750 flops
+(11,323 in all). The free spare flops (112 in release 1.3, 108 in releases
+1.5 and 1.6, 107 in release 1.7) have their clock, scan enable and scan
+input tied off and are in no chain.
 ASAP7's scan flop has an inverted output, so a chain inverts the data at
-every flop. Chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13 hand out the
-complement of what they took in, and chains 2, 5, 8, 11, 14 and 15 the same
-value. ``scripts/scan_chains`` reads the lengths and polarity from the
+every flop. Chains 0, 1, 3, 4, 6, 7, 9, 12 and 13 hand out the complement of
+what they took in, and chains 2, 5, 8, 11, 14 and 15 the same value. Chain
+10 inverted up to release 1.6 and no longer does in release 1.7, so a tester
+program of release 1.6 must be regenerated for it. ``scripts/scan_chains`` reads the lengths and polarity from the
 netlist, and ``make scan-shift`` shifts 128 bits through every chain of the
 final netlist. The figures above are theirs, from the checks of runs
-signoff-11 and signoff-18.
+signoff-11, signoff-18 and signoff-19.
 
 Shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_in`` and
 ``scan_out`` have 40% of the period on either side of the mean clock arrival

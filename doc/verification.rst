@@ -452,6 +452,21 @@ Every other line is added. The eight changed lines are these:
      - STOP keeps the bit, and a beat offered after the run's end does not
        set it
 
+The metal-only patch of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched layout is held to the new RTL by sign-off's ``equiv`` and
+``rtl`` (11,331 registers, the new flop among them) and by its gate-level
+simulation of the twelve bench runs on the routed netlist, and the patch
+itself is proved by the ECO stage before it is placed. Sign-off's gate-level
+simulation is what caught the first patch of release 1.7, which was proved
+on the synthesized netlist of release 1.6 but read a net that repair had
+turned around in the layout (runs/release-1.7.rst). Six bench runs failed
+on it at the end of an utterance with PCM_HELD clear, and ``equiv`` found the
+new register's next state different. The stage now compares with the
+layout's own netlist. ``make scan-shift`` traces the chains of the routed
+netlist, so it shifts through the new flop at position 513 of chain 10.
+
 Which stalls the ports reach
 ----------------------------
 
@@ -481,8 +496,9 @@ CI runs on every landing:
 * the flow through global placement and scan stitching at 909 ps, its stage
   and floorplan checks, the equivalence of the stitched netlist with the RTL,
   and the early sign-off of both grades on that placement (``make ci-flow``);
-* the model's own check (``make model-check``) and the ECO replay
-  (``make ci-eco``).
+* the model's own check (``make model-check``) and the ECO replays of
+  releases 1.1, 1.4 and 1.7 with the metal-only stage's three stops (``make
+  ci-eco``).
 
 ``make signoff`` rebuilds the layout from a clean checkout and runs both
 configurations, each into its own folder (build/signoff/vocoder and
@@ -649,10 +665,23 @@ on its RTL and testbenches.
    * - the three PCM_HELD faults, each in a copy of the tree
      - each makes ``make pcm-held`` fail with its own message, and the
        unchanged copy passes
-     - ``make pcm-held``, by hand; sign-off's ``faults`` not run yet
+     - ``make pcm-held``, by hand, then sign-off's ``faults`` (signoff-19, 6
+       of 6 with the three SRAM gate faults)
    * - four-state simulation of both resets, release 1.7
      - pass, two STATUS reads known with PCM_HELD clear at each seed
-     - ``make reset-x``, by hand
+     - ``make reset-x``, by hand and in ``make checks`` (signoff-19)
+   * - twelve testbench runs at each grade, coverage, mutants, equivalence
+       and the netlist runs on the metal-only layout, release 1.7
+     - pass, 87.7% lanes busy in 242,169 and 242,180 cycles; 100% of lines
+       and branches; 28 of 30 and 20 of 20 mutants caught; 11,331
+       registers proved; all 24 gatesim runs of each grade pass
+     - sign-off bench, coverage, mutants, equiv, rtl and gatesim
+       (signoff-19)
+   * - scan shift through the new flop, reset-x, forced-stall, pcm-held and
+       the routed netlist's equivalence, release 1.7
+     - pass, chain 10 of 750 flops, 107 spare flops left out of the chains,
+       proved
+     - ``make checks`` (signoff-19)
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random
@@ -880,6 +909,19 @@ it should. The bad inputs were scratch copies and are not kept.
    * - ``eco-replay``
      - 89 cells expected as added
      - ``eco-replay: expected cells_added 89, the patch gave cells_added 88``
+   * - ``eco-stops`` (the metal-only stage), release 1.7
+     - 60 added registers at one place; a register clocked by ``pclk``
+       beside the PCM port; 24 XOR gates at one point, each on release 1.3
+     - ``no free SDFHx1_ASAP7_75t_L within 80 um of the pins that
+       eco_added58 meets``; ``no leaf net of the clock (port pclk) within 25
+       um of spare_pcm_output_2_13``; ``no free XOR2x1_ASAP7_75t_L within 80
+       um of every pin of eco_chain23``
+   * - sign-off's ``gatesim`` and ``equiv`` on a metal-only patch, release
+       1.7
+     - the first patch, which read a net that repair had turned around
+     - ``register 008 reads 00000101, expected 00000401 under mask
+       000004f1`` in six runs; ``1 of 11331 registers' next states differ
+       from the synthesised netlist: u_core_regs.pcm_held``
    * - ``check_stage.tcl`` and ``check_floorplan``, spare flops
      - the stitched database with one spare flop's clock cut from its tie
        cell, one's scan input moved to ``scan_en`` and one's scan enable cut

@@ -595,6 +595,60 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - drop at worst 1.164% and 1.277% (estimate), shift_y
+   * - eco-1.7-a
+     - ee9e07e
+     - make eco on release 1.6 compared with its synthesized netlist, then
+       make signoff in the working tree: SIGNOFF FAIL at 1.0 GHz (gatesim,
+       equiv, rtl): the patch read a net whose name repair had left on the
+       inverted signal, and the flop kept its spare's name
+     - +131.0 (1.0 GHz)
+     -
+     - +12.3
+     -
+     -
+     - 15 spares used
+   * - eco-1.7-b
+     - working tree between 60ab24c and 3b960bd
+     - make eco compared with the layout's netlist, sign-off's equiv, frozen
+       and timing at 1.1 GHz: equiv PASS, setup -75.3 ps on ``pcm_tready`` to
+       the new flop through nine D gates and four repeater pairs
+     - -75.3 (909 ps)
+     -
+     -
+     -
+     -
+     - 20 spares used
+   * - signoff-19
+     - 578e69d
+     - make signoff --record in a clean clone, release 1.7 (DEF 81d8ea8d),
+       both grades SIGNOFF PASS with the goals met, six faults caught; make
+       checks PASS
+     - +122.2, +31.2
+     - 0
+     - +12.3
+     -
+     - 0 judged
+     - 60,748 cells, 15 spares used; 54.4 and 59.6 mW
+   * - release-1.7
+     - 578e69d
+     - make signoff-release after signoff-19, both grades SIGNOFF PASS with
+       nothing open, then make checks PASS
+     - +122.2, +31.2
+     - 0
+     - +12.3
+     -
+     - 0 judged
+     - 60,748 cells
+   * - ir-1.7
+     - 578e69d
+     - static drop of the release 1.7 layout at shift_y, release 1.6's worst
+       offset, at both grades
+     -
+     -
+     -
+     -
+     -
+     - drop 1.164% and 1.277% (estimate), as on release 1.6
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
@@ -620,13 +674,15 @@ release-1.4.rst (signoff-12, signoff-13, release-1.4 and ir-1.4, against
 release 1.3) and release-1.5.rst (power-1, power-2, signoff-14, signoff-15,
 release-1.5, ir-1.5 and power-1.4, against release 1.4, with every power class)
 and release-1.6.rst (the floorplans fp-a to fp-d2, trial-1g1-a, -b and -d2,
-signoff-16 to signoff-18, release-1.6 and ir-1.6, against release 1.5).
-signoff.csv holds signoff-18's figures for both grades (rows ``vocoder`` and
+signoff-16 to signoff-18, release-1.6 and ir-1.6, against release 1.5) and
+release-1.7.rst (the metal-only ECO with its added register, eco-1.7-a and
+-b, signoff-19 and release-1.7, against release 1.6). signoff.csv holds
+signoff-19's figures for both grades (rows ``vocoder`` and
 ``vocoder_1g1``), written by sign-off's ``--record``.
 
 layout.png is the routed block of signoff-18 (release 1.6) with its spare
 cells in red, drawn by ``make runs-picture``, and units.png the placed cells
 of the same layout coloured by unit, drawn by ``make unit-picture``. eco-patch.png
 shows the 88 cells that the ECO of release 1.1 added and eco-1.4.png the
-used spare and rerouted nets of release 1.4, both drawn by ``make
-eco-picture``.
+used spare and rerouted nets of release 1.4 and eco-1.7.png those of release
+1.7, all drawn by ``make eco-picture``.

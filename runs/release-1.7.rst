@@ -202,6 +202,155 @@ PCM piece's output and its repeaters (75.0, 57.4, 61.8 and 26.6 um) and the
 NAND2's output (73.5 um). ``_013530_``, an input of that NAND2, grew from
 23.3 to 78.6 um.
 
+.. list-table:: Nets routed again (wire in um, from the patch report)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - net
+     - before
+     - after
+     - what changed
+   * - ``_005200_``
+     - 27.8
+     - 27.8
+     - scan link, now into the new flop
+   * - ``_010520_``
+     - 7.0
+     - 11.2
+     - old net, new load
+   * - ``_010529_``
+     - 1.9
+     - 16.7
+     - old net, new load
+   * - ``_013530_``
+     - 23.3
+     - 78.6
+     - old net, new load
+   * - ``_013638_``
+     - 22.7
+     - 26.1
+     - old net, new load
+   * - ``_013894_``
+     - 0.7
+     - 12.8
+     - mended read data
+   * - ``_016377_``
+     - 0.7
+     - 27.8
+     - old net, new load
+   * - ``clknet_leaf_163_clk``
+     - 26.8
+     - 23.2
+     - clock leaf, new sink
+   * - ``eco_kept_013894_``
+     - 0.0
+     - 13.0
+     - mended read data
+   * - ``eco_patch1_y``
+     - 0.0
+     - 73.5
+     - mended read data
+   * - ``eco_r0_d``
+     - 0.0
+     - 1.8
+     - D logic of the new register
+   * - ``eco_r0_g2_1_y``
+     - 0.0
+     - 1.4
+     - D logic of the new register
+   * - ``eco_r0_g4_1_y``
+     - 0.0
+     - 42.2
+     - D logic of the new register
+   * - ``eco_r0_n0``
+     - 0.0
+     - 75.0
+     - D logic of the new register
+   * - ``eco_r0_n1``
+     - 0.0
+     - 1.6
+     - D logic of the new register
+   * - ``eco_r0_n2``
+     - 0.0
+     - 0.9
+     - D logic of the new register
+   * - ``eco_r0_qn``
+     - 0.0
+     - 8.3
+     - D logic of the new register
+   * - ``eco_relay0_a``
+     - 0.0
+     - 0.8
+     - repeater net
+   * - ``eco_relay0_y``
+     - 0.0
+     - 57.4
+     - repeater net
+   * - ``eco_relay1_a``
+     - 0.0
+     - 0.4
+     - repeater net
+   * - ``eco_relay1_y``
+     - 0.0
+     - 61.8
+     - repeater net
+   * - ``eco_relay2_a``
+     - 0.0
+     - 0.2
+     - repeater net
+   * - ``eco_relay2_y``
+     - 0.0
+     - 26.6
+     - repeater net
+   * - ``net1721``
+     - 59.5
+     - 70.0
+     - old net, new load
+   * - ``net4356``
+     - 0.4
+     - 28.5
+     - old net, new load
+   * - ``scan_enable_tree_205``
+     - 17.5
+     - 16.3
+     - scan enable, new sink
+   * - ``spare_grid_12_tied``
+     - 9.4
+     - 10.7
+     - tie net of a used spare
+   * - ``spare_grid_1_tied``
+     - 7.8
+     - 7.3
+     - tie net of a used spare
+   * - ``spare_lane_control_4_tied``
+     - 8.3
+     - 8.1
+     - tie net of a used spare
+   * - ``spare_pcm_output_2_tied``
+     - 7.9
+     - 8.2
+     - tie net of a used spare
+   * - ``spare_registers_2_tied``
+     - 11.0
+     - 8.4
+     - tie net of a used spare
+   * - ``spare_scheduler_10_tied``
+     - 10.4
+     - 9.9
+     - tie net of a used spare
+   * - ``spare_scheduler_8_tied``
+     - 8.4
+     - 7.4
+     - tie net of a used spare
+   * - ``u_core_regs.u_revision.value[0]``
+     - 0.1
+     - 0.7
+     - revision bit moved
+   * - ``u_core_regs.u_revision.value[1]``
+     - 0.1
+     - 1.9
+     - revision bit moved
+
 Timing of the new paths
 -----------------------
 

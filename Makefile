@@ -389,7 +389,7 @@ $(ECO_DIR)/patch_report.txt: $(RELEASE_FOLDER)/$(ECO_BASE)/built $(ECO_DIR)/fina
 	python3 flow/eco_report.py --start $(ECO_START)/final.def --final $(ECO_DIR)/final.def --out $@.tmp --base "release $(ECO_BASE)" \
 	  --frozen $(ECO_DIR)/frozen.toml \
 	  $(if $(filter metal,$(ECO_MODE)),--spares $(ECO_DIR)/eco_spares.txt --cut $(ECO_DIR)/eco_cut_cells.txt \
-	    --registers $(ECO_DIR)/eco_registers.txt --relays $(ECO_DIR)/eco_relays.txt)
+	    --registers $(ECO_DIR)/eco_registers.txt --relays $(ECO_DIR)/eco_relays.txt --hold $(ECO_DIR)/eco_hold.txt)
 	mv $@.tmp $@
 	head -12 $@
 

@@ -836,6 +836,103 @@ foreach point [dict get $patch points] {
   }
 }
 
+# Hold on the new paths
+# The endpoints behind the patch's own cells, and the scan inputs of its flops, are timed for hold at both
+# corners with wires estimated from placement. One under the margin gets a pair of spare inverters ahead of
+# its pin, up to three pairs, since a metal-only change has no delay cell to add.
+proc patch_endpoints {} {
+  set ends [dict create]
+  set front {}
+  foreach row $::used_report {
+    set inst [$::block findInst [lindex $row 0]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [lindex $row 3]]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+      if {[[$inst getMaster] isSequential] && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        dict set ends "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+      }
+    }
+  }
+  set seen [dict create]
+  for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+          if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            dict set ends "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+          }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $ends
+}
+
+proc worst_hold {pin_name} {
+  set worst ""
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -to [get_pins $pin_name] -corner $corner -group_path_count 1 \
+                    -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
+set hold_report {}
+set hold_ends [patch_endpoints]
+if {[dict size $hold_ends] > 0} {
+  estimate_parasitics -placement
+  set timed 0
+  set worst_end ""
+  dict for {end iterm} $hold_ends {
+    set slack [worst_hold $end]
+    if {$slack eq ""} continue
+    incr timed
+    if {$worst_end eq "" || $slack < [lindex $worst_end 1]} {
+      set worst_end [list $end $slack]
+    }
+    for {set pairs 0} {$slack < $hold_margin_ps && $pairs < 3} {incr pairs} {
+      set net [$iterm getNet]
+      set place [center [$iterm getInst]]
+      lassign [relay $net $place $place] out -
+      held_edit $iterm $out
+      touch $net
+      estimate_parasitics -placement
+      set before $slack
+      set slack [worst_hold $end]
+      lappend hold_report [list $end [format %.1f $before] [format %.1f $slack] [$out getName]]
+      puts "eco_metal_patch: hold at $end [format %.1f $before] ps, [format %.1f $slack] ps behind a pair of spare inverters"
+    }
+    if {$slack < 0} {
+      error "eco_metal_patch: hold at $end stays at [format %.1f $slack] ps after three pairs of spare inverters"
+    }
+  }
+  puts "eco_metal_patch: hold on the new paths: $timed endpoints timed, worst [format %.1f [lindex $worst_end 1]] ps at\
+    [lindex $worst_end 0] before repair (estimated wires, margin $hold_margin_ps ps), [llength $hold_report] pairs added"
+}
+
 # Nothing added or removed
 if {[llength [$block getInsts]] != $start_cells} {
   error "eco_metal_patch: the cell count moved from $start_cells to [llength [$block getInsts]]"
@@ -870,6 +967,11 @@ foreach row $register_report {
 close $handle
 set handle [open [file join $out_dir eco_register_cells.txt] w]
 foreach row $register_cells {
+  puts $handle [join $row " "]
+}
+close $handle
+set handle [open [file join $out_dir eco_hold.txt] w]
+foreach row $hold_report {
   puts $handle [join $row " "]
 }
 close $handle

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--cut", help="gates that a metal-only patch cut")
     parser.add_argument("--registers", help="registers that a metal-only patch added, as its stage listed them")
     parser.add_argument("--relays", help="repeaters of a metal-only patch, as its stage listed them")
+    parser.add_argument("--hold", help="hold repairs of a metal-only patch, as its stage listed them")
     parser.add_argument("--units", type=int, default=1000, help="DEF units per um")
     args = parser.parse_args()
 
@@ -157,6 +158,10 @@ def main():
                                f"{before_flop} and {after_flop}, scan enable on {enable} ({enable_distance} um)")
         relays = [line.split() for line in open(args.relays) if line.strip()] if args.relays else []
         summary += [f"repeater {row[0]} and {row[1]} from {row[2]} to {row[3]}" for row in relays]
+        holds = [line.split() for line in open(args.hold) if line.strip()] if args.hold else []
+        summary += [f"hold {row[0]} {row[1]} ps, {row[2]} ps behind a pair of spare inverters on {row[3]} "
+                    "(estimated wires)" for row in holds]
+        summary.insert(3, f"hold_pairs {len(holds)}")
         summary.insert(2, f"registers_added {len(registers)}")
         for name in touched:
             old = start_nets[name][2] / args.units if name in start_nets else 0.0

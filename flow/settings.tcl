@@ -97,6 +97,8 @@ set spare_search_radius 8.0
 # patch net longer than spare_reach passes through a pair of spare inverters
 set eco_clock_reach 25
 set eco_relay_master INVx2_ASAP7_75t_L
+# Hold slack (ps) that the new paths of a metal-only change keep with estimated wires
+set eco_hold_margin 10
 set revision_instance u_revision
 set revision_bits 16
 

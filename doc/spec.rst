@@ -1253,10 +1253,13 @@ low. The stage checks that from both cells' Liberty functions.
    the scan check. A flop that finds no link within 80 um stays out of the
    chains, and the report says so.
 
-Hold on the new paths is left to the patch's own delays and is judged by
-sign-off at both corners. A miss would be mended with spare gates only, such
-as a pair of spare inverters ahead of the pin. The stage has no step for it
-yet, since release 1.7 needed none.
+Hold on the new paths is mended with spare gates only. Once the patch is
+connected, the stage times for hold, at both corners with wires estimated
+from placement, every endpoint behind the patch's own cells and the scan
+inputs of its flops. An endpoint under 10 ps (``eco_hold_margin``) gets a
+pair of spare inverters ahead of its pin, up to three pairs, which are
+routed with the rest of the patch, and the stage stops if one stays
+negative. Sign-off judges the routed result at both corners.
 
 ``make eco-stops`` shows the stage stopping on three inputs of
 tests/cases/eco_stops, all written for release 1.3: 60 added registers that

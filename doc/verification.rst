@@ -916,6 +916,11 @@ it should. The bad inputs were scratch copies and are not kept.
        eco_added58 meets``; ``no leaf net of the clock (port pclk) within 25
        um of spare_pcm_output_2_13``; ``no free XOR2x1_ASAP7_75t_L within 80
        um of every pin of eco_chain23``
+   * - the metal-only stage's hold step, release 1.7
+     - the patch of release 1.7 with the hold margin raised to 30 ps
+     - ``hold at u_bcast.read_reg\[194\]$_DFFE_PP_/SI 19.4 ps, 50.1 ps behind
+       a pair of spare inverters``, and the same at the new flop's scan
+       input
    * - sign-off's ``gatesim`` and ``equiv`` on a metal-only patch, release
        1.7
      - the first patch, which read a net that repair had turned around

@@ -639,6 +639,17 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      - 0 judged
      - 60,748 cells
+   * - eco-1.7-hold30
+     - f2b5885
+     - make eco with the hold margin raised to 30 ps in a folder of its own,
+       to see the hold step repair: two pairs of spare inverters ahead of the
+       new scan links, routed with no violation, then make eco-timing
+     -
+     -
+     - +50.5 on the repaired link at FF
+     -
+     -
+     - 19 spares used
    * - ir-1.7
      - 578e69d
      - static drop of the release 1.7 layout at shift_y, release 1.6's worst

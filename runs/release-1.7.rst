@@ -375,8 +375,17 @@ register's paths, at 909 ps and (in brackets) 1000 ps:
      - shift only
      - +20.7
 
-No hold repair was needed, so no spare went to hold. The D path is now the
-worst setup path at both grades. Of release 1.6's endpoints, 902 moved at FF
+The patch stage timed these endpoints and the read data's register for hold
+with estimated wires before routing (worst 19.4 ps, at
+``u_bcast.read_reg[194]/SI``), above its margin of 10 ps, so no spare went
+to hold. The hold step was added after the release commit, and it gives
+release 1.7's DEF again. To see it repair, the patch was made once more in a
+folder of its own with the margin raised to 30 ps (run eco-1.7-hold30,
+``ECO_HOLD_MARGIN=30``). It put a pair of spare inverters ahead of the new
+flop's scan input and one ahead of the next flop's, which routed clean, and
+``make eco-timing`` on that layout read hold at FF of +62.3 and +50.5 ps on
+those pins, against +32.4 and +20.7 ps without the pairs. The D path is now
+the worst setup path at both grades. Of release 1.6's endpoints, 902 moved at FF
 and more at SS, nearly all by a few ps of coupling to the rerouted nets, the
 worst by -17.9 ps at FF setup with 236.6 ps left.
 
@@ -497,8 +506,11 @@ What stays open
 * A later ECO on release 1.7 compares with release 1.7's routed netlist, in
   which the flop has its register's name. Its replay has not been tried,
   because no such change exists yet.
-* The patch stage has no step that repairs hold with spare gates. Release
-  1.7 needed none (at least 20.7 ps at FF on every new path).
+* The hold step times the new paths with wires estimated from placement,
+  before they are routed. Its margin of 10 ps covers the difference on
+  release 1.7's short scan links (19.4 ps estimated, 20.7 ps routed), but a
+  long new path could come out lower after routing. Sign-off judges the
+  routed result.
 * DRC ran on sign-off's sample of 71 windows, as in release 1.6. The patch's
   wires were not checked window by window. Detailed routing of the 37
   touched nets ended with no violation.

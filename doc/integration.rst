@@ -501,11 +501,11 @@ We compared the models with flat timing at the slews and loads that a top
 presents. Inputs and clock ports switch in 20 and 140 ps at SS (10 and 65
 ps at FF), which is a BUFx2 driving the pin from beside it or from the end
 of about 150 um of wire. Every output carries 1, 5 and 20 fF. Over that
-range, on the models of release 1.6, no setup, hold or clock-to-output
+range, on the models of release 1.7, no setup, hold or clock-to-output
 figure is off by more than 1.37 ps, and no output slew by more than 0.31 ps
 (release 1.3: 0.89 and 0.33 ps, release 1.2: 0.86 and 0.28 ps,
 runs/views.rst). These come from ``make view-check`` on the layout of run
-signoff-18, which compared 21,144 figures with the parasitics of that run
+signoff-19, which compared 21,144 figures with the parasitics of that run
 and found no miss. Each pin's capacitance is its net's extracted wire and gate
 load, and an output pin's capacitance is the block's own wire, which the top
 adds to its load. The limits are the block's own. An input accepts the slew

@@ -31,7 +31,8 @@ synthesized the tree's RTL, ran ``make eco`` on release 1.6 (DEF SHA-1
   HOME passed in 18 min 7 s, beside the sign-off of this run. Its ``make
   ci-eco`` replayed the changes of releases 1.1, 1.4 and 1.7 bit for bit
   (DEF SHA-1 5716d4d7, 0eb98d68 and 81d8ea8d) and showed the metal-only
-  stage stopping on its three bad inputs.
+  stage stopping on its three bad inputs. CI passed again on commit 8d6429e,
+  which adds the hold step, in 17 min 28 s with the same three DEFs.
 * ``make view-check`` in the same clone held the rebuilt Liberty models to
   flat timing (21,144 figures, no miss, worst 1.37 ps) and the LEF to the
   DEF. The LEF is release 1.6's byte for byte, and the committed models equal

@@ -91,11 +91,21 @@ module pcm_out #(
     end
   end
 
+  // Output data, with pcm_tready choosing between two words that are ready
+  // before it arrives, so that the port reaches only the last multiplexer
+  logic        fifo_filled;
+  logic [15:0] data_if_ready;
+  logic [15:0] data_if_held;
+
+  assign fifo_filled = (count != '0);
+  assign data_if_ready = fifo_filled ? store[read_ptr] : pcm_tdata;
+  assign data_if_held = (fifo_filled && !tvalid_q) ? store[read_ptr] : pcm_tdata;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       pcm_tdata <= '0;
-    end else if (fifo_pop) begin
-      pcm_tdata <= store[read_ptr];
+    end else begin
+      pcm_tdata <= pcm_tready ? data_if_ready : data_if_held;
     end
   end
 

@@ -71,7 +71,10 @@ module wgt_load
   logic        bank;
   logic        wr_last;
 
+  logic        open_port;
+
   assign transfer = wgt_tvalid && wgt_tready;
+  assign open_port = wgt_tready && run_active && !halted;
   assign take = transfer && run_active && !halted;
 
   always_ff @(posedge clk) begin
@@ -193,11 +196,15 @@ module wgt_load
   end
 
   // Row register, also holding the header while it is checked
+  // Each half loads in every cycle in which the port is open for its beat,
+  // valid or not, so that wgt_tvalid drives no wide enable. A beat without
+  // valid leaves the half loading, and the valid one that follows overwrites
+  // it before the half is read.
   always_ff @(posedge clk) begin
-    if (take && ((phase == HEADER) || ((phase == DATA) && !half))) begin
+    if (open_port && ((phase == HEADER) || ((phase == DATA) && !half))) begin
       wgt_wr_data[127:0] <= wgt_tdata;
     end
-    if (take && (phase == DATA) && half) begin
+    if (open_port && (phase == DATA) && half) begin
       wgt_wr_data[255:128] <= wgt_tdata;
     end
   end
@@ -211,11 +218,13 @@ module wgt_load
     end
   end
 
+  // Address of the row write, read only with wgt_wr_en, so it loads without
+  // waiting for wgt_tvalid like the upper half of the row
   always_ff @(posedge clk) begin
-    if (row_done) begin
+    if (open_port && (phase == DATA) && half) begin
       wgt_wr_bank <= bank;
       wgt_wr_row <= row;
-      wr_last <= packet_done;
+      wr_last <= wgt_tlast && expect_last;
     end
   end
 

@@ -4,6 +4,10 @@ set_thread_count $::env(THREADS)
 set corner $::env(CHECK_CORNER)
 set insertion_limit 350.0
 set skew_limit 80.0
+# The top balances against the mean arrival of each clock at the block's registers, so a new layout keeps
+# release 1.7's means (doc/integration.rst, Clocks) within a tolerance.
+set mean_reference [dict create ss {clk 238.8 pclk 59.4} tt {clk 178.1 pclk 44.0} ff {clk 143.9 pclk 35.3}]
+set mean_tolerance 10.0
 
 # Corner
 set libraries [dict get [dict create ss $::env(LIBERTY_SLOW) tt $::env(LIBERTY_TYPICAL) ff $::env(LIBERTY_FAST)] $corner]
@@ -118,6 +122,22 @@ if {$insertion > $insertion_limit} {
 if {$skew > $skew_limit} {
   puts "clock: FAIL $corner: skew over the limit"
   incr failed
+}
+
+# Mean arrival of each clock at its registers, midway between early and late, as the constraints' port
+# budgets take it from the helper that they source
+foreach clock {clk pclk} {
+  set mean [mean_clock_arrival $clock]
+  if {![string is double -strict $mean] || $mean <= 0} {
+    puts "clock: FAIL $corner: no mean arrival of $clock"
+    exit 1
+  }
+  set reference [dict get $mean_reference $corner $clock]
+  puts [format "clock: %s: %s mean arrival %.1f ps, release 1.7 %.1f, within %.0f" $corner $clock $mean $reference $mean_tolerance]
+  if {abs($mean - $reference) > $mean_tolerance} {
+    puts "clock: FAIL $corner: $clock mean arrival moved from release 1.7's"
+    incr failed
+  }
 }
 
 # Slew limit on clock paths

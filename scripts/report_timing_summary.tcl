@@ -221,6 +221,18 @@ proc path_json {end limit} {
     [get_property $end slack] $limit_text [expr {[touches_sram $end] ? "true" : "false"}] [json_string $start] [json_string $finish]]
 }
 
+# Endpoints of a group with negative slack, each counted once
+proc failing_of {ranges delay} {
+  set names {}
+  foreach range $ranges {
+    foreach end [find_timing_paths {*}$range -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+      dict set names [get_full_name [get_property $end endpoint]] 1
+    }
+  }
+  return [dict size $names]
+}
+
 proc worst_of {ranges delay} {
   set worst ""
   foreach range $ranges {
@@ -296,10 +308,11 @@ foreach {check delay} {setup max hold min} {
     if {[dict exists $crossings $group] && $limit eq ""} {
       fail "no max delay between [string map {" to " " and "} $group] in the constraints"
     }
-    lappend rows "[json_string $group]: [path_json $end $limit]"
-    puts [format "timing: %s %s: %s %s %+.1f ps%s%s, %s -> %s" $mode $corner $check $group [get_property $end slack] \
+    set group_failing [failing_of $ranges $delay]
+    lappend rows "[json_string $group]: [string range [path_json $end $limit] 0 end-1], \"failing\": $group_failing\}"
+    puts [format "timing: %s %s: %s %s %+.1f ps%s%s, %d failing, %s -> %s" $mode $corner $check $group [get_property $end slack] \
       [expr {$limit eq "" ? "" : " against [format %.0f $limit] ps"}] [expr {[touches_sram $end] ? ", through an SRAM" : ""}] \
-      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      $group_failing [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     report_checks -from [get_property $end startpoint] -to [get_property $end endpoint] -path_delay $delay \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1
   }

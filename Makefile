@@ -13,17 +13,17 @@ RTL_LIST ?= rtl/files.f
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's/\#.*//' $(RTL_LIST)),$(RTL_LIST))
 
 # Core clock period (ps) of the functional constraints
-# One layout serves the 1.0 GHz part and the 1.1 GHz grade, so synthesis and layout close it at the grade's
-# period, and sign-off times it at both.
-CORE_PERIOD ?= 909
-CORE_PERIODS := 1000 909
+# One layout serves the 1.0 GHz part and the 1.1 and 1.2 GHz grades, so synthesis and layout close it at the
+# fastest grade's period, and sign-off times it at all three.
+CORE_PERIOD ?= 833
+CORE_PERIODS := 1000 909 833
 
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-# Sign-off configurations: the 1.0 GHz part and the 1.1 GHz grade, on one layout
+# Sign-off configurations: the 1.0 GHz part and the 1.1 and 1.2 GHz grades, on one layout
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1g1
+SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1g1 $(DESIGN)_1g2
 PYTHON_EXE ?= python3
 
 FLOW_DIR ?= build/flow
@@ -157,9 +157,9 @@ release_netlist.1.7 := final.v
 # rebuilt from the base release's commit and held to that release's SHA-1 before anything is patched. The
 # new sources are the tree's, or those of ECO_NEW_COMMIT, which are unpacked into the ECO's folder and
 # synthesized with the tree's settings.
-# This tree's layout, release 1.7, is a metal-only ECO on release 1.6, which stays the base for a chip that
-# wants no change. Release 1.5 stays the base for the old outline.
-ECO_BASE ?= 1.6
+# Release 1.7, a metal-only ECO on release 1.6, stays the base for a chip that wants no change from it, and
+# release 1.5 the base for the old outline. This tree's layout is a new one.
+ECO_BASE ?= 1.7
 # cells: new cells placed and routed with the start's; metal: the patch on spare cells, metal and vias only
 ECO_MODE ?= metal
 # The spare gates of a cluster (flops aside) and their tie cell, as the layout settings give them
@@ -187,10 +187,9 @@ else
 endif
 
 # The released layout, its netlist before layout and its RTL
-# Release 1.7 is a metal-only ECO on release 1.6, so its layout is the ECO's.
-LAYOUT_DIR := $(ECO_DIR)
-LAYOUT_SYNTH := $(ECO_NEW_SYNTH)
-LAYOUT_RTL_FILES = $(ECO_NEW_RTL_FILES)
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_SYNTH := $(FLOW_DIR)/synth.v
+LAYOUT_RTL_FILES = $(RTL_FILES)
 # An ECO's layout has a patch report, and a metal-only one its used spares and cut gates.
 LAYOUT_IS_ECO := $(filter $(ECO_DIR),$(LAYOUT_DIR))
 LAYOUT_PATCH_REPORT := $(if $(LAYOUT_IS_ECO),$(LAYOUT_DIR)/patch_report.txt)
@@ -423,14 +422,14 @@ eco-replay:
 
 # The metal-only stage must stop, and add no cell, on more added registers at one place than free spare flops
 # within reach, on an added register whose clock has no leaf net within reach, and on a patch with more gates
-# of one kind than free spares within reach. The inputs are test cases written for release 1.3.
-ECO_STOP_START = $(call release_dir,1.3)
+# of one kind than free spares within reach. The cases name registers of the RTL, and run on the tree's layout.
+ECO_STOP_START = $(LAYOUT_DIR)
 ECO_STOPS := flops_exhausted:no-free-SDFHx1_ASAP7_75t_L-within clock_out_of_reach:no-leaf-net-of-the-clock \
   spares_exhausted:no-free-XOR2x1_ASAP7_75t_L-within
 
 .PHONY: eco-stops
 
-eco-stops: $(RELEASE_FOLDER)/1.3/built | $(ECO_STOP_DIR)/logs
+eco-stops: $(ECO_STOP_START)/final.odb | $(ECO_STOP_DIR)/logs
 	for stop in $(ECO_STOPS); do \
 	  case=$${stop%%:*}; says="$$(echo $${stop#*:} | tr '-' ' ')"; \
 	  rm -f $(ECO_STOP_DIR)/$$case.odb; \
@@ -553,7 +552,7 @@ bump-check: $(BUMP_FILES)
 # set_driving_cell, since the top supplies its own drivers and a model may count ours into every arc.
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow fast
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _func.sdc _func_1g1.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib) \
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _func.sdc _func_1g1.sdc _func_1g2.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib) \
   $(VIEW_CORNERS:%=_shift_%.lib))
 VIEW_MODEL_SDC := $(FLOW_DIR)/func_model.sdc
 VIEW_SHIFT_MODEL_SDC := $(FLOW_DIR)/shift_model.sdc
@@ -620,6 +619,7 @@ $(VIEW_DIR)/$(DESIGN)_$(1).sdc: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).sp
 endef
 $(eval $(call view_sdc,func,func,1000))
 $(eval $(call view_sdc,func_1g1,func,909))
+$(eval $(call view_sdc,func_1g2,func,833))
 $(eval $(call view_sdc,shift,shift,1000))
 
 $(VIEW_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.def | $(VIEW_DIR)
@@ -642,9 +642,9 @@ release-views: $(RELEASED_VIEWS)
 	mkdir -p $(RELEASE_DIR)
 	cp $^ $(RELEASE_DIR)/
 
-# Sign-off of the routed block, rebuilt from the sources, at both grades one after the other
-# Its [frozen] table starts from the DEF of release 1.6, rebuilt from that release's commit.
-FROZEN_BASE := 1.6
+# Sign-off of the routed block, rebuilt from the sources, at each grade one after the other
+# Its [frozen] table starts from the DEF of release 1.7, rebuilt from that release's commit.
+FROZEN_BASE := 1.7
 FROZEN_START_BUILT := $(RELEASE_FOLDER)/$(FROZEN_BASE)/built
 
 # The project's own checks run even when sign-off fails, and any failure fails the target.
@@ -723,6 +723,7 @@ ci-eco: eco-replay eco-replay-metal eco-replay-register eco-stops
 function ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/$(DESIGN)_1g1.toml --only lock,design,bench --out build/signoff/function_1g1
+	signoff run signoff/$(DESIGN)_1g2.toml --only lock,design,bench --out build/signoff/function_1g2
 	$(MAKE) --no-print-directory f1-mutant
 	$(MAKE) --no-print-directory forced-stall
 	$(MAKE) --no-print-directory pcm-held

@@ -1,4 +1,4 @@
-# Sign-off of the vocoder engine at 1.0 GHz, release 1.7
+# Sign-off of the vocoder engine at 1.0 GHz, release 1.8
 # The chip's supply bumps stand on a 50 um grid, VDD and VSS alternating like a chessboard, at the offset
 # that the integration notes give. signoff/vocoder_bumps.toml repeats the drop at the other offsets.
 include = ["signoff/vocoder.limits.toml", "signoff/vocoder_block.toml", "signoff/vocoder_layout.toml", "signoff/bumps/base.toml"]
@@ -13,12 +13,12 @@ vars = { CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Outline of release 1.6, which release 1.7 keeps: 20% below release 1.5's 41,655 um2
+# Outline of release 1.6, which releases 1.7 and 1.8 keep: 20% below release 1.5's 41,655 um2
 [[goal]]
 figure = "die_area_um2"
 max = 33324
 
-# Power on the sustained workload, release 1.6's goal, which release 1.7 keeps: at most 1 mW above release 1.5's 54.5 mW
+# Power on the sustained workload, release 1.6's goal, which releases 1.7 and 1.8 keep: at most 1 mW above release 1.5's 54.5 mW
 [[goal]]
 figure = "power_mw"
 max = 55.5

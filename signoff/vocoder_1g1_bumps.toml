@@ -10,8 +10,8 @@ bumps = "shift_xy"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,19 +1,18 @@
-# The layout of release 1.7 and its benches, which both clock grades sign off
+# The layout of release 1.8 and its benches, which every clock grade signs off
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
-# Release 1.7 is a metal-only change of release 1.6: one spare flop and spare gates rewired, two revision bits
-# moved, and the nets that they touch routed again on M1 to M7. The used spare flop takes the new register's
-# name and is a new sink of a leaf net of the clock tree, so the clock tree check sees it under both names.
+# Release 1.8 is a new layout in release 1.7's slot. A chip that took release 1.7 keeps its floorplan,
+# wiring and supply grid, so the new layout keeps 1.7's ports, pin shapes and order, outline, and the M8
+# and M9 straps with the V8 vias between them, which the chip's grid and bumps meet.
 [frozen]
-start = "build/releases/1.6/source/build/flow/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_registers_2_13", "u_core_regs.pcm_held$_SDFFE_PP0P_"]
-reason = "a metal-only change of release 1.6: every cell, the fill and the clock tree stay as they were, except that the spare flop that holds the new STATUS bit takes the register's name (spare_registers_2_13 becomes u_core_regs.pcm_held) and joins a leaf net of the clock tree, and only signal nets on M1 to M7 are rewired and routed again"
+start = "build/releases/1.7/source/build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "a new layout of release 1.7's function in its slot: the chip's floorplan, wiring and supply grid meet the block at its ports, pins, outline and top straps, so these stay as release 1.7 has them, and placement, clock tree, scan chains, spares and routing on M1 to M7 are new"
 
 # Second testbenches of the same top
 # The forced-stall bench sets the registered stall flags inside the design, which no port-level stimulus
@@ -33,8 +32,8 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5", "+seed=6"]
 # Released views, committed by make release-views
 [[rebuilt]]
 committed = "views/vocoder.lef"
-built = "build/eco/views/vocoder.lef"
+built = "build/flow/views/vocoder.lef"
 
 [[rebuilt]]
 committed = "views/vocoder_*.lib"
-built = "build/eco/views/vocoder_*.lib"
+built = "build/flow/views/vocoder_*.lib"

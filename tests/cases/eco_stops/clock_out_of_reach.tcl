@@ -1,4 +1,4 @@
-# A patch of release 1.3 that adds one register beside the PCM output, clocked by pclk, whose tree ends at
+# A patch that adds one register beside the PCM output, clocked by pclk, whose tree ends at
 # the APB port on the far side of the block. The metal-only stage must stop on it, and add no cell.
 set register [dict create name eco_added0 master SDFHx1_ASAP7_75t_L register_master DFFHQNx1_ASAP7_75t_L q_pin QN \
   q_net eco_r0_qn d_net eco_r0_d clock {port pclk} \

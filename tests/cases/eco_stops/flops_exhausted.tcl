@@ -1,4 +1,4 @@
-# A patch of release 1.3 that adds more registers at one place than free spare flops lie within reach: 60
+# A patch that adds more registers at one place than free spare flops lie within reach: 60
 # registers that read the run flag and drive nothing yet. The metal-only stage must stop on it, and add no cell.
 set registers {}
 for {set index 0} {$index < 60} {incr index} {

@@ -126,6 +126,13 @@ set clock_skew_limit 80
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_L
+# The chip top balances clk against the mean arrival at the block's registers that release 1.7 handed over
+# (ps, SS and FF). A buffer ahead of the tree's root makes up what a faster tree lacks, and the one that
+# lands nearest at both corners is kept. Extraction reads the mean about 5 ps earlier than the tree stage's
+# placement estimate.
+set clock_mean_target {slow 238.8 fast 143.9}
+set clock_mean_offset -5.0
+set clock_latency_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Timing repair (ps)
 set setup_margin 15

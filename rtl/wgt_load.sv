@@ -196,17 +196,20 @@ module wgt_load
   end
 
   // Row register, also holding the header while it is checked
-  // Each half loads in every cycle in which the port is open for its beat,
-  // valid or not, so that wgt_tvalid drives no wide enable. A beat without
-  // valid leaves the half loading, and the valid one that follows overwrites
-  // it before the half is read.
+  // The lower half loads in every cycle in which the port is open for its
+  // beat, valid or not, so that wgt_tvalid drives no wide enable. A beat
+  // without valid leaves the half loading, and the valid one that follows
+  // overwrites it before the half is read. The upper half is read only in
+  // the cycle after its beat is taken, by the row write, so it loads every
+  // beat that the port shows and needs no enable at all.
   always_ff @(posedge clk) begin
     if (open_port && ((phase == HEADER) || ((phase == DATA) && !half))) begin
       wgt_wr_data[127:0] <= wgt_tdata;
     end
-    if (open_port && (phase == DATA) && half) begin
-      wgt_wr_data[255:128] <= wgt_tdata;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    wgt_wr_data[255:128] <= wgt_tdata;
   end
 
   // Bank write

@@ -8,6 +8,38 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# Port buffers
+# A port's buffer joins the region of the registers that it serves, so that it stands between them and the
+# pins. Left outside, it was legalised below the region, and every data bit ran through the region twice.
+foreach {stream edge depth length patterns} $port_register_regions {
+  set group [$block findGroup ${stream}_port]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$port_net getITerms] {
+      set buffer [$iterm getInst]
+      if {[$buffer getGroup] ne "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+      set serves 0
+      foreach pin [$buffer getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] eq [$port_net getName]} continue
+        foreach other [$net getITerms] {
+          set member [[$other getInst] getGroup]
+          if {$member ne "NULL" && [$member getName] eq [$group getName]} {
+            set serves 1
+          }
+        }
+      }
+      if {$serves} {
+        $group addInst $buffer
+        incr joined
+      }
+    }
+  }
+  puts "detail_place: $joined port buffers join the port registers of $stream"
+}
+
 # Legalisation
 detailed_placement
 improve_placement

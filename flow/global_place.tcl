@@ -20,6 +20,22 @@ foreach {stream edge depth length patterns} $port_register_regions {
       error "global_place: no register matches $pattern"
     }
   }
+
+  # The gate in front of each register, its load multiplexer mostly, joins it. Left outside, every bit
+  # crossed the region's edge twice more, and the weight region's edge ran short of vertical tracks.
+  set gates 0
+  foreach inst [$group getInsts] {
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+    foreach iterm [[$d getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      if {[$driver getGroup] ne "NULL"} continue
+      $group addInst $driver
+      incr gates
+    }
+  }
+  puts "global_place: $gates gates in front of the port registers of $stream join them"
   puts "global_place: [llength [$group getInsts]] port registers of $stream in their region"
 }
 

@@ -145,6 +145,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Routing
 set clock_layer_bottom M4
 set route_adjustment 0.2
+# M6 and M7 carry no cell pins, so they give up fewer tracks. Each trial at 0.2 ended with an edge or two
+# one track over on M6 where a gcell straddles an SRAM's edge, with free tracks there (runs c2 and h2).
+set route_adjustment_upper_layers {M6 M7}
+set route_adjustment_upper 0.1
 set route_iterations 100
 
 # Fill

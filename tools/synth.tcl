@@ -27,7 +27,7 @@ if {[llength $revision_cells]} {
   set_dont_touch $revision_cells
 }
 
-synthesize -stages $::env(SYNTH_STAGES)
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 # Results
 report_results

@@ -46,7 +46,7 @@ checks:
 $(CHECK_DIR):
 	mkdir -p $@
 
-# Global stall slack at each corner, at both periods
+# Global stall slack at each corner, at every grade's period
 stall-slack: $(CHECK_DATABASE) $(CHECK_PARASITICS) | $(CHECK_DIR)
 	@failed=0; \
 	for period in $(CORE_PERIODS); do \
@@ -276,19 +276,22 @@ unit-picture: $(LAYOUT_DIR)/final.def
 	  -fuzz 0 -fill none +opaque gray60 \) -composite $(UNIT_PICTURE)
 	convert $(UNIT_PICTURE) -resize 640x -colors 64 -strip $(UNIT_PICTURE_COPY)
 
-# Setup and hold summary of both grades at SS, TT and FF, one mode and corner a session, not part of checks
+# Setup and hold summary of every grade at SS, TT and FF, one mode and corner a session, not part of checks
 # The functional mode is timed at each grade's period with that grade's sign-off parasitics. Scan shift does
 # not depend on the core period, so it is timed once, with the parasitics of the 1.0 GHz run. The tables for
 # the timing document are written beside the results, and each grade's sign-off slack is compared with ours.
 TIMING_DIR ?= $(CHECK_DIR)/timing
 TIMING_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 TIMING_SIGNOFF_DIR_1G1 ?= build/signoff/$(DESIGN)_1g1
+TIMING_SIGNOFF_DIR_1G2 ?= build/signoff/$(DESIGN)_1g2
 TIMING_RUN ?= signoff-10
 TIMING_RUN_1G1 ?= $(TIMING_RUN)
+TIMING_RUN_1G2 ?= $(TIMING_RUN)
 TIMING_LAYOUT ?= $(LAYOUT_DIR)/final.def
-# CORE_PERIODS names the 1.0 GHz part's period first and the grade's second.
-TIMING_PERIOD := $(firstword $(CORE_PERIODS))
-TIMING_PERIOD_1G1 := $(lastword $(CORE_PERIODS))
+# CORE_PERIODS names the 1.0 GHz part's period first, then the 1.1 and the 1.2 GHz grades'.
+TIMING_PERIOD := $(word 1,$(CORE_PERIODS))
+TIMING_PERIOD_1G1 := $(word 2,$(CORE_PERIODS))
+TIMING_PERIOD_1G2 := $(word 3,$(CORE_PERIODS))
 # Our session may pick another reference register for the port budgets than sign-off's, a few picoseconds
 # of clock arrival apart, so a WNS may differ from sign-off's by up to 5 ps before the summary fails.
 TIMING_TOLERANCE ?= 5
@@ -298,6 +301,7 @@ timing_summary = timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/timing_summary -
   --database $(CHECK_DATABASE) --layout $(TIMING_LAYOUT) --checks $(CHECK_DIR) --tolerance $(TIMING_TOLERANCE) \
   --grade $(TIMING_PERIOD) "$(TIMING_RUN)" $(TIMING_SIGNOFF_DIR) signoff/$(DESIGN).limits.toml \
   --grade $(TIMING_PERIOD_1G1) "$(TIMING_RUN_1G1)" $(TIMING_SIGNOFF_DIR_1G1) signoff/$(DESIGN)_1g1.limits.toml \
+  --grade $(TIMING_PERIOD_1G2) "$(TIMING_RUN_1G2)" $(TIMING_SIGNOFF_DIR_1G2) signoff/$(DESIGN)_1g2.limits.toml \
   --tables $(TIMING_DIR)/tables.rst
 
 .PHONY: timing-summary timing-document timing-corners
@@ -310,6 +314,7 @@ timing-summary:
 	@failed=0; \
 	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR) timing-corners || failed=1; \
 	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD_1G1) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR_1G1) timing-corners || failed=1; \
+	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD_1G2) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR_1G2) timing-corners || failed=1; \
 	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD) TIMING_MODE=shift TIMING_FOLDER=$(TIMING_SIGNOFF_DIR) timing-corners || failed=1; \
 	exit $$failed
 	$(timing_summary)

@@ -217,8 +217,8 @@ LAYOUT_STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 
 stage_input = $(if $(2),$(FLOW_DIR)/$(lastword $(2)).odb,$(FLOW_DIR)/synth.v)
 
-# The floorplan keeps the pin order of release 1.5
-stage_reads.floorplan := flow/pin_order.tcl
+# The floorplan keeps the pins of release 1.7
+stage_reads.floorplan := flow/pin_places.tcl
 stage_loader = $(if $(filter $(1),$(ROUTE_STAGES)),flow/load_corners.tcl,flow/load.tcl)
 
 define layout_stage
@@ -510,16 +510,16 @@ f1-mutant:
 	grep -h "BENCH FAIL: step" $(F1_MUTANT_DIR)/signoff/bench/*.log | head -1
 	@echo "f1-mutant: PASS, start_meets_error fails on the mutant"
 
-# Pin order
-# flow/pin_order.tcl holds the edge and order of every signal pin in the abstract of release 1.5, which a
-# new outline keeps. make pin-order writes it again from that release's commit.
-PIN_ORDER_RELEASE := 1.5
+# Pins
+# flow/pin_places.tcl holds the layer and shape of every signal pin in the abstract of release 1.7, which a
+# new layout in its slot keeps. make pin-places writes it again from that release's commit.
+PIN_PLACES_RELEASE := 1.7
 
-.PHONY: pin-order
+.PHONY: pin-places
 
-pin-order:
-	python3 scripts/pin_order.py --commit $(release_commit.$(PIN_ORDER_RELEASE)) --lef views/$(DESIGN).lef \
-	  --release $(PIN_ORDER_RELEASE) --out flow/pin_order.tcl
+pin-places:
+	python3 scripts/pin_places.py --commit $(release_commit.$(PIN_PLACES_RELEASE)) --lef views/$(DESIGN).lef \
+	  --release $(PIN_PLACES_RELEASE) --out flow/pin_places.tcl
 
 # Supply bumps for the static drop
 # The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the

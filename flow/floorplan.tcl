@@ -140,7 +140,6 @@ foreach {west_name east_name} {u_hist_0 u_hist_1 u_hist_2 u_hist_3} {
 # regions, after the scan swap has made the flops anew.
 set north_west [expr {$core_lx + 2 * $weight_width + $weight_channel + $macro_halo}]
 set north_east [expr {$east_x - $weight_channel - $weight_width - $macro_halo}]
-set port_spans {}
 foreach {stream edge depth length patterns} $port_register_regions {
   switch -- $edge {
     left - right {
@@ -170,7 +169,6 @@ foreach {stream edge depth length patterns} $port_register_regions {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {um $value}]
   odb::dbGroup_create $region ${stream}_port
-  dict set port_spans $stream $low-$high
   puts "floorplan: port registers of $stream in [format {%.2f %.2f %.2f %.2f} {*}$box]"
 }
 
@@ -179,77 +177,26 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# Each interface sits on its own stretch of edge, clear of the macros.
-set side_top [expr {$weight_y - $macro_halo}]
-set south_west [expr {$history_x - $macro_halo}]
-set south_east [expr {$history_x + $history_span + $macro_halo}]
-set clock_west [expr {$history_x + 2 * $history_width + $history_channel + $macro_halo}]
-set clock_east [expr {$clock_west + $history_pair_gap - 2 * $macro_halo}]
-
-# Each edge keeps the order that release 1.5's abstract gave its pins, so the chip's wiring to the block
-# keeps its order too. An edge's stretches follow one another west to east or south to north, and each takes
-# the run of the order that matches its ports, as one group in that order.
-source [file join [file dirname [info script]] $pin_order_file]
-
-proc place_edge {edge order stretches} {
-  set block [ord::get_db_block]
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      lappend ports [$bterm getName]
-    }
-  }
-  set runs {}
-  set last 0
-  foreach name $order {
-    if {$name ni $ports} {
-      error "floorplan: pin $name of the $edge order is not a port of the netlist"
-    }
-    set index -1
-    set position 0
-    foreach {patterns region} $stretches {
-      foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-          set index $position
-        }
-      }
-      if {$index >= 0} {
-        break
-      }
-      incr position
-    }
-    if {$index < 0} {
-      error "floorplan: pin $name of the $edge order belongs to no stretch of that edge"
-    }
-    if {$index < $last} {
-      error "floorplan: pin $name comes after a pin of a later stretch of the $edge edge"
-    }
-    set last $index
-    dict lappend runs $index $name
-  }
-  dict for {index names} $runs {
-    set region [lindex $stretches [expr {2 * $index + 1}]]
-    set_io_pin_constraint -pin_names $names -region $edge:$region
-    set_io_pin_constraint -pin_names $names -group -order
-  }
-  return [llength $order]
-}
-
-set ordered 0
-incr ordered [place_edge top $pin_order_north [list {wgt_*} [dict get $port_spans wgt]]]
-incr ordered [place_edge left $pin_order_west [list {mel_* apb_* pclk presetn} [dict get $port_spans mel]]]
-incr ordered [place_edge right $pin_order_east [list {pcm_*} [dict get $port_spans pcm]]]
-incr ordered [place_edge bottom $pin_order_south [list {scan_en scan_in*} $core_lx-$south_west {clk rst_n} $clock_west-$clock_east \
-  {scan_out*} $south_east-$core_ux]]
-set signal_ports 0
+# Every signal pin takes the layer and shape that release 1.7's abstract gives it, so that a chip built
+# for release 1.7 meets the same pins. Release 1.7 kept the edge and order of release 1.5's pins.
+source [file join [file dirname [info script]] $pin_places_file]
+set signal_ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr signal_ports
+    lappend signal_ports [$bterm getName]
   }
 }
-if {$ordered != $signal_ports} {
-  error "floorplan: the pin order names $ordered pins, and the netlist has $signal_ports signal ports"
+if {[llength $signal_ports] != [dict size $pin_places]} {
+  error "floorplan: the netlist has [llength $signal_ports] signal ports, and [dict size $pin_places] pins have places"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+foreach name $signal_ports {
+  if {![dict exists $pin_places $name]} {
+    error "floorplan: port $name has no place"
+  }
+  lassign [dict get $pin_places $name] layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+puts "floorplan: [llength $signal_ports] pins placed as release 1.7 has them"
 
 write_db $::env(STAGE_OUTPUT)

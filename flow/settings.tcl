@@ -19,8 +19,8 @@ set port_register_regions {
 # Core width and height of release 1.6, a die of 215.622 x 153.900 um: 20.3% less area than release 1.5's
 # 237.114 x 168.210 um core, which was fixed at RTL freeze from the first netlist's cell area
 set frozen_core {211.302 149.580}
-# Edge and order of every signal pin, as release 1.5 handed them over
-set pin_order_file pin_order.tcl
+# Layer and shape of every signal pin, as release 1.7 handed them over
+set pin_places_file pin_places.tcl
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layer_bottom M2

@@ -547,16 +547,23 @@ bump-check: $(BUMP_FILES)
 	done; echo "bump-check: PASS"
 
 # Hand-off views
-# Each corner's Liberty comes from a session that loads that corner alone, because with both loaded the fast
-# model would take the slow clock-to-output. The models read a copy of the functional constraints without
+# Each corner's Liberty comes from a session that loads that corner alone, because with several loaded a
+# model takes another corner's delays. The models read a copy of the functional constraints without
 # set_driving_cell, since the top supplies its own drivers and a model may count ours into every arc.
 VIEW_DIR := $(LAYOUT_DIR)/views
-VIEW_CORNERS := slow fast
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _func.sdc _func_1g1.sdc _func_1g2.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib) \
-  $(VIEW_CORNERS:%=_shift_%.lib))
+VIEW_CORNERS := slow typical fast
+# Each grade's functional constraints take the grade's name and period (vocoder_1g1:909 gives func_1g1 at 909 ps).
+VIEW_GRADES := $(join $(SIGNOFF_GRADES),$(addprefix :,$(CORE_PERIODS)))
+view_grade_sdc = func$(patsubst $(DESIGN)%,%,$(firstword $(subst :, ,$(1))))
+view_grade_period = $(lastword $(subst :, ,$(1)))
+VIEW_FUNC_SDCS := $(foreach grade,$(VIEW_GRADES),$(VIEW_DIR)/$(DESIGN)_$(call view_grade_sdc,$(grade)).sdc)
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _shift.sdc $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_shift_%.lib)) \
+  $(VIEW_FUNC_SDCS)
 VIEW_MODEL_SDC := $(FLOW_DIR)/func_model.sdc
 VIEW_SHIFT_MODEL_SDC := $(FLOW_DIR)/shift_model.sdc
-view_liberty = $(if $(filter slow,$(1)),$(LIBERTY_SLOW),$(LIBERTY_FAST))
+view_liberty.slow = $(LIBERTY_SLOW)
+view_liberty.typical = $(LIBERTY_TYPICAL)
+view_liberty.fast = $(LIBERTY_FAST)
 
 # The LEF and the models are committed under views/ as well, and sign-off holds them equal to the built ones.
 # The writer heads each file with its own name and build, and that line gives way to one naming the make
@@ -589,7 +596,7 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_ABSTRACT_DB) $(call content,flow/write_abstrac
 	mv $@.tmp $@
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef $(VIEW_MODEL_SDC) $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
-	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBERTY_FILES="$(call view_liberty,$*)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBERTY_FILES="$(view_liberty.$*)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
 	  VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIBERTY=$@.tmp \
 	  $(call router,flow/write_timing_view.tcl,$(LAYOUT_DIR)/logs/view_$*_lib.log) > /dev/null \
 	  || { tail -20 $(LAYOUT_DIR)/logs/view_$*_lib.log; exit 1; }
@@ -599,7 +606,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef 
 
 # Scan shift models, one corner a session like the functional ones
 $(VIEW_DIR)/$(DESIGN)_shift_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).spef $(VIEW_SHIFT_MODEL_SDC) $(call content,flow/write_timing_view.tcl) | $(VIEW_DIR)
-	STAGE_INPUT=$< VIEW_CORNER=shift_$* VIEW_LIBERTY_FILES="$(call view_liberty,$*)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+	STAGE_INPUT=$< VIEW_CORNER=shift_$* VIEW_LIBERTY_FILES="$(view_liberty.$*)" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
 	  VIEW_SDC=$(VIEW_SHIFT_MODEL_SDC) VIEW_LIBERTY=$@.tmp \
 	  $(call router,flow/write_timing_view.tcl,$(LAYOUT_DIR)/logs/view_shift_$*_lib.log) > /dev/null \
 	  || { tail -20 $(LAYOUT_DIR)/logs/view_shift_$*_lib.log; exit 1; }
@@ -617,9 +624,7 @@ $(VIEW_DIR)/$(DESIGN)_$(1).sdc: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(DESIGN).sp
 	  || { tail -20 $(LAYOUT_DIR)/logs/view_$(1)_sdc.log; exit 1; }
 	mv $$@.tmp $$@
 endef
-$(eval $(call view_sdc,func,func,1000))
-$(eval $(call view_sdc,func_1g1,func,909))
-$(eval $(call view_sdc,func_1g2,func,833))
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc,$(call view_grade_sdc,$(grade)),func,$(call view_grade_period,$(grade)))))
 $(eval $(call view_sdc,shift,shift,1000))
 
 $(VIEW_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.def | $(VIEW_DIR)

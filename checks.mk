@@ -163,7 +163,7 @@ paths: $(CHECK_DATABASE) $(CHECK_PARASITICS)
 # Hand-off views against the routed block, run once after make views and not part of checks
 # Each Liberty model, functional and scan shift, is timed in a top of one instance and held to flat timing of
 # the block at its corner, with sign-off's parasitics and the constraints that the model was written from.
-# The LEF is held to the DEF.
+# The LEF is held to the DEF, and each grade's written constraints to its period.
 VIEW_CHECK_DIR ?= $(CHECK_DIR)/views
 VIEW_CHECK_LAYOUT ?= $(LAYOUT_DIR)/final.def
 VIEW_CHECK_LEF ?= $(VIEW_DIR)/$(DESIGN).lef
@@ -173,10 +173,12 @@ VIEW_CHECK_MODES ?= func shift
 VIEW_SHIFT_MODEL_SDC ?= $(dir $(VIEW_MODEL_SDC))shift_model.sdc
 
 # Slews and loads that a top presents
-# Inputs and clock ports switch as a BUFx2 drives them, beside the pin (2.88 fF: 22 ps at SS, 10.5 ps at FF)
-# or at the end of about 150 um of top wire (23 fF: 137 and 63 ps). Outputs carry one gate beside the pin
-# (1 fF), sign-off's 5 fF and such a wire (20 fF), which falls between the model's table points.
+# Inputs and clock ports switch as a BUFx2 drives them, beside the pin (2.88 fF: 22 ps at SS, 15 ps at TT,
+# 10.5 ps at FF) or at the end of about 150 um of top wire (23 fF: 137, 89 and 63 ps). The typical slews
+# come from the same drivers, so they lie between the slow and fast ones. Outputs carry one gate beside the
+# pin (1 fF), sign-off's 5 fF and such a wire (20 fF), which falls between the model's table points.
 VIEW_CHECK_SLEWS_slow ?= 20 140
+VIEW_CHECK_SLEWS_typical ?= 15 90
 VIEW_CHECK_SLEWS_fast ?= 10 65
 VIEW_CHECK_LOADS ?= 1 5 20
 
@@ -191,8 +193,11 @@ VIEW_CHECK_TOLERANCES ?= setup=5 hold=2 clock_output_late=5 clock_output_early=2
 
 view_check_model = $(VIEW_CHECK_MODELS)/$(DESIGN)_$(if $(filter shift,$(1)),shift_)$(2).lib
 view_check_sdc = $(if $(filter shift,$(1)),$(VIEW_SHIFT_MODEL_SDC),$(VIEW_MODEL_SDC))
-view_check_parasitics = $(VIEW_CHECK_PARASITICS)/$(if $(filter slow,$(1)),SS,FF).spef
-view_check_inputs = $(VIEW_CHECK_LAYOUT) $(VIEW_CHECK_LEF) $(VIEW_DIR)/$(DESIGN).v \
+view_check_spef.slow := SS
+view_check_spef.typical := TT
+view_check_spef.fast := FF
+view_check_parasitics = $(VIEW_CHECK_PARASITICS)/$(view_check_spef.$(1)).spef
+view_check_inputs = $(VIEW_CHECK_LAYOUT) $(VIEW_CHECK_LEF) $(VIEW_DIR)/$(DESIGN).v $(VIEW_FUNC_SDCS) $(VIEW_DIR)/$(DESIGN)_shift.sdc \
   $(foreach mode,$(VIEW_CHECK_MODES),$(call view_check_sdc,$(mode)) \
     $(foreach corner,$(VIEW_CORNERS),$(call view_check_model,$(mode),$(corner)) $(call view_check_parasitics,$(corner))))
 
@@ -201,6 +206,15 @@ view_check_session = CHECK_CORNER=$(2) CHECK_SDC=$(call view_check_sdc,$(1)) CHE
   CHECK_LOADS="$(VIEW_CHECK_LOADS)" CHECK_OUTPUT=$(VIEW_CHECK_DIR)/$(3)_$(1)_$(2).txt $(4) \
   $(call check_router,scripts/check_views.tcl,$(5),$(VIEW_CHECK_DIR)/$(3)_$(1)_$(2).log) \
   || { grep -E "Error|ERROR" $(VIEW_CHECK_DIR)/$(3)_$(1)_$(2).log; echo "view-check: the $(3) session of $(1) at $(2) stopped"; exit 1; }
+
+# $(call view_check_period,GRADE): the core clock period of one grade's written constraints
+view_check_period = file=$(VIEW_DIR)/$(DESIGN)_$(call view_grade_sdc,$(1)).sdc; \
+  period=$$(awk '$$1 == "create_clock" && / -name clk / { for (i = 2; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' $$file); \
+  if [ -n "$$period" ] && awk -v found="$$period" 'BEGIN { exit !(found + 0 == $(call view_grade_period,$(1))) }'; then \
+    echo "view-check: $$file clocks clk at $$period ps"; \
+  else \
+    echo "view-check: FAIL, $$file clocks clk at '$$period' ps, where its grade needs $(call view_grade_period,$(1))"; status=1; \
+  fi;
 
 .PHONY: view-check
 
@@ -221,17 +235,31 @@ view-check: views | $(CHECK_DIR)
 	    --run $(mode)_$(corner) $(VIEW_CHECK_DIR)/model_$(mode)_$(corner).txt $(VIEW_CHECK_DIR)/flat_$(mode)_$(corner).txt)) \
 	  || status=1; \
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_views abstract --lef $(VIEW_CHECK_LEF) --def $(VIEW_CHECK_LAYOUT) || status=1; \
+	$(foreach grade,$(VIEW_GRADES),$(call view_check_period,$(grade))) \
 	$(MAKE) --no-print-directory view-period-check || status=1; \
 	exit $$status
 
-# The functional models written again at the other grade's period must equal the built ones apart from
-# their comment lines, so that one set of models serves both grades. VIEW_PERIOD_MODEL_slow and _fast name
-# the models to hold.
+# The functional models written again at each other grade's period must equal the built ones apart from
+# their comment lines, so that one set of models serves every grade. The minimum period alone moves, by
+# about 0.0002 ps from one period to the next, and it is held to 0.01 ps. VIEW_PERIOD_MODEL_slow, _typical
+# and _fast can name other models to hold.
 VIEW_PERIOD_DIR ?= $(CHECK_DIR)/views_period
-VIEW_PERIOD_MODEL_slow ?= $(VIEW_DIR)/$(DESIGN)_slow.lib
-VIEW_PERIOD_MODEL_fast ?= $(VIEW_DIR)/$(DESIGN)_fast.lib
-VIEW_OTHER_PERIOD := $(firstword $(filter-out $(CORE_PERIOD),$(CORE_PERIODS)))
-view_body = grep -v '^[[:space:]]*/[*].*[*]/[[:space:]]*$$' $(1) | tail -n +2 > $(2)
+VIEW_PERIOD_TOLERANCE ?= 0.01
+VIEW_OTHER_PERIODS = $(filter-out $(CORE_PERIOD),$(CORE_PERIODS))
+view_period_model = $(or $(VIEW_PERIOD_MODEL_$(1)),$(VIEW_DIR)/$(DESIGN)_$(1).lib)
+
+# $(call view_period_compare,CORNER,PERIOD): the model of one corner written at one period against the built one
+view_period_compare = written=$(VIEW_PERIOD_DIR)/$(DESIGN)_$(1)_$(2).lib; \
+  if [ ! -s $(call view_period_model,$(1)) ]; then \
+    echo "view-period-check: FAIL, $(call view_period_model,$(1)) is missing or empty"; status=1; \
+  elif ! STAGE_INPUT=$(LAYOUT_DIR)/final.odb VIEW_CORNER=$(1) VIEW_LIBERTY_FILES="$(view_liberty.$(1))" \
+    VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIBERTY=$$written CORE_PERIOD=$(2) \
+    $(call router,flow/write_timing_view.tcl,$(VIEW_PERIOD_DIR)/$(1)_$(2).log) > /dev/null; then \
+    echo "view-period-check: FAIL, the $(1) model at $(2) ps was not written, see $(VIEW_PERIOD_DIR)/$(1)_$(2).log"; status=1; \
+  else \
+    timeout $(CHECK_TIMEOUT) python3 scripts/check_views same --name "$(1) model at $(2) ps" --built $(call view_period_model,$(1)) \
+      --written $$written --period-tolerance $(VIEW_PERIOD_TOLERANCE) || status=1; \
+  fi;
 
 .PHONY: view-period-check
 
@@ -239,22 +267,10 @@ view-period-check: views
 	rm -rf $(VIEW_PERIOD_DIR)
 	mkdir -p $(VIEW_PERIOD_DIR)
 	@status=0; \
-	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then model=$(VIEW_PERIOD_MODEL_slow); libraries="$(LIBERTY_SLOW)"; \
-	  else model=$(VIEW_PERIOD_MODEL_fast); libraries="$(LIBERTY_FAST)"; fi; \
-	  written=$(VIEW_PERIOD_DIR)/$(DESIGN)_$$corner.lib; \
-	  STAGE_INPUT=$(LAYOUT_DIR)/final.odb VIEW_CORNER=$$corner VIEW_LIBERTY_FILES="$$libraries" VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
-	    VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIBERTY=$$written CORE_PERIOD=$(VIEW_OTHER_PERIOD) \
-	    $(call router,flow/write_timing_view.tcl,$(VIEW_PERIOD_DIR)/$$corner.log) > /dev/null \
-	    || { echo "view-period-check: the $$corner model at $(VIEW_OTHER_PERIOD) ps was not written"; exit 1; }; \
-	  $(call view_body,$$model,$(VIEW_PERIOD_DIR)/built_$$corner.txt); \
-	  $(call view_body,$$written,$(VIEW_PERIOD_DIR)/other_$$corner.txt); \
-	  test -s $(VIEW_PERIOD_DIR)/built_$$corner.txt || { echo "view-period-check: $$model is empty"; exit 1; }; \
-	  lines=$$(diff $(VIEW_PERIOD_DIR)/built_$$corner.txt $(VIEW_PERIOD_DIR)/other_$$corner.txt | grep -c '^[<>]'); \
-	  if [ "$$lines" -eq 0 ]; then echo "view-period-check: $$corner model at $(VIEW_OTHER_PERIOD) ps equals $$model"; \
-	  else echo "view-period-check: FAIL, the $$corner model at $(VIEW_OTHER_PERIOD) ps differs from $$model in $$lines lines"; status=1; fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "view-period-check: PASS"; fi; \
+	$(if $(VIEW_OTHER_PERIODS),,echo "view-period-check: FAIL, CORE_PERIODS names no period beside $(CORE_PERIOD)"; status=1;) \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach period,$(VIEW_OTHER_PERIODS),$(call view_period_compare,$(corner),$(period)))) \
+	if [ $$status -eq 0 ]; then echo "view-period-check: PASS, $(words $(VIEW_CORNERS)) corners at $(VIEW_OTHER_PERIODS) ps"; \
+	else echo "view-period-check: FAIL"; fi; \
 	exit $$status
 
 # Placed cells coloured by unit, and the reduced copy that the run records show

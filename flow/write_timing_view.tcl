@@ -14,6 +14,12 @@ if {[info exists ::env(VIEW_LIBERTY)]} {
   }
 }
 
+# One corner a session
+# With two corners loaded a cell links to one of them, and the model can take the other corner's delays.
+set corners [lsort -unique [regexp -all -inline {_(?:SS|TT|FF)_} $::env(VIEW_LIBERTY_FILES)]]
+if {[llength $corners] != 1} {
+  error "the Liberty files of $::env(VIEW_CORNER) name the corners {$corners}, where one is needed"
+}
 foreach library $::env(VIEW_LIBERTY_FILES) {
   read_liberty $library
 }

@@ -1,8 +1,9 @@
 # Port timing, pin loads and limits at one corner, of the flat routed block or of its Liberty model in a top of one instance
 
 set corner $::env(CHECK_CORNER)
-if {$corner ni {slow fast}} {
-  error "check_views: corner $corner is neither slow nor fast"
+set corner_liberty [dict create slow LIBERTY_SLOW typical LIBERTY_TYPICAL fast LIBERTY_FAST]
+if {![dict exists $corner_liberty $corner]} {
+  error "check_views: corner $corner is not one of [dict keys $corner_liberty]"
 }
 set slews $::env(CHECK_SLEWS)
 set loads $::env(CHECK_LOADS)
@@ -47,7 +48,7 @@ if {[info exists ::env(CHECK_MODEL)]} {
   set clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
 } else {
-  foreach library [expr {$corner eq "slow" ? $::env(LIBERTY_SLOW) : $::env(LIBERTY_FAST)}] {
+  foreach library $::env([dict get $corner_liberty $corner]) {
     read_liberty $library
   }
   if {[file extension $::env(CHECK_DATABASE)] eq ".def"} {

@@ -32,12 +32,12 @@ CHECK_PERIOD ?= $(CORE_PERIOD)
 # $(call check_router,SCRIPT,DATABASE,LOG): the router's run of a check script, under a time limit
 check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) CORE_PERIOD=$(CHECK_PERIOD) timeout $(CHECK_TIMEOUT) $(call router,$(1),$(3)) > /dev/null
 
-.PHONY: checks stall-slack clock-check vt-check spare-check reset-x scan-shift forced-stall
+.PHONY: checks stall-slack clock-check vt-check vt-groups spare-check reset-x scan-shift forced-stall
 
 # Every check runs, and the list of those that failed ends the run.
 checks:
 	@failed=""; \
-	for check in stall-slack clock-check vt-check spare-check reset-x forced-stall pcm-held scan-shift final-equivalence; do \
+	for check in stall-slack clock-check vt-check vt-groups spare-check reset-x forced-stall pcm-held scan-shift final-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
@@ -79,6 +79,13 @@ clock-check: $(CLOCK_DATABASE) $(CHECK_PARASITICS) | $(CHECK_DIR)
 vt-check: $(VT_LAYOUT) | $(CHECK_DIR)
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_cells --def $< --settings flow/settings.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# SLVT cells by the group of their worst setup path at SS, in the groups of the timing summary
+vt-groups: $(CHECK_DATABASE) $(CHECK_PARASITICS) | $(CHECK_DIR)
+	$(call check_router,scripts/report_vt_groups.tcl,$<,$(CHECK_DIR)/vt_groups.log) \
+	  || { grep -E "^vt: |Error|ERROR" $(CHECK_DIR)/vt_groups.log; echo "vt-groups: FAIL, see $(CHECK_DIR)/vt_groups.log"; exit 1; }
+	grep -E "^vt: " $(CHECK_DIR)/vt_groups.log
+	grep -q "^vt: complete" $(CHECK_DIR)/vt_groups.log
 
 # Spare and revision cells of the routed layout, held to the stitched placement, the settings' mix and reach,
 # and the RTL's revision

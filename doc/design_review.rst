@@ -551,3 +551,89 @@ at both periods, the clock reach from the south edge (about 222 um against
 covering two straps of its net at any offset. The reviewer's own sheet model
 put the worst static drop of the eight offsets at about 1.3 to 1.4%, which
 only the analysis of every offset could settle (run ir-1.6).
+
+The 1.2 GHz grade of release 1.8
+--------------------------------
+
+Release 1.8 is one new layout of release 1.7's function in release 1.7's
+slot, closed at 833 ps and signed off at 1000, 909 and 833 ps. This review
+read the requirements, the plan (specification, The 1.2 GHz grade), the
+locked limits and release 1.7's records, by reading only, and looked for
+faults against the budgets and at the limits. The plan carries the fix of
+every row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The locked testbenches compare IDENT with 0x0107_1020 at power-up,
+       after a write to IDENT and in each case, and they check port cycles
+       exactly, for example ``wgt_tready`` low for two cycles after each
+       header and the first plan at LAST + 8. A MINOR of 8, or a timing fix
+       that moves one port cycle, fails every run of the testbench.
+     - high
+     - IDENT and each cycle seen at a port stay release 1.7's, and timing
+       fixes stay behind the port registers. The integration notes say how
+       a chip tells release 1.8 from 1.7 without software.
+     - the locked testbenches passing unchanged at every grade; sign-off's
+       ``lock`` check
+   * - K2
+     - Release 1.7 draws 54.4 mW at 1.0 GHz against a goal of 55.5 mW, and
+       the one netlist pays for the speed fixes at every grade, so they may
+       cost 1.1 mW together. The plan gave no outcome for a layout that
+       meets 833 ps and draws 55.9 mW at 1.0 GHz.
+     - high
+     - Each fix has its power at 1.0 GHz from a trial, and all of them
+       together stay within 1.1 mW. A fix beyond that is not taken, and the
+       1.2 GHz miss is listed with the power that closing it would take.
+     - the power column of the specification's table of fixes (The 1.2 GHz
+       grade, Fixes); power at each grade in runs/release-1.8.rst
+   * - K3
+     - The port budgets count from the mean clock arrival, which the top
+       balances against (release 1.7: 238.8, 178.1 and 143.9 ps at SS, TT
+       and FF). Release 1.2's new layout in the same slot moved the mean at
+       SS from 225.1 to 251.7 ps. A shift of about 27 ps comes out of the
+       neighbours' budgets or out of input hold, which keeps +29.7 ps at FF
+       on the weight port.
+     - high
+     - The mean arrival of ``clk`` and ``pclk`` stays within 10 ps of
+       release 1.7's at each corner. The clock tree stage puts a buffer
+       ahead of the root to hold it there.
+     - ``make clock-check``, the mean arrival at each corner against
+       release 1.7's
+   * - K4
+     - The integration notes leave the top 0.72 points of the 2% (the
+       block's worst drop is 1.28%, at shift_y at 1.1 GHz). A plan that
+       analyses only the hand-off offset at 1.0 and 1.1 GHz passes a layout
+       with 1.5% at shift_y, which takes a release 1.7 chip over 2%.
+     - medium
+     - The eight bump offsets are analysed at every grade, and the worst at
+       1.0 and 1.1 GHz stays at most 1.28%. The 1.2 GHz figure is given as
+       the share that a 1.2 GHz top must leave to the block.
+     - the bump-offset runs at every grade (runs/release-1.8.rst)
+   * - K5
+     - The plan let the release go out with the 1.2 GHz miss pending, and
+       also asked for SIGNOFF PASS and ``--release`` at every grade. A
+       pending row makes the verdict SIGNOFF OPEN, and the release bars
+       allow nothing open, so both could not hold.
+     - medium
+     - SIGNOFF PASS and the release bars at 1.0 and 1.1 GHz in every case.
+       At 1.2 GHz the same, or SIGNOFF OPEN with only its listed rows and
+       no ``--release``, and the README then says that the grade is not
+       signed off.
+     - the release run's verdict at each grade (runs/release-1.8.rst)
+
+Checked and found sound: the port arithmetic at 833 ps (253 ps on the weight
+port, and about +18.5 ps on the scan port after the shorter period, which
+the diagnosis catches with its 20 ps threshold), the SRAM model's minimum
+period of 157 ps and its typical-only access time, both marked as estimates,
+the eight-cycle bound with six used, a LEF equal byte for byte, since it
+holds only the size, the pins, the M9 straps and whole-block obstructions,
+and hold and scan shift, which do not depend on the period. CI time with a
+third grade is a risk that the review could not show to fail.

@@ -11,7 +11,7 @@ computes from one weight bank, the weights of the next pass are streamed into
 the other bank.
 
 The block is hardened flat in ASAP7. One layout of it is signed off at 1.0 GHz
-and, as the faster grade, at 1.1 GHz (909 ps). The ports, registers and stream
+and, as faster grades, at 1.1 GHz (909 ps) and 1.2 GHz (833 ps). The ports, registers and stream
 formats are given in the interface specification (doc/interface.rst). This
 document describes how the engine works and fixes every rule that the
 reference model and the testbench depend on.
@@ -785,20 +785,15 @@ registers alone. The FIFOs behind the port registers are not fenced, and
 they follow the registers to their edges. ``make check-floorplan`` holds every data bit of
 the three streams to a register within 25 um of its pin.
 
-Each edge keeps the pins of release 1.5 in their order. flow/pin_order.tcl
-lists them edge by edge as release 1.5's abstract has them (``make
-pin-order`` writes it from that release's commit). The floorplan cuts each
-edge's list into one run a stretch and gives each run to the pin placer as
-one group in that order, inside its stretch. The south edge has three
-stretches: the scan inputs and ``scan_en`` west of the history SRAMs,
-``clk`` and ``rst_n`` between the pairs, and the scan outputs east of them.
-The other edges have one each. On the west edge that is the mel port
-region's span, because release 1.5's order puts APB pins on both sides of
-the mel pins. The floorplan stops if a pin of a later stretch comes before
-one of an earlier stretch. The pins keep their
-edges and order but move with the new outline, so sign-off's frozen table
-holds the ports and the pin order to release 1.5 and no longer the pin
-shapes or the outline.
+Each edge keeps the pins of release 1.5 in their order. Release 1.6 gave
+them new places on its smaller outline, and from release 1.8 on every pin
+takes exactly the layer and shape of release 1.7's abstract.
+flow/pin_places.tcl lists them (``make pin-places`` writes it from that
+release's commit), and the floorplan places each pin there. Before that
+the pin placer chose the places inside each edge's stretch, and a new
+netlist moved them: the PCM pins by 10 um on release 1.8's first sign-off
+(run signoff-20, before commit f5797fe). Sign-off's frozen table holds the
+ports, pins and pin order to release 1.7's DEF.
 
 Releases 1.2 to 1.5 were new layouts inside the outline of release 1.0.
 Release 1.2 added spare cells (see Spare cells below), release 1.3 was
@@ -901,9 +896,10 @@ straps from bumps on a 50 um pitch, VDD and VSS interleaved, and sign-off
 takes each bump's 16 um pad as source points on every M9 strap of its net
 beneath it. The drop is analysed at eight offsets of the bump grid, half a
 pitch apart over the 100 x 50 um cell in which the same-net bumps repeat, at
-both grades. On release 1.6 it is at most 1.16% at 1.0 GHz and 1.28% at
-1.1 GHz, both at the shift_y offset (runs signoff-18 and ir-1.6), against
-0.75% and 0.83% on release 1.5's larger die, over which more bumps stand.
+every grade. The 1.2 GHz grade reads them 20% more often than the 1.0 GHz
+part and takes 4.8 and 1.8 mW. On release 1.8 the drop is at most 1.14%
+at 1.0 GHz and 1.25% at 1.1 GHz, both at the shift_y offset (run ir-1.8),
+against 1.16% and 1.28% on releases 1.6 and 1.7.
 The integration notes give every offset. These figures are estimates,
 because the SRAMs' current is the power assigned to them and their model is
 typical-only.
@@ -911,20 +907,22 @@ typical-only.
 Clocks
 ~~~~~~
 
-``clk`` runs at 1.0 GHz, or at 1.1 GHz (909 ps) in the faster grade. Both
-grades are the same RTL and layout, which synthesis and layout close at
-909 ps, and sign-off times the one layout at both periods. The faster
-grade's limits stand in their own limits file
-(signoff/vocoder_1g1.limits.toml). They set the clock to 909 ps in the
-functional mode and the SRAM power to 4.4 and 1.65 mW, and every other limit
-is that of the 1.0 GHz part. Scan shift runs at 100 MHz at both grades.
-Each grade's configuration adds release 1.6's goals: a die of at most
-33,324 um2 at both, and power on the sustained workload of at most 55.5 mW
-at 1.0 GHz and 60.7 mW at 1.1 GHz (release 1.5's figures plus 1 mW).
+``clk`` runs at 1.0 GHz, or at 1.1 GHz (909 ps) or 1.2 GHz (833 ps) in the
+faster grades. All grades are the same RTL and layout, which synthesis and
+layout close at 833 ps from release 1.8 on (909 ps before), and sign-off
+times the one layout at each period. Each faster grade's limits stand in a
+limits file of their own (signoff/vocoder_1g1.limits.toml and
+signoff/vocoder_1g2.limits.toml). They set the clock period in the
+functional mode and the SRAM power, and every other limit is that of the
+1.0 GHz part. Scan shift runs at 100 MHz at every grade. Each grade's
+configuration adds release 1.6's goals: a die of at most 33,324 um2, and
+power on the sustained workload of at most 55.5 mW at 1.0 GHz and 60.7 mW
+at 1.1 GHz (release 1.5's figures plus 1 mW), and 66.2 mW at 1.2 GHz (the
+1.1 GHz goal scaled by 1.2/1.1).
 
 The port budgets of the specification are delays outside the block, counted
 from the mean clock arrival at the registers, and they stay in picoseconds
-at both grades because the neighbours' delays do not scale with this clock.
+at every grade because the neighbours' delays do not scale with this clock.
 A port path inside the block (from an input pin to its first register, or
 from the last register to an output pin) gets the rest of the period less
 the 30 ps setup uncertainty:
@@ -936,25 +934,30 @@ the 30 ps setup uncertainty:
      - budget outside
      - at 1000 ps
      - at 909 ps
+     - at 833 ps
    * - weight stream, in and out
      - 550
      - 1000 - 550 - 30 = 420
      - 909 - 550 - 30 = 329
+     - 833 - 550 - 30 = 253
    * - mel, in and out
      - 450
      - 1000 - 450 - 30 = 520
      - 909 - 450 - 30 = 429
+     - 833 - 450 - 30 = 353
    * - PCM, in and out
      - 400
      - 1000 - 400 - 30 = 570
      - 909 - 400 - 30 = 479
+     - 833 - 400 - 30 = 403
    * - APB (``pclk``), in and out
      - 4000
      - 10000 - 4000 - 30 = 5970
      - 5970
+     - 5970
 
-The faster grade takes its 91 ps from the block's side of every ``clk``
-port, and the neighbours keep their budgets.
+The faster grades take their 91 and 167 ps from the block's side of every
+``clk`` port, and the neighbours keep their budgets.
 
 ``clk`` enters at the south edge centre and is balanced to at most 350 ps of
 insertion delay and 80 ps of skew at every corner, SRAM clock pins included.
@@ -1132,6 +1135,436 @@ one of them. Synthesis keeps both cells of every bit, and layout marks all
 that reads the bit. A metal-only release moves a bit's wire from one cell of
 its pair to the other, so software can tell it apart without new base
 layers (see the integration notes).
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.8 is one new layout of release 1.7's function for a chip that runs
+the engine at 1.2 GHz (833 ps) beside neighbours whose links stay as they
+are. The layout is closed at 833 ps and signed off three times, as the
+1.0 GHz part, as the 1.1 GHz grade and as the 1.2 GHz grade. It goes into
+release 1.7's slot. The outline, the pins and their order, and the M8, V8
+and M9 wires that the chip's grid meets are release 1.7's, and the LEF is
+the same file byte for byte. A chip with a release 1.7 slot therefore takes
+release 1.8 with no change to its floorplan, wiring, clock balance or supply
+grid. Sign-off's ``[frozen]`` table holds these to release 1.7's DEF, rebuilt
+from commit 578e69d. Synthesis, placement, the clock tree, the scan chains,
+the spares and the routing are new. Release 1.7 stays buildable (``make
+release-1.7``) for a chip that wants no change.
+
+Software sees release 1.7. The function, the register map, IDENT
+(0x0107_1020) and each cycle seen at a port stay as they are, including the
+two cycles of ``wgt_tready`` low after each header and the first plan at
+LAST + 8. The locked testbenches check all of this and must pass unchanged,
+which keeps every timing fix behind the port registers. Inside the block,
+history read address to accumulator update stays within eight cycles (six
+in release 1.7), and the global stall still reaches each pipeline enable and
+SRAM select in the next cycle with no multicycle path. Lanes busy stays at
+85% or more, and the workload takes at most 1% more cycles than release
+1.7's 242,169 at 1.0 GHz. Releases 1.5 and 1.6 kept release 1.4's IDENT in
+the same way. The integration notes say how a chip tells release 1.8 from
+release 1.7.
+
+Grades and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade's limits stand in signoff/vocoder_1g2.limits.toml. They
+set ``clk`` to 833 ps in the functional mode and raise the SRAM power to
+that of the faster access rate, and every other limit is the 1.0 GHz
+part's. Scan shift runs at 100 MHz at each grade, and the die area goal is
+at most 33,324 um2 at each grade.
+
+.. list-table:: Grades of release 1.8
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period (ps)
+     - SRAM power, weight and history SRAM (mW)
+     - power goal on the workload (mW)
+   * - 1.0 GHz
+     - 1000
+     - 4.0 and 1.5
+     - 55.5
+   * - 1.1 GHz
+     - 909
+     - 4.4 and 1.65
+     - 60.7
+   * - 1.2 GHz
+     - 833
+     - 4.8 and 1.8
+     - 66.2, the 1.1 GHz goal scaled by 1.2/1.1
+
+The port budgets stay in picoseconds at each grade (see Clocks), because
+the neighbours' delays do not scale with this clock. At 833 ps the block's
+side of a ``clk`` port is 167 ps shorter than at 1.0 GHz and 76 ps shorter
+than at 909 ps:
+
+.. list-table:: The block's side of a port path at 833 ps (ps)
+   :header-rows: 1
+
+   * - interface
+     - budget outside
+     - block's side
+   * - weight stream, in and out
+     - 550
+     - 833 - 550 - 30 = 253
+   * - mel, in and out
+     - 450
+     - 833 - 450 - 30 = 353
+   * - PCM, in and out
+     - 400
+     - 833 - 400 - 30 = 403
+   * - scan, functional mode (``clk`` chains)
+     - 500
+     - 833 - 500 - 30 = 303
+   * - APB (``pclk``), in and out
+     - 4000
+     - 5970
+
+What limits 833 ps
+~~~~~~~~~~~~~~~~~~
+
+At 909 ps release 1.7 kept +41.9 ps register to register, +39.7 ps on the
+weight port, +31.3 ps on the PCM port and +65.1 ps (est.) into the SRAMs
+(Timing summary, Worst path of each group). Taking another 76 ps off the
+period turns each of these into a miss. Before changing anything we timed
+release 1.7's routed layout at 833 ps at SS, TT and FF in the functional
+mode, with 5% OCV, the 30 ps setup uncertainty and the parasitics of release
+1.7's sign-off (run diag-833, ``make timing-corners`` with CHECK_PERIOD=833
+and the scripts of commit c17cd6c). The groups are those of the timing
+summary, and the crossings are bound to one period.
+
+.. list-table:: Release 1.7 at 833 ps, functional mode, run diag-833 (ps)
+   :header-rows: 1
+   :widths: 20 10 12 12 12 10 24
+
+   * - group
+     - budget or bound
+     - SS
+     - TT
+     - FF
+     - failing at SS
+     - cause
+   * - register to register
+     -
+     - -34.1
+     - +208.6
+     - +334.7
+     - 197
+     - logic depth
+   * - SRAM read
+     -
+     - +347.4 (est.)
+     - +406.3 (est.)
+     - +436.4 (est.)
+     - 0
+     -
+   * - into the SRAMs
+     -
+     - -10.9 (est.)
+     - +214.5 (est.)
+     - +341.0 (est.)
+     - 1
+     - fanout, with hold buffers on the same path
+   * - weight port
+     - 550
+     - -36.3
+     - +46.7
+     - +91.2
+     - 254
+     - fanout of the capture enable
+   * - mel port
+     - 450
+     - +28.1
+     - +124.0
+     - +177.5
+     - 0
+     -
+   * - PCM port
+     - 400
+     - -44.7
+     - +91.5
+     - +160.6
+     - 12
+     - wire and placement, and logic depth
+   * - APB port
+     - 4000
+     - +5680.1
+     - +5760.5
+     - +5805.2
+     - 0
+     -
+   * - scan port
+     - 500
+     - +18.5
+     - +100.9
+     - +149.1
+     - 0
+     - placement of the chain end
+   * - global stall
+     -
+     - +48.6
+     - +265.5
+     - +385.0
+     - 0
+     -
+   * - ``clk`` to ``pclk``
+     - 833
+     - +700.4
+     - +741.8
+     - +763.3
+     - 0
+     -
+   * - ``pclk`` to ``clk``
+     - 833
+     - +637.4
+     - +697.6
+     - +729.1
+     - 0
+     -
+
+Hold does not depend on the period. Its worst slack is +23.0 ps at SS,
++17.1 ps at TT and +12.3 ps at FF, and no endpoint fails. Five groups miss
+or keep less than 20 ps at SS, and we read the worst paths of each.
+
+Register to register fails at 197 endpoints because of logic depth. The
+worst path runs from ``u_bcast.g_group[3].activation[3]`` to
+``u_mac_array.g_lane[13].u_lane.product[14]``. After 85 ps of clock-to-Q it
+passes a recoding XNOR and an OR2 with a fanout of 25, and then twelve
+full-adder carry stages (FAx1, about 35 ps each at SS) in the final adder
+of the 8x8 product. The failing endpoints are 70 lane product registers,
+122 requantizer pipeline registers, four scheduler registers
+(``entry_reach``, at worst -15.3 ps) and one other. In the requantizers
+(``u_post.g_requant[*]``) the products ``low_1`` and ``high_1`` of the scale,
+``shifted_2`` and ``out_value`` fail by up to 30.9 ps. That is depth too, in
+the 16-bit scale products and the rounding adder.
+
+Into the SRAMs one path fails, from ``u_post.group_tag[7]`` to ``wd_in[4]``
+of ``u_hist_1``. A select of the history write data fans out through seven
+inverter stages with a fanout of 16 to 23 each, and four hold buffers then
+stand in front of the SRAM pin, because the SRAM pins need about 50 ps of
+hold.
+
+On the weight port 254 endpoints fail. ``wgt_tvalid`` passes three gates
+and a buffer with a fanout of 47 to the AO32 multiplexers of the 256-bit
+row register, and then a hold buffer. In release 1.7 ``wgt_tvalid`` drove
+the capture enable of the 256 row bits, the row address, the phase and the
+control. That enable reached 256 registers in one cycle, and no layout can
+remove its fanout.
+
+The PCM port fails at 12 endpoints on two paths. ``pcm_tready`` reaches
+``u_core_regs.pcm_held`` through the three pairs of spare inverters with
+which the metal-only change of release 1.7 crossed the block, a matter of
+wire and placement. It also reaches ``pcm_tdata`` and the sample counter
+(-26.9 ps) through the FIFO's pop logic, which stands far from the port
+register, so placement and depth add up there.
+
+The scan port passes with +18.5 ps. Its worst path runs from
+``u_core_regs.desc[770]`` to ``scan_out[12]`` over four repeaters, because
+the chain's last flop stands far from its pin.
+
+The other groups keep at least 28 ps at every corner. The mel port comes
+closest, with +28.1 ps at SS from ``mel_tvalid`` to ``mel_tready`` through
+an inverter with a fanout of 36.
+
+Fixes
+~~~~~
+
+The RTL changes only where layout cannot remove the cause. That is the
+weight port, whose enable reached 256 registers, and ``pcm_tdata``, which
+still missed on the trial layout of run a1 below. The other paths are left
+to the new synthesis at 833 ps and to timing repair, which sizes cells and
+uses SLVT where a path needs it, within the limit of 32% of cells.
+
+The weight row register no longer takes an enable from ``wgt_tvalid``
+(commits f3f956b and ed70b97). Its lower half loads in each cycle in
+which the port is open for that beat (``wgt_tready`` high, a run active and
+not halted, and the beat's phase), valid or not. A beat without valid is
+loaded and then overwritten by the valid one that follows, before the half
+is read. The upper half loads in every cycle with no enable at all, because
+the row write reads it only in the cycle after its beat is taken. The row
+address loads whenever the port is open for the upper beat, also without
+waiting for valid. ``wgt_tvalid`` then drives only the phase, the half, the
+row counter and the control flops, about 30 in all. The port cycles, the
+two-cycle wait after each header and the first plan at LAST + 8 are
+unchanged, and the locked testbenches pass.
+
+In the PCM output, ``pcm_tready`` now only chooses between two words that
+are ready before it arrives (commit f3f956b). The next word is taken when
+the sink takes the current one, and the word to hold is kept when it does
+not. The ``pcm_held`` path needs no RTL change. The new synthesis places the
+register at its logic, where release 1.7's metal-only change put it on a
+spare flop and reached it from the PCM port through spare inverters.
+
+Register to register and into the SRAMs get no RTL change. A pipeline stage
+in the multiplier or the requantizer was not taken, because either would
+move the PCM output by a cycle. A stage in the multiplier would also add to
+history read address to accumulator update, which already takes six of its
+eight cycles. The scan chains are stitched again on the new placement.
+
+The trial layouts at 833 ps were timed with the flow's own extraction. Run
+a1 has the new synthesis and layout only, and run a2 adds the first RTL
+change, that of commit f3f956b. Release 1.8 was timed with sign-off's
+parasitics of its 833 ps configuration (run signoff-20), as release 1.7 was
+in run diag-833. Power is that of the sustained workload at 1.0 GHz from
+sign-off's power check on each layout, against release 1.7's 54.40 mW.
+
+.. list-table:: Fixes at 833 ps, worst setup slack at SS (ps)
+   :header-rows: 1
+   :widths: 18 22 10 10 10 12
+
+   * - item
+     - fix
+     - release 1.7
+     - run a1
+     - run a2
+     - release 1.8
+   * - lane products
+     - synthesis and repair at 833 ps
+     - -34.1
+     - -6.9
+     - +28.6
+     - +40.9
+   * - requantizers
+     - synthesis and repair at 833 ps
+     - -30.9
+     - -2.1
+     - +22.3
+     - +38.4
+   * - into the SRAMs
+     - new placement and repair
+     - -10.9 (est.)
+     - +164.3 (est.)
+     - +108.4 (est.)
+     - +138.9 (est.)
+   * - ``pcm_held``
+     - register placed at its logic
+     - -44.7
+     - +117.4
+     - +138.2
+     - +117.4
+   * - scan port
+     - chains stitched again
+     - +18.5
+     - +40.9
+     - +41.1
+     - +64.9
+   * - weight port
+     - RTL: row register without a ``wgt_tvalid`` enable
+     - -36.3
+     - -19.1
+     - +7.9
+     - +30.9
+   * - ``pcm_tdata``
+     - RTL: output word chosen before ``pcm_tready``
+     - -4.1
+     - -17.1
+     - +64.3
+     - +89.8
+   * - whole block
+     - all of the above
+     - -44.7
+     - -19.2
+     - +8.1
+     - +30.9
+
+.. list-table:: Power of the fixes on the sustained workload at 1.0 GHz (mW)
+   :header-rows: 1
+
+   * - layout
+     - power
+     - against release 1.7
+   * - release 1.7 (run signoff-19)
+     - 54.40
+     -
+   * - run a1, synthesis and layout at 833 ps
+     - 54.44
+     - +0.04
+   * - run a2, with the RTL change of commit f3f956b
+     - 54.64
+     - +0.24
+   * - release 1.8 (run signoff-20)
+     - 54.59
+     - +0.20
+
+The weight row's halves now load while the port shows no valid beat, and
+the upper half at every edge, which costs about 0.2 mW at 1.0 GHz. Repair at
+833 ps put SLVT on 9.9% of the cells where release 1.7 had 2.5%, and
+leakage rose from 1.11 to 1.15 mW. Everything together stays well inside
+the 1.1 mW that the speed-up may cost.
+
+Release 1.7 draws 54.4 mW on the sustained workload at 1.0 GHz, against the
+goal of 55.5 mW. The one netlist serves all three grades, so each speed fix
+is paid for at 1.0 GHz too, and all of them together may cost at most
+1.1 mW there. A fix that would take the total beyond 1.1 mW is not taken.
+The 1.2 GHz miss that it would have closed is then listed as pending with
+its figure, its cause and the power that closing it would take. The release
+record gives the leakage and the switching power at each grade.
+
+Clock and routing
+~~~~~~~~~~~~~~~~~
+
+The chip top balances ``clk`` against the mean arrival at the block's
+registers, and the port budgets count from that mean. Release 1.8 must
+therefore keep the mean arrival of ``clk`` and of ``pclk`` within 10 ps of
+release 1.7's at each corner (integration notes, Clocks). On trial layouts a
+new tree came out up to 9 ps early (229.5 ps at SS in run a2). The clock
+tree stage therefore tries each buffer of a short list between the ``clk``
+port and the root, and keeps the one that brings the mean nearest release
+1.7's at SS and FF, or none when none comes nearer. Release 1.8 needed none:
+its mean arrival of ``clk`` is 233.6, 173.4 and 139.6 ps at SS, TT and FF,
+and of ``pclk`` 60.3, 44.7 and 35.8 ps. ``make clock-check`` fails when
+either clock's mean arrival at any corner is more than 10 ps from release
+1.7's.
+
+Releases 1.6 and 1.7 ended global routing with 18 gcell edges one track over
+the router's adjusted capacity. Release 1.8 ends it with none, and the
+global route stage stops if an edge is still over capacity, so that detailed
+routing starts only from such a route. On the trial layouts the edges stood
+at the weight port register region. Its port buffers had been legalised
+below the region, 20 um from the pins, so each data bit and its hold buffers
+ran through the region twice. The port buffers and the gate in front of each
+port register now join the register's region. The repaired netlist is then
+routed again in full, since the incremental route left an edge or two where
+the hold buffers crowd, and M6 and M7, which carry no cell pins, give up 10%
+of their tracks where the lower layers give up 20%. The floorplans and
+settings tried are listed in the release record.
+
+Every signal pin takes the layer and shape that release 1.7's abstract gives
+it (flow/pin_places.tcl), so the LEF of release 1.8 is release 1.7's file.
+
+Sign-off at three grades
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three sign-off configurations take the same layout, netlist and
+testbenches, each with its bump-offset configuration: signoff/vocoder.toml
+at 1000 ps, signoff/vocoder_1g1.toml at 909 ps and signoff/vocoder_1g2.toml
+at 833 ps. Each grade is held to the same targets. Setup
+must hold at SS and hold at FF and SS, with OCV and uncertainty. Scan shift
+and the port budgets must hold, and the global stall's worst slack is
+reported at each corner. Insertion delay stays within 350 ps and skew
+within 80 ps at SS and FF, SRAM clock pins included. SLVT stays at most 32%
+of cells and is reported by path group with where its cells stand, and
+signals stay on M1 to M7.
+
+Static drop is analysed at the eight bump offsets at each grade. Release
+1.7 left the top 0.72 points of the 2% (integration notes, Supply and
+power), so the worst offset at 1.0 and 1.1 GHz must stay at most 1.28%. The
+1.2 GHz figure is not held to that. It is given as the share of the 2% that
+a top running the block at 1.2 GHz must leave to it.
+
+The 1.0 and 1.1 GHz grades must give SIGNOFF PASS and meet the release bars
+(``--release``). The 1.2 GHz grade must do the same, unless three
+different, well-founded attempts miss a target at 833 ps. Each attempt is
+then recorded with what it changed, its figures and what limits it, and the
+grade may give SIGNOFF OPEN with only its listed pending rows, each with its
+best figure and cause. It then gets no ``--release``, and the README says
+that the 1.2 GHz grade is not signed off.
+
+The netlist, the SPEF and the LEF serve all three grades, and each grade has
+its functional SDC. A Liberty model of the typical corner joins the slow and
+fast models, and ``make view-check`` holds it to flat timing in the same
+way.
 
 Engineering changes
 -------------------

@@ -898,8 +898,8 @@ beneath it. The drop is analysed at eight offsets of the bump grid, half a
 pitch apart over the 100 x 50 um cell in which the same-net bumps repeat, at
 every grade. The 1.2 GHz grade reads them 20% more often than the 1.0 GHz
 part and takes 4.8 and 1.8 mW. On release 1.8 the drop is at most 1.14%
-at 1.0 GHz and 1.25% at 1.1 GHz, both at the shift_y offset (run ir-1.8),
-against 1.16% and 1.28% on releases 1.6 and 1.7.
+at 1.0 GHz, 1.25% at 1.1 GHz and 1.36% at 1.2 GHz, each at the shift_y
+offset (run ir-1.8), against 1.16% and 1.28% on releases 1.6 and 1.7.
 The integration notes give every offset. These figures are estimates,
 because the SRAMs' current is the power assigned to them and their model is
 typical-only.

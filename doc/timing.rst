@@ -78,7 +78,7 @@ new tables.
 Constraints of each grade
 -------------------------
 
-A chip top reads the same LEF and Liberty models for both grades and takes
+A chip top reads the same LEF and Liberty models for every grade and takes
 the functional SDC of its grade. The build writes them from the routed
 layout into ``build/flow/views``.
 
@@ -94,16 +94,20 @@ layout into ``build/flow/views``.
    * - functional, 1.1 GHz
      - 909 ps
      - ``vocoder_func_1g1.sdc``
-   * - scan shift, either grade
+   * - functional, 1.2 GHz
+     - 833 ps
+     - ``vocoder_func_1g2.sdc``
+   * - scan shift, every grade
      - 10 ns
      - ``vocoder_shift.sdc``
 
-The two functional files differ in four lines: the ``clk`` period, the
-bound of each clock crossing and the bound on the reset inputs, all one
-core period. The Liberty models (``views/vocoder_slow.lib`` and
-``vocoder_fast.lib``, with the shift models beside them) serve both grades.
-The integration notes, section Clock grades and constraints, give the
-comparison of the models written at both periods.
+The functional files differ in four lines: the ``clk`` period, the bound
+of each clock crossing and the bound on the reset inputs, all one core
+period. The Liberty models (``views/vocoder_slow.lib``,
+``vocoder_typical.lib`` and ``vocoder_fast.lib``, with the shift models
+beside them) serve every grade, and ``make view-period-check`` holds the
+models written at the other periods to them. The integration notes, section
+Clock grades and constraints, say more.
 
 Slack by mode and corner
 ------------------------
@@ -212,8 +216,9 @@ is zero.
 
 .. end of totals-shift
 
-Every setup slack of the functional mode drops by the 91 ps of the period,
-except on the APB port, whose paths run on ``pclk``. The worst setup path
+Every setup slack of the functional mode drops by the 91 ps and then the
+76 ps of the shorter periods, except on the APB port, whose paths run on
+``pclk``. The worst setup path
 of the shift mode is the ``pclk`` to ``clk`` crossing, which the shift
 constraints bound to 1000 ps at either grade. Hold does not depend on the
 period, and the scan inputs are timed into their flops in both modes, so

@@ -467,6 +467,110 @@ new register's next state different. The stage now compares with the
 layout's own netlist. ``make scan-shift`` traces the chains of the routed
 netlist, so it shifts through the new flop at position 513 of chain 10.
 
+Checks added in release 1.8
+---------------------------
+
+Release 1.8 is a new layout of release 1.7's function for the 1.2 GHz grade.
+The model and the cases are release 1.7's, and the testbenches are locked as
+release 1.7's (``signoff lock`` holds every file of tb/ to the locked copy),
+so no line of them changed. They pass unchanged at all three grades. In run
+signoff-20 the twelve bench runs of each sign-off configuration passed, with
+``clk`` at 1.000, 0.910 and 0.834 ns, the simulator's rounding of 909 and
+833 ps.
+
+.. list-table:: Workload, two frames, release 1.8, run signoff-20
+   :header-rows: 1
+
+   * - grade
+     - period applied
+     - lanes busy
+     - cycles
+   * - 1.0 GHz
+     - 1.000 ns
+     - 87.7%
+     - 242,169
+   * - 1.1 GHz
+     - 0.910 ns
+     - 87.7%
+     - 242,180
+   * - 1.2 GHz
+     - 0.834 ns
+     - 87.7%
+     - 242,192
+
+The count at 1.0 GHz is release 1.7's, so the timing changes add no cycle.
+The 23 cycles more at 1.2 GHz come, like the 11 at 1.1 GHz, from the two
+APB accesses between START and the sources' first beats, which last more
+``clk`` cycles at a faster clock.
+
+Two RTL changes for timing stay behind the port registers (specification,
+The 1.2 GHz grade, Fixes). The weight row register no longer takes an
+enable from ``wgt_tvalid`` (commits f3f956b and ed70b97). Its lower half
+loads in every cycle in which the port is open for its beat, valid or not,
+and its upper half loads at every edge. In the PCM output ``pcm_tready``
+only chooses between two words that are ready before it arrives (commit
+f3f956b). No test was added for them, because the locked benches already
+drive both paths where such a change would go wrong, and every run
+compares each PCM sample with the model:
+
+* A cycle without valid loads a half of the row, which the next valid beat
+  must overwrite before the row is written. ``stalls`` leaves gaps in the
+  weight stream, ``slow_weights`` sends one weight beat in four, and the
+  ``tiny`` and ``deep`` runs of ``stalls`` stall every port at random. A
+  stale half would reach the lanes as a wrong weight.
+* The block holds ``wgt_tready`` low for two cycles after every header and
+  until the first plan at LAST + 8, and while it waits for a free bank, and
+  the upper half keeps loading all the while. Every run checks these waits, and a row written from a
+  half that had moved on would show in the samples.
+* The PCM output must keep its word while the sink holds it off and move to
+  the next when the sink takes it. ``stalls`` holds the sink off for single
+  cycles at random and for 20,000 cycles in mid-pass, ``slow_weights`` runs
+  with a stalling sink, and ``pcm_held`` holds off one placed beat.
+
+The mutants and the planted faults of release 1.7 still run and are caught.
+Sign-off's draw on release 1.8's RTL has 28 of 30 mutants caught (93.3%)
+and 20 of 20 in the control logic at each grade, with one more proved
+equivalent. Four of the draw lie in rtl/wgt_load.sv and rtl/pcm_out.sv,
+the files that the changes touch, and three of them are caught while the
+fourth is the equivalent one. The two survivors are those of earlier
+releases (Known weaknesses), so no new test was needed. The six planted
+faults (three of the SRAM clock gates, three of PCM_HELD) run in the 1.0 GHz
+configuration, and each fails its target with its own message (6 of 6).
+Coverage stays at 100% of lines and branches, all 24 gate-level runs of
+each grade pass, and sign-off proves all 11,331 registers of the routed
+netlist equal to the RTL.
+
+Release 1.8 adds four checks of the project's own, and each was seen to fail
+on a bad input:
+
+* ``make clock-check`` holds the mean arrival of ``clk`` and ``pclk`` at the
+  block's registers to within 10 ps of release 1.7's at SS, TT and FF. It
+  takes the mean from the helper that the constraints source for their port
+  budgets, midway between the early and the late arrival. On release 1.7's
+  own layout it gives release 1.7's figures to 0.1 ps, and on release 1.2's
+  layout, whose new tree moved the mean, it fails with 252.1 ps at SS
+  against 238.8 ps. A first version took the late arrival instead, and
+  failed on release 1.7's own layout with 258.1 ps.
+* The global route stage stops when an edge is still over capacity at its
+  end, so that detailed routing starts only from a route with none. It
+  stopped trial run h2 (placement density 0.60) on one edge, at the edge of
+  a history SRAM on M6.
+* ``make vt-groups`` counts the SLVT cells by the path group of their worst
+  setup path at SS, on the routed database with its extraction. It failed
+  on a routed database without parasitics, on an empty SPEF and on a
+  database that was not routed.
+* ``make view-check`` times the typical models against flat timing at TT
+  with sign-off's TT parasitics, as it does the slow and fast ones. It
+  failed on a typical model written with the slow Liberty files, with 3,848
+  misses, and on a missing TT.spef.
+
+These were not run for release 1.8. The planted faults run in the 1.0 GHz
+configuration only, since the two faster configurations list none. The
+four-state simulator ran only the runs of ``make checks`` (``forced-stall``,
+``pcm-held`` and ``reset-x``), and not the twelve bench runs and the
+descriptor testbench that release 1.7 also ran in it by hand. No check
+bounds the depth or the delay of the scan enable tree.
+
 Which stalls the ports reach
 ----------------------------
 
@@ -488,23 +592,25 @@ Where the checks run
 
 CI runs on every landing:
 
-* lock, design and bench of both sign-off configurations, the grade's bench
-  at 909 ps, and coverage and mutants once, on the 1.0 GHz configuration,
-  because both grades share the RTL and the testbenches, then the F1
-  mutant and the forced-stall testbench in the four-state simulator
-  (``make ci-function``);
-* the flow through global placement and scan stitching at 909 ps, its stage
+* lock, design and bench of the three sign-off configurations, with the
+  faster grades' benches at 909 and 833 ps, and coverage and mutants once,
+  on the 1.0 GHz configuration, because the grades share the RTL and the
+  testbenches, then the F1 mutant, the forced-stall testbench and
+  ``pcm-held`` in the four-state simulator (``make ci-function``);
+* the flow through global placement and scan stitching at 833 ps, its stage
   and floorplan checks, the equivalence of the stitched netlist with the RTL,
-  and the early sign-off of both grades on that placement (``make ci-flow``);
+  and the early sign-off of the three grades on that placement (``make
+  ci-flow``);
 * the model's own check (``make model-check``) and the ECO replays of
   releases 1.1, 1.4 and 1.7 with the metal-only stage's three stops (``make
   ci-eco``).
 
-``make signoff`` rebuilds the layout from a clean checkout and runs both
-configurations, each into its own folder (build/signoff/vocoder and
-build/signoff/vocoder_1g1). It then runs ``make checks`` on the one layout,
-where ``make stall-slack`` reports the stall's slack at 1000 and at 909 ps.
-The other checks do not depend on the period and run once.
+``make signoff`` rebuilds the layout from a clean checkout and runs the
+three configurations, each into its own folder (build/signoff/vocoder,
+build/signoff/vocoder_1g1 and build/signoff/vocoder_1g2). It then runs
+``make checks`` on the one layout, where ``make stall-slack`` reports the
+stall's slack at 1000, 909 and 833 ps. The other checks run once, ``make
+vt-groups`` at 833 ps.
 
 What has been run
 -----------------
@@ -682,6 +788,21 @@ on its RTL and testbenches.
      - pass, chain 10 of 750 flops, 107 spare flops left out of the chains,
        proved
      - ``make checks`` (signoff-19)
+   * - twelve testbench runs at each grade, coverage, mutants, equivalence
+       and the netlist runs, release 1.8 (release 1.7's locked testbenches)
+     - pass, 87.7% lanes busy in 242,169, 242,180 and 242,192 cycles; 100%
+       of lines and branches; 28 of 30 and 20 of 20 mutants caught at each
+       grade; 11,331 registers proved; all 24 gatesim runs of each grade
+       pass
+     - sign-off bench, coverage, mutants, equiv and gatesim (signoff-20)
+   * - the six planted faults, release 1.8
+     - each caught
+     - sign-off ``faults`` in the 1.0 GHz configuration (signoff-20, 6 of 6)
+   * - scan shift, reset-x, forced-stall, pcm-held and the routed netlist's
+       equivalence, release 1.8
+     - pass, 16 chains of 11,323 flops, 110 spare flops left out of the
+       chains, proved
+     - ``make checks`` (signoff-20)
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random
@@ -962,3 +1083,17 @@ it should. The bad inputs were scratch copies and are not kept.
    * - ``reset-x``, release 1.7
      - the RTL with the core reset's clear of PCM_HELD dropped
      - ``reset_x: STATUS is 00000X00 at 123.655 ns``
+   * - ``clock-check``, mean arrival, release 1.8
+     - a first version that took the late arrival
+     - a mean of 258.1 ps at SS against release 1.7's 238.8 ps
+   * - global route stage, release 1.8
+     - trial run h2, one gcell edge over capacity
+     - the stage stopped before detailed routing
+   * - ``vt-groups``
+     - a routed database without parasitics; an empty SPEF; a database that
+       was not routed
+     - a failure on each
+   * - ``view-check``, typical corner
+     - a typical model written with the slow Liberty files; a missing
+       TT.spef
+     - 3,848 misses; a failure that names the missing file

@@ -90,7 +90,7 @@ $(PERIOD_STAMP): FORCE
 # there and at the thread count it was built with, and its routed DEF must give the SHA-1 that was signed
 # off. The folder of its layout is relative to that checkout.
 RELEASE_FOLDER := build/releases
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
 
 release_commit.1.0 := 232a82aeac7b742a4bfecee9604d5407fc84ae65
 release_target.1.0 := final
@@ -132,6 +132,11 @@ release_target.1.7 := eco
 release_layout.1.7 := build/eco
 release_sha1.1.7 := 81d8ea8d9ed3ae5cafa19c9e3c722cc7cdd976dc
 
+release_commit.1.8 := df8aec757dfb31a67f630e2a05c74f8b6e4edae9
+release_target.1.8 := final
+release_layout.1.8 := build/flow
+release_sha1.1.8 := 65026e38432f893c303ea32b05d19fca3cfdc928
+
 release_dir = $(RELEASE_FOLDER)/$(1)/source/$(release_layout.$(1))
 
 # Core period (ps) that each release was closed at
@@ -143,6 +148,7 @@ release_period.1.4 := 909
 release_period.1.5 := 909
 release_period.1.6 := 909
 release_period.1.7 := 909
+release_period.1.8 := 833
 
 # The netlist of a release that an ECO compares with, in its layout folder: by default the netlist that the
 # layout was built from, for release 1.4 the one that its ECO wrote, and from release 1.6 on the netlist
@@ -151,6 +157,7 @@ release_period.1.7 := 909
 release_netlist.1.4 := netlist.v
 release_netlist.1.6 := final.v
 release_netlist.1.7 := final.v
+release_netlist.1.8 := final.v
 
 # ECO
 # An ECO patches the routed database of a base release to the netlist of newer sources. Its start is

@@ -545,7 +545,7 @@ on a bad input:
 
 * ``make clock-check`` holds the mean arrival of ``clk`` and ``pclk`` at the
   block's registers to within 10 ps of release 1.7's at SS, TT and FF. It
-  takes the mean from the helper that the constraints source for their port
+  takes the mean from the procedure that the constraints source for their port
   budgets, midway between the early and the late arrival. On release 1.7's
   own layout it gives release 1.7's figures to 0.1 ps, and on release 1.2's
   layout, whose new tree moved the mean, it fails with 252.1 ps at SS

@@ -125,7 +125,7 @@ if {$skew > $skew_limit} {
 }
 
 # Mean arrival of each clock at its registers, midway between early and late, as the constraints' port
-# budgets take it from the helper that they source
+# budgets take it from the procedure that they source
 foreach clock {clk pclk} {
   set mean [mean_clock_arrival $clock]
   if {![string is double -strict $mean] || $mean <= 0} {

@@ -2,43 +2,44 @@ Timing summary
 ==============
 
 The vocoder engine runs on one fast clock, ``clk``, and on the APB clock
-``pclk`` at 100 MHz, which has no phase relation to it. Release 1.7 is one
-layout that is sold in two grades, a metal-only change of release 1.6 that
-adds STATUS.PCM_HELD on a spare flop. The 1.0 GHz part times ``clk`` at 1000 ps and the
-1.1 GHz grade at 909 ps, and the layout was closed at the grade's period.
-The bounds on the clock crossings and reset inputs follow the period, and
-every other constraint is the same in both grades. The port budgets stay in
-picoseconds, so the faster grade takes its 91 ps from the block's own side
-of each path. Scan shift runs both clocks at 10 ns in either grade.
+``pclk`` at 100 MHz, which has no phase relation to it. Release 1.8 is one
+layout that is sold in three grades, a new layout of release 1.7's function
+in release 1.7's slot. The 1.0 GHz part times ``clk`` at 1000 ps, the
+1.1 GHz grade at 909 ps and the 1.2 GHz grade at 833 ps, and the layout was
+closed at 833 ps. The bounds on the clock crossings and reset inputs follow
+the period, and every other constraint is the same in every grade. The port
+budgets stay in picoseconds, so the faster grades take their 91 and 167 ps
+from the block's own side of each path. Scan shift runs both clocks at
+10 ns in every grade.
 
-At both periods every path of the functional mode closes at SS, 0.63 V,
-100 C. The new register's input from ``pcm_tready``, which crosses the block
-through three pairs of spare inverters, is closest to the limit, then the
-weight stream port and the broadcast into the lane multipliers, while the
-SRAM reads and the global stall keep far more. Hold does not depend on the period and is closest at FF, between a
-lane's capture register and the history's residual word.
+At every period each path of the functional mode closes at SS, 0.63 V,
+100 C. At 833 ps the weight port's data path, from ``wgt_tdata`` through
+its hold buffers to the row register, is closest to the limit, then the
+requantizers' scale products and the lane multipliers, while the SRAM
+reads, the writes into the SRAMs and the global stall keep far more. Hold
+does not depend on the period and is closest at FF, between lane registers
+on a scan link.
 
-The tables come from run signoff-19, the release build. ``make signoff``
-ran in a clean clone of commit 578e69d, signed off the routed DEF of
-release 1.7 (SHA-1 81d8ea8d) at 1000 ps and at 909 ps, and both
+The tables come from run signoff-21, the release build. ``make signoff``
+ran in a clean clone of commit df8aec7, signed off the routed DEF of
+release 1.8 (SHA-1 65026e38) at 1000, 909 and 833 ps, and the three
 configurations gave SIGNOFF PASS. The summary read that run's sign-off
-folders in the same clone. The stall and clock figures come from ``make
-stall-slack`` and ``make clock-check`` on that DEF in that run. In sign-off's
-figures the worst setup slack at SS is +122.2 ps at 1000 ps and +31.2 ps at
-909 ps, both on ``pcm_tready`` to ``u_core_regs.pcm_held``, and the worst
-hold at FF +12.3 ps. Each SRAM is clocked through its
+folders. The stall and clock figures come from ``make stall-slack`` and
+``make clock-check`` on that DEF. In sign-off's figures the worst setup
+slack at SS is +198.0 ps at 1000 ps, +107.0 ps at 909 ps and +31.0 ps at
+833 ps, and the worst hold at FF +12.0 ps. Each SRAM is clocked through its
 gate, and the gate enables, which are decided from the stall flags, keep
-+265.2 ps of setup at SS at 909 ps.
++163.0 ps of setup at SS at 833 ps.
 
 How the figures are taken
 -------------------------
 
 ``make timing-summary`` times the routed database in one session for each
 mode, period and corner. The functional mode is timed at SS, TT and FF at
-both periods, each with the parasitics of the sign-off run of its grade.
-Scan shift does not use the core period, so it is timed once, with the
-parasitics of the 1000 ps run, and compared with the shift figures of both
-runs. Each session reads only its corner's Liberty and the mode's own
+every grade's period, each with the parasitics of the sign-off run of its
+grade. Scan shift does not use the core period, so it is timed once, with
+the parasitics of the 1000 ps run, and compared with the shift figures of
+every run. Each session reads only its corner's Liberty and the mode's own
 constraints with propagated clocks. The functional constraints take the
 period from ``CORE_PERIOD``, which the target sets for each grade. The
 constraints carry the 5% on-chip variation derates, 10% on the SRAMs, and
@@ -65,13 +66,18 @@ generated markers, and the text around them is ours.
 The folders are make variables, so another run is summarized with, for
 example::
 
-   make timing-document TIMING_RUN=signoff-19
-   make timing-document TIMING_RUN=a1_1g0 TIMING_RUN_1G1=a1_1g1 \
-     TIMING_SIGNOFF_DIR=build/signoff/a1_1g0 TIMING_SIGNOFF_DIR_1G1=build/signoff/a1_1g1
+   make timing-document TIMING_RUN=signoff-21
+   make timing-document TIMING_RUN=signoff-21 \
+     TIMING_SIGNOFF_DIR=../rel18/build/signoff/vocoder TIMING_SIGNOFF_DIR_1G1=../rel18/build/signoff/vocoder_1g1 \
+     TIMING_SIGNOFF_DIR_1G2=../rel18/build/signoff/vocoder_1g2
 
-``TIMING_SIGNOFF_DIR`` and ``TIMING_SIGNOFF_DIR_1G1`` default to
-``build/signoff/vocoder`` and ``build/signoff/vocoder_1g1``, and
-``TIMING_RUN_1G1`` defaults to ``TIMING_RUN``. Run ``make stall-slack`` and
+``TIMING_SIGNOFF_DIR``, ``TIMING_SIGNOFF_DIR_1G1`` and
+``TIMING_SIGNOFF_DIR_1G2`` default to ``build/signoff/vocoder``,
+``build/signoff/vocoder_1g1`` and ``build/signoff/vocoder_1g2``, and
+``TIMING_RUN_1G1`` and ``TIMING_RUN_1G2`` default to ``TIMING_RUN``. The
+tables of release 1.8 were made the second way, from the sign-off folders
+of the clean clone of signoff-21, with the layout and the stall and clock
+logs of the working tree's build of the same DEF (SHA-1 65026e38). Run ``make stall-slack`` and
 ``make clock-check`` on the layout first, and read the text against the
 new tables.
 
@@ -118,7 +124,7 @@ is zero.
 
 .. generated by make timing-document: totals-func-1000
 
-.. list-table:: func mode at 1000 ps, signoff-19 (ps)
+.. list-table:: func mode at 1000 ps, signoff-21 (ps)
    :header-rows: 1
 
    * - corner
@@ -128,21 +134,21 @@ is zero.
      - hold TNS
      - endpoints (setup)
    * - SS
-     - +122.3
+     - +197.9
      - 0.0
-     - +23.0
+     - +28.2
      - 0.0
      - 24,077
    * - TT
-     - +213.7
+     - +262.5
      - 0.0
-     - +17.1
+     - +19.0
      - 0.0
      - 24,077
    * - FF
-     - +258.2
+     - +294.1
      - 0.0
-     - +12.3
+     - +12.0
      - 0.0
      - 24,077
 
@@ -150,7 +156,7 @@ is zero.
 
 .. generated by make timing-document: totals-func-909
 
-.. list-table:: func mode at 909 ps, signoff-19 (ps)
+.. list-table:: func mode at 909 ps, signoff-21 (ps)
    :header-rows: 1
 
    * - corner
@@ -160,21 +166,21 @@ is zero.
      - hold TNS
      - endpoints (setup)
    * - SS
-     - +31.3
+     - +106.9
      - 0.0
-     - +23.0
+     - +28.2
      - 0.0
      - 24,077
    * - TT
-     - +122.7
+     - +171.5
      - 0.0
-     - +17.1
+     - +19.0
      - 0.0
      - 24,077
    * - FF
-     - +167.2
+     - +203.1
      - 0.0
-     - +12.3
+     - +12.0
      - 0.0
      - 24,077
 
@@ -182,11 +188,7 @@ is zero.
 
 .. generated by make timing-document: totals-func-833
 
-.. end of totals-func-833
-
-.. generated by make timing-document: totals-shift
-
-.. list-table:: shift mode, signoff-19 (ps)
+.. list-table:: func mode at 833 ps, signoff-21 (ps)
    :header-rows: 1
 
    * - corner
@@ -196,21 +198,53 @@ is zero.
      - hold TNS
      - endpoints (setup)
    * - SS
-     - +804.4
+     - +30.9
      - 0.0
-     - +23.0
+     - +28.2
      - 0.0
      - 24,077
    * - TT
-     - +864.6
+     - +95.5
      - 0.0
-     - +17.1
+     - +19.0
      - 0.0
      - 24,077
    * - FF
-     - +896.1
+     - +127.1
      - 0.0
-     - +12.3
+     - +12.0
+     - 0.0
+     - 24,077
+
+.. end of totals-func-833
+
+.. generated by make timing-document: totals-shift
+
+.. list-table:: shift mode, signoff-21 (ps)
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+     - endpoints (setup)
+   * - SS
+     - +786.4
+     - 0.0
+     - +28.2
+     - 0.0
+     - 24,077
+   * - TT
+     - +853.4
+     - 0.0
+     - +19.0
+     - 0.0
+     - 24,077
+   * - FF
+     - +889.6
+     - 0.0
+     - +12.0
      - 0.0
      - 24,077
 
@@ -233,7 +267,7 @@ figures with both.
 
 .. generated by make timing-document: signoff-1000
 
-.. list-table:: WNS against sign-off at 1000 ps, signoff-19 (ps)
+.. list-table:: WNS against sign-off at 1000 ps, signoff-21 (ps)
    :header-rows: 1
 
    * - mode
@@ -245,81 +279,81 @@ figures with both.
    * - func
      - SS
      - setup
-     - +122.3
-     - +122.2
-     - +0.1
+     - +197.9
+     - +198.0
+     - -0.1
    * - func
      - SS
      - hold
-     - +23.0
-     - +22.9
+     - +28.2
+     - +28.2
      - +0.1
    * - func
      - TT
      - setup
-     - +213.7
-     - +213.7
-     - 0.0
+     - +262.5
+     - +262.6
+     - -0.2
    * - func
      - TT
      - hold
-     - +17.1
-     - +17.0
-     - 0.0
+     - +19.0
+     - +18.9
+     - +0.1
    * - func
      - FF
      - setup
-     - +258.2
-     - +258.7
-     - -0.5
+     - +294.1
+     - +294.4
+     - -0.2
    * - func
      - FF
      - hold
-     - +12.3
-     - +12.3
+     - +12.0
+     - +12.0
      - 0.0
    * - shift
      - SS
      - setup
-     - +804.4
-     - +804.4
+     - +786.4
+     - +786.4
      - 0.0
    * - shift
      - SS
      - hold
-     - +23.0
-     - +22.9
+     - +28.2
+     - +28.2
      - +0.1
    * - shift
      - TT
      - setup
-     - +864.6
-     - +864.6
+     - +853.4
+     - +853.4
      - 0.0
    * - shift
      - TT
      - hold
-     - +17.1
-     - +17.0
-     - 0.0
+     - +19.0
+     - +18.9
+     - +0.1
    * - shift
      - FF
      - setup
-     - +896.1
-     - +896.1
-     - 0.0
+     - +889.6
+     - +889.7
+     - -0.1
    * - shift
      - FF
      - hold
-     - +12.3
-     - +12.3
+     - +12.0
+     - +12.0
      - 0.0
 
 .. end of signoff-1000
 
 .. generated by make timing-document: signoff-909
 
-.. list-table:: WNS against sign-off at 909 ps, signoff-19 (ps)
+.. list-table:: WNS against sign-off at 909 ps, signoff-21 (ps)
    :header-rows: 1
 
    * - mode
@@ -331,83 +365,165 @@ figures with both.
    * - func
      - SS
      - setup
-     - +31.3
-     - +31.2
-     - +0.1
+     - +106.9
+     - +107.0
+     - -0.1
    * - func
      - SS
      - hold
-     - +23.0
-     - +22.9
+     - +28.2
+     - +28.2
      - +0.1
    * - func
      - TT
      - setup
-     - +122.7
-     - +122.7
-     - 0.0
+     - +171.5
+     - +171.6
+     - -0.2
    * - func
      - TT
      - hold
-     - +17.1
-     - +17.0
-     - 0.0
+     - +19.0
+     - +18.9
+     - +0.1
    * - func
      - FF
      - setup
-     - +167.2
-     - +167.7
-     - -0.5
+     - +203.1
+     - +203.4
+     - -0.2
    * - func
      - FF
      - hold
-     - +12.3
-     - +12.3
+     - +12.0
+     - +12.0
      - 0.0
    * - shift
      - SS
      - setup
-     - +804.4
-     - +804.4
+     - +786.4
+     - +786.4
      - 0.0
    * - shift
      - SS
      - hold
-     - +23.0
-     - +22.9
+     - +28.2
+     - +28.2
      - +0.1
    * - shift
      - TT
      - setup
-     - +864.6
-     - +864.6
+     - +853.4
+     - +853.4
      - 0.0
    * - shift
      - TT
      - hold
-     - +17.1
-     - +17.0
-     - 0.0
+     - +19.0
+     - +18.9
+     - +0.1
    * - shift
      - FF
      - setup
-     - +896.1
-     - +896.1
-     - 0.0
+     - +889.6
+     - +889.7
+     - -0.1
    * - shift
      - FF
      - hold
-     - +12.3
-     - +12.3
+     - +12.0
+     - +12.0
      - 0.0
 
 .. end of signoff-909
 
 .. generated by make timing-document: signoff-833
 
+.. list-table:: WNS against sign-off at 833 ps, signoff-21 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - summary
+     - sign-off
+     - difference
+   * - func
+     - SS
+     - setup
+     - +30.9
+     - +31.0
+     - -0.1
+   * - func
+     - SS
+     - hold
+     - +28.2
+     - +28.2
+     - +0.1
+   * - func
+     - TT
+     - setup
+     - +95.5
+     - +95.6
+     - -0.2
+   * - func
+     - TT
+     - hold
+     - +19.0
+     - +18.9
+     - +0.1
+   * - func
+     - FF
+     - setup
+     - +127.1
+     - +127.4
+     - -0.2
+   * - func
+     - FF
+     - hold
+     - +12.0
+     - +12.0
+     - 0.0
+   * - shift
+     - SS
+     - setup
+     - +786.4
+     - +786.4
+     - 0.0
+   * - shift
+     - SS
+     - hold
+     - +28.2
+     - +28.2
+     - +0.1
+   * - shift
+     - TT
+     - setup
+     - +853.4
+     - +853.4
+     - 0.0
+   * - shift
+     - TT
+     - hold
+     - +19.0
+     - +18.9
+     - +0.1
+   * - shift
+     - FF
+     - setup
+     - +889.6
+     - +889.7
+     - -0.1
+   * - shift
+     - FF
+     - hold
+     - +12.0
+     - +12.0
+     - 0.0
+
 .. end of signoff-833
 
-In run signoff-19 the summary's figures agree with sign-off's within the
+In run signoff-21 the summary's figures agree with sign-off's within the
 5 ps that it allows. A WNS may differ from sign-off's by up to 5 ps before
 the summary fails.
 The port delays count from the register nearest the mean clock arrival,
@@ -435,7 +551,7 @@ only.
 
 .. generated by make timing-document: groups-func-1000-setup
 
-.. list-table:: Worst setup slack of each group, func mode at 1000 ps, signoff-19 (ps)
+.. list-table:: Worst setup slack of each group, func mode at 1000 ps, signoff-21 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -446,65 +562,65 @@ only.
      - FF
    * - register to register
      - 
-     - +132.9
-     - +375.6
-     - +501.7
+     - +205.4
+     - +425.0
+     - +540.0
    * - SRAM read
      - 
-     - +514.4 (est.)
-     - +573.3 (est.)
-     - +603.4 (est.)
+     - +506.1 (est.)
+     - +565.9 (est.)
+     - +597.8 (est.)
    * - into the SRAMs
      - 
-     - +156.1 (est.)
-     - +381.5 (est.)
-     - +508.0 (est.)
+     - +305.9 (est.)
+     - +480.8 (est.)
+     - +579.5 (est.)
    * - weight port
      - 550
-     - +130.7
-     - +213.7
-     - +258.2
+     - +197.9
+     - +262.5
+     - +294.1
    * - mel port
      - 450
-     - +195.1
-     - +291.0
-     - +344.5
+     - +215.3
+     - +304.4
+     - +351.1
    * - PCM port
      - 400
-     - +122.3
-     - +258.5
-     - +327.6
+     - +226.3
+     - +325.7
+     - +377.0
    * - APB port
      - 4000
-     - +5680.1
-     - +5760.5
-     - +5805.2
+     - +5665.2
+     - +5751.5
+     - +5800.0
    * - scan port
      - 500
-     - +185.5
-     - +267.9
-     - +316.1
+     - +231.9
+     - +295.4
+     - +330.6
    * - global stall
      - 
-     - +215.6
-     - +432.5
-     - +552.0
+     - +296.2
+     - +481.0
+     - +580.5
    * - clk to pclk
      - 1000
-     - +867.4
-     - +908.8
-     - +930.3
+     - +866.2
+     - +907.5
+     - +929.3
    * - pclk to clk
      - 1000
-     - +804.4
-     - +864.6
-     - +896.1
+     - +786.4
+     - +853.4
+     - +889.6
 
 .. end of groups-func-1000-setup
 
 .. generated by make timing-document: groups-func-909-setup
 
-.. list-table:: Worst setup slack of each group, func mode at 909 ps, signoff-19 (ps)
+.. list-table:: Worst setup slack of each group, func mode at 909 ps, signoff-21 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -515,69 +631,65 @@ only.
      - FF
    * - register to register
      - 
-     - +41.9
-     - +284.6
-     - +410.7
+     - +114.4
+     - +334.0
+     - +449.0
    * - SRAM read
      - 
-     - +423.4 (est.)
-     - +482.3 (est.)
-     - +512.4 (est.)
+     - +415.1 (est.)
+     - +474.9 (est.)
+     - +506.8 (est.)
    * - into the SRAMs
      - 
-     - +65.1 (est.)
-     - +290.5 (est.)
-     - +417.0 (est.)
+     - +214.9 (est.)
+     - +389.8 (est.)
+     - +488.5 (est.)
    * - weight port
      - 550
-     - +39.7
-     - +122.7
-     - +167.2
+     - +106.9
+     - +171.5
+     - +203.1
    * - mel port
      - 450
-     - +104.1
-     - +200.0
-     - +253.5
+     - +124.3
+     - +213.4
+     - +260.1
    * - PCM port
      - 400
-     - +31.3
-     - +167.5
-     - +236.6
+     - +135.3
+     - +234.7
+     - +286.0
    * - APB port
      - 4000
-     - +5680.1
-     - +5760.5
-     - +5805.2
+     - +5665.2
+     - +5751.5
+     - +5800.0
    * - scan port
      - 500
-     - +94.5
-     - +176.9
-     - +225.1
+     - +140.9
+     - +204.4
+     - +239.6
    * - global stall
      - 
-     - +124.6
-     - +341.5
-     - +461.0
+     - +205.2
+     - +390.0
+     - +489.5
    * - clk to pclk
      - 909
-     - +776.4
-     - +817.8
-     - +839.3
+     - +775.2
+     - +816.5
+     - +838.3
    * - pclk to clk
      - 909
-     - +713.4
-     - +773.6
-     - +805.1
+     - +695.4
+     - +762.4
+     - +798.6
 
 .. end of groups-func-909-setup
 
 .. generated by make timing-document: groups-func-833-setup
 
-.. end of groups-func-833-setup
-
-.. generated by make timing-document: groups-func-hold
-
-.. list-table:: Worst hold slack of each group, func mode at either period, signoff-19 (ps)
+.. list-table:: Worst setup slack of each group, func mode at 833 ps, signoff-21 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -588,49 +700,118 @@ only.
      - FF
    * - register to register
      - 
-     - +23.0
-     - +17.1
-     - +12.3
+     - +38.4
+     - +258.0
+     - +373.0
    * - SRAM read
      - 
-     - +187.5 (est.)
-     - +183.3 (est.)
-     - +181.3 (est.)
+     - +339.1 (est.)
+     - +398.9 (est.)
+     - +430.8 (est.)
    * - into the SRAMs
      - 
-     - +72.8 (est.)
-     - +37.9 (est.)
-     - +14.7 (est.)
+     - +138.9 (est.)
+     - +313.8 (est.)
+     - +412.5 (est.)
    * - weight port
-     - 0
-     - +79.0
-     - +48.7
-     - +29.7
+     - 550
+     - +30.9
+     - +95.5
+     - +127.1
    * - mel port
-     - 0
-     - +47.1
-     - +26.7
-     - +16.6
+     - 450
+     - +48.3
+     - +137.4
+     - +184.1
    * - PCM port
-     - 0
-     - +88.1
-     - +45.6
-     - +35.8
+     - 400
+     - +59.3
+     - +158.7
+     - +210.0
    * - APB port
-     - 0
-     - +40.3
-     - +24.7
-     - +14.7
+     - 4000
+     - +5665.2
+     - +5751.5
+     - +5800.0
    * - scan port
-     - 0
-     - +39.0
-     - +22.7
-     - +16.0
+     - 500
+     - +64.9
+     - +128.4
+     - +163.6
    * - global stall
      - 
-     - +39.8
-     - +23.1
-     - +14.7
+     - +129.2
+     - +314.0
+     - +413.5
+   * - clk to pclk
+     - 833
+     - +699.2
+     - +740.5
+     - +762.3
+   * - pclk to clk
+     - 833
+     - +619.4
+     - +686.4
+     - +722.6
+
+.. end of groups-func-833-setup
+
+.. generated by make timing-document: groups-func-hold
+
+.. list-table:: Worst hold slack of each group, func mode at either period, signoff-21 (ps)
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - group
+     - budget or bound
+     - SS
+     - TT
+     - FF
+   * - register to register
+     - 
+     - +28.2
+     - +19.0
+     - +12.0
+   * - SRAM read
+     - 
+     - +191.9 (est.)
+     - +186.9 (est.)
+     - +182.2 (est.)
+   * - into the SRAMs
+     - 
+     - +73.8 (est.)
+     - +41.6 (est.)
+     - +22.3 (est.)
+   * - weight port
+     - 0
+     - +46.4
+     - +28.9
+     - +16.2
+   * - mel port
+     - 0
+     - +48.7
+     - +29.5
+     - +19.3
+   * - PCM port
+     - 0
+     - +52.4
+     - +34.3
+     - +26.0
+   * - APB port
+     - 0
+     - +40.4
+     - +23.8
+     - +14.0
+   * - scan port
+     - 0
+     - +38.2
+     - +27.7
+     - +17.7
+   * - global stall
+     - 
+     - +41.0
+     - +24.4
+     - +15.4
 
 .. end of groups-func-hold
 
@@ -639,7 +820,7 @@ path changes between corners or periods, each path gets its own row.
 
 .. generated by make timing-document: paths-func-setup
 
-.. list-table:: Worst setup path of each group, func mode, signoff-19
+.. list-table:: Worst setup path of each group, func mode, signoff-21
    :header-rows: 1
    :widths: 20 12 34 34
 
@@ -649,28 +830,36 @@ path changes between corners or periods, each path gets its own row.
      - endpoint
    * - register to register
      - SS
-     - ``u_bcast.g_group[3].activation[3]$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[13].u_lane.product[14]$_DFF_P_/D``
+     - ``u_post.scale_0[19]$_DFF_P_/QN``
+     - ``u_post.g_requant[1].u_requant.low_1[33]$_DFF_P_/D``
    * - register to register
      - TT
-     - ``u_post.scale_0[2]$_DFF_P_/QN``
-     - ``u_post.g_requant[0].u_requant.low_1[33]$_DFF_P_/D``
+     - ``u_post.scale_0[18]$_DFF_P_/QN``
+     - ``u_post.g_requant[1].u_requant.low_1[33]$_DFF_P_/D``
    * - register to register
      - FF
-     - ``u_post.scale_0[10]$_DFF_P_/QN``
-     - ``u_post.g_requant[0].u_requant.high_1[33]$_DFF_P_/D``
+     - ``u_post.scale_0[42]$_DFF_P_/QN``
+     - ``u_post.g_requant[2].u_requant.high_1[32]$_DFF_P_/D``
    * - SRAM read
-     - SS, TT, FF
-     - ``u_hist_3.u_macro/rd_out[2]``
-     - ``u_hist.skid[2]$_DFFE_PP_/D``
+     - SS, TT
+     - ``u_hist_3.u_macro/rd_out[54]``
+     - ``u_hist.skid[54]$_DFFE_PP_/D``
+   * - SRAM read
+     - FF
+     - ``u_hist_3.u_macro/rd_out[44]``
+     - ``u_hist.skid[44]$_DFFE_PP_/D``
    * - into the SRAMs
      - SS, TT, FF
-     - ``u_post.group_tag[7]$_DFF_P_/QN``
-     - ``u_hist_1.u_macro/wd_in[4]``
+     - ``u_post.group_tag[8]$_DFF_P_/QN``
+     - ``u_hist_1.u_macro/wd_in[1]``
    * - weight port
-     - SS, TT, FF
+     - SS
+     - ``wgt_tdata[116]``
+     - ``u_wgt_load.wgt_wr_data[116]$_DFFE_PP_/D``
+   * - weight port
+     - TT, FF
      - ``wgt_tvalid``
-     - ``u_wgt_load.wgt_wr_data[210]$_DFFE_PP_/D``
+     - ``u_wgt_load.row[5]$_DFFE_PP_/D``
    * - mel port
      - SS, TT, FF
      - ``mel_tvalid``
@@ -678,49 +867,53 @@ path changes between corners or periods, each path gets its own row.
    * - PCM port
      - SS, TT
      - ``pcm_tready``
-     - ``u_core_regs.pcm_held$_SDFFE_PP0P_/D``
+     - ``u_post.credit[4]$_SDFF_PP0_/D``
    * - PCM port
      - FF
      - ``pcm_tready``
-     - ``u_core_regs.samples[26]$_SDFFE_PP0P_/D``
+     - ``u_post.credit[5]$_SDFF_PP1_/D``
    * - APB port
-     - SS, TT, FF
-     - ``apb_psel``
-     - ``u_apb_regs.apb_prdata[15]$_DFFE_PP_/D``
-   * - scan port
-     - SS, TT, FF
-     - ``u_core_regs.desc[770]$_SDFFE_PP0P_/QN``
-     - ``scan_out[12]``
-   * - global stall
-     - SS, TT
-     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
-     - ``u_sched.word_tap_ptr[5]$_DFFE_PP_/D``
-   * - global stall
-     - FF
-     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
-     - ``u_sched.word_tap_ptr[7]$_DFFE_PP_/D``
-   * - clk to pclk
      - SS
-     - ``u_reset_core.stage3$_DFF_P_/QN``
-     - ``u_apb_regs.u_sync_core_reset.stage1$_DFF_P_/D``
-   * - clk to pclk
+     - ``apb_psel``
+     - ``u_apb_regs.apb_prdata[28]$_DFFE_PP_/D``
+   * - APB port
+     - TT, FF
+     - ``apb_psel``
+     - ``u_apb_regs.apb_prdata[0]$_DFFE_PP_/D``
+   * - scan port
+     - SS
+     - ``scan_in[14]``
+     - ``u_wgt_load.wgt_wr_data[206]$_DFF_P_/SI``
+   * - scan port
      - TT
-     - ``u_cdc_handshake.response_rdata[20]$_DFFE_PP_/QN``
-     - ``u_apb_regs.apb_prdata[20]$_DFFE_PP_/D``
-   * - clk to pclk
+     - ``u_core_regs.desc[670]$_SDFFE_PP0P_/QN``
+     - ``scan_out[12]``
+   * - scan port
      - FF
-     - ``u_cdc_handshake.response_rdata[29]$_DFFE_PP_/QN``
-     - ``u_apb_regs.apb_prdata[29]$_DFFE_PP_/D``
-   * - pclk to clk
+     - ``u_wgt_load.wgt_wr_data[49]$_DFFE_PP_/QN``
+     - ``scan_out[13]``
+   * - global stall
      - SS, TT, FF
-     - ``u_apb_regs.request_wdata[24]$_DFFE_PP_/QN``
-     - ``u_cdc_handshake.access_wdata[24]$_DFFE_PP_/D``
+     - ``u_hist.u_stall.stall_flag_q[1]$_SDFF_PP0_/QN``
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
+   * - clk to pclk
+     - SS, TT, FF
+     - ``u_cdc_handshake.response_rdata[1]$_DFFE_PP_/QN``
+     - ``u_apb_regs.apb_prdata[1]$_DFFE_PP_/D``
+   * - pclk to clk
+     - SS, TT
+     - ``u_apb_regs.request_addr[2]$_DFFE_PP_/QN``
+     - ``u_cdc_handshake.access_addr[2]$_DFFE_PP_/D``
+   * - pclk to clk
+     - FF
+     - ``u_apb_regs.request_wdata[21]$_DFFE_PP_/QN``
+     - ``u_cdc_handshake.access_wdata[21]$_DFFE_PP_/D``
 
 .. end of paths-func-setup
 
 .. generated by make timing-document: paths-func-hold
 
-.. list-table:: Worst hold path of each group, func mode, signoff-19
+.. list-table:: Worst hold path of each group, func mode, signoff-21
    :header-rows: 1
    :widths: 20 12 34 34
 
@@ -729,82 +922,81 @@ path changes between corners or periods, each path gets its own row.
      - startpoint
      - endpoint
    * - register to register
-     - SS, TT
-     - ``u_core_regs.desc[563]$_SDFFE_PP0P_/QN``
-     - ``u_core_regs.desc[565]$_SDFFE_PP0P_/SI``
+     - SS
+     - ``u_mac_array.g_lane[3].u_lane.bias[19]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[3].u_lane.shadow[17]$_DFFE_PP_/SI``
+   * - register to register
+     - TT
+     - ``u_mac_array.g_lane[3].u_lane.bias[15]$_DFFE_PP_/QN``
+     - ``u_mac_array.g_lane[3].u_lane.acc_high[2]$_DFF_P_/SI``
    * - register to register
      - FF
-     - ``u_mac_array.g_lane[29].u_lane.capture$_DFF_P_/QN``
-     - ``u_mac_array.g_lane[17].u_lane.product[1]$_DFF_P_/SI``
+     - ``u_mac_array.g_lane[2].u_lane.acc_low[0]$_DFF_P_/QN``
+     - ``u_bcast.g_group[2].g_lane[2].weight[1]$_DFF_P_/SI``
    * - SRAM read
-     - SS, TT
-     - ``u_wgt_b0.u_macro/rd_out[210]``
-     - ``u_bcast.read_reg[466]$_DFFE_PP_/D``
-   * - SRAM read
-     - FF
-     - ``u_hist_0.u_macro/rd_out[51]``
-     - ``u_hist.resid_word[51]$_DFFE_PP_/D``
-   * - into the SRAMs
      - SS
-     - ``u_wgt_load.wgt_wr_row[2]$_DFFE_PP_/QN``
-     - ``u_wgt_b0.u_macro/addr_in[2]``
+     - ``u_wgt_b0.u_macro/rd_out[6]``
+     - ``u_bcast.read_reg[262]$_DFFE_PP_/D``
+   * - SRAM read
+     - TT, FF
+     - ``u_wgt_b1.u_macro/rd_out[239]``
+     - ``u_bcast.read_reg[495]$_DFFE_PP_/D``
    * - into the SRAMs
-     - TT
-     - ``u_wgt_load.wgt_wr_data[248]$_DFFE_PP_/QN``
-     - ``u_wgt_b1.u_macro/wd_in[248]``
+     - SS, TT
+     - ``u_wgt_load.wgt_wr_data[139]$_DFF_P_/QN``
+     - ``u_wgt_a0.u_macro/wd_in[139]``
    * - into the SRAMs
      - FF
-     - ``u_wgt_load.wgt_wr_data[240]$_DFFE_PP_/QN``
-     - ``u_wgt_b0.u_macro/wd_in[240]``
+     - ``u_wgt_load.wgt_wr_data[121]$_DFFE_PP_/QN``
+     - ``u_wgt_a0.u_macro/wd_in[121]``
    * - weight port
-     - SS, TT
+     - SS
      - ``wgt_tvalid``
-     - ``u_wgt_load.phase[0]$_SDFF_PP0_/D``
+     - ``u_wgt_load.row[0]$_DFFE_PP_/D``
    * - weight port
-     - FF
-     - ``wgt_tdata[52]``
-     - ``u_wgt_load.wgt_wr_data[180]$_DFFE_PP_/D``
+     - TT, FF
+     - ``wgt_tdata[116]``
+     - ``u_wgt_load.wgt_wr_data[244]$_DFF_P_/D``
    * - mel port
-     - SS
+     - SS, TT
      - ``mel_tlast``
      - ``u_mel_in.mel_in_frame$_SDFFE_PP0P_/D``
    * - mel port
-     - TT, FF
-     - ``mel_tlast``
-     - ``u_mel_in.beat_last$_DFFE_PP_/D``
+     - FF
+     - ``mel_tdata[30]``
+     - ``u_mel_in.beat_data[30]$_DFFE_PP_/D``
    * - PCM port
      - SS, TT, FF
-     - ``u_pcm_out.pcm_tdata[2]$_SDFFE_PP0P_/QN``
-     - ``pcm_tdata[2]``
+     - ``pcm_tready``
+     - ``u_pcm_out.count[1]$_SDFF_PP0_/D``
    * - APB port
-     - SS
-     - ``apb_pwdata[2]``
-     - ``u_apb_regs.request_wdata[2]$_DFFE_PP_/D``
-   * - APB port
-     - TT, FF
-     - ``apb_pwdata[0]``
-     - ``u_apb_regs.request_wdata[0]$_DFFE_PP_/D``
+     - SS, TT, FF
+     - ``apb_pwdata[13]``
+     - ``u_apb_regs.request_wdata[13]$_DFFE_PP_/D``
    * - scan port
      - SS, TT, FF
-     - ``scan_in[5]``
-     - ``u_mel_in.fifo[7][38]$_DFFE_PP_/SI``
+     - ``scan_in[4]``
+     - ``u_mac_array.g_lane[30].u_lane.last_q$_DFF_P_/SI``
    * - global stall
-     - SS, TT, FF
-     - ``u_bcast.u_stall_weight.stall_flag_q[2]$_SDFF_PP0_/QN``
-     - ``u_post.mask_0[3]$_DFF_P_/SI``
+     - SS, FF
+     - ``g_group[5].u_stall.stall_flag_q[0]$_SDFF_PP0_/QN``
+     - ``g_group[5].u_stall.stall_flag_q[2]$_SDFF_PP0_/SI``
+   * - global stall
+     - TT
+     - ``u_sched.u_stall.stall_flag_q[2]$_SDFF_PP0_/QN``
+     - ``u_bcast.u_stall_weight.stall_flag_q[2]$_SDFF_PP0_/SI``
 
 .. end of paths-func-hold
 
-At SS and 909 ps the weight port binds with 41.2 ps, from ``wgt_tvalid``
-to a register of the row being packed, which stands in the weight port
-region under the pins. The broadcast into a lane's product register follows
-with 41.9 ps, then the PCM port with 59.0 ps. The stall, the SRAM reads and
-the crossings keep more than 100 ps at every corner and period. At FF the
-tightest hold paths are a lane's capture register into the history's
-residual word (12.3 ps), and then, at 14.7 ps each, the write data into
-``u_wgt_b0`` (an estimate), the APB port and a stall flag. Release 1.5's
-tightest, the write data into ``u_wgt_b1`` at 5.0 ps, went with the new
-placement.
+At SS and 833 ps the weight port binds with 30.9 ps, from ``wgt_tdata``
+through its port buffer and hold buffers to the row register. Release 1.7's
+path from ``wgt_tvalid`` through the row's capture enable is gone (the
+specification, The 1.2 GHz grade). A requantizer's scale product follows
+with 38.4 ps and the lane multipliers with 40.9 ps, then the mel port with
+48.3 ps. The stall, the SRAM reads, the writes into the SRAMs and the
+crossings keep more than 100 ps at every corner and period. At FF the
+tightest hold paths are scan links between lane registers (12.0 ps), then
+the global stall's flags (15.4 ps) and the weight port (16.2 ps).
 
 In the scan shift mode the functional paths are still timed, against the
 100 MHz period, so only the scan ports and the crossings tell something
@@ -812,7 +1004,7 @@ there.
 
 .. generated by make timing-document: groups-shift-setup
 
-.. list-table:: Worst setup slack of each group, shift mode, signoff-19 (ps)
+.. list-table:: Worst setup slack of each group, shift mode, signoff-21 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -823,65 +1015,65 @@ there.
      - FF
    * - register to register
      - 
-     - +9132.9
-     - +9375.6
-     - +9501.7
+     - +9205.4
+     - +9425.0
+     - +9540.0
    * - SRAM read
      - 
-     - +9514.4 (est.)
-     - +9573.3 (est.)
-     - +9603.4 (est.)
+     - +9506.1 (est.)
+     - +9565.9 (est.)
+     - +9597.8 (est.)
    * - into the SRAMs
      - 
-     - +9156.1 (est.)
-     - +9381.5 (est.)
-     - +9508.0 (est.)
+     - +9305.9 (est.)
+     - +9480.8 (est.)
+     - +9579.5 (est.)
    * - weight port
      - 550
-     - +9130.7
-     - +9213.7
-     - +9258.2
+     - +9197.9
+     - +9262.5
+     - +9294.1
    * - mel port
      - 550
-     - +9095.1
-     - +9191.0
-     - +9244.5
+     - +9115.3
+     - +9204.4
+     - +9251.1
    * - PCM port
      - 550
-     - +8972.3
-     - +9108.5
-     - +9177.6
+     - +9076.3
+     - +9175.7
+     - +9227.0
    * - APB port
      - 4000
-     - +5680.1
-     - +5760.5
-     - +5805.2
+     - +5665.2
+     - +5751.5
+     - +5800.0
    * - scan port
      - 4000
-     - +5685.5
-     - +5767.9
-     - +5816.1
+     - +5692.7
+     - +5767.5
+     - +5809.6
    * - global stall
      - 
-     - +9215.6
-     - +9432.5
-     - +9552.0
+     - +9296.2
+     - +9481.0
+     - +9580.5
    * - clk to pclk
      - 1000
-     - +867.4
-     - +908.8
-     - +930.3
+     - +866.2
+     - +907.5
+     - +929.3
    * - pclk to clk
      - 1000
-     - +804.4
-     - +864.6
-     - +896.1
+     - +786.4
+     - +853.4
+     - +889.6
 
 .. end of groups-shift-setup
 
 .. generated by make timing-document: groups-shift-hold
 
-.. list-table:: Worst hold slack of each group, shift mode, signoff-19 (ps)
+.. list-table:: Worst hold slack of each group, shift mode, signoff-21 (ps)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -892,49 +1084,49 @@ there.
      - FF
    * - register to register
      - 
-     - +23.0
-     - +17.1
-     - +12.3
+     - +28.2
+     - +19.0
+     - +12.0
    * - SRAM read
      - 
-     - +187.5 (est.)
-     - +183.3 (est.)
-     - +181.3 (est.)
+     - +191.9 (est.)
+     - +186.9 (est.)
+     - +182.2 (est.)
    * - into the SRAMs
      - 
-     - +72.8 (est.)
-     - +37.9 (est.)
-     - +14.7 (est.)
+     - +73.8 (est.)
+     - +41.6 (est.)
+     - +22.3 (est.)
    * - weight port
      - 0
-     - +79.0
-     - +48.7
-     - +29.7
+     - +46.4
+     - +28.9
+     - +16.2
    * - mel port
      - 0
-     - +47.1
-     - +26.7
-     - +16.6
+     - +48.7
+     - +29.5
+     - +19.3
    * - PCM port
      - 0
-     - +88.1
-     - +45.6
-     - +35.8
+     - +52.4
+     - +34.3
+     - +26.0
    * - APB port
      - 0
-     - +40.3
-     - +24.7
-     - +14.7
+     - +40.4
+     - +23.8
+     - +14.0
    * - scan port
      - 0
-     - +39.0
-     - +22.7
-     - +16.0
+     - +38.2
+     - +27.7
+     - +17.7
    * - global stall
      - 
-     - +39.8
-     - +23.1
-     - +14.7
+     - +41.0
+     - +24.4
+     - +15.4
 
 .. end of groups-shift-hold
 
@@ -944,13 +1136,14 @@ Global stall
 The global stall is decided from the registered stall flags and must reach
 every pipeline enable and SRAM select in the next cycle, with no multicycle
 path. The summary gives its setup slack at each corner and period with
-sign-off's parasitics. ``make stall-slack`` times it at both periods with
+sign-off's parasitics. ``make stall-slack`` times it at every period with
 one extraction of the same DEF and counts every endpoint that the flags
-reach (``build/checks/stall_1000.log`` and ``stall_909.log``).
+reach (``build/checks/stall_1000.log``, ``stall_909.log`` and
+``stall_833.log``).
 
 .. generated by make timing-document: stall
 
-.. list-table:: Setup slack of the global stall, func mode, signoff-19 (ps)
+.. list-table:: Setup slack of the global stall, func mode, signoff-21 (ps)
    :header-rows: 1
    :widths: 10 10 14 14 12 40
 
@@ -962,49 +1155,68 @@ reach (``build/checks/stall_1000.log`` and ``stall_909.log``).
      - endpoint
    * - 1000
      - SS
-     - +215.6
-     - +215.6
-     - 906
-     - ``u_sched.word_tap_ptr[5]$_DFFE_PP_/D``
+     - +296.2
+     - +296.2
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
    * - 1000
      - TT
-     - +432.5
-     - +432.5
-     - 906
-     - ``u_sched.word_tap_ptr[5]$_DFFE_PP_/D``
+     - +481.0
+     - +481.0
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
    * - 1000
      - FF
-     - +552.0
-     - +552.0
-     - 906
-     - ``u_sched.word_tap_ptr[7]$_DFFE_PP_/D``
+     - +580.5
+     - +580.5
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
    * - 909
      - SS
-     - +124.6
-     - +124.6
-     - 906
-     - ``u_sched.word_tap_ptr[5]$_DFFE_PP_/D``
+     - +205.2
+     - +205.2
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
    * - 909
      - TT
-     - +341.5
-     - +341.5
-     - 906
-     - ``u_sched.word_tap_ptr[5]$_DFFE_PP_/D``
+     - +390.0
+     - +390.0
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
    * - 909
      - FF
-     - +461.0
-     - +461.0
-     - 906
-     - ``u_sched.word_tap_ptr[7]$_DFFE_PP_/D``
+     - +489.5
+     - +489.5
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
+   * - 833
+     - SS
+     - +129.2
+     - +129.2
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
+   * - 833
+     - TT
+     - +314.0
+     - +314.0
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
+   * - 833
+     - FF
+     - +413.5
+     - +413.5
+     - 907
+     - ``u_sched.word_tap_ptr[1]$_DFFE_PP_/D``
 
 .. end of stall
 
-The two columns agree. The endpoint is a bit of the scheduler's
-``word_tap_ptr`` counter (bit 5 at SS and TT, bit 7 at FF) at both periods.
-No stall path passes an SRAM. Of the 906 endpoints, 8 are the lane-group clock gates and 8 the SRAM
-clock gates, whose enables keep +265.2 ps at SS, +454.8 ps at TT and
-+562.0 ps at FF at 909 ps (+356.2, +545.8 and +653.0 ps at 1000 ps), the
-worst of them at ``u_wgt_b1``'s gate.
+The two columns agree. The endpoint is bit 1 of the scheduler's
+``word_tap_ptr`` counter at every corner and period. No stall path passes
+an SRAM. Of the 907 endpoints, 8 are the lane-group clock gates, 8 the SRAM
+clock gates and 8 the SRAMs. The gate enables keep +163.0 ps at SS,
++361.0 ps at TT and +471.4 ps at FF at 833 ps (+239.0, +437.0 and +547.4 ps
+at 909 ps, +330.0, +528.0 and +638.4 ps at 1000 ps), the worst of them at
+``u_wgt_b1``'s gate.
 
 Clock tree
 ----------
@@ -1019,7 +1231,7 @@ whole. Where the two runs agree, one figure stands for both.
 
 .. generated by make timing-document: clocks
 
-.. list-table:: Clock trees by corner, signoff-19 (ps)
+.. list-table:: Clock trees by corner, signoff-21 (ps)
    :header-rows: 1
 
    * - corner
@@ -1030,57 +1242,62 @@ whole. Where the two runs agree, one figure stands for both.
      - clk mean arrival (sign-off)
      - pclk mean arrival (sign-off)
    * - SS
-     - 281.5
-     - 36.4
+     - 278.6
+     - 35.4
      - 54.2
      - 71.4
-     - 238.8
-     - 59.4
+     - 233.6
+     - 60.3
    * - TT
-     - 210.2
-     - 28.1
+     - 209.3
+     - 30.4
      - 36.8
-     - 57.9
-     - 178.1
-     - 44.0
+     - 59.2
+     - 173.4
+     - 44.7
    * - FF
-     - 171.0
-     - 26.1
-     - 27.7
-     - 54.2
-     - 143.9
-     - 35.3
+     - 170.7
+     - 27.9
+     - 27.6
+     - 55.2
+     - 139.6
+     - 35.9
 
-.. list-table:: Clock figures of sign-off, signoff-19 (ps)
+.. list-table:: Clock figures of sign-off, signoff-21 (ps)
    :header-rows: 1
 
    * - figure
-     - signoff-19, 1000 ps
-     - signoff-19, 909 ps
+     - signoff-21, 1000 ps
+     - signoff-21, 909 ps
+     - signoff-21, 833 ps
    * - ``clock_latency_ns``
-     - 238.8
-     - 238.8
+     - 233.6
+     - 233.6
+     - 233.6
    * - ``clock_skew_ns``
-     - 22.5
-     - 22.5
+     - 20.8
+     - 20.8
+     - 20.8
    * - ``port_skew_ns``
-     - 8.7
-     - 8.7
+     - 7.8
+     - 7.8
+     - 7.8
    * - ``clock_slew_ps``
-     - 27.4
-     - 27.4
+     - 27.5
+     - 27.5
+     - 27.5
 
 .. end of clocks
 
-The latest ``clk`` sink at SS is ``u_wgt_b0``'s clock pin at 281.5 ps, 68.5
-ps inside the limit, and the widest skew is 36.4 ps at SS. With the
-extracted wires at SS the registers' clock pins spread from 245.1 to 271.3
-ps (median 258.3 ps), and the SRAM pins land at 269.3 to 281.5 ps. Every
-SRAM gate hangs on the net above its nearest leaf, because one level further
-up the tree stage's estimate put each of them about 50 ps before the median.
-The SRAM pins are therefore the latest sinks, 10 ps after the latest
-register, where release 1.5 hung seven of its eight gates one level up and
-made them the earliest. Sign-off's mean arrival at SS is also its
+The latest ``clk`` sink at SS is ``u_wgt_b0``'s clock pin at 278.6 ps, 71.4
+ps inside the limit, and the widest skew is 35.4 ps at SS, from the
+earliest register, ``u_sched.taps_half[14]``, at 243.2 ps. Every SRAM gate
+hangs on the net above its nearest leaf, because one level further up the
+tree stage's estimate put each of them before the registers' median, so
+the SRAM pins are the latest sinks, as in release 1.7. No latency buffer
+stands ahead of the root: the tree stage's estimate of the mean arrival was
+within 5 ps of release 1.7's at SS and FF without one (specification, The
+1.2 GHz grade). Sign-off's mean arrival at SS is also its
 ``clock_latency_ns``. Its ``clock_skew_ns`` is measured its own way and is
 not the spread of the late arrivals that ``make clock-check`` reports.
 
@@ -1094,7 +1311,7 @@ period applies, as the timer reads them back.
 
 .. generated by make timing-document: budgets
 
-.. list-table:: Port budgets, max / min delay outside the block, signoff-19 (ps)
+.. list-table:: Port budgets, max / min delay outside the block, signoff-21 (ps)
    :header-rows: 1
 
    * - interface
@@ -1102,6 +1319,7 @@ period applies, as the timer reads them back.
      - specification
      - func at 1000 ps
      - func at 909 ps
+     - func at 833 ps
      - shift
    * - weight
      - input
@@ -1109,15 +1327,18 @@ period applies, as the timer reads them back.
      - 550 / 0
      - 550 / 0
      - 550 / 0
+     - 550 / 0
    * - weight
      - output
      - 550
      - 550 / 0
      - 550 / 0
      - 550 / 0
+     - 550 / 0
    * - mel
      - input
      - 450
+     - 450 / 0
      - 450 / 0
      - 450 / 0
      - 550 / 0
@@ -1126,16 +1347,19 @@ period applies, as the timer reads them back.
      - 450
      - 450 / 0
      - 450 / 0
+     - 450 / 0
      - 550 / 0
    * - PCM
      - input
      - 400
      - 400 / 0
      - 400 / 0
+     - 400 / 0
      - 550 / 0
    * - PCM
      - output
      - 400
+     - 400 / 0
      - 400 / 0
      - 400 / 0
      - 550 / 0
@@ -1145,9 +1369,11 @@ period applies, as the timer reads them back.
      - 4000 / 0
      - 4000 / 0
      - 4000 / 0
+     - 4000 / 0
    * - APB
      - output
      - 4000
+     - 4000 / 0
      - 4000 / 0
      - 4000 / 0
      - 4000 / 0
@@ -1156,10 +1382,12 @@ period applies, as the timer reads them back.
      - not given
      - 500 or 4000 / 0
      - 500 or 4000 / 0
+     - 500 or 4000 / 0
      - 4000 / 0
    * - scan
      - output
      - not given
+     - 500 or 4000 / 0
      - 500 or 4000 / 0
      - 500 or 4000 / 0
      - 4000 / 0

@@ -660,6 +660,257 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - drop 1.164% and 1.277% (estimate), as on release 1.6
+   * - diag-833
+     - 578e69d (layout), c17cd6c (scripts)
+     - release 1.7's routed layout timed at 833 ps at SS, TT and FF with
+       signoff-19's parasitics, 464 setup endpoints failing at SS
+     - -44.7
+     -
+     - +12.3
+     -
+     -
+     - 60,748 cells
+   * - a1
+     - c17cd6c
+     - trial layout at 833 ps, new synthesis with release 1.7's layout
+       settings, routed
+     - -34.5 (global route), -19.2 (routed)
+     -
+     - +12.4 (flow)
+     - 6
+     - 0 router
+     - RTL needed on the weight port and ``pcm_tdata``
+   * - a2
+     - f3f956b
+     - trial layout at 833 ps, a1 with the weight row and PCM output RTL
+       changes, routed
+     - +11.9, +8.1
+     - 0
+     - +12.4 (flow)
+     - 4
+     - 0 router
+     - kept
+   * - a3
+     - f3f956b
+     - trial layout at 833 ps, a2 synthesized at high effort, routed
+     - +16.9, +25.2
+     - 0
+     - +8.7 (flow)
+     - 21
+     - 0 router
+     - 48,430 cells synthesized
+   * - a5
+     - f94bd39, high-effort netlist
+     - trial layout at 833 ps, weight region 26 x 11 um, routed
+     - +18.4, +20.0
+     - 0
+     - +12.6 (flow)
+     - 26
+     - 0 router
+     -
+   * - b1
+     - f94bd39, medium-effort netlist
+     - trial layout at 833 ps, weight region 26 x 16 um, routed
+     - +16.4, +20.1
+     - 0
+     - +9.0 (flow)
+     - 5
+     - 0 router
+     -
+   * - b3
+     - f94bd39, high-effort netlist
+     - trial layout at 833 ps, weight region 26 x 16 um, routed
+     - +22.5, +25.5
+     - 0
+     - +13.3 (flow)
+     - 25
+     - 0 router
+     -
+   * - trial-band
+     - f94bd39
+     - trial layout at 833 ps, soft blockage at 50% density under the weight
+       region, routed
+     - +12.4, +14.5
+     - 0
+     - +12.7 (flow)
+     - 14
+     - 0 router
+     -
+   * - trial-density-055
+     - f94bd39
+     - trial layout at 833 ps, placement density 0.55, routed
+     - +19.4, +23.9
+     - 0
+     - +11.8 (flow)
+     - 10
+     - 0 router
+     -
+   * - c1
+     - working tree before ed70b97
+     - trial layout at 833 ps, upper half of the weight row without enable,
+       gates ahead of the port registers in the weight region, routed
+     - +9.8, +8.6
+     - 0
+     - +13.4 (flow)
+     - 18
+     - 0 router
+     - port buffers found below the region
+   * - c2
+     - working tree before ed70b97
+     - trial layout at 833 ps, c1 with the port buffers in the region, routed
+     - +17.5, +16.2
+     - 0
+     - +11.7 (flow)
+     - 5
+     - 0 router
+     - kept
+   * - g1
+     - working tree of c2
+     - global route at 833 ps of c2's clock tree with a macro extension
+     - +21.3 (global route)
+     - 0
+     -
+     - 4
+     -
+     -
+   * - g2
+     - working tree of c2
+     - global route at 833 ps of c2's clock tree, the repaired netlist routed
+       again in full after the incremental route
+     - +14.5 (global route)
+     - 0
+     -
+     - 1
+     -
+     - kept
+   * - g3
+     - working tree of c2
+     - global route at 833 ps of c2's clock tree, g1 and g2 together
+     - +21.5 (global route)
+     - 0
+     -
+     - 12
+     -
+     -
+   * - g4
+     - working tree of c2
+     - global route at 833 ps of c2's clock tree, g2 with 300 congestion
+       iterations
+     - +14.5 (global route)
+     - 0
+     -
+     - 1
+     -
+     - no gain over g2
+   * - h2
+     - working tree before 6faa15e
+     - trial layout at 833 ps, c2 and g2 at placement density 0.60, stopped at
+       global route by the stop on overflow
+     -
+     -
+     -
+     - 1
+     -
+     -
+   * - h4
+     - working tree before 6faa15e
+     - trial layout at 833 ps, h2 with M6 and M7 giving up 10% of their
+       tracks, routed
+     - +6.9, -1.4
+     -
+     - +9.7 (flow)
+     - 0
+     - 0 router
+     -
+   * - h6
+     - 6faa15e
+     - trial layout at 833 ps, h4 at placement density 0.62, routed
+     - +23.0, +24.0
+     - 0
+     - +12.1 (flow)
+     - 0
+     - 0 router
+     - kept
+   * - h8
+     - working tree after 6faa15e
+     - trial layout at 833 ps, h6 with the input port paths repaired for hold
+       last, routed
+     - +22.6, +19.9
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0 router
+     - 7,409 hold cells against 6,786
+   * - p1
+     - f5797fe
+     - trial layout at 833 ps, every signal pin at release 1.7's place, layer
+       and shape, routed, the layout of signoff-20
+     - +23.9, +27.2
+     - 0
+     - +12.4 (flow)
+     - 0
+     - 0 router
+     -
+   * - power-a1
+     - c17cd6c
+     - sign-off's power check at 1.0 GHz on the layout of a1
+     -
+     -
+     -
+     -
+     -
+     - 54.44 mW on the workload (estimate)
+   * - power-a2
+     - f3f956b
+     - sign-off's power check at 1.0 GHz on the layout of a2
+     -
+     -
+     -
+     -
+     -
+     - 54.64 mW on the workload (estimate)
+   * - signoff-20
+     - 187001a, checks at ca7327b
+     - make signoff in the working tree at 1.0, 1.1 and 1.2 GHz, every check
+       passed but the record, which compares with release 1.7's figures and
+       passes once --record writes the new ones, make checks PASS
+     - +198.0, +107.0, +31.0
+     - 0
+     - +12.0
+     - 0
+     - 0 judged
+     - 60,568 cells, 73.6%; 54.6, 59.8 and 65.1 mW
+   * - signoff-21
+     - df8aec7
+     - make signoff --record in a clean clone, release 1.8 (DEF 65026e38),
+       the three grades SIGNOFF PASS with the goals met, six faults caught;
+       make checks PASS
+     - +198.0, +107.0, +31.0
+     - 0
+     - +12.0
+     - none over capacity
+     - 0 judged
+     - 60,568 cells; 54.6, 59.8 and 65.1 mW
+   * - release-1.8
+     - df8aec7
+     - make signoff-release after signoff-21, the three grades SIGNOFF PASS
+       with nothing open, then make checks PASS
+     - +198.0, +107.0, +31.0
+     - 0
+     - +12.0
+     - none over capacity
+     - 0 judged
+     - 60,568 cells
+   * - ir-1.8
+     - 187001a
+     - static drop of the signoff-20 layout at seven shifted bump offsets at
+       each grade
+     -
+     -
+     -
+     -
+     -
+     - worst 1.140%, 1.249% and 1.359% at shift_y (estimates)
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
@@ -687,13 +938,15 @@ release-1.5, ir-1.5 and power-1.4, against release 1.4, with every power class)
 and release-1.6.rst (the floorplans fp-a to fp-d2, trial-1g1-a, -b and -d2,
 signoff-16 to signoff-18, release-1.6 and ir-1.6, against release 1.5) and
 release-1.7.rst (the metal-only ECO with its added register, eco-1.7-a and
--b, signoff-19 and release-1.7, against release 1.6). signoff.csv holds
-signoff-19's figures for both grades (rows ``vocoder`` and
-``vocoder_1g1``), written by sign-off's ``--record``.
+-b, signoff-19 and release-1.7, against release 1.6) and release-1.8.rst
+(diag-833, the trial layouts a1 to p1, power-a1 and power-a2, signoff-20,
+ir-1.8, signoff-21 and release-1.8, against release 1.7). signoff.csv holds
+signoff-21's figures for the three grades (rows ``vocoder``,
+``vocoder_1g1`` and ``vocoder_1g2``), written by sign-off's ``--record``.
 
-layout.png is the routed block of signoff-18 (release 1.6) with its spare
+layout.png is the routed block of signoff-21 (release 1.8) with its spare
 cells in red, drawn by ``make runs-picture``, and units.png the placed cells
-of the same layout coloured by unit, drawn by ``make unit-picture``. eco-patch.png
+of release 1.6's layout coloured by unit, drawn by ``make unit-picture``. eco-patch.png
 shows the 88 cells that the ECO of release 1.1 added and eco-1.4.png the
 used spare and rerouted nets of release 1.4 and eco-1.7.png those of release
 1.7, all drawn by ``make eco-picture``.

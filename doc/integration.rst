@@ -404,8 +404,8 @@ straps are release 1.7's.
 Static drop was analysed with the chip's bumps on a 50 um grid, VDD and VSS
 alternating like a chessboard, each 16 um pad feeding the M9 straps of its
 own net beneath it. The same-net bumps repeat every 100 um in x and y, so
-the offsets that a top can choose make a cell of 100 x 50 um. We analysed
-the eight offsets half a pitch apart in that cell at each grade, with the
+the offsets that a top can choose make a cell of 100 x 50 um. The eight
+offsets half a pitch apart in that cell were analysed at each grade, with the
 grade's SRAM power (Clock grades and constraints). Each offset is named by
 the position of a VDD bump from the die's lower left corner. At each grade
 the base offset is sign-off's analysis in run signoff-20. The other
@@ -561,7 +561,7 @@ before the first shift edge and before the capture edge. It reaches every
 scan flop and clock-gate test enable through a buffer tree, which the flow
 holds while it repairs timing, so that repair cannot split it into long
 buffer chains. On release 1.3's layout (run signoff-11) the tree was four
-levels deep, and the slowest path that we timed from the pin took 361.6 ps
+levels deep, and the slowest path timed from the pin took 361.6 ps
 at SS, the scan flop's setup included, with 20 ps of slew at the port. That
 figure was not taken again on later layouts. Shift is the same at every
 grade. In functional mode ``scan_en`` must be held low.
@@ -594,8 +594,8 @@ top that times them as asynchronous inputs uses its own bound rather than
 the models' arcs. On release 1.3's layout (run signoff-11), from the pin to
 the first synchronizer flop, its setup included, ``rst_n`` took 62.7 ps and
 ``presetn`` 41.4 ps at SS (32.6 and 23.3 ps at FF) on the slower rising
-edge, with 20 ps of slew at the pin at SS and 10 ps at FF. We took these and
-the ``scan_en`` figure in a timing session of the router on the routed
+edge, with 20 ps of slew at the pin at SS and 10 ps at FF. These and
+the ``scan_en`` figure were taken in a timing session of the router on the routed
 database, set up as the flat side of ``make view-check``, and not from a
 make target. They were not taken again on later layouts.
 
@@ -666,7 +666,7 @@ equal the functional ones apart from their names and the minimum period,
 which differs by under 0.001 ps, so a top times shift with them as it times
 the functional mode with the others.
 
-We compared the models with flat timing at the slews and loads that a top
+The models were compared with flat timing at the slews and loads that a top
 presents. Inputs and clock ports switch in 20 and 140 ps at SS, 15 and
 90 ps at TT and 10 and 65 ps at FF, which is a BUFx2 driving the pin from
 beside it or from the end of about 150 um of wire. Every output carries 1,

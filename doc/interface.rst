@@ -488,7 +488,7 @@ Run control
 A register write reaches the ``clk`` domain in the cycle that begins at the
 third ``clk`` edge after the ``pclk`` edge that ends its setup phase, or at
 the fourth when the request meets the first synchronizer flop's setup window.
-We count that cycle as cycle 0 of the write. A write of CONTROL with START
+That cycle is counted as cycle 0 of the write. A write of CONTROL with START
 set begins a run if, in its cycle 0, no run is active, neither stream port is
 mid-packet or mid-frame (STATUS bits 8 and 9 clear) and no unit reports an
 error. Otherwise it sets START_REFUSED and does nothing else. An accepted

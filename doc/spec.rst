@@ -1227,8 +1227,8 @@ What limits 833 ps
 At 909 ps release 1.7 kept +41.9 ps register to register, +39.7 ps on the
 weight port, +31.3 ps on the PCM port and +65.1 ps (est.) into the SRAMs
 (Timing summary, Worst path of each group). Taking another 76 ps off the
-period turns each of these into a miss. Before changing anything we timed
-release 1.7's routed layout at 833 ps at SS, TT and FF in the functional
+period turns each of these into a miss. Before anything was changed,
+release 1.7's routed layout was timed at 833 ps at SS, TT and FF in the functional
 mode, with 5% OCV, the 30 ps setup uncertainty and the parasitics of release
 1.7's sign-off (run diag-833, ``make timing-corners`` with CHECK_PERIOD=833
 and the scripts of commit c17cd6c). The groups are those of the timing
@@ -1325,7 +1325,7 @@ summary, and the crossings are bound to one period.
 
 Hold does not depend on the period. Its worst slack is +23.0 ps at SS,
 +17.1 ps at TT and +12.3 ps at FF, and no endpoint fails. Five groups miss
-or keep less than 20 ps at SS, and we read the worst paths of each.
+or keep less than 20 ps at SS, and the worst paths of each were read.
 
 Register to register fails at 197 endpoints because of logic depth. The
 worst path runs from ``u_bcast.g_group[3].activation[3]`` to

@@ -61,7 +61,7 @@ a session ran at the wrong period or read another run's parasitics, if a
 stall or clock log is missing, unreadable or older than the database, or
 if a WNS differs from sign-off's by more than 5 ps. ``make
 timing-document`` also pastes the tables into this file between the
-generated markers, and the text around them is ours.
+generated markers, and the text around them is written by hand.
 
 The folders are make variables, so another run is summarized with, for
 example::
@@ -527,7 +527,7 @@ In run signoff-21 the summary's figures agree with sign-off's within the
 5 ps that it allows. A WNS may differ from sign-off's by up to 5 ps before
 the summary fails.
 The port delays count from the register nearest the mean clock arrival,
-and many registers lie within a few femtoseconds of that mean. Our session
+and many registers lie within a few femtoseconds of that mean. The summary's session
 and sign-off can pick different ones, whose early and late arrivals spread
 differently, so every figure that ends or starts at a port moves with the
 choice. On release 1.2 this gave 2.4 ps of hold at SS (run signoff-9).

@@ -74,7 +74,7 @@ test runs after ``errors`` in the run ``+test=errors+start_meets_error
 +seed=1``. A run's ``+test`` names one test or several joined by ``+``.
 
 The mutant that removes the new term (``&& !error`` in ``start_accept``) is
-the register file of release 1.3. We checked that the test fails on it. The
+the register file of release 1.3. The test was checked to fail on it. The
 file from ``git show 02f9820:rtl/core_regs.sv`` went into a scratch copy of
 design.json in place of rtl/core_regs.sv, with the one run
 ``+test=start_meets_error +seed=1``, and ``signoff run --only bench`` ran the
@@ -831,7 +831,7 @@ These are open and stay listed until a test covers them.
     stuck off (vocoder.sv, ``group_stall``). The group's clock enable also
     needs ``front_active``, which the same reset clears at the same edge, and
     one cycle into the reset the flags' next value is zero, so the copy's
-    value never reaches the clock gate. We know of no input that shows it. It entered the
+    value never reaches the clock gate. No input is known that shows it. It entered the
     draw when the flag module was kept as written for the forced-stall
     testbench (its own mutant, which the draw held before, left it), and
     the sign-off proof cannot see through the kept module to replace it.

@@ -20,7 +20,7 @@ These runs decided it:
   checks`` passed.
 * trials a2, a3 and a4, sign-off's timing groups at 909 ps on layouts with
   the scan enable tree held during timing repair (commit 9527f0b), after
-  we found that repair at 909 ps had taken that tree apart on trial a1.
+  repair at 909 ps was found to have taken that tree apart on trial a1.
 * signoff-11, the release build, a clean clone of commit 02f9820 on the
   layout of trial a4 (DEF SHA-1 05c77486): SIGNOFF PASS at both grades,
   and ``make checks`` passed.
@@ -39,7 +39,7 @@ Sign-off of base12_1g1::
   SIGNOFF FAIL vocoder_1g1 (not signed off): 7 passed; failed: slack; not run: lock, design, bench, ...
 
 Hold passed, with +8.1 ps at SS and +6.6 ps at FF, both at ``scan_in[8]``
-into ``u_bcast.g_group[4].row_reg[5]``. We grouped the 204 failing endpoints
+into ``u_bcast.g_group[4].row_reg[5]``. The 204 failing endpoints were grouped
 by their worst path, as the run's slack list at SS gives them
 (``timing/func/SS`` of the run):
 
@@ -111,7 +111,7 @@ from signoff-3, the layout of release 1.0, and no longer holds.
 Causes
 ------
 
-We read three causes from the paths.
+Three causes were read from the paths.
 
 * The flow closed at 1000 ps, so nothing was repaired for 909 ps. Release
   1.2 kept +63.2 ps at 1.0 GHz (signoff-9), and the 204 endpoints are those
@@ -154,8 +154,8 @@ layout.
 
     repair_hold: 331 nets behind the last gate of an input port kept from padding
 
-The budget reference now lies within 0.1 ps of sign-off's. We measured the
-arrivals on trial a1 with sign-off's extraction, each as the middle of its
+The budget reference now lies within 0.1 ps of sign-off's. The arrivals
+were measured on trial a1 with sign-off's extraction, each as the middle of its
 early and late arrival:
 
 .. list-table:: Reference register of the port budgets, trial a1
@@ -207,8 +207,8 @@ Means of the release's goals
 ----------------------------
 
 The goals of release 1.3 name seven means for the faster clock. Attempt 1
-used two of them. It met every timing group at both periods, so we left
-the others alone rather than change the layout without a failing path to
+used two of them. It met every timing group at both periods, so the
+others were left alone rather than change the layout without a failing path to
 justify it.
 
 .. list-table::
@@ -368,7 +368,7 @@ here.
 Scan enable tree
 ----------------
 
-After signoff-10 we looked at the scan enable on the layout of trial a1.
+After signoff-10 the scan enable was examined on the layout of trial a1.
 Scan stitching builds a balanced tree from ``scan_en`` to every SE pin and
 clock gate test enable, three levels of BUFx4 deep. On trial a1 it left
 the clock tree stage as buffer chains up to 14 deep, and ``scan_en``
@@ -387,7 +387,7 @@ logs report::
   hold_scan_enable: 585 buffers of the scan enable tree held
   hold_scan_enable: 585 buffers of the scan enable tree released
 
-We got there in three trials, each the flow at ``CORE_PERIOD=909`` timed
+The fix was reached in three trials, each the flow at ``CORE_PERIOD=909`` timed
 by sign-off's timing groups at 909 ps (``build/signoff/aN_1g1``):
 
 * a2, the tree held and BUFx4 at every level. Timing passed, but the worst
@@ -436,13 +436,13 @@ BUFx12f at the root, 8 and then 64 BUFx12f, and 512 BUFx4 leaves (a count
 on the final DEF). ``scan_en`` reaches its last SE pin 362 ps after the port at SS, the
 flop's setup included, with a 20 ps input slew (one-off query, integration
 notes), against 863 ps on a1 by the same measure.
-We kept a4, whose DEF (SHA-1 05c77486) commit 02f9820 built, with the
+The layout kept was a4, whose DEF (SHA-1 05c77486) commit 02f9820 built, with the
 release views rebuilt from it and the LEF unchanged.
 
 Holding the tree cost setup at 909 ps. The worst path moved from
 ``wgt_tvalid`` into ``u_wgt_load.row[6]`` (+48.3 ps on a1) to
 ``wgt_tdata[118]`` into ``u_wgt_load.wgt_wr_data[246]`` (+37.9 ps), still
-on the weight port. We did not trace where the 10.4 ps went. Hold at FF
+on the weight port. Where the 10.4 ps went was not traced. Hold at FF
 fell from +9.9 to +8.3 ps, which is still above release 1.2's +6.6 ps.
 
 signoff-11
@@ -533,7 +533,7 @@ both configurations and then ``make checks``. Its final DEF has the SHA-1
 
 Synthesis gave the same 48,460 cells, so the 997 more placed cells and
 the 268 more SLVT cells come from the layout stages. The held tree has 585
-buffers, 73 of them BUFx12f. We did not break the difference down by
+buffers, 73 of them BUFx12f. The difference was not broken down by
 stage or by unit. Every figure still meets its limit at both grades, and
 runs/release-1.3.rst sets them beside release 1.2's.
 
@@ -545,7 +545,7 @@ What failed or was not checked
   timing groups only. Bench, equivalence, DRC, LVS, power, IR drop and the
   frozen boundary came with signoff-10 on the layout of trial a1 and with
   signoff-11 on that of trial a4, which passed them at both grades.
-* Trials a2 and a3 passed every timing group. We set them aside for the
+* Trials a2 and a3 passed every timing group. They were set aside for the
   slew of the scan enable tree, which came within 6.5 ps of the kit's
   limit, not for a failure.
 * The first start of signoff-11 stopped when the disk filled and was
@@ -565,12 +565,12 @@ What failed or was not checked
 * The port skew rose from 8.0 ps on release 1.2 to 22.1 ps on trial a1 at
   ``u_wgt_load.phase[0]``, and is 19.7 ps on trial a4 at
   ``u_wgt_load.wgt_wr_data[240]`` (runs/release-1.3.rst). It is within the
-  limit, and we did not trace why the tree clocks these registers late.
+  limit, and why the tree clocks these registers late was not traced.
 * The scan enable tree was measured by one-off queries (its depth on the
   final DEF, its delay at SS). Neither mode of the constraints times it,
   and no check of the project holds it to a depth or delay.
-* We did not trace the 10.4 ps of setup at 909 ps, or the 0.06 points of
-  static drop at the base offset, that trial a4 gave up against trial a1.
+* The 10.4 ps of setup at 909 ps, and the 0.06 points of static drop at
+  the base offset, that trial a4 gave up against trial a1 were not traced.
 * The accumulator's gain was read on its worst path only.
 * Every figure through the SRAMs rests on their typical-only model and is
   an estimate.

@@ -2,9 +2,9 @@ DRC windows
 ===========
 
 Sign-off runs the kit's KLayout deck on 90 of the die's 450 windows, and
-``--seed`` draws other windows. We ran further draws on the layout of run
+``--seed`` draws other windows. Further draws ran on the layout of run
 signoff-3, each as ``signoff run signoff/vocoder.toml --only drc --seed N``
-with its own ``--out``, and counted with ``scripts/drc_windows.py`` which
+with its own ``--out``, and ``scripts/drc_windows.py`` counted which
 windows each draw covered::
 
   $PYTHON_EXE scripts/drc_windows.py build/signoff/vocoder build/signoff/drc_seed3 ... \
@@ -98,10 +98,10 @@ Release 1.3, final layout
 -------------------------
 
 The layout of signoff-10 was replaced by that of trial a4 (DEF SHA-1
-05c77486), which signoff-11 signed off. On it we ran the same two seeds as
+05c77486), which signoff-11 signed off. On it the same two seeds ran as
 ``signoff run signoff/vocoder.toml --only drc --seed N``, each with its
-own ``--out`` (runs drc-1.3b-seed2 and drc-1.3b-seed3), and counted the
-windows with ``scripts/drc_windows.py`` together with sign-off's own draws
+own ``--out`` (runs drc-1.3b-seed2 and drc-1.3b-seed3), and the windows
+were counted with ``scripts/drc_windows.py`` together with sign-off's own draws
 of signoff-11 in both configurations::
 
   $PYTHON_EXE scripts/drc_windows.py build/signoff/vocoder build/signoff/vocoder_1g1 \
@@ -176,10 +176,10 @@ Release 1.3 on the layout of signoff-10
 This section keeps the draws on the layout of trial a1, which the final
 layout replaced.
 
-On the layout of release 1.3 (signoff-10, DEF SHA-1 a75ba8e8) we ran the
-two seeds that release 1.2 had, as ``signoff run signoff/vocoder.toml
+On the layout of release 1.3 (signoff-10, DEF SHA-1 a75ba8e8) the
+two seeds that release 1.2 had ran as ``signoff run signoff/vocoder.toml
 --only drc --seed N`` with its own ``--out`` (runs drc-1.3-seed2 and
-drc-1.3-seed3), and counted the windows with ``scripts/drc_windows.py`` as
+drc-1.3-seed3), and the windows were counted with ``scripts/drc_windows.py`` as
 above, together with sign-off's own draws of signoff-10 in both
 configurations.
 

@@ -190,8 +190,8 @@ registers (``clknet_leaf_147_clk`` and others) kept every wire. Their change
 fits the new signal wires beside them, whose coupling capacitance the
 extraction adds to the clock net. The endpoints with none of these causes
 moved by a few picoseconds with their cells, nets and clock arrivals
-unchanged, which fits the same effect on one of their data nets. We did not
-trace either further.
+unchanged, which fits the same effect on one of their data nets. Neither was
+traced further.
 
 No moved endpoint came near its limit. The worst setup path of the block,
 from ``wgt_tvalid`` into ``u_wgt_load.wgt_wr_data[187]``, moved from

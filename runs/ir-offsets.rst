@@ -4,11 +4,12 @@ Static drop at eight bump offsets
 Run signoff-2 passed the static drop with 1.86% on VDD and 1.92% on VSS
 against the specification's 2%, at the one bump offset that the integration
 notes then fixed. A chip top places the block wherever its own 50 um bump
-grid falls, so we repeated the drop with the grid shifted by half a pitch in
-x, in y and in both, found what set the worst figure, and changed the grid.
+grid falls, so the drop was repeated with the grid shifted by half a pitch in
+x, in y and in both, what set the worst figure was found, and the grid
+was changed.
 The same-net bumps of the chessboard repeat every 100 um, so the offsets
-that a top can choose make a cell of 100 x 50 um. On the final grid we also
-ran the four offsets with VDD and VSS exchanged, so that the eight offsets
+that a top can choose make a cell of 100 x 50 um. On the final grid the four
+offsets with VDD and VSS exchanged also ran, so that the eight offsets
 half a pitch apart in that cell were analysed.
 
 How the drop is taken
@@ -86,7 +87,7 @@ Fix
   widest and twice as dense. The gap between nets is 1.125 um, over the
   1 um that the deck asks of wide metal.
 
-We ran the two changes apart on the same netlist to see what each is worth
+The two changes were run apart on the same netlist to see what each is worth
 (runs ir-2 and ir-3, trial layouts of the flow in a scratch checkout, with
 the sources of their own straps).
 
@@ -147,8 +148,8 @@ Release 1.3 on its final layout
 -------------------------------
 
 The layout of signoff-10 was replaced by that of trial a4, with the scan
-enable tree held during timing repair (runs/closure-1.3.rst), so we ran the
-offsets again on the DEF of signoff-11 (SHA-1 05c77486), which the working
+enable tree held during timing repair (runs/closure-1.3.rst), so the
+offsets were run again on the DEF of signoff-11 (SHA-1 05c77486), which the working
 tree's flow folder holds too. At 1.0 GHz each shifted offset ran as
 ``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` (runs
 ir-1.3b), and at 1.1 GHz as ``signoff run signoff/vocoder_1g1_bumps.toml
@@ -216,7 +217,7 @@ gated clock of lane group 5, which stands where the clock gates of several
 lane groups and their root buffers are placed together. The worst point of
 the base offset on signoff-10's layout, lane group 0's clock gate at
 (148.7, 84.0), was in the same spot. Power rose by only 0.1 mW, so the
-change is local, and we did not trace it further. The worst figure is
+change is local, and it was not traced further. The worst figure is
 swap_xy at 1.001% at 1.1 GHz, which leaves just under 1 point of the 2%
 limit. Sign-off lines of swap_xy at 1.0 and 1.1 GHz::
 
@@ -233,9 +234,9 @@ the final layout replaced. Their figures no longer describe the release.
 Release 1.3 is one layout signed off at 1.0 and 1.1 GHz, and the 1.1 GHz
 grade takes 4.4 mW per 256x256 SRAM and 1.65 mW per 256x64 SRAM where the
 specification gives 4.0 and 1.5 mW at 1.0 GHz. At 1.0 GHz the base offset
-comes from signoff-10 itself, and we ran the seven shifted offsets as
+comes from signoff-10 itself, and the seven shifted offsets ran as
 ``signoff run signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` (runs
-ir-1.3). At 1.1 GHz we ran all eight as ``signoff run
+ir-1.3). At 1.1 GHz all eight ran as ``signoff run
 signoff/vocoder_1g1_bumps.toml --only ir -D bumps=OFFSET`` (runs
 ir-1.3-1g1, commit 8aade33). Each run had its own ``--out`` and read the
 layout of signoff-10 (the same DEF). The base offset of ir-1.3-1g1 checks

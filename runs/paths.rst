@@ -14,7 +14,7 @@ hand-off extraction of the final DEF unless ``PATHS_SPEF`` names another.
 ``make unit-picture`` draws the placed cells coloured by unit. To repeat the
 figures on a later layout, run the two targets and paste the tables that
 ``scripts/report_paths.tcl`` writes beside its logs (``paths_ss.rst`` and
-``paths_ff.rst`` in ``build/checks/paths``). The text around them is ours.
+``paths_ff.rst`` in ``build/checks/paths``). The text around them is written by hand.
 The same record for signoff-2 is in the history of this file, at commit
 ffbdf88.
 
@@ -668,7 +668,7 @@ the ten worst setup paths ran from ``wgt_tvalid`` into the loader's row
 counter ``u_wgt_load.row`` (+47.7 to +49.2 ps), with no hold cell on the
 row data, and the lane product came next at +49.0 ps. The weight port and
 the lane products each gave up 9 to 10 ps with the scan enable tree held,
-and we did not trace how. On release 1.2's layout the worst
+and how was not traced. On release 1.2's layout the worst
 ``wgt_tvalid`` path had a 66.4 ps port buffer, a buffer driving 41 loads
 and a hold cell at the flop.
 
@@ -679,8 +679,8 @@ write into the history SRAMs went from +22.3 to +151.6 ps, the global stall
 from +66.9 to +102.6 ps, and the worst scan output from +64.5 to +85.2 ps.
 The stall's worst path runs from ``u_hist.u_stall.stall_flag_q[1]`` into
 ``u_sched.word_phase[2]`` through 17 cells, 5 of them buffers, over
-107 um. It kept +143.8 ps on trial a1, and we did not trace the 41 ps that
-it gave up.
+107 um. It kept +143.8 ps on trial a1, and the 41 ps that it gave up
+was not traced.
 
 Hold at FF is +8.3 ps at worst on the final layout, from
 ``u_wgt_load.wgt_wr_data[102]`` into the write data of ``u_wgt_a0``, one
@@ -734,8 +734,8 @@ constraints read after the parasitics the input ports of trial a1 lay
 0.6 ps below sign-off, and those of the final layout lie 0.4 ps above it.
 On release 1.2's layout the weight port still reads 2.0 ps above
 sign-off's. The worst scan output reads 25.5 ps below sign-off on trial a1
-and 15.0 ps below it on the final layout. We did not trace these
-differences, and the port figures in the text are sign-off's where the two
+and 15.0 ps below it on the final layout. These differences were
+not traced, and the port figures in the text are sign-off's where the two
 disagree.
 
 Release 1.0 at 1000 ps (signoff-3)
@@ -1118,13 +1118,13 @@ Against sign-off
      - +8.5 ps, weight SRAM write data
      - +7.9 ps, the same path
 
-Our session and sign-off now read the same parasitics and find the same
+The ``make paths`` session and sign-off now read the same parasitics and find the same
 worst paths, and two small differences remain. The port budgets start at a
-register at the mean clock arrival, and our session picks
+register at the mean clock arrival, and the ``make paths`` session picks
 ``u_hist.resid_pending[0]`` (clocked at 245.3 ps at SS) where sign-off's
 picks ``u_post.scale[69]`` (243.1 ps). That moves the budget by 2.2 ps, the
 data path adds 0.3 ps, and each of sign-off's five worst setup paths comes
-out 2.6 to 2.7 ps lower in our session. At FF the same choice makes
+out 2.6 to 2.7 ps lower in the ``make paths`` session. At FF the same choice makes
 ``mel_tdata[26]`` 2.4 ps more optimistic (+12.8 against +10.4 ps). The hold
 into ``u_wgt_b1`` differs by 0.6 ps, which lies in the clock arrival at the
 SRAM's clock pin (164.3 against 164.9 ps), and the other register and SRAM
@@ -1138,10 +1138,10 @@ stall 14 ps lower than sign-off's parasitics do. It also read the hold into
 ``u_wgt_b1`` 3.9 ps higher (+12.4 ps), so it put ``mel_tdata[26]`` first
 for hold.
 
-What we would change first if the clock had to go faster
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What to change first if the clock had to go faster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We wrote this section for signoff-3 at 1.0 GHz and keep it as it was.
+This section was written for signoff-3 at 1.0 GHz and is kept as it was.
 Release 1.3 reached 909 ps without any of the four changes
 (runs/closure-1.3.rst). The hold cells left the weight port's row data
 through the flow's hold repair rather than through a port register, SLVT
@@ -1158,8 +1158,8 @@ lane product 7 ps, the history write data 30 ps and the scan outputs 51 ps,
 and the stall and the broadcast 82 ps or more. The lane accumulator and the
 requantizer are deep arithmetic (the accumulator spans 15 um with a wire
 share of 3%), and the port path spends 40% of its delay in hold cells, so a
-new floorplan or a deeper broadcast tree would gain nothing there. We would
-change these first, in this order:
+new floorplan or a deeper broadcast tree would gain nothing there. The following
+would be changed first, in this order:
 
 1. Register ``wgt_tvalid`` and ``wgt_tdata`` at the port before they reach
    the row assembly, so that the 550 ps budget covers one flop and the
@@ -1184,14 +1184,14 @@ delivery into the lane groups (+260.6 ps) near 1.35 GHz.
 Candidates for a clock faster than 1.1 GHz
 ------------------------------------------
 
-We read this section on the layout of trial a1, which the final layout
-replaced, and keep its figures as they were. On the final layout
+This section was read on the layout of trial a1, which the final layout
+replaced, and its figures are kept as they were. On the final layout
 (paths-1.3b-909) the same three groups lead, the weight port at +38.3 ps,
 the lane product at +38.7 ps and the requantizer's stage 1 at +41.4 ps, so
 the list below still applies in the same order. The weight port's worst
 path now carries four hold cells (196.7 ps) on ``wgt_tdata``, which an
-input register at the port would also take off the budgeted path. We did
-not count the endpoints that would miss at 833 ps on the final layout.
+input register at the port would also take off the budgeted path. The endpoints
+that would miss at 833 ps on the final layout were not counted.
 
 At 1.2 GHz (833 ps) every setup slack of trial a1 loses another 76 ps.
 By sign-off's slack list of a1_1g1, 372 endpoints would then miss: 201
@@ -1312,7 +1312,7 @@ What was not checked
   script does not write them.
 * The figures with the router's extraction come from sessions on the same
   layout before commit 40cbe16.
-* Why our session and sign-off's picked different budget registers was not
+* Why the ``make paths`` session and sign-off's picked different budget registers was not
   followed further on signoff-3. At 909 ps the cause was the order in which
   the script read the constraints and the parasitics (above), fixed in
   commit 0c4d56d. The 2.0 ps left on release 1.2's weight port and the

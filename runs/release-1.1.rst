@@ -55,11 +55,11 @@ the project's own checks again.
      - +173, +408, +536 ps
      - +173, +408, +536 ps
      -
-   * - clk insertion and skew at SS (our check)
+   * - clk insertion and skew at SS (project check)
      - 279 ps, 48 ps
      - 279 ps, 48 ps
      -
-   * - clk insertion and skew at FF (our check)
+   * - clk insertion and skew at FF (project check)
      - 166 ps, 29 ps
      - 166 ps, 29 ps
      -
@@ -104,8 +104,8 @@ Static drop at the eight bump offsets
 -------------------------------------
 
 The ECO changed neither the grid nor the SRAMs, and moved the power by
-0.03 mW, so the drop is that of release 1.0 (runs/ir-offsets.rst). We ran
-the seven shifted offsets again on the ECO layout, each as ``signoff run
+0.03 mW, so the drop is that of release 1.0 (runs/ir-offsets.rst). The
+seven shifted offsets were run again on the ECO layout, each as ``signoff run
 signoff/vocoder_bumps.toml --only ir -D bumps=OFFSET`` with its own
 ``--out``.
 
@@ -161,11 +161,11 @@ seed. The 88 new cells fall in nine windows (columns 1 to 5 and rows 6 and 7
 of the 25 x 18 grid of runs/drc-windows.rst). The draw of signoff-6 covered
 six of them, which hold 72 of the 88 cells, with no judged marker.
 
-A draw writes its window GDS files in its first seconds, so we started
-seeds 3 to 12 on the ECO layout, read which windows each had drawn with a
+A draw writes its window GDS files in its first seconds, so seeds 3
+to 12 were started on the ECO layout, the windows each had drawn were read with a
 scratch copy of ``scripts/drc_windows.py`` that does not wait for the
-markers, and stopped them. Seed 6 held all nine windows of the patch, and
-we ran it whole, ``signoff run signoff/vocoder_eco.toml --only drc --seed 6``
+markers, and the draws were stopped. Seed 6 held all nine windows of the patch, and
+it was run whole, ``signoff run signoff/vocoder_eco.toml --only drc --seed 6``
 with its own ``--out`` (run drc-eco-6)::
 
   PASS  drc          3 of 3 items passed, 490 s

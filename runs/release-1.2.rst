@@ -6,14 +6,14 @@ in tie cells, inside the outline, pins and power grid of release 1.1. Four
 whole sign-offs went into it:
 
 * signoff-7, in the working tree with the first spare rule: SIGNOFF PASS,
-  30 checks. ``make checks`` then failed on scan-shift, which we fixed in
+  30 checks. ``make checks`` then failed on scan-shift, which was fixed in
   the chain tracer (commit b0ba2a2).
 * signoff-8, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
   commit 0a88ede with an empty build folder and an empty HOME: SIGNOFF
   PASS, the same DEF as signoff-7 (SHA-1 27e8384d) and the same figures.
   An independent review of the change (doc/design_review.rst, rows D1 to
   D9) then showed that the spare rule followed storage rather than control,
-  so we did not run the release bars on this build.
+  so the release bars were not run on this build.
 * signoff-9, the same from a clean clone of commit c2d0669 with the revised
   rule: SIGNOFF PASS, 30 checks with ``frozen`` (8 of 8 items) and
   ``rebuilt`` (5 of 5) among them, and ``make checks`` passed, ``make
@@ -183,8 +183,8 @@ margin, and each has a cause in the reports:
   sinks of ``clk``, where release 1.0's tree had 680 (clock_tree logs), so a
   leaf drives 23 sinks on average rather than 17, and the leaves are slower.
   Both trees have seven levels. The layout of the first spare rule reached
-  262 ps, so the tree follows where placement puts the sinks, and we did not
-  trace why the builder chose fewer leaves here. The skew (42 ps) is still
+  262 ps, so the tree follows where placement puts the sinks, and why the
+  builder chose fewer leaves here was not traced. The skew (42 ps) is still
   below release 1.1's 48 ps, and the port skew fell to 8 ps.
 * Setup at SS fell from +73.5 to +63.2 ps. The worst path is now lane 24's
   ``first_q`` into its accumulator's bit 15: the launching flop, on the free
@@ -271,8 +271,8 @@ DRC windows
 -----------
 
 Sign-off checks 90 of the die's 450 windows, drawn by its seed. Besides the
-draw of signoff-9 we ran ``signoff run signoff/vocoder.toml --only drc
---seed 2`` and ``--seed 3`` on the same layout, each with its own ``--out``
+draw of signoff-9, ``signoff run signoff/vocoder.toml --only drc
+--seed 2`` and ``--seed 3`` ran on the same layout, each with its own ``--out``
 (runs drc-2 and drc-3)::
 
   PASS  drc          3 of 3 items passed, 960 s

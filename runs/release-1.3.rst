@@ -157,20 +157,20 @@ their causes:
   so the three limit the grade together. On the layout of signoff-10 the
   worst path was ``wgt_tvalid`` into the row counter at +48.3 ps. The
   layout with the scan enable tree held gave up the 10.4 ps
-  (runs/closure-1.3.rst), and we did not trace how.
+  (runs/closure-1.3.rst), and how was not traced.
 * The port skew rose from 8.0 to 19.7 ps. It is set by
   ``u_wgt_load.wgt_wr_data[240]``, the latest of the 442 port registers,
   clocked at 261.9 ps at SS against their mean of 242.3 ps, and the same
   bank of registers sets the insertion of ``make clock-check`` at TT. The
-  figure is within the specification's limit at both grades, and we did
-  not trace why the tree clocks this bank late.
+  figure is within the specification's limit at both grades, and why
+  the tree clocks this bank late was not traced.
 * The scan shift setup fell from +822 to +783.1 ps. Its worst path is
   ``u_apb_regs.request_wdata[5]`` into ``u_cdc_handshake.access_wdata[5]``,
-  in a 10 ns period, and we did not compare it with release 1.2's path.
+  in a 10 ns period, and it was not compared with release 1.2's path.
 * The workload took 242,446 cycles from START at 1.1 GHz against 242,168 at
   1.0 GHz, with the same 360 passes and 512 checked samples, so the lanes
   were busy 87.6% of the time rather than 87.7%. The APB clock stays at
-  10 ns in both runs. We did not trace where the 278 cycles go.
+  10 ns in both runs. Where the 278 cycles go was not traced.
 * Power at 1.0 GHz rose from 72.1 to 72.5 mW, with 2.4% more cell area and
   2,605 more placed cells, but 1.2% less wire (462,000 against
   467,766 um). At 1.1 GHz it is 79.5 mW. The workload takes about the same
@@ -184,15 +184,15 @@ their causes:
   lane group 5's gated clock, in the same spot as signoff-10's worst point
   (lane group 0's clock gate at 148.7, 84.0). The clock gates of several
   lane groups and their root buffers are placed together there. Power
-  rose by 0.1 mW only, so the extra drop is local, and we did not trace it
+  rose by 0.1 mW only, so the extra drop is local, and it was not traced
   further. The worst of the eight offsets is swap_xy, 0.912% at 1.0 GHz
   and 1.001% at 1.1 GHz (below), which leaves just under 1 point of the
   2% limit.
 * The SLVT share rose from 1.8% to 1.9% (1,142 cells), against 1.5% on the
   layout of signoff-10. Synthesis gave the same 48,460 cells for both
   layouts of release 1.3, so the 268 more SLVT cells came from repair in
-  the layout stages. It stays far below the 32% limit, and we did not
-  trace it by unit.
+  the layout stages. It stays far below the 32% limit, and it was not
+  traced by unit.
 * Synthesis at 909 ps gives 1,827 more cells than at 1000 ps. Counted by
   type in the two synthesized netlists of signoff-10, 788 of them are LVT
   INVx1, 524 AO32x1, 326 AND2x2 and 193 LVT full adders, while 401 OAI22x1
@@ -258,8 +258,8 @@ DRC windows
 -----------
 
 Sign-off checks 90 of the die's 450 windows, drawn by its seed, and both
-configurations of signoff-11 drew the same 90. Besides them we ran
-``signoff run signoff/vocoder.toml --only drc --seed 2`` and ``--seed 3``
+configurations of signoff-11 drew the same 90. Besides them,
+``signoff run signoff/vocoder.toml --only drc --seed 2`` and ``--seed 3`` ran
 on the same layout, each with its own ``--out`` (drc-1.3b-seed2 and
 drc-1.3b-seed3)::
 

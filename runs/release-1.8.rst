@@ -109,7 +109,7 @@ checks:
 Diagnosis at 833 ps
 -------------------
 
-Before changing anything we timed release 1.7's routed layout at 833 ps at
+Before anything was changed, release 1.7's routed layout was timed at 833 ps at
 SS, TT and FF in the functional mode, with 5% OCV, the 30 ps setup
 uncertainty and the parasitics of signoff-19 (run diag-833, ``make
 timing-corners`` with CHECK_PERIOD=833 and the scripts of commit c17cd6c).
@@ -560,7 +560,7 @@ weight port and ``pcm_tdata`` short, and a2 with the RTL changes routed at
 +8.1 ps with four edges over capacity. Releases 1.6 and 1.7 had ended
 global route with 18 such edges, and release 1.8 must end it with none.
 
-We first reshaped the weight region and the placement density (a5, b1,
+The weight region and the placement density were reshaped first (a5, b1,
 b3, trial-band, trial-density-055). Netlists synthesized at high effort
 gave more slack but more congestion, and no shape removed the edges. They
 only moved between the region, its lower edge and the pins. The synthesis

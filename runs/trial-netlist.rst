@@ -11,7 +11,7 @@ met with 1 ps to spare, the latest path running from the requantizer's
 accumulator copy into its product register.
 
 The plan expected about 50,000 placed cells at 32 lanes, and placement adds
-the port buffers, taps and repair, so we kept ``LANES`` at 32. Fewer lanes
+the port buffers, taps and repair, so ``LANES`` was kept at 32. Fewer lanes
 would cut the workload's lane use (design review R9), and more do not fit a
 256-bit weight row. The cell area of 7,148 um2 at the floorplan sets a core
 of 237.1 x 168.2 um at 53% starting utilisation.

@@ -116,7 +116,7 @@ Release 1.3 is one layout signed off at 1.0 and 1.1 GHz, and it ships one
 set of views. ``make release-views`` wrote the four Liberty models from the
 layout of signoff-10 at 909 ps (commit fb036e9) and left the LEF as it was.
 Written at 1000 and at 909 ps the models agree line for line apart from the
-writer's comment line, which we checked once, on the slow model, so the
+writer's comment line, which was checked once, on the slow model, so the
 same files serve both grades.
 
 ``make view-check`` then compared them with flat timing of the signed-off
@@ -423,8 +423,8 @@ from OpenROAD's extraction of the DEF, which reproduces sign-off's (commit
 How the models are checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We put each model into a top of one instance, whose ports are wired straight
-to the model's pins, and time it with the same derived constraints as the
+Each model is put into a top of one instance, whose ports are wired straight
+to the model's pins, and timed with the same derived constraints as the
 flat block. The top then applies the 5% derates to the model's delay arcs and
 counts its output pin capacitance into the load, as a chip top would. The
 flat block is read from the DEF that signoff-3 judged, with sign-off's
@@ -558,7 +558,7 @@ interface, section Resets). A top that treats the resets as asynchronous
 inputs should bound their wires itself and not time them by the models'
 arcs. From the pin to the first synchronizer flop, setup included, the
 block takes 58.6 ps for ``rst_n`` and 39.3 ps for ``presetn`` at SS (30.3
-and 22.2 ps at FF), on the slower rising edge. We took these from one more flat session
+and 22.2 ps at FF), on the slower rising edge. These were taken from one more flat session
 of signoff-3 with the exception left in, and they do not come from the
 models.
 

@@ -17,8 +17,11 @@ mv $(1).tmp $(1)
 grep -E "FLOW-04[0-6]" $(4)
 endef
 
+# The tall layout reads the landscape layout's netlist as it is and has no synthesis of its own.
+ifneq ($(LAYOUT),tall)
 $(FLOW_DIR)/synth.v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(PERIOD_STAMP) | $(FLOW_DIR)/logs
 	$(call synthesize,$@,$(RTL_FILES),$(FLOW_DIR)/synth_stages,$(FLOW_DIR)/logs/synth.log)
+endif
 
 # An ECO whose new sources are those of a commit synthesizes them with the tree's settings
 $(ECO_DIR)/synth.v: $(ECO_DIR)/new/commit $(call content,$(SDC_FUNC) tools/synth.tcl) | $(ECO_DIR)/logs
@@ -33,7 +36,7 @@ EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
 EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/scan_stitch_equivalence.v
 
 EQUIVALENCE_RTL ?= $(RTL_FILES)
-EQUIVALENCE_SYNTH ?= $(FLOW_DIR)/synth.v
+EQUIVALENCE_SYNTH ?= $(STAGE_NETLIST)
 
 # The released netlist is proved in a folder of its own against the RTL, after the tree, the repairs and
 # the fill, and an ECO's against its new sources

@@ -12,21 +12,63 @@ endif
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's/\#.*//' $(RTL_LIST)),$(RTL_LIST))
 
+# Layouts
+# The landscape layout, release 1.8's slot, is the default. LAYOUT=tall builds the tall layout for a portrait
+# slot in a folder of its own, from the landscape layout's synthesized netlist as it is, and make tall-TARGET
+# runs TARGET for it.
+LAYOUT ?= landscape
+ifeq ($(filter landscape tall,$(LAYOUT)),)
+  $(error LAYOUT is $(LAYOUT), and the layouts are landscape and tall)
+endif
+
 # Core clock period (ps) of the functional constraints
-# One layout serves the 1.0 GHz part and the 1.1 and 1.2 GHz grades, so synthesis and layout close it at the
-# fastest grade's period, and sign-off times it at all three.
-CORE_PERIOD ?= 833
-CORE_PERIODS := 1000 909 833
+# The landscape layout serves the 1.0 GHz part and the 1.1 and 1.2 GHz grades, so synthesis and layout close
+# it at the fastest grade's period, and sign-off times it at all three. The tall layout offers the 1.0 GHz
+# part and the 1.1 GHz grade, and closes at 909 ps.
+# A period given on the command line wins. One in the environment is the exported period of a make that runs
+# the other layout, so it is not taken.
+LANDSCAPE_PERIOD := 833
+TALL_PERIOD := 909
+ifeq ($(LAYOUT),tall)
+  ifneq ($(origin CORE_PERIOD),command line)
+    CORE_PERIOD := $(TALL_PERIOD)
+  endif
+  CORE_PERIODS := 1000 909
+else
+  ifneq ($(origin CORE_PERIOD),command line)
+    CORE_PERIOD := $(LANDSCAPE_PERIOD)
+  endif
+  CORE_PERIODS := 1000 909 833
+endif
 
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-# Sign-off configurations: the 1.0 GHz part and the 1.1 and 1.2 GHz grades, on one layout
+# Sign-off configurations: the 1.0 GHz part and the 1.1 and 1.2 GHz grades of the landscape layout, and the
+# 1.0 GHz part and the 1.1 GHz grade of the tall one
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1g1 $(DESIGN)_1g2
+LANDSCAPE_GRADES := $(DESIGN) $(DESIGN)_1g1 $(DESIGN)_1g2
+TALL_GRADES := $(DESIGN)_tall $(DESIGN)_tall_1g1
 PYTHON_EXE ?= python3
 
-FLOW_DIR ?= build/flow
+# The tall layout's settings replace some of flow/settings.tcl, and its floorplan has a script of its own.
+LANDSCAPE_FLOW_DIR := build/flow
+ifeq ($(LAYOUT),tall)
+  SIGNOFF_GRADES := $(TALL_GRADES)
+  FLOW_DIR ?= build/tall
+  STAGE_NETLIST := $(LANDSCAPE_FLOW_DIR)/synth.v
+  TALL_SETTINGS ?= settings_tall.tcl
+  LAYOUT_SETTINGS := $(TALL_SETTINGS)
+  stage_script.floorplan := flow/floorplan_tall.tcl
+else
+  SIGNOFF_GRADES := $(LANDSCAPE_GRADES)
+  FLOW_DIR ?= $(LANDSCAPE_FLOW_DIR)
+  STAGE_NETLIST = $(FLOW_DIR)/synth.v
+  LAYOUT_SETTINGS :=
+  # The floorplan keeps the pins of release 1.7
+  stage_reads.floorplan := flow/pin_places.tcl
+endif
+SETTINGS_FILES := flow/settings.tcl $(if $(LAYOUT_SETTINGS),flow/$(LAYOUT_SETTINGS))
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -64,7 +106,7 @@ EQUIVALENCE_WALL_S ?= 1800
 comma := ,
 space := $(subst ,, )
 
-export CORE_PERIOD THREADS DESIGN SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS_SCRIPT LIBERTY_SLOW LAYOUT_DONT_USE LIBERTY_FAST RCX_RULES
+export LAYOUT_SETTINGS CORE_PERIOD THREADS DESIGN SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS_SCRIPT LIBERTY_SLOW LAYOUT_DONT_USE LIBERTY_FAST RCX_RULES
 
 # Content stamps
 # A stage depends on the stamps of its sources, and a stamp changes only with its file's content, so a fresh
@@ -78,8 +120,8 @@ $(STAMP_DIR)/%.sha: % FORCE
 
 FORCE:
 
-# The period that the flow closes at, as a stamp of its own
-PERIOD_STAMP := $(STAMP_DIR)/core_period
+# The period that the flow closes at, as a stamp of its own for each layout
+PERIOD_STAMP := $(STAMP_DIR)/core_period$(if $(filter tall,$(LAYOUT)),_tall)
 
 $(PERIOD_STAMP): FORCE
 	@mkdir -p $(@D)
@@ -177,7 +219,7 @@ SPARE_REACH := $(shell awk '$$2 == "spare_reach" {print $$3}' flow/settings.tcl)
 ECO_NEW_COMMIT ?=
 ECO_DIR ?= build/eco
 ECO_PREFIX := eco_
-ECO_STOP_DIR := build/eco_stops
+ECO_STOP_DIR := $(if $(filter tall,$(LAYOUT)),$(FLOW_DIR)/eco_stops,build/eco_stops)
 ECO_START = $(call release_dir,$(ECO_BASE))
 # The base's logic, and whether it is the layout's own netlist, with scan, repair buffers and spares
 ECO_OLD_NETLIST = $(ECO_START)/$(or $(release_netlist.$(ECO_BASE)),synth.v)
@@ -195,7 +237,7 @@ endif
 
 # The released layout, its netlist before layout and its RTL
 LAYOUT_DIR := $(FLOW_DIR)
-LAYOUT_SYNTH := $(FLOW_DIR)/synth.v
+LAYOUT_SYNTH = $(STAGE_NETLIST)
 LAYOUT_RTL_FILES = $(RTL_FILES)
 # An ECO's layout has a patch report, and a metal-only one its used spares and cut gates.
 LAYOUT_IS_ECO := $(filter $(ECO_DIR),$(LAYOUT_DIR))
@@ -212,6 +254,13 @@ include tools/tools.mk
 
 all: place
 
+# Targets of the tall layout
+# Its netlist is the landscape layout's, which is synthesized first, at the landscape's period and in its
+# folder, whatever this make was given.
+tall-%:
+	$(MAKE) --no-print-directory LAYOUT=landscape FLOW_DIR=$(LANDSCAPE_FLOW_DIR) CORE_PERIOD=$(LANDSCAPE_PERIOD) synth
+	$(MAKE) --no-print-directory LAYOUT=tall $*
+
 $(FLOW_DIR)/logs:
 	mkdir -p $@
 
@@ -222,15 +271,13 @@ PLACE_STAGES := floorplan power_grid scan_swap global_place spare_cells scan_sti
 ROUTE_STAGES := clock_tree global_route detail_route fill final
 LAYOUT_STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 
-stage_input = $(if $(2),$(FLOW_DIR)/$(lastword $(2)).odb,$(FLOW_DIR)/synth.v)
-
-# The floorplan keeps the pins of release 1.7
-stage_reads.floorplan := flow/pin_places.tcl
+stage_input = $(if $(2),$(FLOW_DIR)/$(lastword $(2)).odb,$(STAGE_NETLIST))
+stage_script = $(or $(stage_script.$(1)),flow/$(1).tcl)
 stage_loader = $(if $(filter $(1),$(ROUTE_STAGES)),flow/load_corners.tcl,flow/load.tcl)
 
 define layout_stage
-$(FLOW_DIR)/$(1).odb: $(call stage_input,$(1),$(2)) $(call content,flow/$(1).tcl $(call stage_loader,$(1)) flow/settings.tcl $(SDC_FUNC) $(stage_reads.$(1))) $(PERIOD_STAMP) | $(FLOW_DIR)/logs
-	STAGE_INPUT=$$< STAGE_OUTPUT=$$@.tmp $$(call router,flow/$(1).tcl,$(FLOW_DIR)/logs/$(1).log) > /dev/null \
+$(FLOW_DIR)/$(1).odb: $(call stage_input,$(1),$(2)) $(call content,$(call stage_script,$(1)) $(call stage_loader,$(1)) $(SETTINGS_FILES) $(SDC_FUNC) $(stage_reads.$(1))) $(PERIOD_STAMP) | $(FLOW_DIR)/logs
+	STAGE_INPUT=$$< STAGE_OUTPUT=$$@.tmp $$(call router,$(call stage_script,$(1)),$(FLOW_DIR)/logs/$(1).log) > /dev/null \
 	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	mv $$@.tmp $$@
 endef
@@ -245,7 +292,7 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb $(call content,flow/write_views.tcl)
 $(FLOW_DIR)/%_equivalence.v: $(FLOW_DIR)/%.def
 	test -f $@
 
-synth: $(FLOW_DIR)/synth.v
+synth: $(STAGE_NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 power_grid: $(FLOW_DIR)/power_grid.odb
 scan_swap: $(FLOW_DIR)/scan_swap.odb
@@ -531,10 +578,12 @@ pin-places:
 # Supply bumps for the static drop
 # The chip's bumps stand on a 50 um grid with VDD and VSS alternating. "base" is the offset that the
 # integration notes give. The others shift the grid by half a pitch, exchange VDD and VSS, or both. The sources are committed under
-# signoff/bumps, and make signoff fails when they no longer match the layout's M9 straps.
+# signoff/bumps (signoff/bumps_tall for the tall layout), and make signoff fails when they no longer match the
+# layout's M9 straps.
 BUMP_OFFSETS := base:22.91:11.265 shift_x:47.91:11.265 shift_y:22.91:36.265 shift_xy:47.91:36.265 \
   swap:72.91:11.265 swap_x:97.91:11.265 swap_y:72.91:36.265 swap_xy:97.91:36.265
 BUMP_DIR := $(LAYOUT_DIR)/bumps
+BUMP_SOURCE_DIR := signoff/bumps$(if $(filter tall,$(LAYOUT)),_tall)
 BUMP_FILES := $(foreach offset,$(BUMP_OFFSETS),$(BUMP_DIR)/$(word 1,$(subst :, ,$(offset))).toml)
 
 $(BUMP_DIR)/%.toml: $(LAYOUT_DIR)/final.def $(call content,scripts/bump_sources.py)
@@ -545,12 +594,12 @@ $(BUMP_DIR)/%.toml: $(LAYOUT_DIR)/final.def $(call content,scripts/bump_sources.
 .PHONY: bump-sources bump-check
 
 bump-sources: $(BUMP_FILES)
-	mkdir -p signoff/bumps
-	cp $^ signoff/bumps/
+	mkdir -p $(BUMP_SOURCE_DIR)
+	cp $^ $(BUMP_SOURCE_DIR)/
 
 bump-check: $(BUMP_FILES)
 	@for file in $^; do \
-	  cmp -s $$file signoff/bumps/$$(basename $$file) || { echo "bump-check: signoff/bumps/$$(basename $$file) does not match the layout, run make bump-sources"; exit 1; }; \
+	  cmp -s $$file $(BUMP_SOURCE_DIR)/$$(basename $$file) || { echo "bump-check: $(BUMP_SOURCE_DIR)/$$(basename $$file) does not match the layout, run make bump-sources"; exit 1; }; \
 	done; echo "bump-check: PASS"
 
 # Hand-off views
@@ -575,7 +624,7 @@ view_liberty.fast = $(LIBERTY_FAST)
 # The LEF and the models are committed under views/ as well, and sign-off holds them equal to the built ones.
 # The writer heads each file with its own name and build, and that line gives way to one naming the make
 # target and script.
-RELEASE_DIR := views
+RELEASE_DIR := views$(if $(filter tall,$(LAYOUT)),/tall)
 RELEASED_VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_shift_%.lib))
 view_note = Generated by make views with $(1) from the final layout, and released by make release-views. Do not edit.
 view_head = awk -v line='$(2)' -v comment='$(3)' 'NR == 1 { print line } !body && $$0 ~ comment { next } { body = 1; print }' \
@@ -654,27 +703,46 @@ release-views: $(RELEASED_VIEWS)
 	mkdir -p $(RELEASE_DIR)
 	cp $^ $(RELEASE_DIR)/
 
-# Sign-off of the routed block, rebuilt from the sources, at each grade one after the other
-# Its [frozen] table starts from the DEF of release 1.7, rebuilt from that release's commit.
+# Sign-off of the routed blocks, rebuilt from the sources
+# The landscape layout's [frozen] table starts from the DEF of release 1.7, rebuilt from that release's commit.
+# The tall layout is its slot's first and has none.
 FROZEN_BASE := 1.7
-FROZEN_START_BUILT := $(RELEASE_FOLDER)/$(FROZEN_BASE)/built
+FROZEN_START_BUILT := $(if $(filter tall,$(LAYOUT)),,$(RELEASE_FOLDER)/$(FROZEN_BASE)/built)
 
-# The project's own checks run even when sign-off fails, and any failure fails the target.
-signoff: $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_PATCH_REPORT) \
+.PHONY: signoff-layout signoff-release
+
+# One layout's grades, one after the other, each in a folder of its own
+signoff-layout: $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_PATCH_REPORT) \
   $(FROZEN_START_BUILT) views bump-check
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml --out build/signoff/$$grade -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# The release bars, for each grade after make signoff
-.PHONY: signoff-release
+# Both layouts, then the project's own checks of both, which run even when sign-off fails. Any failure fails
+# the target.
+ifeq ($(LAYOUT),tall)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+else
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory tall-signoff-layout || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+endif
+
+# The release bars, for each configuration after make signoff
+RELEASE_GRADES := $(if $(filter tall,$(LAYOUT)),$(TALL_GRADES),$(LANDSCAPE_GRADES) $(TALL_GRADES))
 
 signoff-release:
 	status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
+	for grade in $(RELEASE_GRADES); do \
 	  signoff run signoff/$$grade.toml --release --out build/signoff/release_$$grade -j $(THREADS) || status=1; \
 	done; \
 	exit $$status

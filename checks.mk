@@ -1,6 +1,6 @@
 # Checks of the project's own beside sign-off
 
-CHECK_DIR := build/checks
+CHECK_DIR := $(if $(filter tall,$(LAYOUT)),$(FLOW_DIR)/checks,build/checks)
 CHECK_TIMEOUT ?= 300
 
 # Last layout database and netlist of the flow, and the extraction of its DEF
@@ -34,10 +34,20 @@ check_router = CHECK_DATABASE=$(2) CHECK_LOG=$(3) CORE_PERIOD=$(CHECK_PERIOD) ti
 
 .PHONY: checks stall-slack clock-check vt-check vt-groups spare-check reset-x scan-shift forced-stall
 
-# Every check runs, and the list of those that failed ends the run.
+# Every check runs, and the list of those that failed ends the run. The tall layout shares the RTL and the
+# testbenches, so it runs the checks of its layout alone, and the landscape's list ends with them.
+LAYOUT_CHECKS := stall-slack clock-check vt-check vt-groups spare-check scan-shift final-equivalence
+ifeq ($(LAYOUT),tall)
+  CHECKS := $(LAYOUT_CHECKS) check-floorplan
+  # The tall layout has no mean-arrival target, and its clock check prints the means.
+  export CLOCK_MEAN_HELD := 0
+else
+  CHECKS := $(LAYOUT_CHECKS) reset-x forced-stall pcm-held tall-checks
+endif
+
 checks:
 	@failed=""; \
-	for check in stall-slack clock-check vt-check vt-groups spare-check reset-x forced-stall pcm-held scan-shift final-equivalence; do \
+	for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \

@@ -189,48 +189,53 @@ proc report_means {label} {
   puts "clock_tree: mean clk arrival $label, extraction expected: [join $means {, }] ps"
 }
 
-report_means "without a latency buffer"
-set best_master ""
-set best_error [mean_error]
-set port_net [[$block findBTerm clk] getNet]
-set roots [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-set root_location [[[lindex $roots 0] getInst] getLocation]
-set latency_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_latency_buffers 0]] clock_latency_buffer]
-set latency_net [odb::dbNet_create $block clock_latency_net]
-$latency_net setSigType CLOCK
-foreach iterm $roots {
-  $iterm disconnect
-  $iterm connect $latency_net
-}
-[$latency_buffer findITerm A] connect $port_net
-[$latency_buffer findITerm Y] connect $latency_net
-$latency_buffer setLocation {*}$root_location
-$latency_buffer setPlacementStatus PLACED
-foreach master $clock_latency_buffers {
-  $latency_buffer swapMaster [[ord::get_db] findMaster $master]
-  estimate_parasitics -placement
-  set error [mean_error]
-  puts [format "clock_tree: latency buffer %s leaves the mean %.1f ps from the target" $master $error]
-  if {$error < $best_error} {
-    set best_master $master
-    set best_error $error
-  }
-}
-if {$best_master eq ""} {
+# A layout with no mean-arrival target gets no latency buffer.
+if {[llength $clock_mean_target]} {
+  report_means "without a latency buffer"
+  set best_master ""
+  set best_error [mean_error]
+  set port_net [[$block findBTerm clk] getNet]
+  set roots [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  set root_location [[[lindex $roots 0] getInst] getLocation]
+  set latency_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_latency_buffers 0]] clock_latency_buffer]
+  set latency_net [odb::dbNet_create $block clock_latency_net]
+  $latency_net setSigType CLOCK
   foreach iterm $roots {
     $iterm disconnect
-    $iterm connect $port_net
+    $iterm connect $latency_net
   }
-  odb::dbInst_destroy $latency_buffer
-  odb::dbNet_destroy $latency_net
+  [$latency_buffer findITerm A] connect $port_net
+  [$latency_buffer findITerm Y] connect $latency_net
+  $latency_buffer setLocation {*}$root_location
+  $latency_buffer setPlacementStatus PLACED
+  foreach master $clock_latency_buffers {
+    $latency_buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [mean_error]
+    puts [format "clock_tree: latency buffer %s leaves the mean %.1f ps from the target" $master $error]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  if {$best_master eq ""} {
+    foreach iterm $roots {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    odb::dbInst_destroy $latency_buffer
+    odb::dbNet_destroy $latency_net
+  } else {
+    $latency_buffer swapMaster [[ord::get_db] findMaster $best_master]
+    $latency_buffer setDoNotTouch 1
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  read_constraints
+  report_means "with [expr {$best_master eq {} ? {no latency buffer} : $best_master}]"
 } else {
-  $latency_buffer swapMaster [[ord::get_db] findMaster $best_master]
-  $latency_buffer setDoNotTouch 1
+  puts "clock_tree: no mean-arrival target, so no latency buffer ahead of the root"
 }
-detailed_placement
-estimate_parasitics -placement
-read_constraints
-report_means "with [expr {$best_master eq {} ? {no latency buffer} : $best_master}]"
 
 # Repair at both corners
 hold_scan_enable 1

@@ -153,3 +153,9 @@ set route_iterations 100
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Layout of its own
+# A second layout of the same netlist names a file beside this one whose settings replace these.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source [file join [file dirname [info script]] $::env(LAYOUT_SETTINGS)]
+}

@@ -8,6 +8,9 @@ set skew_limit 80.0
 # release 1.7's means (doc/integration.rst, Clocks) within a tolerance.
 set mean_reference [dict create ss {clk 238.8 pclk 59.4} tt {clk 178.1 pclk 44.0} ff {clk 143.9 pclk 35.3}]
 set mean_tolerance 10.0
+# A layout with no mean-arrival target (CLOCK_MEAN_HELD=0, the tall layout) prints its means, which later
+# releases of that layout are held to.
+set mean_held [expr {![info exists ::env(CLOCK_MEAN_HELD)] || $::env(CLOCK_MEAN_HELD)}]
 
 # Corner
 set libraries [dict get [dict create ss $::env(LIBERTY_SLOW) tt $::env(LIBERTY_TYPICAL) ff $::env(LIBERTY_FAST)] $corner]
@@ -131,6 +134,10 @@ foreach clock {clk pclk} {
   if {![string is double -strict $mean] || $mean <= 0} {
     puts "clock: FAIL $corner: no mean arrival of $clock"
     exit 1
+  }
+  if {!$mean_held} {
+    puts [format "clock: %s: %s mean arrival %.1f ps, no target" $corner $clock $mean]
+    continue
   }
   set reference [dict get $mean_reference $corner $clock]
   puts [format "clock: %s: %s mean arrival %.1f ps, release 1.7 %.1f, within %.0f" $corner $clock $mean $reference $mean_tolerance]

@@ -256,10 +256,13 @@ all: place
 
 # Targets of the tall layout
 # Its netlist is the landscape layout's, which is synthesized first, at the landscape's period and in its
-# folder, whatever this make was given.
+# folder, whatever this make was given. The tall make then runs without the landscape's exported period,
+# settings and parasitics, which would otherwise stand in for its own.
+TALL_UNEXPORTED := CORE_PERIOD LAYOUT_SETTINGS CHECK_PARASITICS
+
 tall-%:
 	$(MAKE) --no-print-directory LAYOUT=landscape FLOW_DIR=$(LANDSCAPE_FLOW_DIR) CORE_PERIOD=$(LANDSCAPE_PERIOD) synth
-	$(MAKE) --no-print-directory LAYOUT=tall $*
+	env $(addprefix -u ,$(TALL_UNEXPORTED)) $(MAKE) --no-print-directory LAYOUT=tall $*
 
 $(FLOW_DIR)/logs:
 	mkdir -p $@
@@ -610,7 +613,7 @@ VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
 # Each grade's functional constraints take the grade's name and period (vocoder_1g1:909 gives func_1g1 at 909 ps).
 VIEW_GRADES := $(join $(SIGNOFF_GRADES),$(addprefix :,$(CORE_PERIODS)))
-view_grade_sdc = func$(patsubst $(DESIGN)%,%,$(firstword $(subst :, ,$(1))))
+view_grade_sdc = func$(patsubst $(DESIGN)%,%,$(subst _tall,,$(firstword $(subst :, ,$(1)))))
 view_grade_period = $(lastword $(subst :, ,$(1)))
 VIEW_FUNC_SDCS := $(foreach grade,$(VIEW_GRADES),$(VIEW_DIR)/$(DESIGN)_$(call view_grade_sdc,$(grade)).sdc)
 VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN), .lef .v .spef .gds _shift.sdc $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_shift_%.lib)) \
@@ -712,16 +715,21 @@ FROZEN_START_BUILT := $(if $(filter tall,$(LAYOUT)),,$(RELEASE_FOLDER)/$(FROZEN_
 .PHONY: signoff-layout signoff-release
 
 # One layout's grades, one after the other, each in a folder of its own
+# SIGNOFF_JOBS is sign-off's own job count, apart from the thread count that the layout is built with.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff-layout: $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_PATCH_REPORT) \
   $(FROZEN_START_BUILT) views bump-check
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml --out build/signoff/$$grade -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/$$grade.toml --out build/signoff/$$grade -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
-# Both layouts, then the project's own checks of both, which run even when sign-off fails. Any failure fails
-# the target.
+# Both layouts side by side, each with its own log, then the project's own checks of both, which run even
+# when sign-off fails. Any failure fails the target. The netlist that both read and both routed layouts are
+# made first, one after the other, so that the two makes never write the same file. The tall layout's
+# sign-off takes 4 jobs beside the landscape's 8, since it has two grades to the landscape's three.
 ifeq ($(LAYOUT),tall)
 signoff:
 	status=0; \
@@ -729,10 +737,16 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 else
-signoff:
+signoff: $(LAYOUT_SYNTH)
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory tall-final
+	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) --no-print-directory signoff-layout || status=1; \
-	$(MAKE) --no-print-directory tall-signoff-layout || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 tall-signoff-layout > build/signoff/tall.log 2>&1 & tall=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=8 signoff-layout > build/signoff/landscape.log 2>&1 || status=1; \
+	wait $$tall || status=1; \
+	echo "=== landscape layout"; grep -E "^(signoff |PASS|FAIL|OPEN|N/A|SIGNOFF)|Error" build/signoff/landscape.log; \
+	echo "=== tall layout"; grep -E "^(signoff |PASS|FAIL|OPEN|N/A|SIGNOFF)|Error" build/signoff/tall.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 endif
@@ -743,7 +757,7 @@ RELEASE_GRADES := $(if $(filter tall,$(LAYOUT)),$(TALL_GRADES),$(LANDSCAPE_GRADE
 signoff-release:
 	status=0; \
 	for grade in $(RELEASE_GRADES); do \
-	  signoff run signoff/$$grade.toml --release --out build/signoff/release_$$grade -j $(THREADS) || status=1; \
+	  signoff run signoff/$$grade.toml --release --out build/signoff/release_$$grade -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	exit $$status
 
@@ -757,7 +771,7 @@ ci-constraints: $(FLOW_DIR)/scan_stitch.odb $(call content,flow/check_stage.tcl)
 	grep -h "^check_stage" $(FLOW_DIR)/logs/check_func.log $(FLOW_DIR)/logs/check_shift.log
 
 check-floorplan: $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/floorplan.def
-	python3 scripts/check_floorplan --def $< --start $(FLOW_DIR)/floorplan.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan --def $< --start $(FLOW_DIR)/floorplan.def --settings $(SETTINGS_FILES) --layout $(LAYOUT) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Continuous integration: the layout through scan stitching at the flow's period, its checks, equivalence and

@@ -185,7 +185,7 @@ VIEW_CHECK_DIR ?= $(CHECK_DIR)/views
 VIEW_CHECK_LAYOUT ?= $(LAYOUT_DIR)/final.def
 VIEW_CHECK_LEF ?= $(VIEW_DIR)/$(DESIGN).lef
 VIEW_CHECK_MODELS ?= $(VIEW_DIR)
-VIEW_CHECK_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+VIEW_CHECK_PARASITICS ?= build/signoff/$(firstword $(SIGNOFF_GRADES))/parasitics
 VIEW_CHECK_MODES ?= func shift
 VIEW_SHIFT_MODEL_SDC ?= $(dir $(VIEW_MODEL_SDC))shift_model.sdc
 
@@ -312,30 +312,30 @@ unit-picture: $(LAYOUT_DIR)/final.def
 # Setup and hold summary of every grade at SS, TT and FF, one mode and corner a session, not part of checks
 # The functional mode is timed at each grade's period with that grade's sign-off parasitics. Scan shift does
 # not depend on the core period, so it is timed once, with the parasitics of the 1.0 GHz run. The tables for
-# the timing document are written beside the results, and each grade's sign-off slack is compared with ours.
+# the timing document are written beside the results, and each grade's sign-off slack is compared with the summary's.
 TIMING_DIR ?= $(CHECK_DIR)/timing
-TIMING_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
-TIMING_SIGNOFF_DIR_1G1 ?= build/signoff/$(DESIGN)_1g1
-TIMING_SIGNOFF_DIR_1G2 ?= build/signoff/$(DESIGN)_1g2
 TIMING_RUN ?= signoff-10
-TIMING_RUN_1G1 ?= $(TIMING_RUN)
-TIMING_RUN_1G2 ?= $(TIMING_RUN)
 TIMING_LAYOUT ?= $(LAYOUT_DIR)/final.def
-# CORE_PERIODS names the 1.0 GHz part's period first, then the 1.1 and the 1.2 GHz grades'.
+# Each grade of the layout with its period, the 1.0 GHz part first (vocoder:1000 vocoder_1g1:909 ...). Its
+# sign-off folder is named after it, under TIMING_SIGNOFF_ROOT, which may be another checkout's.
+TIMING_SIGNOFF_ROOT ?= build/signoff
+TIMING_GRADES := $(join $(SIGNOFF_GRADES),$(addprefix :,$(CORE_PERIODS)))
+timing_grade_name = $(firstword $(subst :, ,$(1)))
+timing_grade_period = $(lastword $(subst :, ,$(1)))
 TIMING_PERIOD := $(word 1,$(CORE_PERIODS))
-TIMING_PERIOD_1G1 := $(word 2,$(CORE_PERIODS))
-TIMING_PERIOD_1G2 := $(word 3,$(CORE_PERIODS))
-# Our session may pick another reference register for the port budgets than sign-off's, a few picoseconds
-# of clock arrival apart, so a WNS may differ from sign-off's by up to 5 ps before the summary fails.
+TIMING_SIGNOFF_DIR := $(TIMING_SIGNOFF_ROOT)/$(call timing_grade_name,$(word 1,$(TIMING_GRADES)))
+# The summary's session may pick another reference register for the port budgets than sign-off's, a few
+# picoseconds of clock arrival apart, so a WNS may differ from sign-off's by up to 5 ps before the summary fails.
 TIMING_TOLERANCE ?= 5
 TIMING_DOCUMENT ?= doc/timing.rst
+# The tall layout's tables have markers of their own in the document.
+TIMING_TABLE_PREFIX := $(if $(filter tall,$(LAYOUT)),tall-)
 
 timing_summary = timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/timing_summary --results $(TIMING_DIR) \
   --database $(CHECK_DATABASE) --layout $(TIMING_LAYOUT) --checks $(CHECK_DIR) --tolerance $(TIMING_TOLERANCE) \
-  --grade $(TIMING_PERIOD) "$(TIMING_RUN)" $(TIMING_SIGNOFF_DIR) signoff/$(DESIGN).limits.toml \
-  --grade $(TIMING_PERIOD_1G1) "$(TIMING_RUN_1G1)" $(TIMING_SIGNOFF_DIR_1G1) signoff/$(DESIGN)_1g1.limits.toml \
-  --grade $(TIMING_PERIOD_1G2) "$(TIMING_RUN_1G2)" $(TIMING_SIGNOFF_DIR_1G2) signoff/$(DESIGN)_1g2.limits.toml \
-  --tables $(TIMING_DIR)/tables.rst
+  $(foreach grade,$(TIMING_GRADES),--grade $(call timing_grade_period,$(grade)) "$(TIMING_RUN)" \
+    $(TIMING_SIGNOFF_ROOT)/$(call timing_grade_name,$(grade)) signoff/$(call timing_grade_name,$(grade)).limits.toml) \
+  $(if $(TIMING_TABLE_PREFIX),--prefix $(TIMING_TABLE_PREFIX)) --tables $(TIMING_DIR)/tables.rst
 
 .PHONY: timing-summary timing-document timing-corners
 
@@ -345,9 +345,8 @@ timing-summary:
 	mkdir -p $(TIMING_DIR)
 	rm -f $(TIMING_DIR)/timing_*.json
 	@failed=0; \
-	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR) timing-corners || failed=1; \
-	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD_1G1) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR_1G1) timing-corners || failed=1; \
-	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD_1G2) TIMING_MODE=func TIMING_FOLDER=$(TIMING_SIGNOFF_DIR_1G2) timing-corners || failed=1; \
+	$(foreach grade,$(TIMING_GRADES),$(MAKE) --no-print-directory CHECK_PERIOD=$(call timing_grade_period,$(grade)) TIMING_MODE=func \
+	  TIMING_FOLDER=$(TIMING_SIGNOFF_ROOT)/$(call timing_grade_name,$(grade)) timing-corners || failed=1;) \
 	$(MAKE) --no-print-directory CHECK_PERIOD=$(TIMING_PERIOD) TIMING_MODE=shift TIMING_FOLDER=$(TIMING_SIGNOFF_DIR) timing-corners || failed=1; \
 	exit $$failed
 	$(timing_summary)

@@ -751,15 +751,29 @@ signoff: $(LAYOUT_SYNTH)
 	exit $$status
 endif
 
-# The release bars, for each configuration after make signoff
-RELEASE_GRADES := $(if $(filter tall,$(LAYOUT)),$(TALL_GRADES),$(LANDSCAPE_GRADES) $(TALL_GRADES))
+# The release bars, for each configuration after make signoff, the two layouts side by side as there
+.PHONY: signoff-release-layout
 
-signoff-release:
+signoff-release-layout:
 	status=0; \
-	for grade in $(RELEASE_GRADES); do \
+	for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml --release --out build/signoff/release_$$grade -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	exit $$status
+
+ifeq ($(LAYOUT),tall)
+signoff-release: signoff-release-layout
+else
+signoff-release:
+	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 tall-signoff-release-layout > build/signoff/release_tall.log 2>&1 & tall=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=8 signoff-release-layout > build/signoff/release_landscape.log 2>&1 || status=1; \
+	wait $$tall || status=1; \
+	echo "=== landscape layout"; grep -E "^(signoff |PASS|FAIL|OPEN|N/A|SIGNOFF)|Error" build/signoff/release_landscape.log; \
+	echo "=== tall layout"; grep -E "^(signoff |PASS|FAIL|OPEN|N/A|SIGNOFF)|Error" build/signoff/release_tall.log; \
+	exit $$status
+endif
 
 # Checks of a stage
 # Constraints that match nothing, unconstrained endpoints in either mode, illegal macros and loose supplies fail.

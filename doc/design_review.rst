@@ -637,3 +637,101 @@ the eight-cycle bound with six used, a LEF equal byte for byte, since it
 holds only the size, the pins, the M9 straps and whole-block obstructions,
 and hold and scan shift, which do not depend on the period. CI time with a
 third grade is a risk that the review could not show to fail.
+
+Release 1.9, the tall layout
+----------------------------
+
+Release 1.9 lays out release 1.8's synthesized netlist a second time, for a
+portrait slot, beside the landscape layout of release 1.8. This review read
+the requirements, the plan (specification, The tall layout), the locked
+limits of both tall grades and release 1.8's records, flow scripts and
+Makefile, by reading only, and looked for faults in ordinary operation, at
+the limits and against the budgets. The plan carries the fix of every row
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - runs/signoff.csv holds rows for ``vocoder``, ``vocoder_1g1`` and
+       ``vocoder_1g2`` only. A release run of ``make signoff`` and then
+       ``--release`` finds no row for ``vocoder_tall`` or
+       ``vocoder_tall_1g1``, the record check cannot run, and both
+       configurations end SIGNOFF FAIL on a clean layout, as ``vocoder_1g2``
+       did before its first record.
+     - high
+     - The release run first signs off with ``--record``, the new rows are
+       committed, and the release bars run after them.
+     - the release record: the ``--record`` run, then SIGNOFF PASS with
+       the record check passing for both tall configurations
+       (runs/release-1.9.rst). The first trial sign-off of the tall layout
+       failed on the record check alone.
+   * - L2
+     - The clock stage puts a latency buffer ahead of the root to hold the
+       mean arrival at release 1.7's (238.8 ps at SS), and ``make
+       clock-check`` fails beyond 10 ps of it. A new floorplan and clock
+       entry move the mean by tens of ps (release 1.2: 26.6 ps), so the tall
+       layout would either carry a buffer that it does not need or fail
+       ``make checks``.
+     - high
+     - The tall layout has no mean-arrival target and no latency buffer.
+       Its clock check holds 350 and 80 ps and prints the mean of ``clk`` and
+       ``pclk`` at each corner, the reference for later tall releases. The
+       landscape layout keeps its rule.
+     - ``make tall-clock-check``, and its means in the integration notes
+       (The tall layout)
+   * - L3
+     - Every stage reads one period stamp (833 ps by default). Run at 909
+       ps, synthesis runs again, so the netlist no longer equals release
+       1.8's and the next landscape build redoes every stage, and the checks
+       also time an 833 ps grade that the tall layout does not have. Run at
+       833 ps, repair spends SLVT and power on a grade that the tall layout
+       never offers, with 0.9 mW left under the 55.5 mW goal.
+     - high
+     - The tall layout reads release 1.8's synthesized netlist with no
+       synthesis rule, is closed at 909 ps, and has its own period stamp and
+       period list (1000 and 909 ps). A period in the environment is not
+       taken, since the first tall build got the landscape's 833 ps that
+       way.
+     - the netlist's SHA-1 against release 1.8's in the release record, the
+       landscape DEF still 65026e38 from ``make final``, and the tall
+       checks at 1000 and 909 ps only
+   * - L4
+     - The Makefile keys each release to one commit, folder, DEF SHA-1,
+       period and netlist, and the ECO base follows from ``ECO_BASE``. Two
+       DEFs under one release name leave the tall layout with no base that
+       make can rebuild and hold to its SHA-1, so a metal-only fix for the
+       portrait chip has nowhere to start.
+     - medium
+     - Release 1.9 is the tall layout alone, with its own folder, DEF
+       SHA-1, period (909 ps) and routed netlist. Release 1.8 stays the
+       landscape layout's release. ``spare-check`` and ``eco-stops`` run on
+       release 1.9.
+     - ``make release-1.9`` held to its SHA-1, and ``make tall-eco-stops``
+       and ``make tall-spare-check`` on the same layout
+   * - L5
+     - The plan accepted the tall layout up to the locked 2% at the worst
+       bump offset. A layout at 1.9% leaves the portrait chip's grid 0.1
+       points (about 0.7 mV), which no top can meet, because the drops of
+       the two levels add.
+     - medium
+     - The worst of the eight offsets stays at most 1.28% at both grades,
+       so the portrait chip keeps 0.72 points, as the landscape chip does.
+       The locked 2% stays sign-off's limit.
+     - the bump-offset runs of both tall configurations (run ir-1.9)
+
+Checked and found sound: the largest legal outline (153.9 x 215.73 um after
+whole sites and rows, 33,201 um2, height to width 1.402), the macros without
+R90 (a 2 x 2 weight stack of 94.5 x 168 um with a 28 um channel and a
+history column leave a 34 um logic strip and a 41 um strip across the die,
+which the review took at the south and the plan puts at the north beside
+the mel and APB pins), the pins per edge (131 east, 118 north, 19 south), the locked limits against
+the landscape files at each grade, the bump offsets and the strap
+derivation in the tall orientation, corner-to-corner spans for the stall
+and clock paths, and the spare count.

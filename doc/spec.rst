@@ -10,8 +10,10 @@ sample per lane. Layers run one at a time as short passes. While a pass
 computes from one weight bank, the weights of the next pass are streamed into
 the other bank.
 
-The block is hardened flat in ASAP7. One layout of it is signed off at 1.0 GHz
-and, as faster grades, at 1.1 GHz (909 ps) and 1.2 GHz (833 ps). The ports, registers and stream
+The block is hardened flat in ASAP7 in two layouts of one netlist. The
+landscape layout is signed off at 1.0 GHz and, as faster grades, at 1.1 GHz
+(909 ps) and 1.2 GHz (833 ps). The tall layout, for a portrait slot, is
+signed off at 1.0 and 1.1 GHz (The tall layout). The ports, registers and stream
 formats are given in the interface specification (doc/interface.rst). This
 document describes how the engine works and fixes every rule that the
 reference model and the testbench depend on.
@@ -1565,6 +1567,283 @@ The netlist, the SPEF and the LEF serve all three grades, and each grade has
 its functional SDC. A Liberty model of the typical corner joins the slow and
 fast models, and ``make view-check`` holds it to flat timing in the same
 way.
+
+The tall layout
+---------------
+
+Release 1.9 lays out release 1.8's synthesized netlist a second time, for a
+chip that places the engine in a portrait slot. The NPU stands to its east,
+the audio subsystem to its south, and the mel source and the APB bridge to
+its north. The function, the register map, IDENT (0x0107_1020) and every
+port cycle are release 1.8's, and the landscape layout stays release 1.8
+for the first chip. One tree builds and signs off both layouts. ``make
+tall-TARGET`` runs a target for the tall layout, in build/tall.
+
+The tall layout reads the landscape layout's synthesized netlist as it is
+(build/flow/synth.v, SHA-1 e3ed7ba6), so it has no synthesis of its own.
+It offers the 1.0 GHz part and the 1.1 GHz grade and is closed at 909 ps,
+with a period stamp and a period list (1000 and 909 ps) of its own, so no
+repair is spent on 833 ps. Scan stitching, placement, repair, the clock
+tree, the spares and the routing are its own. flow/settings_tall.tcl
+replaces the outline, the port register regions and the pin rules of the
+layout settings and drops the mean-arrival target, and flow/floorplan_tall.tcl
+is its floorplan. Every other stage runs the landscape layout's script.
+
+Outline
+~~~~~~~
+
+The slot takes width to height 1:1.4 within 1% and at most 33,324 um2. The
+largest outline of whole sites and rows with the landscape layout's core
+margin of 2.16 um is:
+
+.. list-table:: Outline of the tall layout
+   :header-rows: 1
+
+   * - item
+     - tall layout
+     - landscape layout (release 1.8)
+   * - die (um)
+     - 153.900 x 215.730
+     - 215.622 x 153.900
+   * - die area (um2)
+     - 33,201
+     - 33,184
+   * - core (um)
+     - 149.580 x 211.410 (2,770 sites, 783 rows)
+     - 211.302 x 149.580
+   * - height to width
+     - 1.402 (1.386 to 1.414 allowed)
+     - 0.714
+   * - starting utilisation
+     - 67.2%
+     - 67.3%
+
+Floorplan
+~~~~~~~~~
+
+The tall slot is the landscape slot turned a quarter clockwise: the weight
+stream moves from the north edge to the east, the mel input and APB from
+the west to the north, and the PCM output from the east to the south. The
+landscape plan turned the same way would put the weight SRAMs in an 84 um
+band along the east edge, which needs every macro turned by R90. The fakeram
+pins are M4 stubs on one edge, and R90 turns them onto a horizontal edge,
+where M4 cannot run into them along its own direction. The macros therefore
+keep R0 and MY, with their pin edges vertical, and R90 was not tried.
+
+With vertical pin edges the weight SRAMs stack two high in two columns that
+face one channel. The history SRAMs stack four high in one column. Both
+stand on the south edge, which leaves a strip across the north for the
+control units and their pins, and a strip between the columns for the
+lanes:
+
+.. list-table:: Regions of the tall layout
+   :header-rows: 1
+   :widths: 24 76
+
+   * - region
+     - contents
+   * - weight stack, south-east, 94.5 x 168.2 um
+     - ``u_wgt_b0`` (MY) and ``u_wgt_b1`` (R0) flush with the south and
+       east edges, ``u_wgt_a0`` (MY) and ``u_wgt_a1`` (R0) above them. The
+       28 um channel between the columns holds the read registers, the skid
+       registers and the bank select, and its north end has a 6 um soft
+       blockage.
+   * - history column, west edge, 16.7 x 168.4 um
+     - ``u_hist_0`` to ``u_hist_3`` from the south, MY, with their pins
+       towards the lanes.
+   * - lane strip, 34.4 um wide
+     - The lanes, the broadcast tree and the row registers, between the
+       history pins and the west weight column. The PCM FIFO and its port
+       registers stand at its south end, under the PCM pins.
+   * - control strip, north, 41.0 um tall
+     - The mel FIFO and its port registers under the mel pins, the scheduler,
+       the descriptors, APB and the crossing, and the weight loader at the
+       east end, where the weight stream enters and the channel opens.
+
+The weight channel carries the pins of four macros over 168 um, as the
+landscape's two channels carry the pins of two macros each over 84 um, so
+its width stays 28 um. The lane strip and the control strip share the rest
+of the core: 34.4 um across and 41.0 um down, where the landscape layout
+had a 19.6 um middle band and 46 um on either side of the history SRAMs.
+
+Estimates made from the floorplan before the first run:
+
+.. list-table:: Wire estimates of the tall floorplan (um, Manhattan)
+   :header-rows: 1
+
+   * - path
+     - estimate
+     - reason
+   * - weight SRAM read pins to the row register of the farthest lane group
+     - about 180
+     - the channel's centre to the far side of the lane strip is 85 um, and
+       a lane group at the north end of the strip is up to 130 um along it
+       from bank B's read pins
+   * - weight SRAM read pins to the nearest lane
+     - about 50
+     - the channel's centre to the east side of the lane strip
+   * - history read pins to the broadcast's second stage
+     - under 40 across, up to 85 along
+     - the history pins face the strip, and the eight copies of the second
+       stage are spread along its 168 um
+   * - ``wgt_tdata`` pin to its first register
+     - at most 25
+     - the region is 16 um deep and 18 um long, centred on the 12.5 um of pins
+   * - ``mel_tdata`` pin to its first register
+     - at most 20
+     - 8 um deep, 24 um long, centred on 3.4 um of pins
+   * - ``pcm_tdata`` pin to its last register
+     - at most 14
+     - 8 um deep, 12 um long, centred on 1.7 um of pins
+
+The row register at the lane group and the broadcast's two stages each take
+a full cycle, so the long wires sit in register-to-register paths with 909
+ps, as in the landscape layout.
+
+Pins
+~~~~
+
+Every interface takes one span of its edge, with its ports one after another
+at 0.096 um (every second track), on M4 on the east and west edges and on M5
+on the north and south edges. Within a span the handshake comes first and a
+bus runs from bit 0, south to north on the side edges and west to east on
+the north and south edges. flow/settings_tall.tcl lists the rules, and the
+floorplan places each pin from them on tracks.
+
+.. list-table:: Pins of the tall layout
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - edge
+     - interface
+     - order and place
+   * - east
+     - weight stream (131)
+     - ``wgt_tvalid``, ``wgt_tready``, ``wgt_tlast``, ``wgt_tdata[0]`` to
+       ``[127]``, centred on the control strip (186.8 to 199.3 um)
+   * - north
+     - mel input (35)
+     - ``mel_tvalid``, ``mel_tready``, ``mel_tlast``, ``mel_tdata[0]`` to
+       ``[31]``, centred over the lane strip (36.4 to 39.7 um)
+   * - north
+     - APB (83)
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pready``, ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata`` and
+       ``apb_prdata`` from bit 0, starting 4 um east of the mel pins (43.7
+       to 51.6 um)
+   * - south
+     - PCM output (19)
+     - ``pcm_tvalid``, ``pcm_tready``, ``pcm_tlast``, ``pcm_tdata[0]`` to
+       ``[15]``, centred under the lane strip (37.2 to 38.9 um)
+   * - west
+     - clock and reset, scan
+     - ``clk`` and ``rst_n`` at the core's middle height (107.8 um), then
+       ``scan_en`` and ``scan_in[0]`` to ``[15]`` ending 4 um below them, and
+       ``scan_out[0]`` to ``[15]`` starting 4 um above them
+
+``clk`` enters at the middle of the west edge because that is the nearest
+edge point to the core's centre (77 um, against 108 um from the north or
+south edge), and the east edge belongs to the weight stream. The pin stands
+over the history column, and its wire leaves M1 to M4 there on M5 and above.
+``rst_n`` enters beside it, next to the core's reset synchronizer. ``pclk``
+and ``presetn`` enter on the north edge with APB, because the APB bridge
+stands to the north and the ``pclk`` domain sits in the control strip. The
+scan ports share the west edge with the clock, since only the tester drives
+them and no neighbour stands to the west. Only the stream pins must keep
+clear of a macro that is flush with their edge, and ``make check-floorplan``
+holds that, with the pin edges and orders above.
+
+Power grid
+~~~~~~~~~~
+
+The power grid stage is the landscape layout's, and it derives every strap
+from the core's corner. The tall layout therefore has the same grid with
+the M9 straps shorter and fewer (24 of each net, against 33 and 34) and the
+M8 straps longer. The rail ends beside the macros get their straps as
+before. The bumps keep their 50 um pitch and the eight offsets of the
+landscape layout, taken from the die's corner.
+
+The drop was expected to be worst at the middle of the lane strip and the
+weight channel, where the cell current is densest, and at offsets where a
+bump row misses the north strip's flops. It is analysed at the eight
+offsets at both grades (Targets of the tall layout, below).
+
+Clock
+~~~~~
+
+The tall layout has no mean-arrival target and no latency buffer ahead of
+the root. Its clock check holds 350 ps of insertion and 80 ps of skew at
+SS, TT and FF, SRAM clock pins counted, and prints the mean arrival of
+``clk`` and ``pclk`` at each corner. These means are the reference for
+later releases of the tall layout, and the integration notes give them.
+The landscape layout's check keeps its 10 ps rule against release 1.7.
+
+Floorplans tried
+~~~~~~~~~~~~~~~~
+
+Each floorplan was judged at placement and global route, from the worst
+paths, the congestion report and the layout picture, and the kept one was
+routed and signed off. runs/release-1.9.rst gives their figures and
+pictures.
+
+.. list-table:: Floorplans of the tall layout
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - floorplan
+     - change
+     - result
+   * - T-A (kept)
+     - history column at the west edge, lanes between it and the weight
+       stack
+     - placed WNS -0.1 ps at 909 ps, no global-route edge over capacity,
+       routed with no DRC violation
+   * - T-B
+     - history column against the weight stack, facing west, lanes at the
+       west edge where ``clk`` enters
+     - placed WNS -8.0 ps, and one global-route edge over capacity (vertical,
+       at 31.4, 78.7 um, the lane strip's east side beside the history
+       column), where the weight rows come down into the strip after
+       crossing both columns
+   * - T-W
+     - T-A with the weight port region 12 um deep and 24 um long
+     - ``wgt_tdata`` within 22.7 um of a register (24.2 in T-A), but the
+       flow's hold estimate at FF fell from 12.6 to 5.9 ps
+
+Targets of the tall layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall layout is held to these targets at 1.0 GHz and at 1.1 GHz:
+
+- SIGNOFF PASS with the goals (die area, height to width, lanes busy,
+  power) and the release bars;
+- setup at SS with OCV and uncertainty, hold at FF and SS, scan shift and
+  the port budgets;
+- every stream data bit within about 20 um of its first or last register
+  (``make tall-check-floorplan`` holds 25 um);
+- the global stall's worst slack at SS, TT and FF at each period, reported
+  on its own (``make tall-stall-slack``);
+- insertion delay at most 350 ps and skew at most 80 ps at every corner,
+  SRAM clock pins counted (``make tall-clock-check``), with no mean-arrival
+  target;
+- static drop within 2% per rail at the eight bump offsets at each grade,
+  and the worst offset at most 1.28% at both grades, so that the portrait
+  chip's grid keeps 0.72 points as the landscape chip's does;
+- SLVT at most 32% of cells, reported by path group
+  (``make tall-vt-groups``);
+- no global-route edge over capacity;
+- power on the sustained workload at most 55.5 mW at 1.0 GHz and 60.7 mW
+  at 1.1 GHz (estimates);
+- lanes busy at least 85% and the cycles of release 1.8 (242,169 and
+  242,180);
+- spares by release 1.6's rule and mix with every logic cell within reach
+  (``make tall-spare-check``), and ``make tall-eco-stops`` stopping on each
+  of its bad inputs.
+
+Release 1.9 is an ECO base like the others. ``make release-1.9`` rebuilds
+the tall layout from its commit, held to its DEF SHA-1, with its folder
+(build/tall), period (909 ps) and routed netlist (final.v), so that ``make
+eco ECO_BASE=1.9`` starts from it.
 
 Engineering changes
 -------------------

@@ -132,7 +132,7 @@ $(PERIOD_STAMP): FORCE
 # there and at the thread count it was built with, and its routed DEF must give the SHA-1 that was signed
 # off. The folder of its layout is relative to that checkout.
 RELEASE_FOLDER := build/releases
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8 1.9
 
 release_commit.1.0 := 232a82aeac7b742a4bfecee9604d5407fc84ae65
 release_target.1.0 := final
@@ -179,6 +179,12 @@ release_target.1.8 := final
 release_layout.1.8 := build/flow
 release_sha1.1.8 := 65026e38432f893c303ea32b05d19fca3cfdc928
 
+# Release 1.9 is the tall layout alone, for the portrait slot. Release 1.8 stays the landscape layout's.
+release_commit.1.9 := 9a395ae755b89a181bc2b07027ebd22d3dd317c4
+release_target.1.9 := tall-final
+release_layout.1.9 := build/tall
+release_sha1.1.9 := f975a4268d32a4dd7c8d5bb0740b4b40008dd13f
+
 release_dir = $(RELEASE_FOLDER)/$(1)/source/$(release_layout.$(1))
 
 # Core period (ps) that each release was closed at
@@ -191,6 +197,7 @@ release_period.1.5 := 909
 release_period.1.6 := 909
 release_period.1.7 := 909
 release_period.1.8 := 833
+release_period.1.9 := 909
 
 # The netlist of a release that an ECO compares with, in its layout folder: by default the netlist that the
 # layout was built from, for release 1.4 the one that its ECO wrote, and from release 1.6 on the netlist
@@ -200,6 +207,7 @@ release_netlist.1.4 := netlist.v
 release_netlist.1.6 := final.v
 release_netlist.1.7 := final.v
 release_netlist.1.8 := final.v
+release_netlist.1.9 := final.v
 
 # ECO
 # An ECO patches the routed database of a base release to the netlist of newer sources. Its start is
@@ -804,13 +812,23 @@ picture: $(FLOW_DIR)/detail_place.def $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def PICTURE=$(abspath $(FLOW_DIR))/final.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
 
-# The README's picture: the routed block with its spare and revision cells marked, reduced
+# The routed block with its spare and revision cells marked, reduced, and the README's picture of both
+# layouts side by side at one scale: 640 pixels across the landscape layout's 215.6 um, 457 across the
+# tall layout's 153.9 um.
+RUNS_PICTURE := runs/layout$(if $(filter tall,$(LAYOUT)),-tall).png
+RUNS_PICTURE_WIDTH := $(if $(filter tall,$(LAYOUT)),457,640)
+
 runs-picture: $(LAYOUT_DIR)/final.def $(call content,flow/picture_spares.tcl)
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(abspath $(LAYOUT_DIR))/spares.png PICTURE_WIDTH=1600 REVISION_INSTANCE=u_revision \
 	  openroad -no_init -no_splash -gui -exit flow/picture_spares.tcl > $(LAYOUT_DIR)/logs/picture_spares.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture_spares.log; exit 1; }
 	grep "^picture_spares: " $(LAYOUT_DIR)/logs/picture_spares.log
-	convert $(LAYOUT_DIR)/spares.png -resize 640x -colors 64 -strip runs/layout.png
+	convert $(LAYOUT_DIR)/spares.png -resize $(RUNS_PICTURE_WIDTH)x -colors 64 -strip $(RUNS_PICTURE)
+
+.PHONY: layouts-picture
+
+layouts-picture: runs/layout.png runs/layout-tall.png
+	convert runs/layout.png -size 16x1 xc:black runs/layout-tall.png -background black -gravity south +append -depth 8 -colors 64 -strip runs/layouts.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

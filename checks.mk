@@ -292,7 +292,7 @@ view-period-check: views
 
 # Placed cells coloured by unit, and the reduced copy that the run records show
 UNIT_PICTURE ?= $(FLOW_DIR)/units.png
-UNIT_PICTURE_COPY ?= runs/units.png
+UNIT_PICTURE_COPY ?= runs/units$(if $(filter tall,$(LAYOUT)),-tall).png
 
 .PHONY: unit-picture
 

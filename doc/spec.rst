@@ -1653,8 +1653,8 @@ lanes:
        towards the lanes.
    * - lane strip, 34.4 um wide
      - The lanes, the broadcast tree and the row registers, between the
-       history pins and the west weight column. The PCM FIFO and its port
-       registers stand at its south end, under the PCM pins.
+       history pins and the west weight column. The PCM port registers stand
+       at its south end, under the PCM pins.
    * - control strip, north, 41.0 um tall
      - The mel FIFO and its port registers under the mel pins, the scheduler,
        the descriptors, APB and the crossing, and the weight loader at the
@@ -1665,6 +1665,22 @@ landscape's two channels carry the pins of two macros each over 84 um, so
 its width stays 28 um. The lane strip and the control strip share the rest
 of the core: 34.4 um across and 41.0 um down, where the landscape layout
 had a 19.6 um middle band and 46 um on either side of the history SRAMs.
+
+.. figure:: ../runs/units-tall.png
+   :width: 640
+   :alt: Placed cells of the routed tall layout coloured by unit
+
+   Placed cells of the routed tall layout, coloured by unit (``make
+   tall-unit-picture``)
+
+The placer used the channel as lane area as well. The lanes fill the south
+two thirds of the lane strip and of the weight channel, beside the read
+registers, with the broadcast registers among them and the history logic
+along the history pins. Post-processing fills the north ends of the strip
+and the channel, between the lanes and the control strip. The mel input
+sits in the north-west corner under its pins, the control registers and
+APB in the middle of the control strip, the scheduler east of them, and the
+weight loader in the north-east corner beside the weight stream.
 
 Estimates made from the floorplan before the first run:
 
@@ -1763,9 +1779,12 @@ M8 straps longer. The rail ends beside the macros get their straps as
 before. The bumps keep their 50 um pitch and the eight offsets of the
 landscape layout, taken from the die's corner.
 
-The drop was expected to be worst at the middle of the lane strip and the
-weight channel, where the cell current is densest, and at offsets where a
-bump row misses the north strip's flops. It is analysed at the eight
+The cell current is densest where the lanes stand, in the south half of
+the lane strip and the weight channel. There the M1 rails are fed only from
+the straps above them, with macros on both sides and no rows beyond, so the
+drop is worst there. The analysis agrees: at most offsets the worst VDD node
+is a cell in the lane strip at about (40, 63) um, and at swap_x it is
+``u_hist_0`` in the south-west corner. The drop is analysed at the eight
 offsets at both grades (Targets of the tall layout, below).
 
 Clock

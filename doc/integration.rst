@@ -12,8 +12,9 @@ registers stays within 10 ps of release 1.7's at every corner. A chip with a
 release 1.7 slot therefore takes release 1.8 with no change to its
 floorplan, wiring, clock balance or supply grid, and software sees release
 1.7, IDENT included. Release 1.7 stays buildable (``make release-1.7``) for
-a chip that wants no change. These notes are for the chip top and for the
-software that drives the block.
+a chip that wants no change. Release 1.9 is a second layout of release
+1.8's netlist, for a portrait slot (The tall layout, below). These notes are
+for the chip top and for the software that drives the block.
 
 Pins
 ----
@@ -722,13 +723,170 @@ describes:
 The stage stops, and never adds a cell, on a gate or register with no free
 spare of its function within reach, and on an added register whose clock
 has no leaf net within 25 um. ``make eco-stops`` shows it stopping on each
-of its three bad inputs on release 1.8's layout.
+of its three bad inputs on release 1.8's layout, and ``make tall-eco-stops``
+on release 1.9's.
 
 Every release builds from the commit that it was released from (``make
 release-1.7`` and the like), and make holds the result to the released DEF's
 SHA-1. An ECO is repaired at the period at which its base release was
 closed. Release 1.7 stays the base of an ECO for a chip that keeps it
 (``ECO_BASE=1.7``, repaired at 909 ps).
+
+The tall layout
+---------------
+
+Release 1.9 is the tall layout, for a chip that places the engine in a
+portrait slot with the NPU to its east, the audio subsystem to its south,
+and the mel source and the APB bridge to its north. It is release 1.8's
+synthesized netlist laid out again, so the function, the register map,
+IDENT (0x0107_1020) and every port cycle are release 1.8's, and everything
+in these notes about ports, resets, scan and software holds for it. It is
+sold as the 1.0 GHz part and the 1.1 GHz grade, with the constraints and
+port budgets of those grades, and has no 1.2 GHz grade. Its views stand in
+build/tall/views after ``make tall-views``, and its LEF and Liberty models
+are committed under views/tall.
+
+The block is 153.900 x 215.730 um (33,201 um2, height to width 1.402). Its
+LEF (views/tall/vocoder.lef) gives every pin's shape. Signals use M1 to M7,
+the LEF obstructs M1 to M7 over the whole block, and the supply pins are
+the M9 straps, as in the landscape layout.
+
+.. list-table:: Pins of the tall layout, from its LEF
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - edge
+     - layer
+     - pins, in order along the edge
+     - span along the edge (um)
+   * - east
+     - M4
+     - ``wgt_tvalid``, ``wgt_tready``, ``wgt_tlast``, ``wgt_tdata[0]`` to
+       ``[127]``, 131 pins, south to north
+     - y 186.828 to 199.308
+   * - north
+     - M5
+     - ``mel_tvalid``, ``mel_tready``, ``mel_tlast``, ``mel_tdata[0]`` to
+       ``[31]``, then ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr``,
+       ``apb_pwdata`` and ``apb_prdata`` from bit 0, west to east
+     - mel x 36.444 to 39.708, ``pclk`` 43.692, ``presetn`` 43.788, APB
+       43.884 to 51.564
+   * - south
+     - M5
+     - ``pcm_tvalid``, ``pcm_tready``, ``pcm_tlast``, ``pcm_tdata[0]`` to
+       ``[15]``, west to east
+     - x 37.212 to 38.940
+   * - west
+     - M4
+     - ``scan_en``, ``scan_in[0]`` to ``[15]``, ``clk``, ``rst_n``,
+       ``scan_out[0]`` to ``[15]``, south to north
+     - scan inputs y 102.300 to 103.836, ``clk`` 107.820, ``rst_n``
+       107.916, scan outputs 111.900 to 113.340
+
+``clk`` enters at the middle of the west edge, the nearest edge point to
+the core's centre. Its tree has no latency buffer and no mean-arrival
+target, so the means below, sign-off's for run signoff-22, are the
+reference that a later tall release will be held to. ``make
+tall-clock-check`` gives the same to 0.1 ps and holds insertion and skew to
+350 and 80 ps over 11,249 sinks, the eight SRAM clock pins among them.
+
+.. list-table:: Clocks of the tall layout: mean arrival from run signoff-22, insertion and skew from make tall-clock-check (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean arrival
+     - ``pclk`` mean arrival
+     - ``clk`` insertion, latest sink
+     - ``clk`` skew
+   * - SS
+     - 244.2
+     - 64.0
+     - 290.3
+     - 49.4
+   * - TT
+     - 180.3
+     - 47.1
+     - 214.4
+     - 37.4
+   * - FF
+     - 144.5
+     - 37.4
+     - 172.1
+     - 31.5
+
+``clk`` arrives about 10 ps later than in the landscape layout at SS, and
+the top of the portrait chip balances against these figures. Sign-off's
+skew of the ``clk`` port registers about their mean is 24.8 ps, within
+its limit of 5% of the period (50 and 45.45 ps), because the weight, mel and
+PCM port registers stand at three different edges.
+
+The supply share is the landscape layout's. At the eight bump offsets of
+the 50 um grid the worst static drop of either rail is 1.11% at 1.0 GHz
+and 1.22% at 1.1 GHz (run ir-1.9, estimates), within the 1.28% that the
+landscape layout takes, so the portrait chip's own grid keeps at least 0.72
+points of the 2%.
+
+.. list-table:: Worst static drop of either rail, tall layout (estimates)
+   :header-rows: 1
+
+   * - offset
+     - VDD bump at (um)
+     - 1.0 GHz
+     - 1.1 GHz
+   * - base
+     - (22.91, 11.265)
+     - 0.67%
+     - 0.73%
+   * - shift_x
+     - (47.91, 11.265)
+     - 0.91%
+     - 1.00%
+   * - shift_y
+     - (22.91, 36.265)
+     - 0.67%
+     - 0.74%
+   * - shift_xy
+     - (47.91, 36.265)
+     - 0.88%
+     - 0.96%
+   * - swap (VDD and VSS exchanged)
+     - (72.91, 11.265)
+     - 0.64%
+     - 0.70%
+   * - swap_x
+     - (97.91, 11.265)
+     - 0.86%
+     - 0.95%
+   * - swap_y
+     - (72.91, 36.265)
+     - 0.73%
+     - 0.80%
+   * - swap_xy
+     - (97.91, 36.265)
+     - 1.11%
+     - 1.22%
+
+Power on the sustained workload is 54.7 mW at 1.0 GHz and 59.9 mW at
+1.1 GHz, against goals of 55.5 and 60.7 mW (run signoff-22, estimates),
+with 1.12 mW of leakage. The landscape layout draws 54.6 and 59.8 mW.
+
+The two layouts are one netlist and read the same IDENT, so a chip tells
+them apart by the data that it was handed:
+
+* The LEF's size: 153.900 x 215.730 um for the tall layout, 215.622 x
+  153.900 um for the landscape one.
+* The routed DEF's SHA-1: f975a426 (release 1.9, ``make release-1.9``)
+  against 65026e38 (release 1.8). The GDS differs with it.
+* The hand-off netlist: the same synthesized netlist (SHA-1 e3ed7ba6) with
+  each layout's own scan chains, repair and hold buffers, clock tree and
+  spares, so the two routed netlists differ.
+* The Liberty models: each layout has its own, characterised from its own
+  layout.
+
+Release 1.9 is an ECO base like the landscape releases: ``make eco
+ECO_BASE=1.9`` starts from its routed database, rebuilt from its commit and
+held to its SHA-1.
 
 What was not checked
 --------------------

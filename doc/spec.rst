@@ -1782,9 +1782,12 @@ landscape layout, taken from the die's corner.
 The cell current is densest where the lanes stand, in the south half of
 the lane strip and the weight channel. There the M1 rails are fed only from
 the straps above them, with macros on both sides and no rows beyond, so the
-drop is worst there. The analysis agrees: at most offsets the worst VDD node
-is a cell in the lane strip at about (40, 63) um, and at swap_x it is
-``u_hist_0`` in the south-west corner. The drop is analysed at the eight
+drop is worst there. The analysis mostly agrees. At six of the eight offsets
+the worst VDD node lies in the south half of the lane strip or at
+``u_hist_0`` beside it, for example a clock leaf buffer at (24, 28) um at
+swap_xy, the worst offset at both grades. At shift_y it lies in the weight
+channel at (100, 68) um, and at shift_xy at a clock buffer in the control
+strip at (23, 205) um. The drop is analysed at the eight
 offsets at both grades (Targets of the tall layout, below).
 
 Clock
@@ -1996,8 +1999,11 @@ negative. Sign-off judges the routed result at both corners.
 tests/cases/eco_stops, all written for release 1.3: 60 added registers that
 read one net, where the 59th finds no free spare flop within reach, an added
 register clocked by ``pclk`` beside the PCM port, where no leaf of the
-``pclk`` tree lies within 25 um, and a patch of 24 XOR gates at one point,
-where the 24th finds no free XOR2 within reach.
+``pclk`` tree lies within 25 um, and a patch of XOR gates at one point that
+outgrows the free XOR2 spares within reach. The chain was 24 gates until
+the tall layout, which has 24 such spares in its control strip and took
+it, so it is now 64, more than either layout holds. ``make tall-eco-stops``
+runs the same inputs on the tall layout.
 
 The patch report (build/eco/patch_report.txt) lists the cells added,
 removed, resized and moved (none in this mode), each used spare with its

@@ -605,12 +605,21 @@ CI runs on every landing:
   releases 1.1, 1.4 and 1.7 with the metal-only stage's three stops (``make
   ci-eco``).
 
-``make signoff`` rebuilds the layout from a clean checkout and runs the
-three configurations, each into its own folder (build/signoff/vocoder,
-build/signoff/vocoder_1g1 and build/signoff/vocoder_1g2). It then runs
-``make checks`` on the one layout, where ``make stall-slack`` reports the
-stall's slack at 1000, 909 and 833 ps. The other checks run once, ``make
-vt-groups`` at 833 ps.
+``make signoff`` rebuilds both layouts from a clean checkout and runs the
+five configurations, each into its own folder (build/signoff/vocoder,
+build/signoff/vocoder_1g1 and build/signoff/vocoder_1g2 for the landscape
+layout, build/signoff/vocoder_tall and build/signoff/vocoder_tall_1g1 for
+the tall one). It then runs ``make checks`` on the landscape layout, where
+``make stall-slack`` reports the stall's slack at 1000, 909 and 833 ps and
+``make vt-groups`` runs at 833 ps, and ends with ``make tall-checks``: the
+stall at 1000 and 909 ps, the clock, Vt, spare, scan shift, equivalence and
+floorplan checks of the tall layout. The RTL checks (reset-x, forced-stall,
+pcm-held) run once, since both layouts share the RTL.
+
+CI also runs the tall layout's flow through scan stitching at 909 ps at 4
+threads beside the landscape flow and the ECO stage, with its stage and
+floorplan checks, the equivalence of its stitched netlist with the RTL and
+the early sign-off of its two grades (``make tall-ci-flow``).
 
 What has been run
 -----------------
@@ -803,6 +812,15 @@ on its RTL and testbenches.
      - pass, 16 chains of 11,323 flops, 110 spare flops left out of the
        chains, proved
      - ``make checks`` (signoff-20)
+   * - the testbench runs, coverage, mutants, equivalence and netlist runs
+       on the tall layout, release 1.9, at 1000 and 909 ps
+     - pass, 87.7% lanes busy in 242,169 and 242,180 cycles; 28 of 30
+       mutants caught; all gatesim runs pass
+     - sign-off of ``vocoder_tall`` and ``vocoder_tall_1g1`` (signoff-22)
+   * - scan shift and the routed netlist's equivalence of the tall layout
+     - pass, 16 chains of 11,323 flops, 108 spare flops left out of the
+       chains, proved
+     - ``make tall-checks`` (signoff-22)
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random

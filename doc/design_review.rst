@@ -726,8 +726,8 @@ below.
        The locked 2% stays sign-off's limit.
      - the bump-offset runs of both tall configurations (run ir-1.9)
 
-Checked and found sound: the largest legal outline (153.9 x 215.73 um after
-whole sites and rows, 33,201 um2, height to width 1.402), the macros without
+Checked and found sound: a legal outline of whole sites and rows (153.9 x
+215.73 um, 33,201 um2, height to width 1.402), the macros without
 R90 (a 2 x 2 weight stack of 94.5 x 168 um with a 28 um channel and a
 history column leave a 34 um logic strip and a 41 um strip across the die,
 which the review took at the south and the plan puts at the north beside

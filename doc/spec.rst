@@ -1592,9 +1592,12 @@ is its floorplan. Every other stage runs the landscape layout's script.
 Outline
 ~~~~~~~
 
-The slot takes width to height 1:1.4 within 1% and at most 33,324 um2. The
-largest outline of whole sites and rows with the landscape layout's core
-margin of 2.16 um is:
+The slot takes height to width 1.4 within 1% and at most 33,324 um2. The
+tall die keeps the landscape die's 153.900 um as its width and the
+landscape layout's core margin of 2.16 um. Its height is the whole number
+of rows nearest the landscape die's 215.622 um, 783 rows, so the die is
+215.730 um tall. Both limits hold with room (a core of 784 rows and 2,775
+sites would also fit, with 100 um2 more):
 
 .. list-table:: Outline of the tall layout
    :header-rows: 1

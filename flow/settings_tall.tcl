@@ -1,8 +1,8 @@
 # Layout settings of the tall layout, read after flow/settings.tcl and replacing what they name (um unless named)
 
 # Floorplan
-# The largest outline of whole sites and rows in the portrait slot: a die of 153.900 x 215.730 um
-# (33,201 um2, height to width 1.402), with the landscape layout's core margin.
+# The landscape die turned, in whole sites and rows: a die of 153.900 x 215.730 um (33,201 um2, height to
+# width 1.402), with the landscape layout's core margin.
 set frozen_core {149.580 211.410}
 set die_aspect 1.4
 # West to east: the history column, the lane strip, and the weight stack of two columns facing one channel.

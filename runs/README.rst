@@ -911,6 +911,88 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - worst 1.140%, 1.249% and 1.359% at shift_y (estimates)
+   * - tall-a
+     - 8fbf948
+     - floorplan T-A of the tall layout at 909 ps (history column at the
+       west edge, lanes between it and the weight stack), routed, the layout
+       of release 1.9 (DEF f975a426)
+     - -0.1 placed, +41.2 (flow)
+     - 0
+     - +12.6 (flow)
+     - 0
+     - 0 router
+     - 58,667 cells, 73.1%
+   * - tall-b
+     - 8fbf948
+     - floorplan T-B (history column against the weight stack, lanes at
+       the west edge), 4 threads, stopped at global route
+     - -8.0 placed
+     -
+     - +11.5 (flow, tree)
+     - 1 edge
+     -
+     -
+   * - tall-w
+     - 8fbf948
+     - T-A with a weight port region 12 x 24 um, routed
+     - +17.3 placed, +46.0 (flow)
+     - 0
+     - +5.9 (flow)
+     - 0
+     - 0 router
+     - weight bits within 22.7 um
+   * - trial-tall
+     - 8fbf948
+     - sign-off of the tall 1.1 GHz grade on tall-a in the working tree,
+       every check passed but the record, which had no row yet
+     - +46.2
+     - 0
+     - +12.7
+     - none over capacity
+     - 0 judged
+     - 59.9 mW
+   * - ir-1.9
+     - b19b0ff
+     - static drop of the tall layout at seven shifted bump offsets at
+       both grades
+     -
+     -
+     -
+     -
+     -
+     - worst 1.114% and 1.220% at swap_xy (estimates)
+   * - signoff-22
+     - 9a395ae
+     - make signoff --record in a clean clone: the landscape layout (DEF
+       65026e38, release 1.8) at three grades and the tall layout (DEF
+       f975a426, release 1.9) at two, side by side, all five SIGNOFF PASS
+       with the goals met; make checks PASS
+     - +137.2, +46.2 (tall)
+     - 0
+     - +12.7 (tall)
+     - none over capacity
+     - 0 judged
+     - 58,667 cells; 54.7 and 59.9 mW (tall)
+   * - release-1.9
+     - 9a395ae
+     - make signoff-release after signoff-22, all five configurations
+       SIGNOFF PASS with nothing open, then make checks PASS
+     - +137.2, +46.2 (tall)
+     - 0
+     - +12.7 (tall)
+     - none over capacity
+     - 0 judged
+     - 58,667 cells (tall)
+   * - eco-1.9-null
+     - 0d21b11
+     - make eco ECO_BASE=1.9 on the tree's RTL: 0 of 24,116 endpoints
+       changed, DEF f975a426 again
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: trial-netlist.rst (synth-1, place-1, place-2), signoff-1.rst,
 signoff-2.rst, ir-offsets.rst (ir-1 on the signoff-2 layout, ir-2 and ir-3
@@ -940,12 +1022,20 @@ signoff-16 to signoff-18, release-1.6 and ir-1.6, against release 1.5) and
 release-1.7.rst (the metal-only ECO with its added register, eco-1.7-a and
 -b, signoff-19 and release-1.7, against release 1.6) and release-1.8.rst
 (diag-833, the trial layouts a1 to p1, power-a1 and power-a2, signoff-20,
-ir-1.8, signoff-21 and release-1.8, against release 1.7). signoff.csv holds
-signoff-21's figures for the three grades (rows ``vocoder``,
-``vocoder_1g1`` and ``vocoder_1g2``), written by sign-off's ``--record``.
+ir-1.8, signoff-21 and release-1.8, against release 1.7) and release-1.9.rst
+(the floorplans tall-a, tall-b and tall-w, trial-tall, ir-1.9, signoff-22,
+release-1.9 and eco-1.9-null, against the landscape layout). signoff.csv
+holds signoff-22's figures for the five configurations (rows ``vocoder``,
+``vocoder_1g1``, ``vocoder_1g2``, ``vocoder_tall`` and ``vocoder_tall_1g1``),
+written by sign-off's ``--record``.
 
 layout.png is the routed block of signoff-21 (release 1.8) with its spare
-cells in red, drawn by ``make runs-picture``, and units.png the placed cells
+cells in red, drawn by ``make runs-picture``, layout-tall.png the tall layout
+of signoff-22 (release 1.9) at the same scale, drawn by ``make
+tall-runs-picture``, and layouts.png both side by side (``make
+layouts-picture``). units-tall.png shows the tall layout's placed cells by
+unit (``make tall-unit-picture``), and release-1.9-floorplans.png the
+placement of tall-a, tall-b and tall-w. and units.png the placed cells
 of release 1.6's layout coloured by unit, drawn by ``make unit-picture``. eco-patch.png
 shows the 88 cells that the ECO of release 1.1 added and eco-1.4.png the
 used spare and rerouted nets of release 1.4 and eco-1.7.png those of release

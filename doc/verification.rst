@@ -601,9 +601,19 @@ CI runs on every landing:
   and floorplan checks, the equivalence of the stitched netlist with the RTL,
   and the early sign-off of the three grades on that placement (``make
   ci-flow``);
+* the tall layout's flow through scan stitching at 909 ps, at 4 threads,
+  with its stage and floorplan checks, the equivalence of its stitched
+  netlist with the RTL and the early sign-off of its two grades (``make
+  tall-ci-flow``);
 * the model's own check (``make model-check``) and the ECO replays of
-  releases 1.1, 1.4 and 1.7 with the metal-only stage's three stops (``make
-  ci-eco``).
+  releases 1.1, 1.4 and 1.7 with the metal-only stage's three stops (the
+  targets of ``make ci-eco``).
+
+The function checks, the tall flow and the replays run beside the landscape
+flow, each with its own log, because they share no files with it. CI took
+14 min 5 s from a clean clone of fd31c5a with an empty HOME (run ci-1.9-b),
+where the replays one after the other had taken it to 22 min 9 s (run
+ci-1.9-a).
 
 ``make signoff`` rebuilds both layouts from a clean checkout and runs the
 five configurations, each into its own folder (build/signoff/vocoder,
@@ -615,11 +625,6 @@ the tall one). It then runs ``make checks`` on the landscape layout, where
 stall at 1000 and 909 ps, the clock, Vt, spare, scan shift, equivalence and
 floorplan checks of the tall layout. The RTL checks (reset-x, forced-stall,
 pcm-held) run once, since both layouts share the RTL.
-
-CI also runs the tall layout's flow through scan stitching at 909 ps at 4
-threads beside the landscape flow and the ECO stage, with its stage and
-floorplan checks, the equivalence of its stitched netlist with the RTL and
-the early sign-off of its two grades (``make tall-ci-flow``).
 
 What has been run
 -----------------

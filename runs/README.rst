@@ -983,6 +983,27 @@ wires and ideal clocks. A record of each run is beside this file.
      - none over capacity
      - 0 judged
      - 58,667 cells (tall)
+   * - ci-1.9-a
+     - 59283a6
+     - bash .ci/run in a clean clone with an empty HOME, the tall flow beside
+       the landscape flow, the replays one after the other: every step
+       passed in 22 min 9 s, over the 20 minutes that CI aims at
+     -
+     -
+     -
+     -
+     -
+     - flow 401 s, ECO stage 876 s
+   * - ci-1.9-b
+     - fd31c5a
+     - bash .ci/run as ci-1.9-a with the replays beside the flow: 9 of 9
+       steps passed in 14 min 5 s, the replays' DEFs bit for bit
+     -
+     -
+     -
+     -
+     -
+     - flow 423 s, replays 213, 379 and 288 s
    * - eco-1.9-null
      - 0d21b11
      - make eco ECO_BASE=1.9 on the tree's RTL: 0 of 24,116 endpoints

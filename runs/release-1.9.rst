@@ -98,6 +98,15 @@ L1), and the rebuilt views equal the committed ones in both layouts.
 found 0 of 24,116 endpoints changed and gave f975a426 again (run
 eco-1.9-null), so release 1.9 serves as an ECO base.
 
+CI passed from a clean clone with an empty HOME. With the tall layout's
+flow step added beside the landscape flow and the three ECO replays one
+after the other it took 22 min 9 s (run ci-1.9-a, commit 59283a6), over the
+20 minutes that CI aims at. The replays rebuild their own base releases and
+share nothing with the flow, so they now run beside it, and CI passed in
+14 min 5 s (run ci-1.9-b, commit fd31c5a), with the replays of releases
+1.1, 1.4 and 1.7 giving their DEFs bit for bit and the metal-only stage
+stopping on all three inputs.
+
 .. figure:: layout-tall.png
    :width: 457
    :alt: The routed tall layout with its spare cell clusters in red

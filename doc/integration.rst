@@ -868,8 +868,11 @@ points of the 2%.
      - 1.22%
 
 Power on the sustained workload is 54.7 mW at 1.0 GHz and 59.9 mW at
-1.1 GHz, against goals of 55.5 and 60.7 mW (run signoff-22, estimates),
-with 1.12 mW of leakage. The landscape layout draws 54.6 and 59.8 mW.
+1.1 GHz, against goals of 55.5 and 60.7 mW (run signoff-22, estimates).
+Of that, leakage is 1.12 mW, switching 9.28 and 10.18 mW, internal power
+22.27 and 24.43 mW, and the power assigned to the SRAMs 22.0 and 24.2 mW.
+The clock draws 6.66 and 7.31 mW. The landscape layout draws 54.6 and
+59.8 mW.
 
 The two layouts are one netlist and read the same IDENT, so a chip tells
 them apart by the data that it was handed:

@@ -31,7 +31,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/new/commit $(call content,$(SDC_FUNC) tools/synth
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below. Scan outputs leave both sides, scan_en is held low as in functional mode, and
 # both resets are held for eight clocks, which covers the reset synchronizers. Where the reference holds
-# an x (a division by zero, say), any value of the netlist may stand for it.
+# an x, any value of the netlist may stand for it.
 EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
 EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/scan_stitch_equivalence.v
 

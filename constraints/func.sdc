@@ -1,8 +1,8 @@
 # Functional mode of the vocoder engine (ps, fF)
 
 # Clocks
-# The same layout is signed off at 1.0 GHz and as the 1.1 GHz grade. The grade's sign-off and the flow set
-# CORE_PERIOD to 909, and a session without it gets the 1.0 GHz part.
+# Each sign-off configuration sets CORE_PERIOD to its grade (1000, 909 or 833 ps), and the flow to the period
+# that the layout closes at (833 ps landscape, 909 ps tall). A session without it gets the 1.0 GHz part.
 if {![info exists core_period]} {
   set core_period 1000
   if {[info exists ::env(CORE_PERIOD)]} {

@@ -45,7 +45,7 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
-# Functional ports keep their functional budgets
+# Stream ports, all at the weight port's 550 ps
 set core_inputs [get_ports {wgt_tdata[*] wgt_tvalid wgt_tlast mel_tdata[*] mel_tvalid mel_tlast pcm_tready}]
 set core_outputs [get_ports {wgt_tready mel_tready pcm_tdata[*] pcm_tvalid pcm_tlast}]
 set_input_delay {*}$core_clock -max 550 $core_inputs

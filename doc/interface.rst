@@ -224,8 +224,13 @@ Registers
 ---------
 
 APB3 with 32-bit data and 12-bit byte addresses. Every register is in the
-``clk`` domain and is reached through a four-phase handshake, so an access
-takes about six ``pclk`` cycles. Reserved bits read as zero and ignore writes.
+``clk`` domain and is reached through a four-phase handshake, so at the rated
+``clk`` periods an access takes five ``pclk`` cycles, its setup phase included,
+and six when it follows directly on another. A read returns every register as
+it is in its cycle 0 (see Run control). A sample counts in SAMPLES from the
+cycle after it transfers, and a frame counts in FRAMES from the third cycle
+after its last beat transfers. PASSES counts a pass when it finishes, a cycle
+that the ports do not show. Reserved bits read as zero and ignore writes.
 Reads of an unmapped address return zero, and writes to it are ignored.
 PSLVERR is raised only for an access during a core reset (see Resets).
 
@@ -323,9 +328,8 @@ PCM_HELD is set at the end of every ``clk`` cycle in which a run is active
 accepted START and a core reset clear it. STOP, a refused START, a run that
 stops on an error, a write to STATUS and ``presetn`` alone leave it as it
 is, so after a run software can read whether the audio subsystem ever held
-the output off. A read returns STATUS as it is in cycle 0 of the read (see
-Run control), so a beat held off in cycle ``t`` shows in a read whose cycle
-0 is ``t + 1`` or later, and not in one whose cycle 0 is ``t``. In the
+the output off. A beat held off in cycle ``t`` shows in a read whose cycle 0
+is ``t + 1`` or later, and not in one whose cycle 0 is ``t``. In the
 cycle of an accepted START no run is active yet, so a beat held off in that
 cycle does not set the bit. A run ends at the end of cycle 0 of a STOP, or
 of the cycle of an error, so a beat held off in that cycle sets the bit.
@@ -441,10 +445,15 @@ tells such a release apart by this register (see the integration notes).
 Descriptors and CONFIG can be written only while no run is active. A write
 while BUSY is set is ignored, so a running pass never sees its descriptor
 change. Software must give layer ``i`` the ring that layer ``i - 1`` writes
-(IN of ``i`` equal to OUT of ``i - 1``), set PCM in the last layer alone, and
-keep ``ROWS`` equal to ``C*K`` (dilated), ``C*K`` (transposed, all phases) or
-``C`` (time-parallel). The engine checks neither these rules nor the ranges
-in the table nor the layer rules in the Layers section of the specification.
+(IN of ``i`` equal to OUT of ``i - 1``), give layer 0 a mel ring of at least
+``E`` times the input steps from the oldest that one of its blocks reads to its
+newest (``E * (P + (K-1)*d)`` entries for a dilated or time-parallel layer,
+``E * (P/S + M - 1)`` for a transposed one, with ``E = ceil(C/32)`` entries a
+step), set PCM in the last layer alone, and keep ``ROWS`` equal to ``C*K``
+(dilated), ``C*K`` (transposed, all phases) or ``C`` (time-parallel). The PCM
+layer writes no ring, and its OUT_BASE and OUT_LOG2 are ignored. The engine
+checks neither these rules nor the ranges in the table nor the layer rules in
+the Layers section of the specification.
 Every field keeps and reads back the bits written to it, and a START is
 judged as usual whatever the descriptors hold. A few values outside the
 ranges have a defined effect:
@@ -474,13 +483,16 @@ ranges have a defined effect:
 
 With unspecified output a run may send wrong PCM or none, hold ``wgt_tready``
 or ``mel_tready`` low until STOP, or stop with an error bit. Nothing else is
-affected. Every APB access completes as usual, and STATUS and the counters
-can be read at any time. STOP ends the run two ``clk`` cycles after its write
-reaches the ``clk`` domain, which is always before the APB access completes.
-From then on BUSY reads 0, ``pcm_tvalid`` is low and both input ports take
-and discard every beat. The sources must still finish the packet or frame
-that they are in before the next START. The next run on legal descriptors
-gives the same PCM as it would after a reset.
+affected. Every APB access completes as usual, and STATUS and the counters can
+be read at any time. STOP ends the run at the end of its cycle 0 (see Run
+control), which is always before the APB access completes, and an error ends
+it at the end of the cycle in which a unit reports it. A beat that transfers
+in the last cycle of a run (cycle 0 of the STOP, or the error's cycle) or in
+the next cycle is discarded, and a frame that it ends is not counted in
+FRAMES. From the second cycle after the last one, BUSY reads 0, ``pcm_tvalid``
+is low and both input ports take and discard every beat. The sources must
+still finish the packet or frame that they are in before the next START. The
+next run on legal descriptors gives the same PCM as it would after a reset.
 
 Run control
 ~~~~~~~~~~~
@@ -488,15 +500,18 @@ Run control
 A register write reaches the ``clk`` domain in the cycle that begins at the
 third ``clk`` edge after the ``pclk`` edge that ends its setup phase, or at
 the fourth when the request meets the first synchronizer flop's setup window.
-That cycle is counted as cycle 0 of the write. A write of CONTROL with START
-set begins a run if, in its cycle 0, no run is active, neither stream port is
-mid-packet or mid-frame (STATUS bits 8 and 9 clear) and no unit reports an
-error. Otherwise it sets START_REFUSED and does nothing else. An accepted
-START acts at the end of cycle 0, so the ports take beats for the run from
-cycle 1 on. It clears the error bits, START_REFUSED and the counters. STOP
-ends a run at once: it clears the pipelines, the FIFOs and BUSY, and the
-stream ports go back to discarding. If one write sets both bits, STOP wins and
-START is ignored without setting START_REFUSED.
+That cycle is counted as cycle 0 of the write. An access whose setup phase
+follows directly on the cycle in which the previous access completed
+normally (``apb_psel`` held high) is passed on one ``pclk`` edge later, so its count
+starts at the ``pclk`` edge after the one that ends its setup phase. A write
+of CONTROL with START set begins a run if, in its cycle 0, no run is active,
+neither stream port is mid-packet or mid-frame (STATUS bits 8 and 9 clear) and
+no unit reports an error. Otherwise it sets START_REFUSED and does nothing
+else. An accepted START acts at the end of cycle 0, so the ports take beats
+for the run from cycle 1 on. It clears the error bits, START_REFUSED and the
+counters. STOP ends a run at once: it clears the pipelines, the FIFOs and
+BUSY, and the stream ports go back to discarding. If one write sets both bits,
+STOP wins and START is ignored without setting START_REFUSED.
 
 Where requests meet
 -------------------
@@ -565,6 +580,28 @@ Where requests meet
    * - weight packet for a bank still in use
      - ``wgt_tready`` stays low until the bank is free
 
+Where a case involves an error, its outcome depends on the cycle in which the
+unit reports it, counted from the cycle ``x`` in which the beat transfers:
+
+.. list-table:: Cycle of each error
+   :header-rows: 1
+   :widths: 55 45
+
+   * - error
+     - reported in cycle
+   * - header beat with ``wgt_tlast``
+     - ``x + 2``
+   * - header whose LAYER, ROWS, SEQ or FIRST differs from the plan
+     - ``x + 3``. For the first header of a run, the cycle after its
+       first-plan wait, ``max(x + 3, LAST + 9)``
+   * - ``wgt_tlast`` on a data beat before the last, or missing from the last
+       (the ``wgt_tlast`` of a ROWS 507 to 511 packet included)
+     - ``x + 1``
+   * - ``mel_tlast`` on a beat other than beat ``C/4 - 1``, or missing from it
+     - ``x + 2``
+   * - ERR_SCHEDULE
+     - not specified
+
 Resets
 ------
 
@@ -575,3 +612,7 @@ rises. ``apb_pready`` is low from the third ``pclk`` edge after ``presetn``
 falls. Either edge count may be one more when the reset meets the first
 synchronizer flop's setup window. A port closes one edge before the logic
 behind it resets, so no port accepts a transfer while that logic is in reset.
+An access whose setup phase ends before the fourth ``pclk`` edge after
+``presetn`` rises is passed on at that edge (one edge later when the release
+meets the first synchronizer flop's setup window), and its cycle 0 counts from
+there.

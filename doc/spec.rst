@@ -183,6 +183,9 @@ descriptor's outputs per pass). Block ``n`` of a layer covers output steps
      - ``(n+1)*P/S``
      - ``n*P/S - (M-1)``
 
+The room rule and the mel copy rule take the oldest step as given here,
+negative near the start of a run.
+
 Cycle order within a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Twins
-# Flops with an asynchronous reset (only the reset synchronizers) have no scan twin and stay as they are.
 set twins {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L

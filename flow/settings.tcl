@@ -36,7 +36,8 @@ set strap_m6_pitch 5.4
 set macro_strap_m5_width 0.12
 set macro_strap_m5_pitch 2.16
 set macro_grid_halo 1.0
-# M7 straps at half the M8 pitch halved the static drop of a grid that stacked vias from M6 to M9
+# M7 straps at the M8 pitch replace stacked vias from M6 to M9, whose V6 cuts broke the spacing rule and
+# left 4.7% of static drop (run signoff-1)
 set strap_m7_width 0.544
 set strap_m7_pitch 6.25
 # M8 and M9 at the kit's widest (2 um) and twice as dense as at first: run signoff-2 dropped most of its

@@ -575,6 +575,35 @@ f1-mutant:
 	grep -h "BENCH FAIL: step" $(F1_MUTANT_DIR)/signoff/bench/*.log | head -1
 	@echo "f1-mutant: PASS, start_meets_error fails on the mutant"
 
+# The scheduler's divider of P and K by the stride, with the upper stage's quotient passed one bit low to the
+# lower stage. Only a transposed layer with P/S or K/S of 8 or more shows it, which the deep case holds, and
+# the rings test must fail on each mutant.
+DIVIDER_MUTANT_DIR := build/divider_mutants
+DIVIDER_MUTANTS := outs taps
+
+.PHONY: divider-mutants
+
+divider-mutants:
+	rm -rf $(DIVIDER_MUTANT_DIR)
+	for name in $(DIVIDER_MUTANTS); do \
+	  folder=$(DIVIDER_MUTANT_DIR)/$$name; \
+	  mkdir -p $$folder; \
+	  sed "s/divide_half($${name}_half\[14:6\], $${name}_half\[5:0\],/divide_half($${name}_half[14:6], {1'b0, $${name}_half[5:1]},/" \
+	    rtl/sched.sv > $$folder/sched.sv; \
+	  if cmp -s rtl/sched.sv $$folder/sched.sv; then echo "divider-mutants: FAIL, no change made for $$name"; exit 1; fi; \
+	  python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[1] if f == "rtl/sched.sv" else f for f in d["files"]]; \
+	    d["bench"]["plusargs"] = ["+test=rings +seed=1"]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=1)' $$folder/sched.sv $$folder/design.json; \
+	  printf 'include = ["signoff/vocoder.limits.toml", "signoff/vocoder_block.toml"]\nname = "vocoder_divider_%s"\ndesign = "%s"\n' \
+	    $$name $$folder/design.json > $$folder/mutant.toml; \
+	  if signoff run $$folder/mutant.toml --only bench --out $$folder/signoff > $$folder/signoff.log 2>&1; then \
+	    echo "divider-mutants: FAIL, the testbench passed on the mutant of $${name}_half"; exit 1; fi; \
+	  grep -h -m1 "BENCH FAIL" $$folder/signoff/bench/*.log | grep . \
+	    || { echo "divider-mutants: FAIL, the bench of the mutant of $${name}_half stopped without BENCH FAIL"; exit 1; }; \
+	done
+	@echo "divider-mutants: PASS, the rings test fails on both mutants"
+
 # Pins
 # flow/pin_places.tcl holds the layer and shape of every signal pin in the abstract of release 1.7, which a
 # new layout in its slot keeps. make pin-places writes it again from that release's commit.
@@ -844,13 +873,14 @@ model-check:
 ci-eco: eco-replay eco-replay-metal eco-replay-register eco-stops
 
 # Function checks of sign-off: lock, design, testbench, coverage and mutants, and the grade's lock, design
-# and testbench at its period, then the F1 test on the mutant that removes the new term and the forced-stall
-# testbench's SRAM clock assertions
+# and testbench at its period, then the F1 test on the mutant that removes the new term, the divider's two
+# mutants and the forced-stall testbench's SRAM clock assertions
 function ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/$(DESIGN)_1g1.toml --only lock,design,bench --out build/signoff/function_1g1
 	signoff run signoff/$(DESIGN)_1g2.toml --only lock,design,bench --out build/signoff/function_1g2
 	$(MAKE) --no-print-directory f1-mutant
+	$(MAKE) --no-print-directory divider-mutants
 	$(MAKE) --no-print-directory forced-stall
 	$(MAKE) --no-print-directory pcm-held
 

@@ -587,6 +587,32 @@ testbench exercises the skid in time-parallel passes, where
 in channel-parallel ones (22,406 forced edges over its three runs, each seen
 to freeze the weight read and every lane group).
 
+Quotients of the scheduler's divider
+------------------------------------
+
+The scheduler divides a transposed layer's outputs a pass P and its taps K by
+the stride S in two stages, the upper one for quotient bits 5 to 3 and the
+lower one for bits 2 to 0. Only a quotient of 8 or more reaches the upper
+stage, so a case needs a transposed layer with K/S or P/S of at least 8. The
+workload's transposed layers have quotients of 1 and 2, and the deep case holds two
+such layers: layer 12 has 9 taps at stride 1 on 8 input channels (K/S = 9)
+and layer 14 has 32 outputs at stride 4 (P/S = 8).
+
+``make divider-mutants``, which CI runs, passes the upper stage's quotient
+one bit low to the lower stage in a copy of rtl/sched.sv, once for P and once
+for K, and must see sign-off's bench of ``+test=rings +seed=1`` fail on each.
+The K mutant makes layer 12 read 5 of its 9 taps, and the P mutant makes
+layer 14 advance 4 input steps a pass instead of 8. On the tree's cases both
+failed in the deep case, the P mutant with the first line below and the K
+mutant with the second::
+
+    BENCH FAIL: wgt_tready 1, 2 cycles before the end of a header's wait
+    BENCH FAIL: deep: sample 20: expected 110e, seen 110c
+
+In scratch runs of the twelve bench runs in Verilator, both mutants also
+failed ``stalls`` at seeds 1 and 2, in the deep case, and passed the other
+nine runs.
+
 Where the checks run
 --------------------
 
@@ -595,8 +621,9 @@ CI runs on every landing:
 * lock, design and bench of the three sign-off configurations, with the
   faster grades' benches at 909 and 833 ps, and coverage and mutants once,
   on the 1.0 GHz configuration, because the grades share the RTL and the
-  testbenches, then the F1 mutant, the forced-stall testbench and
-  ``pcm-held`` in the four-state simulator (``make ci-function``);
+  testbenches, then the F1 mutant, the divider's two mutants, the
+  forced-stall testbench and ``pcm-held`` in the four-state simulator
+  (``make ci-function``);
 * the flow through global placement and scan stitching at 833 ps, its stage
   and floorplan checks, the equivalence of the stitched netlist with the RTL,
   and the early sign-off of the three grades on that placement (``make
@@ -858,6 +885,10 @@ These are open and stay listed until a test covers them.
     draw when the flag module was kept as written for the forced-stall
     testbench (its own mutant, which the draw held before, left it), and
     the sign-off proof cannot see through the kept module to replace it.
+* No case has a transposed layer with 16 or more output steps a phase
+  (stride 1 with 16 to 32 outputs, or stride 2 with 32), so bits 4 and 5 of
+  the scheduler's P/S are never set in a test. Bits 4 and 5 of K/S cannot be
+  set by a legal descriptor, since K is at most 15.
 * WGT_IN_PACKET and MEL_IN_FRAME are checked only while no run is active.
   Two errors in one cycle, STOP together with an error, counter wrap,
   FRAME_SAMPLES of 8191 and unaligned ring bases are not targeted.
@@ -983,6 +1014,11 @@ it should. The bad inputs were scratch copies and are not kept.
    * - descriptor testbench
      - the RTL with the PCM FIFO count left by STOP
      - ``BENCH FAIL: trial 2 (OUTS 0): pcm_tvalid 1 after STOP``
+   * - ``divider-mutants``
+     - the cases of commit 3022256, whose transposed layers have quotients
+       of 1 and 2
+     - ``divider-mutants: FAIL, the testbench passed on the mutant of
+       outs_half``, and the same for ``taps_half`` when run alone
    * - ``forced-stall`` (``make forced-stall``)
      - the three faults of tests/faults: an SRAM gate held open, the read
        term of a gate dropped, a test enable tied low

@@ -235,12 +235,12 @@ def case_deep():
               Layer(TRANSPOSED, 32, 3, 1, 3, 3, relu=True),
               Layer(DILATED, 32, 2, 7, 1, 6, relu=True, resid=True),
               Layer(DILATED, 32, 1, 1, 1, 7, relu=True),
-              Layer(TRANSPOSED, 32, 2, 1, 1, 2, relu=True),
+              Layer(TRANSPOSED, 8, 9, 1, 1, 2, relu=True),
               Layer(DILATED, 32, 2, 1, 1, 2, relu=True, resid=True),
-              Layer(TRANSPOSED, 32, 4, 1, 4, 4, relu=True),
+              Layer(TRANSPOSED, 32, 4, 1, 4, 32, relu=True),
               Layer(TIME_PARALLEL, 32, 1, 1, 1, 32)]
     return make_calibrated("deep", 9, place_rings(layers), 32, 96, calibration_frames=64,
-                           description="16 layers, odd strides and blocks, 32 outputs a pass")
+                           description="16 layers, odd strides and blocks, 32 outputs a pass, phase quotients of 8 and 9")
 
 
 def case_reach():

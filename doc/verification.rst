@@ -638,9 +638,9 @@ CI runs on every landing:
 
 The function checks, the tall flow and the replays run beside the landscape
 flow, each with its own log, because they share no files with it. CI took
-14 min 5 s from a clean clone of fd31c5a with an empty HOME (run ci-1.9-b),
-where the replays one after the other had taken it to 22 min 9 s (run
-ci-1.9-a).
+13 min 19 s from a clean clone of 4764833 with an empty HOME (run ci-1.9-c),
+and the function checks took 504 s of it beside the flow. With the replays
+one after the other it had taken 22 min 9 s (run ci-1.9-a).
 
 ``make signoff`` rebuilds both layouts from a clean checkout and runs the
 five configurations, each into its own folder (build/signoff/vocoder,

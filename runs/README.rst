@@ -1004,6 +1004,18 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - flow 423 s, replays 213, 379 and 288 s
+   * - ci-1.9-c
+     - 4764833
+     - bash .ci/run in a clean clone beside the locked limits with an empty
+       HOME, with ``make divider-mutants`` in the function checks: 9 of 9
+       steps passed in 13 min 19 s, lock 3 of 3 in each sign-off call,
+       both divider mutants failed the rings test
+     -
+     -
+     -
+     -
+     -
+     - function 504 s, flow 433 s, replays 238, 313 and 228 s
    * - eco-1.9-null
      - 0d21b11
      - make eco ECO_BASE=1.9 on the tree's RTL: 0 of 24,116 endpoints

@@ -853,6 +853,16 @@ on its RTL and testbenches.
      - pass, 16 chains of 11,323 flops, 108 spare flops left out of the
        chains, proved
      - ``make tall-checks`` (signoff-22)
+   * - the deep case with transposed quotients of 8 and 9: the testbench
+       runs at every grade of both layouts, coverage, mutants, the netlist
+       runs and the six planted faults
+     - pass, 87.7% lanes busy in 242,169, 242,180 and 242,192 cycles; 100%
+       of lines and branches; 28 of 30 mutants caught; all 24 gatesim runs
+       of each configuration pass; 6 of 6 faults caught
+     - ``make signoff`` (signoff-23)
+   * - the divider's two mutants
+     - each fails ``+test=rings +seed=1`` in the deep case
+     - ``make divider-mutants``, in CI (ci-1.9-c)
 
 Sign-off's own equivalence check of run signoff-3 proved all but 631 of
 35,388 compare points, the lane products, which it took from 20,000 random

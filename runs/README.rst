@@ -1004,6 +1004,19 @@ wires and ideal clocks. A record of each run is beside this file.
      -
      -
      - flow 423 s, replays 213, 379 and 288 s
+   * - signoff-23
+     - 4764833
+     - make signoff in a clean clone with an empty HOME, with the new deep
+       case: DEFs 65026e38 (release 1.8) and f975a426 (release 1.9) again,
+       all five configurations SIGNOFF PASS with the goals met, the bench,
+       gatesim, coverage, mutants (28 of 30) and the six faults on the new
+       case; make checks PASS, in 1 h 14 min
+     - +137.2, +46.2 (tall)
+     - 0
+     - +12.7 (tall)
+     - none over capacity
+     - 0 judged
+     - 58,667 cells; 54.7 and 59.9 mW (tall)
    * - ci-1.9-c
      - 4764833
      - bash .ci/run in a clean clone beside the locked limits with an empty
